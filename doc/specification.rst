@@ -1,0 +1,549 @@
+Derby-LSL specification
+=======================
+
+Derby-LSL is the logo segmentation limiter of a 4K OLED TV display
+processor. It watches the video for static, high-contrast areas such as
+channel logos, groups them into objects, follows the objects from frame to
+frame and dims them slowly so that the panel does not burn in. The block is
+one flat level, ``lsl``, in ASAP7 at 1.0625 GHz (941.18 ps), with about
+50,000 standard cells and 16 SRAM macros.
+
+This document is the plan that the RTL, the reference model and the
+testbench are built from. Port-level behaviour and the register map are in
+the interface specification (Derby-LSL interface, all sections); this page
+gives the function, the memories, the pipelines, the floorplan and the
+clocking.
+
+Data flow
+---------
+
+Pixels arrive two per cycle on ``vi_*``. Every 2x2 block of pixels is a
+*cell*, so a 3840x2160 frame has 1920x1080 cells, and a cell row spans two
+lines. Cell row ``r`` holds lines ``2r`` and ``2r+1``. In one cycle the input
+carries two pixels of one line, which is exactly one cell column, so the
+whole block runs at one cell per cycle.
+
+The units, in the order of the data:
+
+============== =========================================================
+unit           job
+============== =========================================================
+timing         measures the frame, counts lines and columns, detects the
+               end of the frame
+edge           luma, Sobel gradient, cell completion, persistence count
+labeler        4-connected labels of persistent cells, union-find table
+statistics     count, luma sum, persistence sum and object vote per label
+resolver       folds merged labels, tracks up to 64 objects, writes the
+               remap table, in vertical blanking
+gain           level of each cell from the previous frame's map, 5x5
+               feather, pixel scaling
+map reader     two passes of the previous frame's cell map from the input
+               stream
+map writer     this frame's cell map to the output stream
+registers      register file and the register-port crossing
+============== =========================================================
+
+Frame geometry
+~~~~~~~~~~~~~~
+
+The frame size is measured, never configured. A line is a run of beats with
+``vi_valid`` high that starts with ``vi_ls``. The first line of a frame has
+``vi_fs`` and ``vi_ls`` together. Within a line ``vi_valid`` stays high: the
+line ends at the first cycle with ``vi_valid`` low. The width ``W`` in
+pixels is twice the beat count of the line, the height ``H`` is the number of
+lines.
+
+Supported sizes: ``W`` from 64 to 3840 in steps of 16, ``H`` from 8 to 2160
+in steps of 2. The number of cell columns is ``C = W/2`` and of cell rows
+``R = H/2``.
+
+The block compares each frame with the one before it. A frame has the
+*same size* as the previous one when every line has the previous width and
+the frame has the previous height. The end of a frame is detected when its
+line count reaches the previous frame's height. Without a previous frame
+(after a core reset) the end is only seen at the next ``vi_fs``, which
+counts as a short frame (below).
+
+Edge unit
+~~~~~~~~~
+
+Luma of a pixel with 10-bit components::
+
+    Y = (77*R + 150*G + 29*B) >> 10          (8 bits, 0 to 255)
+
+The gradient of pixel ``(x, y)`` is a Sobel magnitude on luma, with the
+picture's border replicated (row ``-1`` reads row 0, column ``-1`` reads
+column 0, and likewise at the far edges)::
+
+    gx = (Y[x+1,y-1] + 2*Y[x+1,y] + Y[x+1,y+1]) - (Y[x-1,y-1] + 2*Y[x-1,y] + Y[x-1,y+1])
+    gy = (Y[x-1,y+1] + 2*Y[x,y+1] + Y[x+1,y+1]) - (Y[x-1,y-1] + 2*Y[x,y-1] + Y[x+1,y-1])
+    G  = (|gx| + |gy|) >> 3                  (8 bits, 0 to 255)
+
+A pixel is an edge pixel when ``G >= EDGE_THRESHOLD``. A cell is an edge
+cell when any of its four pixels is an edge pixel.
+
+The gradient of line ``y`` needs line ``y+1``, so it is computed while line
+``y+1`` arrives, from the two previous lines in ``u_luma_row0`` and
+``u_luma_row1``. Line ``y`` is written into row memory ``y mod 2`` (16 luma
+values per word, word ``x/16``). While line ``2r+1`` arrives, the top half of
+each cell of row ``r`` (sum of the two luma values, 9 bits, and the OR of
+the two edge flags) goes to ``u_pair_row`` (8 cells per word, 16 bits per
+cell: ``[8:0]`` luma sum, ``[9]`` edge, ``[15:10]`` zero). While line
+``2r+2`` arrives, the bottom half is computed and the cell is *complete*. The
+last row completes in vertical blanking from the row memories, with the
+bottom border replicated; it starts in the cycle after the end of the last
+line and runs one cell per cycle.
+
+A completed cell gives:
+
+============ ==============================================================
+field        value
+============ ==============================================================
+luma         (sum of the four luma values) >> 2
+edge         edge cell
+old count    persistence count from the completion pass, 0 where the map
+             is not valid or the record is missing
+count        edge: min(old + 1, 15); otherwise max(old - 1, 0)
+persistent   count >= PERSIST_THRESHOLD
+border       cell in column 0 or C-1, or in row 0 or R-1
+vote         the previous object of the cell (below), or none
+============ ==============================================================
+
+Persistence counts move by one per frame, so a logo needs
+``PERSIST_THRESHOLD`` frames of edges to become persistent, and as many
+frames without to fade.
+
+Labeler
+~~~~~~~
+
+Persistent cells are labelled 4-connected in raster order at one cell per
+cycle. Labels are 9 bits. Label 0 means unlabeled, and labels 1 to 511 are
+handed out in increasing order from 1 at every frame start.
+
+The labeler keeps, for every label, a parent in the union-find table
+``u_uf_table`` (512 entries of 16 bits, four to a word, entry ``l`` in word
+``l/4`` bits ``16*(l%4)`` upward: ``[8:0]`` parent, ``[15:9]`` used by the
+resolver). A link always points from the larger label to the smaller one, so
+a parent is never larger than its child. The table is *flat* at the start of
+every cell row: every entry holds its root.
+
+Per cell the decision uses the *run label* ``X`` (the label of the cell to
+the left, 0 if that cell is not labelled), the raw label ``U`` of the cell
+above from the label row of the previous cell row, and ``Y``, the parent of
+``U`` read from the table. Each label also has a *linked* flag, cleared at
+every row start and set when the label's entry is written by a link in this
+row.
+
+============================== ============================================
+case                           action
+============================== ============================================
+cell not persistent            label 0, ``X`` becomes 0
+``X = 0``, ``U = 0``           new label ``N`` (next free), its entry is
+                               written with parent ``N``; if none is free,
+                               label 0 and the exhaustion count rises
+``X = 0``, ``U != 0``          label ``Y``
+``X != 0``, ``U = 0``          label ``X``
+``X != 0``, ``U != 0``, Y = X  label ``X``
+``X != 0``, ``U != 0``,        link: the entry of ``max(X, Y)`` is written
+``Y != X``, neither flagged    with parent ``min(X, Y)`` and that label is
+                               flagged; the cell and the rest of the run
+                               take ``min(X, Y)``
+``X != 0``, ``U != 0``,        the pair ``(X, Y)`` is queued; the cell
+``Y != X``, either flagged     takes ``X``
+============================== ============================================
+
+Only an unflagged label is a root for certain, because nothing has written
+it in this row, so only a pair of two unflagged labels is linked at once.
+Every other pair goes to the merge queue, and the flatten settles it with
+full finds. This also covers the case where both labels already belong to
+one object (the second review's arch case ``A . B . C . C . A``): the full
+finds return one root and the pair is dropped.
+
+The merge queue holds 16 pairs. In the worst case a row can queue one pair
+per four columns (``C/4``, 480 at full width): a long run first links many
+upper labels, and later short runs each touch two of them. Such masks do not
+occur in video, so the queue is kept short. A pair that does not fit is
+lost, which leaves two labels of one object apart, and is counted in
+``QUEUE_OVERFLOWS``.
+
+The table read for the decision has no output register, and its writes pass
+the wrapper's write register, so a write lands two edges after its decision.
+The lookups of the next two cells therefore miss it. The decision compares
+``U`` with the labels linked by the two previous cells and takes the newer
+link's parent when one matches. The linked flags are flip-flops and need no
+bypass.
+
+Labels of the current row are written to one of ``u_label_row0`` and
+``u_label_row1`` (row ``r`` uses memory ``r mod 2``, 8 cells per word, 16 bits
+per cell with ``[8:0]`` the label). Row 0 has no upper row and reads ``U =
+0``.
+
+After the last cell of a row the *flatten* runs:
+
+1. each queued pair is taken in order: the roots of both labels are found by
+   reading parents until a label is its own parent; if the roots differ, the
+   larger root is linked under the smaller;
+2. every label from 1 to ``N-1`` in increasing order gets ``parent =
+   parent(parent)``. Because parents are smaller, one pass makes the table
+   flat.
+
+The flatten takes at most ``4*(N-1) + 10*Q + 16`` cycles for ``N-1`` labels in
+use and ``Q`` queued pairs, and must end before the first cell of the next
+row (see Blanking). After the last row it signals the end of labelling to
+the resolver.
+
+Statistics unit
+~~~~~~~~~~~~~~~
+
+Every labelled cell updates its label's 64-bit entry at one update per
+cycle. The entry of label ``l`` is in bank ``l mod 4`` (``u_stats0`` to
+``u_stats3``) at word ``l/4``:
+
+======= ======== ===========================================================
+bits    field    meaning
+======= ======== ===========================================================
+10:0    count    cells, saturating at 2047
+29:11   luma     sum of cell luma
+44:30   persist  sum of cell persistence counts
+50:45   vote     candidate previous object
+61:51   votes    majority counter of the candidate
+62      (zero)   spare
+63      (zero)   kept free for the border flag
+======= ======== ===========================================================
+
+The update adds 1 to count, the cell's luma and count to the sums, and runs
+one step of the majority vote: a cell with a vote ``v`` sets the candidate
+to ``v`` and votes to 1 when votes is 0, adds one when the candidate is
+``v``, and subtracts one otherwise. A cell without a vote leaves both. The
+first cell of a new label starts from an all-zero entry, whatever the memory
+holds.
+
+When count is 2047, the entry is left as it is: all fields stop together, so
+the means stay those of the first 2047 cells. With 11 bits for the count the
+fields fit in bits 61:0.
+
+The banks are read at edge ``n`` with no output register and written at
+edge ``n+1`` straight from the adder, so a label that repeats in the next
+cycle takes the result of the previous update from a register instead of the
+memory (a one-deep bypass). A label two cycles later reads the memory, which
+already holds the write.
+
+Resolver
+~~~~~~~~
+
+After the flatten of the last row and the last statistics update the
+resolver runs, once per frame, in vertical blanking:
+
+1. Fold: for every label ``l`` from 1 to ``N-1`` whose parent ``p`` differs
+   from ``l``, entry ``p`` becomes the fold of entries ``p`` and ``l``. If
+   the counts add up to at most 2047 the sums add and the votes combine (the
+   same candidate adds the counters; otherwise the larger counter keeps its
+   candidate and is reduced by the smaller, and equal counters give 0 with
+   the root's candidate). Otherwise the entry with the larger count is kept
+   whole (the root's on a tie).
+2. Match: every root ``l`` (parent ``l``) with count at least ``MIN_CELLS``
+   becomes an object. Its brightness is ``luma / count`` (integer quotient,
+   8 bits) and its mean persistence ``persist / count``. If its vote
+   counter is above 0, its candidate is a valid object and no lower root has
+   claimed that object in this run, the root continues it: age rises by one
+   (saturating at 255). Otherwise it takes the lowest object index that was
+   not valid before the run and is not yet taken, with age 1. If none is
+   left, the root gets no object and ``OBJECT_EXHAUST`` rises. The root's
+   object is kept in bits ``[15:9]`` of its table entry (``[15]`` valid,
+   ``[14:9]`` index).
+3. Retire: every object that was valid before the run and was not continued
+   becomes invalid.
+4. Remap: for every label ``l`` from 0 to 511 the remap table gets the
+   object of ``l``'s root, or no object for label 0, for unused labels and
+   for roots without one. Entry ``l`` is in ``u_remap`` word ``l/4``, bits
+   ``16*(l%4)``: ``[6]`` valid, ``[5:0]`` object.
+
+An object table entry (``u_objects``, 28 bits):
+
+====== =========== =========================================================
+bits   field       meaning
+====== =========== =========================================================
+0      valid
+8:1    age         frames since the object appeared, 1 to 255
+16:9   brightness  mean luma of its cells
+20:17  level       attenuation level, 0 to 15
+24:21  persist     mean persistence count
+25     (zero)      kept free for the border flag
+27:26  (zero)      spare
+====== =========== =========================================================
+
+The level is 0 while the age is below ``AGE_MIN`` and otherwise
+``min(brightness >> 4, LEVEL_MAX)``, so bright, old objects are dimmed most.
+
+A flip-flop vector of the 64 valid bits is kept beside the table, and is
+cleared by a core reset, so the first run after reset treats all 64 objects
+as invalid whatever the memory holds. The remap table is *valid* only from
+the end of a complete run until the next run starts. A run that has not
+ended when the next ``vi_fs`` arrives is abandoned: the remap table stays
+invalid for that frame, all objects are forgotten (the valid vector is
+cleared) and ``SHORT_VBLANK`` is set. That frame is not dimmed, and its
+persistence counts carry on.
+
+A run takes at most ``4*N + 24*K + 4*512 + 64 + 32`` cycles for ``N`` labels
+and ``K`` roots (about 16,000 cycles for a full table).
+
+Gain unit
+~~~~~~~~~
+
+The gain unit turns every cell's previous-frame label into a level and dims
+the pixels by the feathered level around them.
+
+Levels come from the look-ahead pass of the map (below). For each record the
+map reader looks up the label in the remap table; if the map and the remap
+table are valid and the remap entry is valid, the gain unit reads the
+object's level from the object table, otherwise the level is 0. Levels are
+kept in eight *slots* of 4 bits per cell column: row ``k`` uses slot ``k mod
+8``, which is half ``k mod 2`` of gain row memory ``(k mod 8)/2``, 16 cells
+per 64-bit word at word ``128*(k mod 2) + c/16``. At most six slots are live:
+the five rows around the pixel row and the row being filled.
+
+For the pixel in cell ``(p, c)`` the feathered level is::
+
+    V[c'] = sum of level(p+i, c') for i = -2..2
+    S     = sum of V[c+j] for j = -2..2
+    A     = (S * 41) >> 10                    (0 to 15)
+
+where a level outside the picture, or in a row whose slot was not completely
+written before the pixel row's first line started, counts as 0. ``A`` is
+``S/25`` rounded down for every ``S`` up to 375. Each 10-bit component is
+then scaled::
+
+    out = (in * (256 - A * STRENGTH)) >> 8
+
+with ``STRENGTH`` from 0 to 15, and ``A`` forced to 0 while ``DIM_ENABLE`` is
+clear. Pixel latency is fixed at 6 cycles: a beat on ``vi_*`` in cycle ``t``
+appears on ``vo_*`` in cycle ``t+6``, with ``vo_valid``, ``vo_fs`` and
+``vo_ls`` delayed alike, and ``vo_rgb`` is 0 while ``vo_valid`` is low.
+
+The first word of every live slot is fetched during horizontal blanking, so
+the pixel path never waits on a memory.
+
+Map streams
+~~~~~~~~~~~
+
+A cell's record is 16 bits: ``[3:0]`` persistence count, ``[12:4]`` label,
+``[15:13]`` zero. Four records make a 64-bit beat, the lowest column in bits
+15:0. A cell row is ``C/4`` beats, with ``tlast`` on its last beat.
+
+The map writer sends every completed cell's new record: its count and this
+frame's label (0 for a cell that is not labelled). ``m_axis_tuser`` marks
+the first beat of row 0. A four-beat FIFO absorbs back-pressure; a beat that
+finds it full is dropped, ``OUT_DROP`` is set, and the frame's map is
+damaged.
+
+The previous frame's map is read twice, in two passes that share
+``s_axis`` and are told apart by ``s_axis_tdest``:
+
+========== ======= ========================== =================================
+pass       tdest   rows                       use
+========== ======= ========================== =================================
+look-ahead 0       row ``r+3`` during line    levels for the gain rows; rows 0
+                   ``2r+1``                   to 2 in the vertical blanking
+                                              before the frame
+completion 1       row ``r`` during line      old count and vote of the cells
+                   ``2r+2``                   that complete in that line
+========== ======= ========================== =================================
+
+The stream order for a frame of ``R`` cell rows is::
+
+    LA0 LA1 LA2 | LA3 C0 LA4 C1 ... LA(R-1) C(R-4) | C(R-3) C(R-2) C(R-1)
+
+with ``tuser`` on the first beat of ``LA0`` and of ``C0``. Each pass has its
+own four-beat FIFO, and a beat is accepted when the FIFO of its ``tdest``
+has room, so the stream waits while the head beat's pass is full. A
+look-ahead row ``k`` is written into its slot only while the pixel row ``p``
+satisfies ``k <= p + 3`` (rows 0 to 2 before line 0), and look-ahead rows of
+a frame wait until the resolver of the previous frame has ended or been
+abandoned, because they need the new remap table. The completion records of
+row ``r`` are taken one per completing cell.
+
+For the vote, the completion record's label is looked up in the remap table;
+a valid entry gives the previous object, otherwise the cell has no vote.
+The remap table's one read port serves the completion pass on even lines and
+the look-ahead pass on odd lines and in vertical blanking.
+
+Errors
+~~~~~~
+
+=============== ============================== =================================
+error           seen when                      effect
+=============== ============================== =================================
+input underrun  a completing cell finds the    count 0 and no vote for the rest
+                completion FIFO empty          of the row, records of the row
+                                               still arriving are discarded,
+                                               ``IN_UNDERRUN``
+pass order      a beat's ``tdest``, ``tuser``  the beat and the stream up to the
+                or ``tlast`` differs from the  next ``tuser`` beat with tdest 0
+                order above                    are discarded; missing cells get
+                                               level 0, count 0 and no vote;
+                                               ``IN_ORDER``; map not valid
+output drop     the output FIFO is full        beat dropped, ``OUT_DROP``
+short vblank    resolver not done at ``vi_fs`` remap invalid for the frame,
+                                               objects forgotten,
+                                               ``SHORT_VBLANK``
+short frame     ``vi_fs`` before the line      the unfinished frame's labels,
+                count reaches the previous     statistics and map are dropped,
+                height                         no resolver run, ``SIZE_CHANGE``
+size change     a line or the frame differs    map not valid, ``SIZE_CHANGE``
+                from the previous size
+queue overflow  merge queue full               pair lost, ``QUEUE_OVERFLOWS``
+label exhaust   no free label                  cell unlabelled,
+                                               ``LABEL_EXHAUST``
+=============== ============================== =================================
+
+The *map-valid* flag says whether the map arriving on ``s_axis`` can be
+used. While it is clear, records are consumed but give level 0, count 0 and
+no vote. It is cleared by a core reset, by a size change (at the moment it
+is seen), and by any input or output stream error. It is set at the end of a
+frame's completion only if that frame had the same size as the one before
+it and wrote its whole map without a drop or an input error. So a damaged
+map is ignored for the whole of the next frame, and after a reset or a size
+change the map is used from the third frame on. A width change is seen at
+the end of the first line of the new frame, so that line can still be dimmed
+with the old map's levels.
+
+Blanking
+~~~~~~~~
+
+Horizontal blanking (cycles with ``vi_valid`` low between two lines) must be
+at least::
+
+    HBLANK >= max(8, (4*N + 192 - C) / 2)
+
+where ``N`` is the number of labels in use so far in the frame. Between the
+last cell of one row and the first cell of the next, one whole line and two
+blanking intervals pass, and the flatten must fit in them. At full width
+(``C = 1920``) 8 cycles suffice up to 400 labels, and 158 cover a full
+table.
+Vertical blanking (cycles from the end of the last line to the next
+``vi_fs``) must cover the last row's completion, its flatten, the resolver
+run and the look-ahead of rows 0 to 2::
+
+    VBLANK >= C + 40 + 4*N + 160 + 16 + Tres + 3*C + 64
+
+with ``Tres`` the resolver time above. At full size and with a full label
+table this is about 26,000 cycles, which a 2160-line frame's 45 blank lines
+(about 99,000 cycles) cover. Shorter blanking is safe: the resolver is
+abandoned as described, and look-ahead rows that are late leave their rows
+undimmed.
+
+Resets
+~~~~~~
+
+Each clock domain has its own reset, asserted asynchronously and released
+through ``lsl_reset_sync``. All other flip-flops use the synchronized reset
+synchronously.
+
+A core reset (``rst_n``) alone clears the frame state, both FIFOs of the
+input stream and the one of the output stream, the map-valid and remap-valid
+flags, the object valid vector and the registers. While it lasts,
+``vo_valid``, ``s_axis_tready`` and ``m_axis_tvalid`` are low and
+``reg_ack`` does not rise. A register request that has not been acknowledged
+at the port when the core reset reaches the register-port domain is served
+after the reset; one whose acknowledge has reached the port is not repeated.
+After the reset the block waits for the next ``vi_fs``.
+
+A register-port reset (``reg_rst_n``) alone returns the register-port
+handshake to idle and drops ``reg_ack``; the video path runs on. A core
+access in flight completes in the core and its acknowledge is discarded.
+
+The register-port crossing is specified in the interface specification.
+
+Memories
+--------
+
+Every macro sits behind a wrapper that registers its address, controls and
+write data next to its pins, and its read data unless noted.
+
+============== ===================== ========== =================================
+instance       macro                 read data  contents
+============== ===================== ========== =================================
+u_luma_row0/1  fakeram_256x128       registered luma of line ``y mod 2``, 240
+                                                words per line
+u_pair_row     fakeram_256x128       registered top halves of row ``r``
+u_label_row0/1 fakeram_256x128       registered labels of row ``r mod 2``
+u_uf_table     fakeregfile_128x64    raw        parents; write registered
+u_remap        fakeregfile_128x64    registered label to object
+u_stats0..3    fakeregfile_128x64    raw        statistics; write unregistered
+u_objects      fakeram7_64x28        registered object table
+u_gain_row0..3 fakeram_256x64        registered level slots
+============== ===================== ========== =================================
+
+A registered single-port read returns its data three cycles after the
+request (input register, macro, output register). Raw reads return it two
+cycles after the request. No macro content is used before it has been
+written in the current frame or by the resolver: the label row of row 0 is
+not read, a new label's entry is written before use, statistics of a new
+label start from zero, and the remap and object tables are guarded by the
+remap-valid flag and the object valid vector. A four-state simulation from
+unknown SRAM contents therefore gives known outputs.
+
+``FEATHER_ROWS`` (3, 5 or 7, default 5) sets the feather window height. The
+gain rows hold ``FEATHER_ROWS + 1`` live slots among eight, so 3 and 5 fit
+the four gain row memories and 7 would need six.
+
+Clocks and test
+---------------
+
+========= ============================== ============
+clock     func                           shift
+========= ============================== ============
+clk       0.941176 ns (1.0625 GHz)       10 ns
+reg_clk   4.0 ns (250 MHz), asynchronous 10 ns
+========= ============================== ============
+
+Every functional flip-flop except the reset synchronizers' is a scan
+flip-flop on one of 16 chains. Chain 15 holds the ``reg_clk`` flip-flops and
+chains 0 to 14 the ``clk`` ones, and no chain ends on a synchronizer's first
+stage. ``scan_en`` selects shift and ``test_mode`` bypasses the reset
+synchronizers. The RTL declares the scan ports and ties ``scan_out`` low;
+the chains are stitched in the layout. Clock gates (``lsl_clock_gate``,
+test enable on ``scan_en``) sit on the resolver, the statistics pipeline,
+the flatten engine, the row pack registers and the register file.
+
+Floorplan
+---------
+
+The die is a rectangle of about 1.6:1 sized for 56% utilization at the
+start. All sixteen macros stand in one band along the north edge, grouped
+by unit from west to east in the order of the data, with pins (M4, on one
+long edge) facing streets that hold each unit's pack and unpack logic:
+
+====== ============================ ============================== ======================
+street west side (pins east)        east side (pins west)          logic
+====== ============================ ============================== ======================
+S1     u_luma_row0                  u_luma_row1                    luma line buffer
+S2     u_pair_row                   u_label_row0                   cell completion
+S3     u_label_row1                 u_uf_table over u_stats0       labeler
+S4     u_stats1 over u_stats2       u_stats3 over u_remap          statistics, resolver
+S5     u_gain_row0 over u_gain_row1 u_gain_row2 over u_gain_row3   feather
+====== ============================ ============================== ======================
+
+``u_objects`` sits at the south mouth of S4. The south band holds the pixel
+path from the west pins to the east pins, the register port and the clock
+root at the south centre. The power grid uses the M1 and M2 rails, vertical
+M5 straps (which cross the macros' M4 supply pins), horizontal M6, and a top
+mesh of M8 and M9 with the supply pins on M9; layers are joined only where
+they cross. Signals route on M1 to M7.
+
+Border change
+-------------
+
+Objects that touch the picture edge, such as tickers, must stay undimmed
+once the TV maker approves the tuning. The base revision ships without this
+and keeps room for it: bit 63 of the statistics entry and bit 25 of the
+object entry stay zero, and the edge unit already marks border cells. The
+change is applied as an ECO on the routed base and does the following:
+
+* every update ORs the cell's border mark into bit 63, even when the count
+  has saturated, and every fold ORs bit 63 of both entries into the root,
+  whichever entry is kept (a 1,200 x 60 cell ticker on the bottom edge
+  saturates in its 28th row and has its only border cells in its 60th);
+* the resolver copies bit 63 of a root into bit 25 of its object;
+* a new bit ``CONTROL[1]`` (``BORDER_KEEP``) makes the look-ahead lookup give
+  level 0 for an object with bit 25 set.

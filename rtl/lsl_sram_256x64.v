@@ -1,0 +1,52 @@
+// Single-port 256x64 gain row memory with registered pins
+module lsl_sram_256x64 #(
+    parameter [63:0] WDATA_USED = {64{1'b1}}
+) (
+    input  wire         clk,
+    input  wire         req,
+    input  wire         write,
+    input  wire [7:0]   addr,
+    input  wire [63:0] wdata,
+    output reg  [63:0] rdata
+);
+
+    reg         ce_q;
+    reg         we_q;
+    reg [7:0]   addr_q;
+    wire [63:0] rd_out;
+    wire [63:0] wdata_pin;
+
+    always @(posedge clk) begin
+        ce_q <= req;
+        we_q <= req & write;
+        addr_q <= addr;
+        rdata <= rd_out;
+    end
+
+    // Write data bits that the user never sets go to the macro as zero
+    // without a register.
+    genvar bit_index;
+    generate
+        for (bit_index = 0; bit_index < 64; bit_index = bit_index + 1) begin : g_wdata
+            if (WDATA_USED[bit_index]) begin : g_used
+                reg wdata_q;
+                always @(posedge clk) begin
+                    wdata_q <= wdata[bit_index];
+                end
+                assign wdata_pin[bit_index] = wdata_q;
+            end else begin : g_zero
+                assign wdata_pin[bit_index] = 1'b0;
+            end
+        end
+    endgenerate
+
+    fakeram_256x64 u_macro (
+        .clk    (clk),
+        .ce_in  (ce_q),
+        .we_in  (we_q),
+        .addr_in(addr_q),
+        .wd_in  (wdata_pin),
+        .rd_out (rd_out)
+    );
+
+endmodule
