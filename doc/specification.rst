@@ -62,7 +62,11 @@ The block compares each frame with the one before it. A frame has the
 the frame has the previous height. The end of a frame is detected when its
 line count reaches the previous frame's height. Without a previous frame
 (after a core reset) the end is only seen at the next ``vi_fs``, which
-counts as a short frame (below).
+counts as a short frame (below). The width of a frame is that of its last
+line and its height counts every line, and a short frame's size becomes the
+size that the next frame is compared with. Lines beyond the previous height
+are counted but not processed, and a ``vi_fs`` that arrives while the last
+row is still completing cuts the completion off.
 
 Edge unit
 ~~~~~~~~~
@@ -180,17 +184,31 @@ per cell with ``[8:0]`` the label). Row 0 has no upper row and reads ``U =
 
 After the last cell of a row the *flatten* runs:
 
-1. each queued pair is taken in order: the roots of both labels are found by
-   reading parents until a label is its own parent; if the roots differ, the
-   larger root is linked under the smaller;
-2. every label from 1 to ``N-1`` in increasing order gets ``parent =
-   parent(parent)``. Because parents are smaller, one pass makes the table
-   flat.
+1. every label from 1 to ``N-1`` in increasing order gets ``parent =
+   parent(parent)``; because parents are smaller, one pass makes the table
+   flat;
+2. each label of each queued pair is replaced by its root, read from the now
+   flat table;
+3. the pairs are joined in flip-flops, the larger root under the smaller;
+4. if any pair joined two roots, one more pass rewrites the entry of every
+   joined root with the smallest root of its group.
 
-The flatten takes at most ``4*(N-1) + 10*Q + 16`` cycles for ``N-1`` labels in
-use and ``Q`` queued pairs, and must end before the first cell of the next
-row (see Blanking). After the last row it signals the end of labelling to
-the resolver.
+Finds on the table before step 1 would have no bounded depth, because links
+within one row can chain over half the row, so the queue is settled only
+once the table is flat. Every root ends as the smallest label of its
+component, whatever the order. The flatten takes at most ``4*(N-1) + 3*Q +
+9`` cycles after the last cell's decision for ``N-1`` labels in use and ``Q``
+queued pairs, and must end before the first cell of the next row (see
+Blanking). If a cell of the next row arrives first, the flatten is abandoned,
+the queue is cleared and ``FLATTEN_LATE`` is set, so later rows of that
+frame can split objects. After the last row the labeler signals the end of
+labelling to the resolver. New labels and links write the whole entry, so
+bits ``[15:9]`` are 0 until the resolver writes them.
+
+The bypass covers the links of the two previous cycles rather than cells,
+because cells may come with gaps. The flags take a link one cycle late to
+keep their fan-out off the decision loop, and the lookup compares the raw
+parent with the previous link's child instead, which gives the same result.
 
 Statistics unit
 ~~~~~~~~~~~~~~~
@@ -284,8 +302,16 @@ invalid for that frame, all objects are forgotten (the valid vector is
 cleared) and ``SHORT_VBLANK`` is set. That frame is not dimmed, and its
 persistence counts carry on.
 
-A run takes at most ``4*N + 24*K + 4*512 + 64 + 32`` cycles for ``N`` labels
-and ``K`` roots (about 16,000 cycles for a full table).
+A run takes ``135 + W + 5*N + 5*Kn + 13*Ko + 9*ceil(N/4)`` cycles from the
+end of labelling, for ``N`` labels in use (label 0 included), ``Kn`` roots
+without an object, ``Ko`` roots with one and a wait ``W`` of 1 to 4 cycles
+for the statistics pipeline to drain: at most 6,918 cycles for a full table.
+
+A run is also abandoned by a short frame. A frame start that follows a frame
+without a complete run clears the remap-valid flag, and an end of labelling
+in the cycle of a frame start counts as abandoned. Retiring an object only
+clears its bit in the valid vector, and the level uses the age after the
+increment.
 
 Gain unit
 ~~~~~~~~~
@@ -308,9 +334,14 @@ For the pixel in cell ``(p, c)`` the feathered level is::
     S     = sum of V[c+j] for j = -2..2
     A     = (S * 41) >> 10                    (0 to 15)
 
-where a level outside the picture, or in a row whose slot was not completely
-written before the pixel row's first line started, counts as 0. ``A`` is
-``S/25`` rounded down for every ``S`` up to 375. Each 10-bit component is
+where a level outside the picture, or in a row whose slot was not complete
+when the pixel row's first line started, counts as 0. A slot is complete
+when all ``C`` cells of its row were written in order. A row completed at
+least 16 cycles before the first beat of line ``2p`` on ``vi_*`` counts, one
+completed after that beat does not, and in between the outcome is free. The
+second line of a pixel row uses the same rows as the first. All slots are
+cleared at the end of a frame and at the start of a short frame. ``A`` is
+``S/25`` rounded down for every ``S`` up to 375, so it never exceeds 15. Each 10-bit component is
 then scaled::
 
     out = (in * (256 - A * STRENGTH)) >> 8
@@ -413,22 +444,22 @@ Blanking
 Horizontal blanking (cycles with ``vi_valid`` low between two lines) must be
 at least::
 
-    HBLANK >= max(8, (4*N + 192 - C) / 2)
+    HBLANK >= max(8, (4*N + 68 - C) / 2)
 
 where ``N`` is the number of labels in use so far in the frame. Between the
 last cell of one row and the first cell of the next, one whole line and two
 blanking intervals pass, and the flatten must fit in them. At full width
-(``C = 1920``) 8 cycles suffice up to 400 labels, and 158 cover a full
-table.
+(``C = 1920``) 8 cycles always suffice.
+
 Vertical blanking (cycles from the end of the last line to the next
 ``vi_fs``) must cover the last row's completion, its flatten, the resolver
 run and the look-ahead of rows 0 to 2::
 
-    VBLANK >= C + 40 + 4*N + 160 + 16 + Tres + 3*C + 64
+    VBLANK >= 4*C + 9*N + 13*K + 9*ceil(N/4) + 400
 
-with ``Tres`` the resolver time above. At full size and with a full label
-table this is about 26,000 cycles, which a 2160-line frame's 45 blank lines
-(about 99,000 cycles) cover. Shorter blanking is safe: the resolver is
+with ``N`` labels and ``K`` roots in the frame. At full size and with a full
+label table this is about 15,000 cycles, which a 2160-line frame's 45 blank
+lines (about 99,000 cycles) cover. Shorter blanking is safe: the resolver is
 abandoned as described, and look-ahead rows that are late leave their rows
 undimmed.
 
@@ -483,9 +514,11 @@ label start from zero, and the remap and object tables are guarded by the
 remap-valid flag and the object valid vector. A four-state simulation from
 unknown SRAM contents therefore gives known outputs.
 
-``FEATHER_ROWS`` (3, 5 or 7, default 5) sets the feather window height. The
-gain rows hold ``FEATHER_ROWS + 1`` live slots among eight, so 3 and 5 fit
-the four gain row memories and 7 would need six.
+``FEATHER_ROWS`` (3 or 5, default 5) sets the feather window height, with
+``A = (S*69) >> 10`` for 3 rows. The gain rows hold ``FEATHER_ROWS + 1``
+live slots among eight, so 3 and 5 fit the four gain row memories. Seven rows
+would need six gain rows and row ``p+3`` complete before line ``2p``, which
+changes the stream order, so the RTL refuses 7 at elaboration.
 
 Clocks and test
 ---------------
