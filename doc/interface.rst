@@ -163,6 +163,7 @@ Where requests meet
 * A ``STATUS`` write of 1 and a new event on the same bit in the same cycle
   leave the bit set.
 * The counters saturate at 0xFFFF and are cleared only by a core reset.
+* ``STATS_*`` of a label that is not in use return an undefined value.
 * ``OBJECT_DATA`` and ``STATS_*`` read the memory when the access is served.
   The resolver and the map reader come first on the object table, and the
   statistics updates and the resolver on the statistics banks, so the

@@ -395,8 +395,25 @@ row ``r`` are taken one per completing cell.
 
 For the vote, the completion record's label is looked up in the remap table;
 a valid entry gives the previous object, otherwise the cell has no vote.
-The remap table's one read port serves the completion pass on even lines and
-the look-ahead pass on odd lines and in vertical blanking.
+The remap table's one read port serves the completion pass first and the
+look-ahead pass in the other cycles, which in steady state means even and
+odd lines. The record's label is the raw label that the cell was given, not
+its root, and the persistence sum adds the cell's new count.
+
+Ahead of their use the block holds at most eight beats of each pass: a
+two-beat input register, the four-beat pass FIFO and eight looked-up records.
+Each frame takes its row length from its own ``LA0``, because the geometry
+of the previous frame may still be in force during blanking. Completion
+records are matched to completing cells by row and frame, and records of an
+older row or frame are discarded. Look-ahead rows of a new frame wait until
+the resolver run that follows the last completion of the previous frame has
+ended, or until the next frame start. While the remap table is not valid,
+look-ahead beats are consumed without lookups and their rows are never
+written, so the gain unit gives them level 0.
+
+After a core reset the stream is followed from the first frame start, and
+beats before it are discarded without an error. The stream of that first
+frame may carry anything or nothing.
 
 Errors
 ~~~~~~
@@ -409,8 +426,9 @@ input underrun  a completing cell finds the    count 0 and no vote for the rest
                                                still arriving are discarded,
                                                ``IN_UNDERRUN``
 pass order      a beat's ``tdest``, ``tuser``  the beat and the stream up to the
-                or ``tlast`` differs from the  next ``tuser`` beat with tdest 0
-                order above                    are discarded; missing cells get
+                or ``tlast`` differs from the  next expected ``tuser`` beat with
+                order above, including a       tdest 0 are discarded; missing
+                ``tuser`` beat that is not     cells get
                                                level 0, count 0 and no vote;
                                                ``IN_ORDER``; map not valid
 output drop     the output FIFO is full        beat dropped, ``OUT_DROP``
@@ -421,7 +439,8 @@ short frame     ``vi_fs`` before the line      the unfinished frame's labels,
                 count reaches the previous     statistics and map are dropped,
                 height                         no resolver run, ``SIZE_CHANGE``
 size change     a line or the frame differs    map not valid, ``SIZE_CHANGE``
-                from the previous size
+                from the previous size (only   
+                once a size is known)
 queue overflow  merge queue full               pair lost, ``QUEUE_OVERFLOWS``
 label exhaust   no free label                  cell unlabelled,
                                                ``LABEL_EXHAUST``
@@ -429,8 +448,10 @@ label exhaust   no free label                  cell unlabelled,
 
 The *map-valid* flag says whether the map arriving on ``s_axis`` can be
 used. While it is clear, records are consumed but give level 0, count 0 and
-no vote. It is cleared by a core reset, by a size change (at the moment it
-is seen), and by any input or output stream error. It is set at the end of a
+no vote, and missing records or order errors are neither reported nor held
+against the frame, because the frame does not depend on them. It is
+cleared by a core reset, by a size change (at the moment it is seen), by an
+input stream error while it is set, and by a dropped output beat. It is set at the end of a
 frame's completion only if that frame had the same size as the one before
 it and wrote its whole map without a drop or an input error. So a damaged
 map is ignored for the whole of the next frame, and after a reset or a size
@@ -449,7 +470,7 @@ at least::
 where ``N`` is the number of labels in use so far in the frame. Between the
 last cell of one row and the first cell of the next, one whole line and two
 blanking intervals pass, and the flatten must fit in them. At full width
-(``C = 1920``) 8 cycles always suffice.
+(``C = 1920``) 8 cycles suffice up to 467 labels, and 96 cover a full table.
 
 Vertical blanking (cycles from the end of the last line to the next
 ``vi_fs``) must cover the last row's completion, its flatten, the resolver

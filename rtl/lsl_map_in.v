@@ -1,0 +1,462 @@
+// Map reader: previous frame's cell map from s_axis, in two passes
+//
+// Beats pass a two-entry pin buffer and the order check, then wait in the
+// FIFO of their pass. Records leave the FIFOs one per cycle for a remap
+// lookup, completion records first. Completion records then wait for their
+// cells with the previous object as vote, and look-ahead records read their
+// object's level on the way to the gain unit.
+module lsl_map_in (
+    input  wire        clk,
+    input  wire        rst,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire        scan_en,
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    input  wire        s_axis_tvalid,
+    output wire        s_axis_tready,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [63:0] s_axis_tdata,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire        s_axis_tlast,
+    input  wire        s_axis_tuser,
+    input  wire        s_axis_tdest,
+
+    input  wire        frame_start,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire        line_end,
+    input  wire [11:0] cur_line,
+    input  wire        frame_end,
+    input  wire        short_frame,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire [10:0] geom_cells,
+    input  wire [10:0] geom_rows,
+    input  wire        geom_known,
+    input  wire        size_change,
+    input  wire        frame_same_size,
+    input  wire        completion_done,
+
+    input  wire        resolver_busy,
+    input  wire        remap_valid,
+    input  wire [63:0] obj_valid_vec,
+    output wire        remap_ren,
+    output wire [6:0]  remap_raddr,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [63:0] remap_rdata,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output wire        obj_ren,
+    output wire [5:0]  obj_raddr,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [27:0] obj_rdata,
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    input  wire        la_ready,
+    output wire        la_valid,
+    output wire [10:0] la_row,
+    output wire [10:0] la_col,
+    output wire [3:0]  la_level,
+
+    output wire        comp_ready,
+    output wire [3:0]  comp_count,
+    output wire        comp_vote_valid,
+    output wire [5:0]  comp_vote_obj,
+    input  wire        comp_take,
+
+    input  wire        out_drop_frame,
+    output reg         map_valid,
+    output reg         in_underrun,
+    output reg         in_order
+);
+
+    // pin buffer
+    // The spare record bits [15:13] are not kept.
+    wire [51:0] pin_records = {s_axis_tdata[60:48], s_axis_tdata[44:32], s_axis_tdata[28:16], s_axis_tdata[12:0]};
+    wire        pin_room;
+    wire        pin_valid;
+    wire        pin_take;
+    wire [54:0] pin_beat;
+
+    lsl_fifo #(
+        .WIDTH     (55),
+        .DEPTH     (2),
+        .ADDR_WIDTH(1)
+    ) u_pin_buffer (
+        .clk      (clk),
+        .rst      (rst),
+        .push     (s_axis_tvalid),
+        .push_data({s_axis_tuser, s_axis_tlast, s_axis_tdest, pin_records}),
+        .pop      (pin_take),
+        .pop_data (pin_beat),
+        .not_full (pin_room),
+        .not_empty(pin_valid)
+    );
+
+    // The buffer resets synchronously, so tready is also forced low while
+    // the reset is asserted to refuse the beat on the first reset edge.
+    assign s_axis_tready = pin_room & ~rst;
+
+    // order check
+    wire ahead_fifo_room;
+    wire completion_fifo_room;
+    wire ahead_push;
+    wire completion_push;
+    wire order_error;
+
+    lsl_map_order u_order (
+        .clk            (clk),
+        .rst            (rst),
+        .beat_valid     (pin_valid),
+        .beat_user      (pin_beat[54]),
+        .beat_last      (pin_beat[53]),
+        .beat_dest      (pin_beat[52]),
+        .ahead_room     (ahead_fifo_room),
+        .completion_room(completion_fifo_room),
+        .geom_known     (geom_known),
+        .geom_rows      (geom_rows),
+        .beat_take      (pin_take),
+        .ahead_push     (ahead_push),
+        .completion_push(completion_push),
+        .order_error    (order_error)
+    );
+
+    // pass FIFOs
+    wire        ahead_fifo_valid;
+    wire        ahead_fifo_pop;
+    wire [37:0] ahead_beat;
+    wire        completion_fifo_valid;
+    wire        completion_fifo_pop;
+    wire [53:0] completion_beat;
+
+    // The look-ahead keeps only the labels.
+    wire [35:0] pin_labels = {pin_beat[51:43], pin_beat[38:30], pin_beat[25:17], pin_beat[12:4]};
+
+    lsl_fifo #(
+        .WIDTH     (38),
+        .DEPTH     (4),
+        .ADDR_WIDTH(2)
+    ) u_ahead_fifo (
+        .clk      (clk),
+        .rst      (rst),
+        .push     (ahead_push),
+        .push_data({pin_beat[54:53], pin_labels}),
+        .pop      (ahead_fifo_pop),
+        .pop_data (ahead_beat),
+        .not_full (ahead_fifo_room),
+        .not_empty(ahead_fifo_valid)
+    );
+
+    lsl_fifo #(
+        .WIDTH     (54),
+        .DEPTH     (4),
+        .ADDR_WIDTH(2)
+    ) u_completion_fifo (
+        .clk      (clk),
+        .rst      (rst),
+        .push     (completion_push),
+        .push_data({pin_beat[54:53], pin_beat[51:0]}),
+        .pop      (completion_fifo_pop),
+        .pop_data (completion_beat),
+        .not_full (completion_fifo_room),
+        .not_empty(completion_fifo_valid)
+    );
+
+    // completion records
+    reg  [1:0]  completion_lane;
+    reg  [10:0] completion_row;
+    reg         stream_parity;
+    reg  [12:0] completion_record;
+    wire        completion_room;
+    wire        frame_parity;
+
+    always @(*) begin
+        case (completion_lane)
+            2'd0: completion_record = completion_beat[12:0];
+            2'd1: completion_record = completion_beat[25:13];
+            2'd2: completion_record = completion_beat[38:26];
+            default: completion_record = completion_beat[51:39];
+        endcase
+    end
+
+    // The first record of a pass waits for a frame start that has no pass
+    // yet, so that records ahead of frame_start are never matched to the old
+    // frame and a lost pass start does not shift later frames.
+    wire        completion_first = completion_beat[53] & (completion_lane == 2'd0);
+    wire        completion_row_end = completion_beat[52] & (completion_lane == 2'd3);
+    reg         completion_fresh;
+    wire        completion_issue = completion_fifo_valid & completion_room & (~completion_first | completion_fresh);
+    wire        completion_stale = completion_fifo_valid & ~completion_first & (stream_parity != frame_parity);
+    wire [10:0] completion_tag = completion_first ? 11'd0 : completion_row;
+    wire        completion_parity = completion_first ? frame_parity : stream_parity;
+
+    // Records of a frame whose cells have all completed are dropped a beat
+    // per cycle without a lookup, so that the next frame's pass catches up.
+    assign completion_fifo_pop = completion_stale | (completion_issue & (completion_lane == 2'd3));
+
+    always @(posedge clk) begin
+        if (rst)
+            completion_fresh <= 1'b0;
+        else if (frame_start)
+            completion_fresh <= 1'b1;
+        else if (completion_issue & completion_first)
+            completion_fresh <= 1'b0;
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            completion_lane <= 2'd0;
+            completion_row <= 11'd0;
+            stream_parity <= 1'b0;
+        end else if (completion_stale) begin
+            completion_lane <= 2'd0;
+        end else if (completion_issue) begin
+            completion_lane <= completion_lane + 1'b1;
+            stream_parity <= completion_parity;
+            if (completion_row_end)
+                completion_row <= completion_tag + 1'b1;
+            else
+                completion_row <= completion_tag;
+        end
+    end
+
+    // look-ahead records
+    reg  [1:0]  ahead_lane;
+    reg  [10:0] ahead_row;
+    reg  [10:0] ahead_col;
+    reg  [8:0]  ahead_label;
+    reg         ahead_permit;
+    wire        ahead_room;
+
+    always @(*) begin
+        case (ahead_lane)
+            2'd0: ahead_label = ahead_beat[8:0];
+            2'd1: ahead_label = ahead_beat[17:9];
+            2'd2: ahead_label = ahead_beat[26:18];
+            default: ahead_label = ahead_beat[35:27];
+        endcase
+    end
+
+    wire        ahead_first = ahead_beat[37] & (ahead_lane == 2'd0);
+    wire        ahead_row_end = ahead_beat[36] & (ahead_lane == 2'd3);
+    wire        ahead_allowed = ahead_fifo_valid & (~ahead_first | ahead_permit);
+    wire        ahead_issue = ahead_allowed & ahead_room & remap_valid & ~completion_issue;
+    wire [10:0] ahead_issue_row = ahead_first ? 11'd0 : ahead_row;
+    wire [10:0] ahead_issue_col = ahead_first ? 11'd0 : ahead_col;
+
+    // Without a valid remap table every level is 0, which the gain unit also
+    // takes for a row that was never written. Such beats are dropped whole,
+    // because after an abandoned resolver run LA0 to LA3 would otherwise hold
+    // C0 back past the first completing row.
+    wire        ahead_drop = ahead_allowed & ~remap_valid;
+    wire [2:0]  ahead_lanes_left = 3'd4 - {1'b0, ahead_lane};
+    wire [10:0] ahead_beat_end = ahead_issue_col + {8'd0, ahead_lanes_left};
+
+    assign ahead_fifo_pop = ahead_drop | (ahead_issue & (ahead_lane == 2'd3));
+
+    always @(posedge clk) begin
+        if (rst) begin
+            ahead_lane <= 2'd0;
+            ahead_row <= 11'd0;
+            ahead_col <= 11'd0;
+        end else if (ahead_drop) begin
+            ahead_lane <= 2'd0;
+            if (ahead_beat[36]) begin
+                ahead_row <= ahead_issue_row + 1'b1;
+                ahead_col <= 11'd0;
+            end else begin
+                ahead_row <= ahead_issue_row;
+                ahead_col <= ahead_beat_end;
+            end
+        end else if (ahead_issue) begin
+            ahead_lane <= ahead_lane + 1'b1;
+            if (ahead_row_end) begin
+                ahead_row <= ahead_issue_row + 1'b1;
+                ahead_col <= 11'd0;
+            end else begin
+                ahead_row <= ahead_issue_row;
+                ahead_col <= ahead_issue_col + 1'b1;
+            end
+        end
+    end
+
+    // remap lookup
+    wire        issue = completion_issue | ahead_issue;
+    wire [8:0]  issue_label = completion_issue ? completion_record[12:4] : ahead_label;
+    reg  [2:0]  lookup_valid;
+    reg  [2:0]  lookup_completion;
+    reg  [2:0]  lookup_read;
+    reg  [5:0]  lookup_lane;
+    reg  [6:0]  entry;
+
+    // Label 0 and an invalid table give no object, so no read is made.
+    assign remap_ren = issue & (issue_label != 9'd0) & remap_valid;
+    assign remap_raddr = issue_label[8:2];
+
+    always @(posedge clk) begin
+        if (rst) begin
+            lookup_valid <= 3'd0;
+            lookup_completion <= 3'd0;
+            lookup_read <= 3'd0;
+        end else begin
+            lookup_valid <= {lookup_valid[1:0], issue};
+            lookup_completion <= {lookup_completion[1:0], completion_issue};
+            lookup_read <= {lookup_read[1:0], remap_ren};
+        end
+    end
+
+    always @(posedge clk) begin
+        lookup_lane <= {lookup_lane[3:0], issue_label[1:0]};
+    end
+
+    always @(*) begin
+        case (lookup_lane[5:4])
+            2'd0: entry = remap_rdata[6:0];
+            2'd1: entry = remap_rdata[22:16];
+            2'd2: entry = remap_rdata[38:32];
+            default: entry = remap_rdata[54:48];
+        endcase
+    end
+
+    // A table that turned valid during the read may have been written
+    // under it, so validity is required at both ends of the read.
+    wire entry_valid = lookup_read[2] & remap_valid & entry[6];
+    wire completion_fill = lookup_valid[2] & lookup_completion[2];
+    wire ahead_lookup = lookup_valid[2] & ~lookup_completion[2];
+
+    // object lookup
+    reg [2:0] level_valid;
+    reg [2:0] level_read;
+
+    assign obj_ren = ahead_lookup & entry_valid & obj_valid_vec[entry[5:0]] & ~resolver_busy;
+    assign obj_raddr = entry[5:0];
+
+    always @(posedge clk) begin
+        if (rst) begin
+            level_valid <= 3'd0;
+            level_read <= 3'd0;
+        end else begin
+            level_valid <= {level_valid[1:0], ahead_lookup};
+            level_read <= {level_read[1:0], obj_ren};
+        end
+    end
+
+    wire [3:0] level = obj_rdata[20:17] & {4{level_read[2]}};
+
+    // record queues
+    wire miss_event;
+    wire underrun_event;
+
+    lsl_map_comp u_comp (
+        .clk            (clk),
+        .rst            (rst),
+        .frame_start    (frame_start),
+        .geom_known     (geom_known),
+        .geom_cells     (geom_cells),
+        .map_valid      (map_valid),
+        .alloc          (completion_issue),
+        .alloc_count    (completion_record[3:0]),
+        .alloc_row      (completion_tag),
+        .alloc_parity   (completion_parity),
+        .fill           (completion_fill),
+        .fill_vote_valid(entry_valid),
+        .fill_vote_obj  (entry[5:0]),
+        .comp_take      (comp_take),
+        .room           (completion_room),
+        .frame_parity   (frame_parity),
+        .comp_ready     (comp_ready),
+        .comp_count     (comp_count),
+        .comp_vote_valid(comp_vote_valid),
+        .comp_vote_obj  (comp_vote_obj),
+        .miss           (miss_event),
+        .underrun       (underrun_event)
+    );
+
+    lsl_map_ahead u_ahead (
+        .clk       (clk),
+        .rst       (rst),
+        .map_valid (map_valid),
+        .alloc     (ahead_issue),
+        .alloc_row (ahead_issue_row),
+        .alloc_col (ahead_issue_col),
+        .fill      (level_valid[2]),
+        .fill_level(level),
+        .room      (ahead_room),
+        .la_ready  (la_ready),
+        .la_valid  (la_valid),
+        .la_row    (la_row),
+        .la_col    (la_col),
+        .la_level  (la_level)
+    );
+
+    // Look-ahead rows of a new frame need the remap table of the run that
+    // follows the previous frame's completion. One permit is given per frame
+    // boundary: when that run ends, or at frame_start if it has not ended.
+    reg run_wait;
+    reg run_seen;
+    reg permit_given;
+
+    wire run_end = run_wait & run_seen & ~resolver_busy;
+    wire boundary_permit = (run_end | frame_start) & ~permit_given;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            run_wait <= 1'b0;
+            run_seen <= 1'b0;
+            permit_given <= 1'b1;
+            ahead_permit <= 1'b1;
+        end else begin
+            if (frame_start | run_end) begin
+                run_wait <= 1'b0;
+                run_seen <= 1'b0;
+            end else if (completion_done) begin
+                run_wait <= 1'b1;
+                run_seen <= resolver_busy;
+            end else if (run_wait & resolver_busy) begin
+                run_seen <= 1'b1;
+            end
+
+            if (frame_start)
+                permit_given <= 1'b0;
+            else if (run_end)
+                permit_given <= 1'b1;
+
+            if (boundary_permit)
+                ahead_permit <= 1'b1;
+            else if ((ahead_issue | ahead_drop) & ahead_first)
+                ahead_permit <= 1'b0;
+        end
+    end
+
+    // errors and map-valid
+    // While the map is not valid every record is ignored, so a missing
+    // record or a break in the order can not damage this frame's map. Such
+    // errors are therefore neither reported as underruns nor held against
+    // the frame, which after a reset or an order error would otherwise keep
+    // the map invalid for one more frame.
+    reg input_error;
+
+    wire underrun = underrun_event & map_valid;
+    wire map_clear = size_change | underrun | order_error | out_drop_frame;
+    wire map_set = completion_done & frame_same_size & ~input_error;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            input_error <= 1'b0;
+            map_valid <= 1'b0;
+            in_underrun <= 1'b0;
+            in_order <= 1'b0;
+        end else begin
+            in_underrun <= underrun;
+            in_order <= order_error;
+
+            if (frame_start)
+                input_error <= 1'b0;
+            else if ((miss_event | order_error) & map_valid)
+                input_error <= 1'b1;
+
+            if (map_clear)
+                map_valid <= 1'b0;
+            else if (map_set)
+                map_valid <= 1'b1;
+        end
+    end
+
+endmodule
