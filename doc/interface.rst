@@ -99,14 +99,23 @@ back through three flip-flops, one more than the core reset's path, so a
 core reset asserted within one ``reg_clk`` period after the core's
 acknowledge always cancels it.
 
-Once ``reg_ack`` has risen it stays high until ``reg_req`` falls, even
-through a core reset, and the request is not passed to the core again. A
-request that is pending in the core when a core reset begins is served
-after the reset, so a write is never lost silently. While the register-port
-reset is asserted ``reg_ack`` is low and requests are ignored. A typical
-access takes 5 to 7 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``; a read
-of ``OBJECT_DATA`` or ``STATS_*`` can take up to one line longer while the
-memory port is busy.
+``reg_ack`` rises on the fifth ``reg_clk`` edge after the edge that first
+samples ``reg_req`` high (the sixth when a synchronizer resolves late), and
+falls on the edge after ``reg_req`` is sampled low. ``reg_rdata`` is 0 after a
+write, holds its value while ``reg_ack`` is low, and is 0 after a
+register-port reset. A read of ``OBJECT_DATA`` or ``STATS_*`` can take up to
+one line longer while the memory port is busy.
+
+A core reset that is asserted before the third ``reg_clk`` edge after the
+sampling edge cancels the access's acknowledge, and the request, still
+held, is served again after the reset, so a write is never lost silently.
+A core reset asserted after the fourth edge lets the access complete:
+``reg_ack`` rises and the reset then returns the registers to their reset
+values. Between the two edges either outcome is allowed. Once ``reg_ack``
+has risen it stays high until ``reg_req`` falls, even through a core reset,
+and the request is not passed to the core again. While the register-port
+reset is asserted ``reg_ack`` is low and requests are ignored; a write cut
+off by it may or may not take effect.
 
 Registers
 ---------
@@ -139,7 +148,8 @@ index  name              kind reset     fields
 0x0A   FRAME_SIZE        RO   0         [11:0] width in pixels, [27:16]
                                         height in lines, of the last frame
 0x0B   FRAME_COUNT       RO   0         frame starts since reset
-0x0C   LABELS            RO   0         [9:0] labels used in the last frame
+0x0C   LABELS            RO   0         [9:0] labels used in the last
+                                        completed labelling
 0x0D   QUEUE_OVERFLOWS   RO   0         [15:0] lost merge pairs, saturating
 0x0E   LABEL_EXHAUST     RO   0         [15:0] cells left unlabelled for want
                                         of a label, saturating
