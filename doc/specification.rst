@@ -465,12 +465,13 @@ Blanking
 Horizontal blanking (cycles with ``vi_valid`` low between two lines) must be
 at least::
 
-    HBLANK >= max(8, (4*N + 68 - C) / 2)
+    HBLANK >= max(8, 4*N + 68 - C)
 
-where ``N`` is the number of labels in use so far in the frame. Between the
-last cell of one row and the first cell of the next, one whole line and two
-blanking intervals pass, and the flatten must fit in them. At full width
-(``C = 1920``) 8 cycles suffice up to 467 labels, and 96 cover a full table.
+where ``N`` is the number of labels in use so far in the frame. The flatten
+of a row must end before the first cell of the next row. For the last row,
+which completes right after the frame's last line, that leaves one line and
+one blanking interval, and this case sets the bound. At full width (``C =
+1920``) 8 cycles suffice up to 465 labels, and 192 cover a full table.
 
 Vertical blanking (cycles from the end of the last line to the next
 ``vi_fs``) must cover the last row's completion, its flatten, the resolver

@@ -37,6 +37,9 @@ OUT_HEAVY_BACKPRESSURE = 0x08
 IN_BURSTS = 0x10
 IN_STALL = 0x20
 IN_BREAK_ORDER = 0x40
+IN_LOOKAHEAD_TUSER = 0x80
+AFTER_RESET = 0x100
+MAP_NOT_VALID = 0x200
 
 VO_NONE, VO_MODEL, VO_MODEL_OR_INPUT = 0, 1, 2
 M_NONE, M_HASH, M_BEATS = 0, 1, 2
@@ -140,18 +143,20 @@ class Case:
     # frames
 
     def frame(self, width, height, rects, hblank=None, vblank=None, override=None, vo_mode=VO_MODEL,
-              m_mode=None, flags=0, param_a=0, param_b=0, abandon=False, stream_error=False,
-              checked=True):
+              m_mode=None, flags=0, param_a=0, param_b=0, abandon=False, stream_error=0,
+              output_drop=False, cut_off=False, checked=True):
         index = len(self.frames)
         pixels = model.render(width, height, rects)
         first = self.first_after_reset
 
-        # what the stream brings
-        if first:
+        # what the stream brings; after a reset the old map may still arrive
+        if first and self.previous_geometry is None:
             flags |= NO_STREAM
             map_in = None
             stream_rows, stream_columns = 0, 0
         else:
+            if first:
+                flags |= AFTER_RESET
             stream_columns, stream_rows = self.previous_geometry[0] // 2, self.previous_geometry[1] // 2
             map_in = np.zeros((stream_rows, stream_columns), dtype=np.int64)
             if override is not None:
@@ -165,22 +170,27 @@ class Case:
             self.override.extend(int(word) for word in records_to_beats(map_in).ravel())
 
         result = self.block.frame(pixels, map_in, abandon=abandon, stream_error=stream_error,
-                                  first_after_reset=first)
+                                  output_drop=output_drop, first_after_reset=first, cut_off=cut_off)
+
+        if not result.map_valid:
+            flags |= MAP_NOT_VALID
 
         # blanking from the flatten and resolver bounds
         columns = width // 2
         used = result.labels.labels_at_row + [result.labels.next_label - 1]
-        needed = max(max(8, (4 * n + 192 - columns + 1) // 2) for n in used)
+        needed = max(max(8, -((columns - 4 * n - 68) // 2)) for n in used)
         if hblank is None:
-            hblank = needed + 8
+            # The last row starts right after the last line, so its flatten gets one blanking, not two.
+            hblank = max(needed, 4 * used[-1] + 68 - columns) + 8
         elif hblank < needed:
             self.notes.append("frame %d: hblank %d below the %d the flatten needs" % (index, hblank, needed))
         labels = result.labels.next_label - 1
         roots = sum(1 for label in range(1, labels + 1) if result.labels.parent[label] == label)
-        resolver = 4 * labels + 24 * roots + 4 * 512 + 64 + 32
-        vblank_needed = columns + 40 + 4 * labels + 160 + 16 + resolver + 3 * columns + 64
+        in_use = labels + 1
+        vblank_needed = 4 * columns + 9 * in_use + 13 * roots + 9 * (-(-in_use // 4)) + 400
         if vblank is None:
-            vblank = vblank_needed + 64
+            resolver = 4 * labels + 24 * roots + 4 * 512 + 64 + 32
+            vblank = columns + 40 + 4 * labels + 160 + 16 + resolver + 3 * columns + 128
         self.bounds.append(vblank_needed)
 
         # expected output
@@ -221,6 +231,10 @@ class Case:
         if not result.short:
             self.op(OP_WAIT_IDLE, result.idle_wait, int(result.resolved))
         return result
+
+    def status_clear(self):
+        self.op(OP_STATUS_CLEAR)
+        self.block.write(0x08, 0x3F)
 
     def core_reset(self, cycles=20):
         self.op(OP_CORE_RESET, cycles)
@@ -406,6 +420,11 @@ def gaps():
         case.expect_stats(range(1, result.labels.next_label))
         case.expect_objects()
     case.expect_counters()
+
+    # A label not in use reads an undefined value, but the access must complete.
+    case.write(0x13, result.labels.next_label)
+    case.expect(0x14, 0, 0)
+    case.expect(0x15, 0, 0)
     return case
 
 
@@ -434,7 +453,9 @@ def vblank():
     for frame, blank in enumerate(sweep):
         scene = background(width, height) + logo(20, 8, 24) + (caption if frame % 2 else [])
         mode = VO_MODEL if frame < 2 else VO_MODEL_OR_INPUT
-        case.frame(width, height, scene, vblank=blank, vo_mode=mode)
+        # A blanking shorter than the last row cuts that row off and drops the frame's map.
+        cut_off = frame + 1 < len(sweep) and sweep[frame + 1] < width // 2
+        case.frame(width, height, scene, vblank=blank, vo_mode=mode, cut_off=cut_off)
     case.op(OP_ALLOW, len(case.frames))
     for frame in range(2, len(sweep)):
         must_dim = int(sweep[frame] >= case.bounds[frame - 1])
@@ -458,7 +479,7 @@ def resets():
     case.configure(**firmware)
     for frame in range(4):
         case.run_frame(*small, scene(small))
-    case.op(OP_STATUS_CLEAR)
+    case.status_clear()
     case.expect(0x08, 0)
 
     # core reset at line 10 of a frame, then a register access at once
@@ -472,18 +493,21 @@ def resets():
     case.op(OP_WAIT_END, interrupted.index)
     for frame in range(4):
         case.run_frame(*small, scene(small))
-    case.op(OP_STATUS_CLEAR)
+    case.expect(0x08)
+    case.status_clear()
     case.expect_state()
 
     # larger, then smaller again
-    case.run_frame(*large, scene(large), vo_mode=VO_MODEL, checked=True)
-    case.expect(0x08, model.STATUS_SIZE_CHANGE, model.STATUS_SIZE_CHANGE)
+    # The taller frame is processed at the old height and its map has 16 rows.
+    case.run_frame(*large, scene(large))
+    case.expect(0x08)
     for frame in range(3):
         case.run_frame(*large, scene(large))
     case.expect_state()
-    case.op(OP_STATUS_CLEAR)
+    case.expect_counters()
+    case.status_clear()
     case.run_frame(*small, scene(small), flags=CUT_STREAM)
-    case.expect(0x08, model.STATUS_SIZE_CHANGE, model.STATUS_SIZE_CHANGE)
+    case.expect(0x08)
     for frame in range(3):
         case.run_frame(*small, scene(small))
     case.expect_state()
@@ -548,7 +572,7 @@ def streams():
     scene = background(width, height) + logo(70, 6, 20) + logo(10, 10, 16, YELLOW)
     for frame in range(3):
         case.run_frame(width, height, scene)
-    case.op(OP_STATUS_CLEAR)
+    case.status_clear()
     for frame in range(3):
         case.run_frame(width, height, scene, flags=OUT_BACKPRESSURE | IN_BURSTS)
     case.expect(0x08, 0)
@@ -557,29 +581,46 @@ def streams():
 
     # an underrun: the stream stops for a row and a half
     case.run_frame(width, height, scene, flags=IN_STALL, param_a=5, param_b=3 * 96,
-                   stream_error=True, checked=False)
-    case.expect(0x08, model.STATUS_IN_UNDERRUN, model.STATUS_IN_UNDERRUN)
+                   stream_error=model.STATUS_IN_UNDERRUN, checked=False)
+    case.expect(0x08)
     case.expect(0x09, 0, 0x1)
-    case.op(OP_STATUS_CLEAR)
+    case.status_clear()
     for frame in range(3):
         case.run_frame(width, height, scene)
     case.expect_state()
 
     # a completion beat that carries tuser
-    case.run_frame(width, height, scene, flags=IN_BREAK_ORDER, param_a=4, stream_error=True, checked=False)
-    case.expect(0x08, model.STATUS_IN_ORDER, model.STATUS_IN_ORDER)
-    case.op(OP_STATUS_CLEAR)
+    case.run_frame(width, height, scene, flags=IN_BREAK_ORDER, param_a=4,
+                   stream_error=model.STATUS_IN_ORDER, checked=False)
+    case.expect(0x08)
+    case.status_clear()
+    for frame in range(2):
+        case.run_frame(width, height, scene)
+    case.expect_state()
+
+    # a look-ahead beat with tuser in the middle of the pass
+    case.run_frame(width, height, scene, flags=IN_LOOKAHEAD_TUSER, param_a=6,
+                   stream_error=model.STATUS_IN_ORDER, checked=False)
+    case.expect(0x08)
+    case.expect(0x09, 0, 0x1)
+    case.status_clear()
     for frame in range(3):
         case.run_frame(width, height, scene)
     case.expect_state()
 
     # more back-pressure than the output FIFO takes
-    case.run_frame(width, height, scene, flags=OUT_HEAVY_BACKPRESSURE, stream_error=True, checked=False)
-    case.expect(0x08, model.STATUS_OUT_DROP, model.STATUS_OUT_DROP)
-    case.op(OP_STATUS_CLEAR)
-    for frame in range(3):
+    case.run_frame(width, height, scene, flags=OUT_HEAVY_BACKPRESSURE, output_drop=True, checked=False)
+    case.expect(0x08)
+    case.status_clear()
+
+    # With the map not valid an order error is neither reported nor held against the frame.
+    case.run_frame(width, height, scene, flags=IN_BREAK_ORDER, param_a=4, stream_error=model.STATUS_IN_ORDER)
+    case.expect(0x08)
+    case.expect_state()
+    for frame in range(2):
         case.run_frame(width, height, scene)
     case.expect_state()
+    case.expect_objects()
     return case
 
 

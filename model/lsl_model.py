@@ -365,6 +365,7 @@ class Lsl:
         self.object_count = 0
         self.frame_size = 0
         self.stats = {}
+        self.resolved_last = False
 
     def write(self, address, value):
         if address in REGISTER_MASKS:
@@ -405,29 +406,51 @@ class Lsl:
             return word & 0xFFFFFFFF if address == 0x14 else word >> 32
         return 0
 
-    def frame(self, pixels, map_in, abandon=False, stream_error=False, first_after_reset=False):
+    def frame(self, pixels, map_in, abandon=False, stream_error=0, output_drop=False, first_after_reset=False,
+              cut_off=False):
         """Run one frame of the lines that really arrive.
 
         map_in holds the records of the previous frame's map as the stream
-        brings them (rows x columns of 16-bit records, or None). A frame with
-        fewer lines than the one before is cut short by the next vi_fs.
+        brings them (rows x columns of 16-bit records, or None). stream_error
+        is the status bit of an input error that the frame meets, if any. A
+        frame with fewer lines than the one before is cut short by the next
+        vi_fs, and one with more is processed at the old height. cut_off
+        means that the next vi_fs comes before the last row has completed,
+        which also abandons the resolver run.
         """
         height, width = pixels.shape
         cfg = dict(self.registers)
         self.frame_count += 1
-        rows, columns = height // 2, width // 2
+        columns = width // 2
+
+        # A frame start after a frame without a complete run drops the remap table.
+        if not self.resolved_last:
+            self.remap_valid = False
+        self.resolved_last = False
 
         # size check
         measured = (width, height)
-        short = first_after_reset or self.previous_size is None
-        same_size = measured == self.previous_size
-        if self.previous_size is not None and not same_size:
+        known = self.previous_size is not None and not first_after_reset
+        same_size = known and measured == self.previous_size
+        if known and width != self.previous_size[0]:
+            self.map_valid = False
+        short = not known or height < self.previous_size[1]
+        processed = height if short else min(height, self.previous_size[1])
+        rows = processed // 2
+        map_valid = self.map_valid
+
+        # A height change is only seen once the processed lines are over.
+        if known and not same_size:
             self.status |= STATUS_SIZE_CHANGE
             self.map_valid = False
-            if height < self.previous_size[1]:
-                short = True
-        map_valid = self.map_valid
-        if stream_error:
+
+        # Input errors count only while the map is valid.
+        input_error = bool(stream_error) and map_valid
+        if input_error:
+            self.status |= stream_error
+            self.map_valid = False
+        if output_drop:
+            self.status |= STATUS_OUT_DROP
             self.map_valid = False
 
         # records of the previous frame
@@ -435,7 +458,9 @@ class Lsl:
         vote = np.full((rows, columns), -1, dtype=np.int64)
         levels = np.zeros((rows, columns), dtype=np.int64)
         if map_valid and map_in is not None:
-            records = np.asarray(map_in, dtype=np.int64)[:rows, :columns]
+            given = np.asarray(map_in, dtype=np.int64)[:rows, :columns]
+            records = np.zeros((rows, columns), dtype=np.int64)
+            records[:given.shape[0], :given.shape[1]] = given
             old_count = records & 0xF
             if self.remap_valid:
                 remap = np.array([-1 if target is None else target for target in self.remap])
@@ -443,24 +468,20 @@ class Lsl:
                 vote = remap[(records >> 4) & 0x1FF]
                 levels = object_level[vote]
 
-        # pixels
+        # pixels; lines beyond the processed height pass unscaled
         attenuation = feather(levels)
         if not cfg[0x01] & 1:
             attenuation[:] = 0
-        out_pixels = scale(pixels, attenuation, cfg[0x07])
+        out_pixels = pixels.copy()
+        out_pixels[:processed] = scale(pixels[:processed], attenuation, cfg[0x07])
 
         # cells
-        edge, cell_luma = edge_cells(pixels, cfg[0x02])
+        edge, cell_luma = edge_cells(pixels[:processed], cfg[0x02])
         count = np.where(edge, np.minimum(old_count + 1, 15), np.maximum(old_count - 1, 0))
         persistent = count >= cfg[0x03]
 
-        # rows that complete in this frame
-        if short and (first_after_reset or self.previous_size is None):
-            done_rows = rows - 1
-        elif short:
-            done_rows = max(0, (height - 2) // 2)
-        else:
-            done_rows = rows
+        # A short frame loses its last row, which would complete after the end.
+        done_rows = rows - 1 if short or cut_off else rows
         labelled = label_rows(persistent, done_rows)
         self.queue_overflows += labelled.overflows
         self.label_exhaust += labelled.exhausted
@@ -476,6 +497,7 @@ class Lsl:
         result.levels = levels
         result.attenuation = attenuation
         result.short = short
+        result.processed_height = processed
         result.map_valid = map_valid
         result.resolved = False
 
@@ -485,7 +507,8 @@ class Lsl:
             self.map_valid = False
             return result
 
-        self.map_valid = same_size and not stream_error
+        self.map_valid = same_size and not input_error and not output_drop and not cut_off
+        abandon = abandon or cut_off
 
         # statistics
         stats = {}
@@ -512,6 +535,7 @@ class Lsl:
             return result
 
         self.resolve(stats, labelled, cfg)
+        self.resolved_last = True
         result.resolved = True
         result.stats = self.stats
         return result

@@ -1,4 +1,6 @@
 // Self-checking top-level testbench of lsl against the model's cases
+// test=persist uses 3840x144 frames, which still saturate the 2047-cell count.
+// The full 3840x2160 case (persist_full) takes about 75 s and is not one of the runs.
 `timescale 1ns/1ps
 
 module lsl_tb;
@@ -19,6 +21,10 @@ module lsl_tb;
     localparam int IN_BURSTS = 'h10;
     localparam int IN_STALL = 'h20;
     localparam int IN_BREAK_ORDER = 'h40;
+    localparam int IN_LOOKAHEAD_TUSER = 'h80;
+    localparam int AFTER_RESET = 'h100;
+    localparam int MAP_NOT_VALID = 'h200;
+    localparam int HELD_BEATS = 8;
 
     // clocks
     real period_ns = 0.941176;
@@ -138,8 +144,7 @@ module lsl_tb;
     // cycle count and core reset window
     longint cycle = 0;
     longint core_reset_release = -100;
-    longint core_reset_assert = -100;
-    int reset_epoch = 0;
+    longint core_reset_assert = 0;
 
     always @(posedge clk) begin
         cycle <= cycle + 1;
@@ -458,13 +463,10 @@ module lsl_tb;
     int source_next = 0;
     int source_step = 0;
     int source_beat = 0;
-    int source_epoch = 0;
     int source_wait = 0;
 
-    function automatic bit stream_alive(int epoch, int frame);
-        if (reset_epoch != epoch) begin
-            return 1'b0;
-        end
+    // The source does not see a core reset, so a stream in progress goes on after it.
+    function automatic bit stream_alive(int frame);
         if ((fw(frame, 12) & CUT_STREAM) != 0 && frame_ended >= frame) begin
             return 1'b0;
         end
@@ -492,15 +494,38 @@ module lsl_tb;
         return rows - 3 + step - 3 - 2 * (rows - 3);
     endfunction
 
-    int early_completion_beats = 0;
-    bit early_shown = 1'b0;
+    // Beats taken ahead of use, against the eight that each pass may hold. While
+    // the map is not valid the block may discard beats as fast as they come.
+    int ahead_beats [0:1] = '{0, 0};
+    bit ahead_shown [0:1] = '{1'b0, 1'b0};
+    bit source_interrupted = 1'b0;
+
+    function automatic int ahead_limit(int pass);
+        int beats_per_row;
+        int rows;
+        int used_rows;
+        beats_per_row = fw(source_frame, 15) & 'hFFFF;
+        rows = fw(source_frame, 15) >> 16;
+        if (source_interrupted
+                || (fw(source_frame, 12) & (IN_BREAK_ORDER | IN_LOOKAHEAD_TUSER | IN_STALL | AFTER_RESET | MAP_NOT_VALID)) != 0
+                || beats_per_row != fw(source_frame, 0) / 8 || rows != fw(source_frame, 1) / 2
+                || frame_ended >= source_frame || frame_started > source_frame) begin
+            return -1;
+        end
+        if (pass == 0) begin
+            used_rows = frame_started < source_frame ? 3 : line_now / 2 + 4;
+        end else begin
+            used_rows = frame_started < source_frame ? 0 : line_now / 2;
+        end
+        return HELD_BEATS + beats_per_row * (used_rows < rows ? used_rows : rows);
+    endfunction
 
     initial begin
         trace = $test$plusargs("trace");
     end
 
     always @(posedge clk) begin
-        source_taken <= s_axis_tvalid && s_axis_tready === 1'b1 && !in_core_reset();
+        source_taken <= s_axis_tvalid && s_axis_tready === 1'b1 && rst_n === 1'b1;
     end
 
     always @(negedge clk) begin
@@ -512,25 +537,30 @@ module lsl_tb;
         int index;
         bit ready;
         logic [63:0] data;
-        if (source_shown && (source_taken || !stream_alive(source_epoch, source_frame))) begin
+        if (source_shown && (source_taken || !stream_alive(source_frame))) begin
             if (trace && source_taken) begin
                 $display("[%0t] s_axis frame %0d tdest %0d row %0d beat %0d, video frame %0d line %0d", $time,
                          source_frame, s_axis_tdest, step_row(source_step, fw(source_frame, 15) >> 16), source_beat,
                          video_frame, line_now);
             end
-            if (source_taken && s_axis_tdest) begin
-                early_completion_beats++;
-                if (early_completion_beats > 6 && (frame_started < source_frame
-                        || (frame_started == source_frame && line_now < 2)) && !early_shown) begin
-                    early_shown = 1'b1;
-                    fail($sformatf("s_axis took %0d completion beats for frame %0d before its line 2, FIFO holds 4",
-                                   early_completion_beats, source_frame));
+            if (source_taken) begin
+                int limit;
+                ahead_beats[s_axis_tdest]++;
+                limit = ahead_limit(int'(s_axis_tdest));
+                if (limit >= 0 && ahead_beats[s_axis_tdest] > limit && !ahead_shown[s_axis_tdest]) begin
+                    ahead_shown[s_axis_tdest] = 1'b1;
+                    fail($sformatf("s_axis took %0d %s beats of frame %0d by line %0d of frame %0d, at most %0d",
+                                   ahead_beats[s_axis_tdest], s_axis_tdest ? "completion" : "look-ahead",
+                                   source_frame, line_now, frame_started, limit));
                 end
             end
             source_shown = 1'b0;
             source_beat++;
         end
-        if (source_active && !stream_alive(source_epoch, source_frame)) begin
+        if (rst_n !== 1'b1) begin
+            source_interrupted = 1'b1;
+        end
+        if (source_active && !stream_alive(source_frame)) begin
             source_active = 1'b0;
             source_shown = 1'b0;
         end
@@ -541,13 +571,13 @@ module lsl_tb;
             if (source_next < frame_total && frame_ended >= source_next - 1) begin
                 source_active = 1'b1;
                 source_frame = source_next;
-                source_epoch = reset_epoch;
                 source_step = 0;
                 source_beat = 0;
                 source_wait = 0;
                 source_stalled = 1'b0;
-                early_completion_beats = 0;
-                early_shown = 1'b0;
+                ahead_beats = '{0, 0};
+                ahead_shown = '{1'b0, 1'b0};
+                source_interrupted = 1'b0;
                 source_next++;
             end
         end
@@ -573,7 +603,8 @@ module lsl_tb;
             end else if (bank_frame[(source_frame - 1) % 2] == source_frame - 1
                          && bank_beats[(source_frame - 1) % 2] > index) begin
                 data = dram[(source_frame - 1) % 2][index];
-            end else if (frame_ended >= source_frame || next_map_frame > source_frame) begin
+            end else if (frame_ended >= source_frame || next_map_frame > source_frame
+                         || (flags & AFTER_RESET) != 0) begin
                 data = '0;
             end else begin
                 ready = 1'b0;
@@ -597,6 +628,10 @@ module lsl_tb;
                 s_axis_tuser = row == 0 && source_beat == 0;
                 s_axis_tdest = pass[0];
                 if ((flags & IN_BREAK_ORDER) != 0 && pass == 1 && row == fw(source_frame, 13) && source_beat == 0) begin
+                    s_axis_tuser = 1'b1;
+                end
+                if ((flags & IN_LOOKAHEAD_TUSER) != 0 && pass == 0 && row == fw(source_frame, 13)
+                        && source_beat == 0) begin
                     s_axis_tuser = 1'b1;
                 end
             end
@@ -692,7 +727,7 @@ module lsl_tb;
                              input string what);
         logic [31:0] value;
         reg_read(address, value);
-        if (((value ^ expected) & mask) != 0) begin
+        if (((value ^ expected) & mask) !== '0) begin
             fail($sformatf("%s: register 0x%02h read %h, expected %h (mask %h) after frame %0d",
                            what, address, value, expected, mask, frame_ended));
         end
@@ -703,7 +738,6 @@ module lsl_tb;
         #(real'($urandom % 900) / 1000.0);
         rst_n = 1'b0;
         core_reset_assert = cycle;
-        reset_epoch++;
         repeat (cycles) @(posedge clk);
         #(real'($urandom % 900) / 1000.0);
         rst_n = 1'b1;
@@ -840,8 +874,10 @@ module lsl_tb;
         end
     end
 
+    // STATS_LO and STATS_HI of a label not in use are undefined, so X is allowed there.
     always @(posedge reg_clk) begin
-        if ($realtime > 40.0 && ($isunknown(reg_ack) || (reg_ack === 1'b1 && $isunknown(reg_rdata)))) begin
+        if ($realtime > 40.0 && ($isunknown(reg_ack)
+                || (reg_ack === 1'b1 && reg_addr != 8'h14 && reg_addr != 8'h15 && $isunknown(reg_rdata)))) begin
             fail($sformatf("unknown reg_ack, or reg_rdata while reg_ack is high (address 0x%02h)", reg_addr));
         end
     end
