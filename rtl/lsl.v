@@ -37,7 +37,9 @@ module lsl #(
 
     input  wire        scan_en,
     input  wire        test_mode,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [15:0] scan_in,
+    /* verilator lint_on UNUSEDSIGNAL */
     output wire [15:0] scan_out
 );
 
@@ -316,6 +318,7 @@ module lsl #(
         .scan_en       (scan_en),
         .frame_start   (frame_start),
         .frame_abort   (short_frame),
+        .frame_end     (frame_end),
         .label_done    (label_done),
         .labels_used   (labels_used),
         .stats_idle    (stats_idle),

@@ -22,10 +22,10 @@ module lsl_map_in (
     input  wire        s_axis_tdest,
 
     input  wire        frame_start,
+    input  wire        frame_end,
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire        line_end,
     input  wire [11:0] cur_line,
-    input  wire        frame_end,
     input  wire        short_frame,
     /* verilator lint_on UNUSEDSIGNAL */
     input  wire [10:0] geom_cells,
@@ -164,6 +164,8 @@ module lsl_map_in (
     reg  [10:0] completion_row;
     reg         stream_parity;
     reg  [12:0] completion_record;
+    reg         pass_next;
+    reg         pass_current;
     wire        completion_room;
     wire        frame_parity;
 
@@ -176,14 +178,14 @@ module lsl_map_in (
         endcase
     end
 
-    // The first record of a pass waits for a frame start that has no pass
-    // yet, so that records ahead of frame_start are never matched to the old
-    // frame and a lost pass start does not shift later frames.
+    // The first record of a pass belongs to the frame of the look-ahead row 0
+    // before it. It waits while that frame has not started and is dropped
+    // with the rest of its pass once a later frame has started.
     wire        completion_first = completion_beat[53] & (completion_lane == 2'd0);
     wire        completion_row_end = completion_beat[52] & (completion_lane == 2'd3);
-    reg         completion_fresh;
-    wire        completion_issue = completion_fifo_valid & completion_room & (~completion_first | completion_fresh);
-    wire        completion_stale = completion_fifo_valid & ~completion_first & (stream_parity != frame_parity);
+    wire        pass_old = ~pass_next & ~pass_current;
+    wire        completion_stale = completion_fifo_valid & (completion_first ? pass_old : (stream_parity != frame_parity));
+    wire        completion_issue = completion_fifo_valid & completion_room & ~completion_stale & ~(completion_first & pass_next);
     wire [10:0] completion_tag = completion_first ? 11'd0 : completion_row;
     wire        completion_parity = completion_first ? frame_parity : stream_parity;
 
@@ -192,21 +194,13 @@ module lsl_map_in (
     assign completion_fifo_pop = completion_stale | (completion_issue & (completion_lane == 2'd3));
 
     always @(posedge clk) begin
-        if (rst)
-            completion_fresh <= 1'b0;
-        else if (frame_start)
-            completion_fresh <= 1'b1;
-        else if (completion_issue & completion_first)
-            completion_fresh <= 1'b0;
-    end
-
-    always @(posedge clk) begin
         if (rst) begin
             completion_lane <= 2'd0;
             completion_row <= 11'd0;
             stream_parity <= 1'b0;
         end else if (completion_stale) begin
             completion_lane <= 2'd0;
+            stream_parity <= ~frame_parity ^ frame_start;
         end else if (completion_issue) begin
             completion_lane <= completion_lane + 1'b1;
             stream_parity <= completion_parity;
@@ -244,8 +238,30 @@ module lsl_map_in (
     // Without a valid remap table every level is 0, which the gain unit also
     // takes for a row that was never written. Such beats are dropped whole,
     // because after an abandoned resolver run LA0 to LA3 would otherwise hold
-    // C0 back past the first completing row.
-    wire        ahead_drop = ahead_allowed & ~remap_valid;
+    // C0 back past the first completing row. They still keep to the rows
+    // that the gain unit would accept, so the stream is not taken further
+    // ahead than with lookups.
+    reg         ahead_between;
+    reg  [10:0] ahead_row_limit;
+
+    always @(posedge clk) begin
+        if (rst)
+            ahead_between <= 1'b1;
+        else if (frame_start)
+            ahead_between <= 1'b0;
+        else if (frame_end)
+            ahead_between <= 1'b1;
+    end
+
+    always @(posedge clk) begin
+        if (rst)
+            ahead_row_limit <= 11'd2;
+        else
+            ahead_row_limit <= ahead_between ? 11'd2 : cur_line[11:1] + 11'd3;
+    end
+
+    // Row 0 is always within the limit, which keeps the row mux out of the compare.
+    wire        ahead_drop = ahead_allowed & ~remap_valid & (ahead_first | (ahead_row <= ahead_row_limit));
     wire [2:0]  ahead_lanes_left = 3'd4 - {1'b0, ahead_lane};
     wire [10:0] ahead_beat_end = ahead_issue_col + {8'd0, ahead_lanes_left};
 
@@ -389,12 +405,16 @@ module lsl_map_in (
     // Look-ahead rows of a new frame need the remap table of the run that
     // follows the previous frame's completion. One permit is given per frame
     // boundary: when that run ends, or at frame_start if it has not ended.
+    // A permit that is still unused at frame_end is taken back. A pass that
+    // starts after the end is the next frame's, and its rows must wait for
+    // the new table.
     reg run_wait;
     reg run_seen;
     reg permit_given;
 
     wire run_end = run_wait & run_seen & ~resolver_busy;
     wire boundary_permit = (run_end | frame_start) & ~permit_given;
+    wire ahead_start = (ahead_issue | ahead_drop) & ahead_first;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -420,37 +440,65 @@ module lsl_map_in (
 
             if (boundary_permit)
                 ahead_permit <= 1'b1;
-            else if ((ahead_issue | ahead_drop) & ahead_first)
+            else if (ahead_start | frame_end)
                 ahead_permit <= 1'b0;
+        end
+    end
+
+    // frame of the pass in progress
+    // A row 0 taken on a permit from the run end or the reset belongs to the
+    // frame that starts next. One taken in the cycle of a frame start, or on
+    // that frame start's own permit, belongs to the new frame.
+    always @(posedge clk) begin
+        if (rst) begin
+            pass_next <= 1'b0;
+            pass_current <= 1'b0;
+        end else if (ahead_start) begin
+            pass_next <= permit_given & ~frame_start;
+            pass_current <= ~permit_given | frame_start;
+        end else if (frame_start) begin
+            pass_next <= 1'b0;
+            pass_current <= pass_next;
         end
     end
 
     // errors and map-valid
     // While the map is not valid every record is ignored, so a missing
     // record or a break in the order can not damage this frame's map. Such
-    // errors are therefore neither reported as underruns nor held against
-    // the frame, which after a reset or an order error would otherwise keep
-    // the map invalid for one more frame.
+    // errors are therefore neither reported nor held against the frame,
+    // which after a reset or an order error would otherwise keep the map
+    // invalid for one more frame.
     reg input_error;
+    reg map_whole;
 
     wire underrun = underrun_event & map_valid;
-    wire map_clear = size_change | underrun | order_error | out_drop_frame;
+
+    // A frame start that cuts the last row's completion off leaves that
+    // frame's map incomplete, so the map is not valid for the new frame.
+    wire map_cut = frame_start & ~map_whole;
+    wire map_clear = size_change | underrun | order_error | out_drop_frame | map_cut;
     wire map_set = completion_done & frame_same_size & ~input_error;
 
     always @(posedge clk) begin
         if (rst) begin
             input_error <= 1'b0;
+            map_whole <= 1'b0;
             map_valid <= 1'b0;
             in_underrun <= 1'b0;
             in_order <= 1'b0;
         end else begin
             in_underrun <= underrun;
-            in_order <= order_error;
+            in_order <= order_error & map_valid;
 
             if (frame_start)
                 input_error <= 1'b0;
             else if ((miss_event | order_error) & map_valid)
                 input_error <= 1'b1;
+
+            if (frame_start)
+                map_whole <= 1'b0;
+            else if (completion_done)
+                map_whole <= 1'b1;
 
             if (map_clear)
                 map_valid <= 1'b0;

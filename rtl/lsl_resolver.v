@@ -12,6 +12,7 @@ module lsl_resolver (
 
     input  wire        frame_start,
     input  wire        frame_abort,
+    input  wire        frame_end,
     input  wire        label_done,
     input  wire [9:0]  labels_used,
     input  wire        stats_idle,
@@ -71,6 +72,7 @@ module lsl_resolver (
     reg [2:0]  state;
     reg [9:0]  last_label;
     reg        run_done;
+    reg        run_pending;
 
     // run state, on the gated clock
     reg [63:0] valid;
@@ -123,14 +125,16 @@ module lsl_resolver (
 
     lsl_clock_gate u_run_gate (
         .clk        (clk),
-        .enable     (resolver_busy | label_done | rst),
+        .enable     (resolver_busy | label_done | abandon | rst),
         .test_enable(scan_en),
         .gated_clk  (run_clk)
     );
 
     // A frame start abandons a run that is waiting or running, and also
-    // one whose label_done arrives in the same cycle.
-    assign abandon = (frame_start | frame_abort) & (resolver_busy | label_done);
+    // one whose label_done arrives in the same cycle. A run is already owed
+    // from frame_end on, so a frame start that cuts off the last row's
+    // completion or its flatten abandons it too.
+    assign abandon = (frame_start | frame_abort) & (run_pending | resolver_busy | label_done);
     assign start_run = (state == IDLE) & label_done & ~frame_start & ~frame_abort;
 
     // fold
@@ -297,11 +301,19 @@ module lsl_resolver (
             last_label <= 10'd0;
             remap_valid <= 1'b0;
             run_done <= 1'b0;
+            run_pending <= 1'b0;
             short_vblank <= 1'b0;
             object_exhaust <= 1'b0;
         end else begin
             short_vblank <= abandon;
             object_exhaust <= decide & big_enough & ~vote_usable & ~free_any;
+
+            if (frame_start | frame_abort)
+                run_pending <= 1'b0;
+            else if (frame_end)
+                run_pending <= 1'b1;
+            else if (start_run)
+                run_pending <= 1'b0;
 
             if (frame_start | frame_abort) begin
                 run_done <= 1'b0;
