@@ -411,9 +411,17 @@ ended, or until the next frame start. While the remap table is not valid,
 look-ahead beats are consumed without lookups and their rows are never
 written, so the gain unit gives them level 0.
 
+A pass belongs to the frame whose permit took its row 0: a row 0 taken
+after the resolver run, in blanking, belongs to the frame that starts next,
+and one taken after a frame start belongs to that frame. A permit that no
+row 0 used is withdrawn at the frame end. A source that is later than the
+blanking rules allow can therefore shift its passes by one frame without an
+error.
+
 After a core reset the stream is followed from the first frame start, and
 beats before it are discarded without an error. The stream of that first
-frame may carry anything or nothing.
+frame may carry anything or nothing, and the pass of the frame after it is
+lost, which is harmless because the map is not valid in either frame.
 
 Errors
 ~~~~~~
@@ -451,8 +459,9 @@ used. While it is clear, records are consumed but give level 0, count 0 and
 no vote, and missing records or order errors are neither reported nor held
 against the frame, because the frame does not depend on them. It is
 cleared by a core reset, by a size change (at the moment it is seen), by an
-input stream error while it is set, and by a dropped output beat. It is set at the end of a
-frame's completion only if that frame had the same size as the one before
+input stream error while it is set, by a dropped output beat, and by a
+frame start that cuts off the last row's completion. It is set at the end of
+a frame's completion only if that frame had the same size as the one before
 it and wrote its whole map without a drop or an input error. So a damaged
 map is ignored for the whole of the next frame, and after a reset or a size
 change the map is used from the third frame on. A width change is seen at

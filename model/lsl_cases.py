@@ -541,10 +541,18 @@ def regport():
     case.expect(0x00)
     case.write(0x02, 0x44)
     case.expect(0x02)
-    for step in range(48):
-        delay_ps = 4000 + step * 1330
-        data = 0x80 | step
-        case.op(OP_RACE, 0x02 | (32 << 8), data, delay_ps)
+
+    # core reset from before the sampling edge to past reg_ack, at four reg_clk phases against clk
+    # Eight points in each reg_clk period keep the reset at least 200 ps from a reg_clk edge.
+    index = 0
+    for phase in range(4):
+        for edge in range(-1, 6):
+            for point in range(8):
+                delay_ps = 4000 * edge + 200 + 450 * point + 100 * phase
+                if delay_ps < -1500:
+                    continue
+                case.op(OP_RACE, 0x02 | (32 << 8), 0x80 | (index & 0x7F), (phase << 28) | (delay_ps & 0xFFFFFFF))
+                index += 1
     case.block.core_reset()
     case.op(OP_ACK_RESET, 0x02 | (32 << 8), 0x5A)
     case.op(OP_ACK_RESET, 0x07 | (8 << 8), 0x3)

@@ -647,17 +647,59 @@ module lsl_tb;
     end
 
     // register port
+    // Edges are counted from the reg_clk edge that first samples reg_req high
+    // (edge 0). Core resets are placed by the edges that passed before them.
+    int reg_edge = 0;
+    int sample_edge = 0;
+    int low_edge = 0;
+    int reset_edge = -1;
+    int ack_latency = 0;
+    int memory_read_edges = 0;
+    bit request_seen = 1'b0;
     realtime reg_ack_rise_time = 0;
     bit reg_ack_seen = 1'b0;
 
+    always @(posedge reg_clk) begin
+        reg_edge++;
+        if (reg_req === 1'b1 && !request_seen) begin
+            request_seen = 1'b1;
+            sample_edge = reg_edge;
+            reset_edge = rst_n ? -1 : 0;
+        end else if (reg_req !== 1'b1 && request_seen) begin
+            request_seen = 1'b0;
+            low_edge = reg_edge;
+        end
+    end
+
+    always @(negedge rst_n) begin
+        if (request_seen && reg_ack !== 1'b1 && reset_edge < 0) begin
+            reset_edge = reg_edge - sample_edge;
+        end
+    end
+
+    // A read of OBJECT_DATA or STATS_* may wait up to one line for the memory.
+    function automatic int latency_limit();
+        if (reg_we === 1'b0 && (reg_addr == 8'h12 || reg_addr == 8'h14 || reg_addr == 8'h15)) begin
+            return 6 + memory_read_edges;
+        end
+        return 6;
+    endfunction
+
     always @(posedge reg_ack) begin
         if (trace) begin
-            $display("[%0t] reg_ack rises, rst_n %b, reg_req %b", $time, rst_n, reg_req);
+            $display("[%0t] reg_ack rises, rst_n %b, reg_req %b, edge %0d after sampling, reset at edge %0d",
+                     $time, rst_n, reg_req, reg_edge - sample_edge, reset_edge);
         end
         reg_ack_rise_time = $realtime;
         reg_ack_seen = 1'b1;
-        if (!rst_n) begin
-            fail("reg_ack rose in core reset");
+        ack_latency = reg_edge - sample_edge;
+        if (!rst_n && (reset_edge < 3 || ack_latency < 5 || ack_latency > 6)) begin
+            fail($sformatf("reg_ack rose in core reset (edge %0d after sampling, reset after edge %0d)",
+                           ack_latency, reset_edge));
+        end
+        if (rst_n && reset_edge < 0 && (ack_latency < 5 || ack_latency > latency_limit())) begin
+            fail($sformatf("reg_ack rose on edge %0d after sampling, expected 5 to %0d (reg_we %b, reg_addr 0x%02h)",
+                           ack_latency, latency_limit(), reg_we, reg_addr));
         end
         if (!reg_rst_n) begin
             fail("reg_ack rose in register-port reset");
@@ -679,6 +721,9 @@ module lsl_tb;
         end
         if (reg_req === 1'b1 && reg_rst_n === 1'b1) begin
             fail("reg_ack fell while reg_req was high");
+        end
+        if (reg_rst_n === 1'b1 && !request_seen && reg_edge - low_edge != 1) begin
+            fail($sformatf("reg_ack fell on edge %0d after reg_req was sampled low, expected 1", reg_edge - low_edge));
         end
     end
 
@@ -746,28 +791,51 @@ module lsl_tb;
         raw_until_fs = 1'b1;
     endtask
 
+    // Core reset against a write, placed at delay_ps after the sampling edge.
+    // Before edge 3 the write must be served after the reset, after edge 4 it
+    // completes and the reset clears it, and between them either may happen.
+    int race_window_completed = 0;
+    int race_window_served = 0;
+
     task automatic race(input logic [7:0] address, input logic [31:0] fallback, input logic [31:0] data,
-                        input int delay_ps);
-        realtime asserted;
-        realtime rise;
+                        input int delay_ps, input int phase);
+        realtime sampling;
+        realtime offset;
+        realtime released;
         logic [31:0] value;
+        int tries;
+        int sampling_edge;
+        int reset_after;
         int waited;
+        bit completed;
+        string where;
+
+        // sampling edge in the wanted quarter of the clk period
+        tries = 0;
+        do begin
+            @(negedge reg_clk);
+            sampling = $realtime + 2.0;
+            offset = sampling - period_ns / 2.0;
+            offset = offset - period_ns * $floor(offset / period_ns);
+            tries++;
+        end while (int'($floor(4.0 * offset / period_ns)) != phase && tries < 16);
+
         reg_ack_seen = 1'b0;
-        @(negedge reg_clk);
         reg_req = 1'b1;
         reg_we = 1'b1;
         reg_addr = address;
         reg_wdata = data;
-        #0.01;
+        sampling_edge = reg_edge + 1;
         fork
             begin
-                #(real'(delay_ps) / 1000.0);
+                #(2.0 + real'(delay_ps) / 1000.0);
                 rst_n = 1'b0;
-                asserted = $realtime;
+                reset_after = reg_edge - sampling_edge;
                 core_reset_assert = cycle;
                 repeat (12) @(posedge clk);
                 #0.3;
                 rst_n = 1'b1;
+                released = $realtime;
                 core_reset_release = cycle;
             end
             begin
@@ -778,10 +846,12 @@ module lsl_tb;
                 end
             end
         join
+        where = $sformatf("race %0d ps after sampling, phase %0d, reset %0d edges after sampling", delay_ps, phase,
+                          reset_after);
         if (!reg_ack_seen) begin
-            fail($sformatf("race %0d ps: no reg_ack", delay_ps));
+            fail($sformatf("%s: no reg_ack", where));
         end
-        rise = reg_ack_rise_time;
+        completed = reg_ack_rise_time < released;
         @(negedge reg_clk);
         reg_req = 1'b0;
         waited = 0;
@@ -790,14 +860,26 @@ module lsl_tb;
             waited++;
         end while (reg_ack !== 1'b0 && waited < 20000);
         reg_read(address, value);
-        if (rise < asserted) begin
-            if (value != fallback) begin
-                fail($sformatf("race %0d ps: acknowledged before the reset, read %h, expected reset value %h",
-                               delay_ps, value, fallback));
+
+        // outcome by the edge before the reset
+        if (reset_after <= 2 && completed) begin
+            fail($sformatf("%s: reg_ack rose in the reset, read %h, expected the write served after it", where,
+                           value));
+        end else if (reset_after >= 4 && !completed) begin
+            fail($sformatf("%s: reg_ack stayed low in the reset, read %h, expected the access to complete", where,
+                           value));
+        end else if (completed && value != fallback) begin
+            fail($sformatf("%s: access completed and repeated, read %h, expected reset value %h", where, value,
+                           fallback));
+        end else if (!completed && value != data) begin
+            fail($sformatf("%s: write served after the reset reads %h, expected %h", where, value, data));
+        end
+        if (reset_after == 3) begin
+            if (completed) begin
+                race_window_completed++;
+            end else begin
+                race_window_served++;
             end
-        end else if (value != data) begin
-            fail($sformatf("race %0d ps: reg_ack rose %0.3f ns after the reset began, read %h, expected %h",
-                           delay_ps, rise - asserted, value, data));
         end
     endtask
 
@@ -917,6 +999,13 @@ module lsl_tb;
         rst_n = 1'b1;
         core_reset_release = cycle;
         frame_total = int'(limits[1]);
+        for (int f = 0; f < frame_total; f++) begin
+            int line_edges;
+            line_edges = int'($ceil(real'(fw(f, 0) / 2 + fw(f, 2)) * period_ns / 4.0));
+            if (line_edges > memory_read_edges) begin
+                memory_read_edges = line_edges;
+            end
+        end
         repeat (4) @(posedge clk);
 
         pc = 0;
@@ -974,7 +1063,7 @@ module lsl_tb;
                              skipped ? "resolver abandoned, frame undimmed" : "frame dimmed as the model");
                 end
                 'h0B: wait (frame_started > int'(a) || (frame_started == int'(a) && line_now >= int'(b)));
-                'h0C: race(a[7:0], {8'h0, a[31:8]}, b, int'(c));
+                'h0C: race(a[7:0], {8'h0, a[31:8]}, b, int'($signed(c[27:0])), int'(c[31:28]));
                 'h0D: ack_then_reset(a[7:0], {8'h0, a[31:8]}, b);
                 'h0E: reg_write(8'h08, 32'h3F);
                 default: fail($sformatf("unknown program operation %h", op));
@@ -1008,6 +1097,10 @@ module lsl_tb;
             if (first_vo_fs >= 0) begin
                 $display("FIGURE pixel_latency_cycles %0d", first_vo_fs - first_vi_fs);
             end
+        end
+        if (race_window_completed + race_window_served > 0) begin
+            $display("races with the reset between edges 3 and 4: %0d completed, %0d served after the reset",
+                     race_window_completed, race_window_served);
         end
         $display("FIGURE cycles %0d", cycle);
         if (errors == 0) begin
