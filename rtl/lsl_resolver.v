@@ -526,8 +526,11 @@ module lsl_resolver (
         if (remap_active & (step == 4'd2)) begin
             parents <= {uf_rdata[56:48], uf_rdata[40:32], uf_rdata[24:16], uf_rdata[8:0]};
         end
+        // Entries arrive in slot order and shift in from the top. A write
+        // at a variable 7-bit offset is avoided because its synthesized form
+        // selects below bit 0, which simulators do not read alike.
         if (remap_active & (step >= 4'd5) & (step <= 4'd8)) begin
-            remap_entries[7*arrive_slot +: 7] <= arrive_used ? root_object : 7'd0;
+            remap_entries <= {(arrive_used ? root_object : 7'd0), remap_entries[27:7]};
         end
     end
 

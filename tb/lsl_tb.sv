@@ -264,7 +264,7 @@ module lsl_tb;
         logic        raw;
     } beat_t;
 
-    beat_t history [0:6];
+    beat_t history [0:6] = '{default: '0};
     bit raw_until_fs = 1'b0;
     longint unsigned line_hash = 0;
     bit line_input_equal = 1'b1;
