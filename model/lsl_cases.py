@@ -355,6 +355,11 @@ def label_masks():
     for density in (0.45, 0.55, 0.62, 0.75):
         mask = np.array([[generator.random() < density for _ in range(columns)] for _ in range(rows)])
         masks.append(("random%d" % int(density * 100), mask))
+
+    # Here a queued pair meets two different roots, so the flatten ends with its rewrite pass.
+    generator = random.Random(12)
+    mask = np.array([[generator.random() < 0.68 for _ in range(columns)] for _ in range(rows)])
+    masks.append(("joined", mask))
     return masks
 
 
@@ -393,7 +398,7 @@ def labels():
 
 
 def gaps():
-    case = Case("gaps", "cells with one-, two- and three-cell gaps under one upper run")
+    case = Case("gaps", "gaps under one upper run, vote folds and edge thresholds near small gradients")
     width, height = 128, 32
     rows, columns = height // 2, width // 2
     picture = background(width, height) + [(0, 0, width, height, 2, 0, 0)]
@@ -425,6 +430,50 @@ def gaps():
     case.write(0x13, result.labels.next_label)
     case.expect(0x14, 0, 0)
     case.expect(0x15, 0, 0)
+
+    # folds of two arms that vote for different objects
+    blocks = np.zeros((rows, columns), dtype=bool)
+    for block in range(8):
+        blocks[1:4, 2 + 7 * block:5 + 7 * block] = True
+    placed = case.run_frame(width, height, picture, override=mask_records(blocks))
+    block_label = [int(placed.labels.labels[1, 2 + 7 * block]) for block in range(8)]
+    case.expect_objects()
+
+    # Each U has its left arm (the root) and right arm (the child) voting with
+    # the given number of cells, so the fold sees the child ahead, the root
+    # ahead, a tie and one shared candidate.
+    arms = [(3, 9), (9, 3), (5, 5), (4, 6)]
+    candidates = [(0, 1), (2, 3), (4, 5), (6, 6)]
+    mask = np.zeros((rows, columns), dtype=bool)
+    voted = np.zeros((rows, columns), dtype=np.int64)
+    for shape, ((left_votes, right_votes), (left_block, right_block)) in enumerate(zip(arms, candidates)):
+        left = 2 + 15 * shape
+        right = left + 10
+        mask[1:13, left] = True
+        mask[1:13, right] = True
+        mask[13, left:right + 1] = True
+        voted[1:1 + left_votes, left] = block_label[left_block]
+        voted[1:1 + right_votes, right] = block_label[right_block]
+
+    # A bar on the right border gives each row a lone last cell, followed by blanking.
+    mask[1:13, columns - 1] = True
+    folded = case.run_frame(width, height, picture, override=mask_records(mask, voted))
+    for shape in range(len(arms)):
+        left_label, right_label = (int(folded.labels.labels[1, 2 + 15 * shape + offset]) for offset in (0, 10))
+        if folded.labels.parent[right_label] != left_label:
+            case.notes.append("gaps: the right arm of U %d is not folded into the left one" % shape)
+    case.expect_stats(range(1, folded.labels.next_label))
+    case.expect_objects()
+    case.expect_counters()
+
+    # Thresholds just above flat areas and gentle slopes, where one bit of a
+    # luma value or of a gradient moves a cell across the edge decision.
+    for threshold, scene in ((8, background(width, height) + logo(40, 4, 24)),
+                             (1, [(0, 0, width, height, 2, 0, 0)]),
+                             (3, [(0, 0, width, height, 2, 0, 0)])):
+        case.configure(edge_threshold=threshold)
+        case.run_frame(width, height, scene)
+    case.expect_counters()
     return case
 
 
