@@ -570,6 +570,24 @@ the chains are stitched in the layout. Clock gates (``lsl_clock_gate``,
 test enable on ``scan_en``) sit on the resolver, the statistics pipeline,
 the flatten engine, the row pack registers and the register file.
 
+Both modes are constrained in ps and fF, one file each. The two clocks have
+no fixed phase, so every path between them is bounded to one period of the
+faster clock of the mode (941 ps in function, 10 ns in shift) with
+``set_max_delay -ignore_clock_latency``, and its hold check is cut. This is
+safe because every such path ends in a synchronizer or carries held data that
+a synchronized level qualifies. ``rst_n`` and ``reg_rst_n`` are asynchronous
+inputs and carry no input delay. They are bounded to one period of their own
+clock in the same way, which also covers the test bypass in shift, where
+``rst_n`` reaches the flops of both clocks. Every other port is timed from
+the mean clock arrival at the registers with the budget of its interface.
+
+The chains are stitched by location after global placement. The ``clk``
+flops are cut into 15 strips of equal count from west to east, and each strip
+is ordered row by row in alternating direction from the south. ASAP7's scan
+flop has only an inverted output, so every flop inverts the chain, and a
+pattern must be loaded with the polarity of its position. A chain whose last
+flop samples the other clock is rotated until it does not.
+
 Floorplan
 ---------
 
@@ -594,6 +612,54 @@ root at the south centre. The power grid uses the M1 and M2 rails, vertical
 M5 straps (which cross the macros' M4 supply pins), horizontal M6, and a top
 mesh of M8 and M9 with the supply pins on M9; layers are joined only where
 they cross. Signals route on M1 to M7.
+
+The outline is derived from the first synthesis with the default feather
+height: 5,468 um2 of standard cells after the scan flops are put in, and
+11,604 um2 of macros. At 56% that asks for a core of 30,490 um2, which at
+1.6:1 is 220.86 x 137.97 um (4,090 sites by 511 rows). The die adds 1.08 um
+on every side, so it is 223.02 x 140.13 um. The macro columns are
+142.12 um wide together, which leaves five streets of 15.71 um, just over
+the 15 um that a street needs.
+
+The macro band starts one M4 track (0.048 um) below the top of the core,
+because the macro pins are snapped to their tracks and would otherwise stick
+out of the core. ``u_objects`` is centred on S4, 2 um below the band. Rows are
+cut 2 um around every macro.
+
+========================= ======= ==========================================
+ports                     edge    where
+========================= ======= ==========================================
+``vi_*``                  west    south band, below the macros
+``vo_*``                  east    south band, below the macros
+``m_axis_*``              north   over S3, above the map writer
+``s_axis_*``              north   over S4, above the map reader
+``scan_in``, ``scan_en``, south   west of the centre
+``test_mode``, ``rst_n``
+``clk``                   south   centre
+``reg_*``                 south   east of the centre
+``scan_out``              south   east end
+========================= ======= ==========================================
+
+======= ============ ====== ======= ================================
+layer   direction    width  pitch   joined to
+======= ============ ====== ======= ================================
+M1, M2  rails        0.018  0.54    each other, M5
+M5      vertical     0.12   5.4     M2, M6, macro M4 supply pins
+M6      horizontal   0.288  5.4     M5, M9 through stacked vias
+M8      horizontal   1.6    21.6    M9
+M9      vertical     1.6    21.6    M6, M8; supply pins
+======= ============ ====== ======= ================================
+
+Vias from M6 to M9 and from M8 to M9 use a cut pitch of 0.114 um, because
+the default via arrays break the via spacing rules there. No grid wire is on
+M7, which is left to signals.
+
+Spare cells for the border change stand beside the statistics banks, the
+resolver, the gain unit and the register file: four NAND2, four NOR2, two
+each of INV, AOI22, OAI22, XOR2 and BUF, and four scan flops per group, all
+with their inputs on a tie-low cell. The gates are kept from repair; the flops
+are clocked by ``clk`` and left free, because a kept flop stops the clock tree
+builder.
 
 Border change
 -------------
