@@ -1,0 +1,38 @@
+# Simulator commands for the lsl testbench: Verilator build and runs, Poppy run.
+# Included from the Makefile; run from the repository root.
+
+BENCH_DIR ?= build/bench
+BENCH_TESTS ?= $(shell python3 -c 'import json; print(" ".join(a.split("=", 1)[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+CLK_PERIOD_NS ?= 0.941176
+CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+POPPY_TEST ?= resets
+POPPY_SEED ?= 1
+
+.PHONY: bench-cases bench-build bench bench-poppy
+
+bench-cases:
+	cd model && python3 lsl_cases.py
+
+$(BENCH_DIR)/obj/Vlsl_tb: $(BENCH_RTL) $(BENCH_FILES)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ns/1ps \
+	    --top-module lsl_tb -Mdir $(BENCH_DIR)/obj -j 4 -Irtl $(BENCH_RTL) -v $(CELL_MODELS) $(BENCH_FILES)
+
+bench-build: $(BENCH_DIR)/obj/Vlsl_tb
+
+bench: $(BENCH_DIR)/obj/Vlsl_tb
+	@status=0; for test in $(BENCH_TESTS); do \
+	    start=$$(date +%s.%N); \
+	    $(BENCH_DIR)/obj/Vlsl_tb +test=$$test +period_ns=$(CLK_PERIOD_NS) > $(BENCH_DIR)/$$test.log 2>&1; \
+	    end=$$(date +%s.%N); \
+	    verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/$$test.log | tail -1); \
+	    printf '%-10s %-11s %6.1f s\n' $$test "$${verdict:-no verdict}" $$(echo "$$end - $$start" | bc); \
+	    [ "$$verdict" = "BENCH PASS" ] || status=1; \
+	done; exit $$status
+
+# Four-state run: macros and registers start unknown, so an X on an output fails the run.
+bench-poppy:
+	poppy sim --timescale 1ns/1ps --top lsl_tb --seed $(POPPY_SEED) -Irtl $(BENCH_RTL) -v $(CELL_MODELS) $(BENCH_FILES) \
+	    +test=$(POPPY_TEST) +period_ns=$(CLK_PERIOD_NS) | tee $(BENCH_DIR)/poppy_$(POPPY_TEST).log
+	grep -qx 'BENCH PASS' $(BENCH_DIR)/poppy_$(POPPY_TEST).log
