@@ -72,10 +72,16 @@ proc output_sink {name} {
     return $bterm
 }
 
+# The first stage of every synchronizer is named stage1. Its input is
+# asynchronous, so a chain must not end on it.
+proc synchronizer_input {inst} {
+    return [string match {*stage1*} [$inst getName]]
+}
+
 proc stitch {index flops clock} {
     set block [ord::get_db_block]
     set tries [llength $flops]
-    while {$tries > 0 && [from_other_clock [lindex $flops end] $clock]} {
+    while {$tries > 0 && ([from_other_clock [lindex $flops end] $clock] || [synchronizer_input [lindex $flops end]])} {
         set flops [linsert [lrange $flops 0 end-1] 0 [lindex $flops end]]
         incr tries -1
     }
