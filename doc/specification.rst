@@ -673,7 +673,7 @@ change is applied as an ECO on the routed base and does the following:
 * every update ORs the cell's border mark into bit 63, even when the count
   has saturated, and every fold ORs bit 63 of both entries into the root,
   whichever entry is kept (a 1,200 x 60 cell ticker on the bottom edge
-  saturates in its 28th row and has its only border cells in its 60th);
+  saturates in its second row and has its only border cells in its 60th);
 * the resolver copies bit 63 of a root into bit 25 of its object;
 * a new bit ``CONTROL[1]`` (``BORDER_KEEP``) makes the look-ahead lookup give
   level 0 for an object with bit 25 set.

@@ -58,17 +58,37 @@ puts "Macro band: columns [format %.2f $macro_width] um, five streets of [format
 # place_macro puts the M4 pins on their tracks and may move a macro up by
 # part of a track, so the band starts one M4 pitch below the core edge.
 set band_top [expr {$core_ury - 0.048}]
+
+# A column with its pins on the west edge is moved west by less than one M5
+# pitch, so that the nearest M5 track runs 2 nm outside the pin edge. Where a
+# track crossed the 24 nm pins, the router reached them by vias whose M4
+# enclosure came too close to the macro's M4 obstruction. The columns east of
+# it move with it, because a sliver between two macros breaks M4 spacing.
+set m5_grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M5]]
+lassign [$m5_grid getGridPatternX 0] m5_origin m5_count m5_pitch
+
+# Stacked macros stand two M4 pitches apart. Abutted, the router left a
+# spacing fault between a pin wire and the lower macro at the seam.
+set stack_gap 0.096
+
 set x $core_llx
 foreach {street west east} $streets {
     foreach column [list $west $east] orient {MY R0} {
         set y $band_top
+        set column_x $x
+        if {$orient eq "R0"} {
+            set edge [expr {round($x * $dbu)}]
+            set shift [expr {($edge - $m5_origin - 2) % $m5_pitch}]
+            set column_x [expr {($edge - $shift) / double($dbu)}]
+        }
         foreach name $column {
             set inst [find_macro $name]
             lassign [size_um $inst] width height
             set y [expr {$y - $height}]
-            place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+            place_macro -macro_name [$inst getName] -location [list $column_x $y] -orientation $orient
+            set y [expr {$y - $stack_gap}]
         }
-        set x [expr {$x + [dict get $column_width $column]}]
+        set x [expr {$column_x + [dict get $column_width $column]}]
         if {$orient eq "MY"} {
             dict set street_span $street [list $x [expr {$x + $street_width}]]
             set x [expr {$x + $street_width}]

@@ -1,0 +1,6 @@
+# Before the final report: resistance of the top mesh
+
+# The platform gives M8 and M9 no resistance, which stops the drop analysis
+# of the final report. The values are those of the extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

@@ -1,0 +1,29 @@
+Runs
+====
+
+Each row is one run of the layout flow from the placed database onwards.
+Setup and hold slacks are the worst over both corners; up to global route
+they come from the flow's own estimates after its repair, and from the
+sign-off's extracted timing where a sign-off run followed. Overflow is in
+global-route tracks, and the DRC count is the router's markers after detailed
+routing. Area is the standard-cell area and the utilization of the core with
+the macros.
+
+===== =============== ========= ======= ======== ======== ======= ================
+run   stage reached   WNS (ps)  TNS     hold     overflow DRC     area
+                                (ps)    (ps)
+===== =============== ========= ======= ======== ======== ======= ================
+R01   detailed route  +33.6     0       +15.0    0        631     18,138 um2, 60%
+R02   detailed route  +29.0     0       +15.0    0        28      18,108 um2, 59%
+R03   detailed route  +23.0     0       +14.9    0        2       18,095 um2, 59%
+R04   GDS, sign-off   see R04   0       see R04  3        0       18,112 um2, 59%
+===== =============== ========= ======= ======== ======== ======= ================
+
+Records
+-------
+
+* R01: ``r01_first_route.rst``, the first route and the pin-access faults at
+  the regfile columns
+* R02: ``r02_pin_edges.rst``, macro pin edges on the M5 grid
+* R03: ``r03_router_passes.rst``, further router passes and the stacked seams
+* R04: ``r04_first_signoff.rst``, the first whole sign-off run
