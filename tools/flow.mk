@@ -14,6 +14,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(FLOW_THREADS) \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*" \
 	SKIP_REPORT_METRICS=1 \
+	CTS_ARGS="$(CTS_ARGS)" \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 # Synthesis
@@ -40,6 +41,33 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb
 	rm -f $(RESULTS)/3_*
 	$(ORFS) place
 
+# Clock tree, skew bounded so that port registers stay near the mean arrival,
+# and leaf clusters kept small so that routed leaves meet the clock slew limit
+CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 25 \
+	-sink_clustering_size 24 -sink_clustering_max_diameter 15
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts_post.tcl
+	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	$(ORFS) cts
+
+# Global route, with repair against its parasitics
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
+	$(ORFS) grt
+
+# Detailed route and fill cells
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/route_post.tcl
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
+	$(ORFS) route
+
+# Final database, DEF, netlist and report
+$(RESULTS)/6_final.def: $(RESULTS)/5_route.odb flow/final_pre.tcl
+	rm -f $(RESULTS)/6_*
+	$(ORFS) do-finish
+
+# GDS, streamed with the platform's layer map, cells kept as instances
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+	$(ORFS) do-gds
+
 %.def: %.odb
 	echo 'read_db $<; write_def $@' > $@.tcl
 	$(PNR_EXE) -exit $@.tcl > $@.log 2>&1 || (cat $@.log; exit 1)
@@ -49,28 +77,56 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb
 	echo 'read_db $<; write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $@' > $@.tcl
 	$(PNR_EXE) -exit $@.tcl > $@.log 2>&1 || (cat $@.log; exit 1)
 
-# The placed netlist without the scan outputs, which the RTL ties low, and
+# A layout netlist without the scan outputs, which the RTL ties low, and
 # without the spare cells, which drive nothing
-$(RESULTS)/3_place_func.v: $(RESULTS)/3_place.odb
+$(RESULTS)/%_func.v: $(RESULTS)/%.odb
 	echo 'read_db $<; set block [ord::get_db_block]; foreach port [$$block getBTerms] { if {[string match scan_out* [$$port getName]]} { odb::dbBTerm_destroy $$port } }; foreach inst [$$block getInsts] { if {[string match spare_* [$$inst getName]]} { $$inst setDoNotTouch 0; odb::dbInst_destroy $$inst } }; write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $@' > $@.tcl
 	$(PNR_EXE) -exit $@.tcl > $@.log 2>&1 || (cat $@.log; exit 1)
 
-# Equivalence of the placed netlist with the RTL. The checker refuses links
-# and inputs in its own folder, so it runs in the real build folder with
-# its inputs one level down.
-EQ_DIR = $(realpath $(CURDIR)/build)/flow/eqcheck
+# Equivalence with the RTL, of the placed netlist unless EQ_NETLIST names
+# another (make equivalence-run EQ_NETLIST=.../6_final_func.v EQ_NAME=final)
+EQ_NETLIST ?= $(RESULTS)/3_place_func.v
+EQ_NAME ?= placed
+EQ_BUILD := $(CURDIR)/build/equiv
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 REF_LIBS := $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
 	$(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeram7_64x28,$(LIB_DIR)/$(macro).lib)
-equivalence-run: $(RESULTS)/3_place_func.v
-	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	gatesyn ref --top lsl --remove-port scan_out -o $(EQ_DIR)/in/ref.v $(foreach lib,$(REF_LIBS),--lib $(lib)) \
-		--findings $(EQ_DIR)/in/ref.findings $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
-		|| (cat $(EQ_DIR)/ref.log; exit 1)
-	cp $< $(EQ_DIR)/in/placed.v
-	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
-	sed -e 's|@LIB_DIR@|$(FLOW_HOME)/platforms/asap7/lib/NLDM|g' tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
-	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -20 eqcheck.log; exit $$status
+
+# Reference of the RTL, without the scan outputs
+$(EQ_BUILD)/ref/ref.v: $(RTL_FILES) design.json
+	rm -rf $(@D) && mkdir -p $(@D)
+	gatesyn ref --top lsl -G FEATHER_ROWS=$(FEATHER_ROWS) --remove-port scan_out -o $@ \
+		$(foreach lib,$(REF_LIBS),--lib $(lib)) --findings $(@D)/ref.findings $(RTL_FILES) \
+		> $(@D)/ref.log 2>&1 || (cat $(@D)/ref.log; exit 1)
+
+# The checker refuses links and inputs in its own folder, so a job runs in
+# the real folder build/equiv/NAME with its inputs one level down.
+# Arguments: job name, netlist. Leaves the exit code in $$status.
+define run_equivalence
+	set -e; run=$$(realpath $(EQ_BUILD))/$(1); \
+	rm -rf $$run; mkdir -p $$run/in; \
+	cp $(EQ_BUILD)/ref/ref.v $(EQ_BUILD)/ref/ref.v.boxes $$run/in/; \
+	cp $(2) $$run/in/netlist.v; \
+	cp -r $(SYNTH_DIR)/stages $$run/in/stages; \
+	sed -e 's|@LIB_DIR@|$(LIB_DIR)|g' tools/eqcheck.yaml > $$run/job.yaml; \
+	cd $$run; status=0; \
+	eqcheck --config job.yaml > eqcheck.log 2>&1 || status=$$?; \
+	grep -E "Verdict|diagnosis" eqcheck.log || tail -20 eqcheck.log; \
+	echo "eqcheck exit $$status, $$SECONDS s"
+endef
+
+equivalence-run: $(EQ_NETLIST) $(EQ_BUILD)/ref/ref.v
+	$(call run_equivalence,$(EQ_NAME),$(EQ_NETLIST)); exit $$status
+
+# The same job on a copy of the netlist whose m_axis_tvalid port buffer is
+# an inverter. Only a finding of inequality (exit 1) passes. A deeper fault,
+# such as a NAND2 made a NOR2, ends as no answer (exit 2) within the budget.
+equivalence-fault: $(EQ_NETLIST) $(EQ_BUILD)/ref/ref.v
+	mkdir -p $(EQ_BUILD)/fault_netlist
+	perl -0pe 's/\bBUFx\d+f?_ASAP7_75t_(\w+)( \S+ \(\.A\(\S+\),\s+\.Y\(m_axis_tvalid\)\);)/INVx2_ASAP7_75t_$$1$$2/' \
+		$(EQ_NETLIST) > $(EQ_BUILD)/fault_netlist/netlist.v
+	diff $(EQ_NETLIST) $(EQ_BUILD)/fault_netlist/netlist.v; [ $$? -eq 1 ]
+	$(call run_equivalence,$(EQ_NAME)_fault,$(EQ_BUILD)/fault_netlist/netlist.v); [ $$status -eq 1 ]
 
 # Timing and congestion of the placed design
 place-report: $(RESULTS)/3_place.odb
