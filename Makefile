@@ -10,7 +10,6 @@ PLACED = $(RESULTS)/3_place.def
 include tools/flow.mk
 include tools/sim.mk
 include eco/eco.mk
-include tools/eco.mk
 
 .PHONY: synth floorplan place cts grt route final gds signoff signoff-scripts ci-flow check-constraints check-floorplan equivalence early picture ci
 
