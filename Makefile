@@ -1,6 +1,11 @@
 # lsl build: synthesis, layout and the checks of the placed design
 
 SHELL := /bin/bash
+# Installed locations of the layout flow, the kits and the kits' Python, where
+# the environment does not name them
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+export PYTHON_EXE ?= /opt/eda/bin/python3
 FEATHER_ROWS ?= 5
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 LATE_SCRIPTS := flow/cts_pre.tcl flow/cts_post.tcl flow/route_post.tcl flow/final_pre.tcl
