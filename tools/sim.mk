@@ -16,6 +16,7 @@ bench-cases:
 	cd model && python3 lsl_cases.py
 
 $(BENCH_DIR)/obj/Vlsl_tb: $(BENCH_RTL) $(BENCH_FILES)
+	mkdir -p $(BENCH_DIR)/obj
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ns/1ps \
 	    --top-module lsl_tb -Mdir $(BENCH_DIR)/obj -j 4 -Irtl $(BENCH_RTL) -v $(CELL_MODELS) $(BENCH_FILES)
 
