@@ -34,8 +34,30 @@ foreach entry $::macro_clock_pins {
         error "no register leaf found for $name/$pin"
     }
     $iterm connect $best
+    set macro_leaves([$best getName]) $best
 }
 puts "Macro clock pins joined to leaf nets: [llength $::macro_clock_pins]"
+
+# A macro clock pin loads its leaf with 25 fF, as much as some fifty
+# register clock pins, and the leaf buffers that the tree builder sized for
+# the registers alone then gave clock slews of up to 147 ps at TT against
+# the limit of 60 (probe of the tree database, leaf by leaf). Those leaf
+# drivers become BUFx16f, which keeps the macro on the same leaf as its
+# registers, so that no hold buffers are needed at its inputs.
+set strong [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
+set upsized 0
+foreach name [array names macro_leaves] {
+    foreach iterm [$macro_leaves($name) getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            if {[[$driver getMaster] getName] ne [$strong getName]} {
+                $driver swapMaster $strong
+                incr upsized
+            }
+        }
+    }
+}
+puts "Leaf drivers of macro clock pins made BUFx16f: $upsized"
 
 # Gated branches without a buffer
 # The tree builder may leave a clock gate that drives ten registers or fewer

@@ -102,6 +102,12 @@ lassign [size_um $objects] width height
 lassign [dict get $street_span S4] street_west street_east
 set band_bottom [expr {$band_top - [lindex [size_um [find_macro u_luma_row0]] 1]}]
 set x [expr {($street_west + $street_east - $width) / 2}]
-place_macro -macro_name [$objects getName] -location [list $x [expr {$band_bottom - $height - 2.0}]] -orientation R0
+# It stands 8 um lower than the band's edge would put it. Only 6 um tall, it
+# is crossed by one M6 strap of each net, and right under the band both of
+# these lay beneath M8 straps of the other net, which leave no room for a
+# stacked via up to M9: the drop reached 8.45% at this macro against under
+# 2.4% at every other (sign-off drop map, R05 grid). Between the M8 pairs,
+# its M6 straps reach M9 where they cross it.
+place_macro -macro_name [$objects getName] -location [list $x [expr {$band_bottom - $height - 2.0 - 8.0}]] -orientation R0
 
 source [file join [file dirname [info script]] pins.tcl]
