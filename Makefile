@@ -16,7 +16,7 @@ include tools/flow.mk
 include tools/sim.mk
 include eco/eco.mk
 
-.PHONY: synth floorplan place cts grt route final gds signoff signoff-scripts ci-flow check-constraints check-floorplan equivalence early picture ci
+.PHONY: handoff synth floorplan place cts grt route final gds signoff signoff-scripts ci-flow check-constraints check-floorplan equivalence early picture ci
 
 synth: $(SYNTH_DIR)/lsl.v
 
