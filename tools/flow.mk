@@ -133,3 +133,24 @@ place-report: $(RESULTS)/3_place.odb
 	RESULTS=$(RESULTS) REPORT=$(FLOW_BUILD)/reports $(PNR_EXE) -exit flow/report_place.tcl > $(FLOW_BUILD)/report_place.log 2>&1 \
 		|| (tail -20 $(FLOW_BUILD)/report_place.log; exit 1)
 	cat $(FLOW_BUILD)/reports/wns.txt
+
+# Hand-off views of the routed block into build/handoff: GDS, abstract LEF,
+# a timing model for each corner (each in a session of its own, from the
+# function constraints without set_driving_cell), netlist, SPEF and SDC.
+HANDOFF := build/handoff
+handoff: build/flow/final/lsl.gds
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	grep -v set_driving_cell constraints/lsl_func.sdc > $(HANDOFF)/lsl_views.sdc
+	for corner in SS TT FF; do \
+		lef_too=0; [ $$corner = SS ] && lef_too=1; \
+		DB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef SDC=$(HANDOFF)/lsl_views.sdc \
+		CORNER=$$corner OUT=$(HANDOFF) LEF_TOO=$$lef_too \
+		$(PNR_EXE) -exit flow/handoff.tcl > $(HANDOFF)/views_$$corner.log 2>&1 \
+			|| { tail -20 $(HANDOFF)/views_$$corner.log; exit 1; }; \
+		[ -s $(HANDOFF)/lsl_$$corner.lib ] || { echo "FAIL no timing model for $$corner"; exit 1; }; \
+	done
+	[ -s $(HANDOFF)/lsl.lef ] || { echo "FAIL no abstract"; exit 1; }
+	cp build/flow/final/lsl.gds build/flow/final/lsl.v $(HANDOFF)/
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/lsl.spef
+	cp constraints/lsl_func.sdc constraints/lsl_shift.sdc $(HANDOFF)/
+	ls -l $(HANDOFF)
