@@ -2,16 +2,16 @@ name,figure,value
 lsl,bench_cycles,194262
 lsl,bench_pixel_latency_cycles,6
 lsl,bench_pixels_per_cycle,2
-lsl,cell_area_um2,6417.66
+lsl,cell_area_um2,6280.57
 lsl,core_area_um2,30472.1
 lsl,die_area_um2,31251.8
-lsl,excepted_endpoints,6590
+lsl,excepted_endpoints,3450
 lsl,exceptions,20
-lsl,hold_slack_ns,0.00434
+lsl,hold_slack_ns,0.011893
 lsl,max_delays_ns,14.9412
 lsl,period_ns,0.941176
-lsl,power_mw,126.701
-lsl,setup_slack_ns,0.044871
-lsl,synth_cells,32042
-lsl,timed_endpoints,38455
-lsl,wire_length_um,256342
+lsl,power_mw,127.016
+lsl,setup_slack_ns,0.037597
+lsl,synth_cells,32264
+lsl,timed_endpoints,38454
+lsl,wire_length_um,255678
