@@ -57,7 +57,7 @@ eco-own-checks: $(ECO_OUT)/lsl.def
 	OWN_DIR=$(ECO_DIR)/own bash scripts/run_own_checks.sh $(ECO_OUT)/lsl.v
 
 # Sign-off of the ECO against the base's final layout
-eco-signoff: eco-rtl eco $(FINAL)/lsl.def
+eco-signoff: eco-rtl eco build/flow/final/lsl.def
 	signoff run signoff/lsl_eco.toml --out build/signoff-eco; status=$$?; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
