@@ -17,6 +17,8 @@ R01   detailed route  +33.6     0       +15.0    0        631     18,138 um2, 60
 R02   detailed route  +29.0     0       +15.0    0        28      18,108 um2, 59%
 R03   detailed route  +23.0     0       +14.9    0        2       18,095 um2, 59%
 R04   GDS, sign-off   see R04   0       see R04  3        0       18,112 um2, 59%
+R05   GDS, sign-off   +44.9     0       +4.3     0        0       18,022 um2, 60%
+R06   GDS, sign-off   +37.6     0       +11.9    0        0       17,885 um2, 59%
 ===== =============== ========= ======= ======== ======== ======= ================
 
 Records
@@ -27,3 +29,5 @@ Records
 * R02: ``r02_pin_edges.rst``, macro pin edges on the M5 grid
 * R03: ``r03_router_passes.rst``, further router passes and the stacked seams
 * R04: ``r04_first_signoff.rst``, the first whole sign-off run
+* R05 and R06: ``r06_signoff_pass.rst``, the grid and tree of R05, and the
+  run that passed
