@@ -677,3 +677,17 @@ change is applied as an ECO on the routed base and does the following:
 * the resolver copies bit 63 of a root into bit 25 of its object;
 * a new bit ``CONTROL[1]`` (``BORDER_KEEP``) makes the look-ahead lookup give
   level 0 for an object with bit 25 set.
+
+RTL freeze
+----------
+
+The RTL is frozen as of the reset-bypass change that the R05 crossing report
+called for (runs R05 and R06). Any later RTL change needs a reason from a
+report, a review or a failing test, and the border change is carried as an
+ECO (``eco/``), not as a change of the frozen RTL.
+
+Outline: the frozen RTL's standard cells take 5,812 um2 after placement
+with scan, and the 16 macros 11,605 um2. At 56% starting utilization and
+about 1.6:1 this gives a die of 223.02 x 140.13 um (31,252 um2), with a core
+of 220.86 x 137.97 um (30,472 um2). The placed block measures 57.2%
+utilization and the routed block 59.1% (run R06).
