@@ -41,3 +41,7 @@ Open
 Hold slack after the ECO is +2.8 ps, against +11.9 ps in the base: small but
 met. The surviving mutant of the base (a flatten write-mask bit) survives
 here too.
+
+The sign-off's equivalence check of the ECO netlist passes, but it notes
+that it is not a full proof: 91 of 28,625 compare points (Sobel gradient
+bits among them) rest on 20,000 random cycles. That weakness stands.
