@@ -28,7 +28,8 @@ Figures of the run on commit d9b917f (base run R06)
 
 * changed endpoints: 294 (3 by rewiring); new registers: 15; patch cells:
   130; pins reconnected: 298
-* whole sign-off: 29 checks passed, frozen included; the first run failed
+* whole sign-off: 29 checks passed, frozen included, and a run with
+  ``--record`` ended in SIGNOFF PASS; the first run failed
   only ``record``, because runs/signoff.csv had no row for lsl_eco yet, and
   a run with ``--record`` writes it
 * setup slack +37.0 ps at SS, hold slack +2.8 ps at FF, cell area 6,282 um2,
