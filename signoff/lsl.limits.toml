@@ -68,3 +68,9 @@ min = 2.0
 [[goal]]
 figure = "bench_max_pixel_latency_cycles"
 max = 6.0
+
+# Outline at RTL freeze: 56% starting utilization at about 1.6:1 gives a die
+# of 223.02 x 140.13 um
+[[goal]]
+figure = "die_area_um2"
+max = 31260.0
