@@ -41,8 +41,15 @@ reason = "scan flops are swapped in after the floorplan and chained by location 
 [frozen]
 start = "build/flow/final/lsl.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["V7", "M8", "V8", "M9"]
 except = ["*border*", "u_labeler.s*_cell[7]*", "spare_*"]
-reason = "the border change adds 15 flops on existing clock leaves, and the spare flops that it uses leave their clk leaves for the gated leaves of their units"
+reason = "the border change adds 15 flops on existing clock leaves, and the spare flops that it uses leave their clk leaves for the gated leaves of their units; M8, M9 and the vias up from M7 carry only the supply grid"
+
+# Existing cells that the change may move or resize
+[[goal]]
+figure = "eco_cells_touched"
+value = "cells_moved + cells_resized"
+max = 200
 
 # The same unread inputs and crossings as the base block (signoff/lsl.toml)
 # No register field reaches above bit 10 (MIN_CELLS is the widest), so the
