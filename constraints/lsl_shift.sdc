@@ -1,4 +1,4 @@
-# lsl scan shift mode, in ps and fF
+# lsl scan test mode (shift and capture), in ps and fF
 
 source /opt/signoff/sdc.tcl
 
@@ -10,8 +10,10 @@ create_clock -name reg_clk -period $reg_clk_period [get_ports reg_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Mode: scan shift, reset synchronizers bypassed
-set_case_analysis 1 [get_ports scan_en]
+# Mode: scan test, reset synchronizers bypassed
+# scan_en is left free, so that shift (scan_in to SI), capture (D) and the
+# scan_en tree itself (to every SE pin and every clock gate's test enable)
+# are all timed at the 10 ns test clock. Only test_mode is held.
 set_case_analysis 1 [get_ports test_mode]
 
 # Drivers and loads

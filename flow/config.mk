@@ -9,7 +9,8 @@ export PLATFORM = asap7
 
 # Netlist and constraints
 export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/flow/synth/lsl.v
-export SDC_FILE = $(PROJECT_DIR)/constraints/lsl_func.sdc
+export LSL_CONSTRAINTS = $(PROJECT_DIR)/constraints
+export SDC_FILE = $(LSL_CONSTRAINTS)/lsl_flow.sdc
 
 # Libraries: three thresholds, RVT first for taps, ties and fill
 export ASAP7_USE_VT = RVT LVT SLVT
@@ -50,7 +51,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export LSL_SDC = $(PROJECT_DIR)/constraints/lsl_func.sdc
+export LSL_SDC = $(LSL_CONSTRAINTS)/lsl_flow.sdc
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 15
 
