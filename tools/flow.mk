@@ -25,11 +25,11 @@ $(SYNTH_DIR)/lsl.v: tools/synth.tcl constraints/lsl_func.sdc design.json $(RTL_F
 	grep -E "FLOW-040|FLOW-042" $(SYNTH_DIR)/synth.log || true
 
 # The flow takes this netlist as given, so its later results go with it
-$(RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/lsl.v
+$(RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/lsl.v constraints/lsl_flow.sdc
 	rm -rf $(ORFS_WORK)
 	mkdir -p $(RESULTS)
 	cp $< $@
-	cp constraints/lsl_func.sdc $(RESULTS)/1_2_yosys.sdc
+	cp constraints/lsl_flow.sdc $(RESULTS)/1_2_yosys.sdc
 
 # Layout steps of the flow
 # The flow does not see our hooks change, so a step starts from clean results
@@ -134,23 +134,40 @@ place-report: $(RESULTS)/3_place.odb
 		|| (tail -20 $(FLOW_BUILD)/report_place.log; exit 1)
 	cat $(FLOW_BUILD)/reports/wns.txt
 
-# Hand-off views of the routed block into build/handoff: GDS, abstract LEF,
-# a timing model for each corner (each in a session of its own, from the
-# function constraints without set_driving_cell), netlist, SPEF and SDC.
+# Hand-off views of both revisions, the base block and the border change,
+# each in a folder of its own: routed database and DEF, GDS, netlist, SPEF,
+# the constraints of both modes, the abstract and a timing model per corner.
+# The border change's GDS is named as eco/eco.mk names it.
 HANDOFF := build/handoff
-handoff: build/flow/final/lsl.gds
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	grep -v set_driving_cell constraints/lsl_func.sdc > $(HANDOFF)/lsl_views.sdc
+HANDOFF_THREADS ?= 4
+HANDOFF_FILES := lsl.odb lsl.def lsl.gds lsl.v lsl.spef lsl.lef lsl_SS.lib lsl_TT.lib lsl_FF.lib lsl_func.sdc lsl_shift.sdc
+
+# Timing models and abstract of one revision from the database and SPEF in
+# its folder, each corner in a session of its own, then the check that every
+# view is there and not empty. Argument: revision.
+define handoff_views
+	grep -v set_driving_cell constraints/lsl_func.sdc > $(HANDOFF)/logs/$(1)_views.sdc
 	for corner in SS TT FF; do \
-		lef_too=0; [ $$corner = SS ] && lef_too=1; \
-		DB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef SDC=$(HANDOFF)/lsl_views.sdc \
-		CORNER=$$corner OUT=$(HANDOFF) LEF_TOO=$$lef_too \
-		$(PNR_EXE) -exit flow/handoff.tcl > $(HANDOFF)/views_$$corner.log 2>&1 \
-			|| { tail -20 $(HANDOFF)/views_$$corner.log; exit 1; }; \
-		[ -s $(HANDOFF)/lsl_$$corner.lib ] || { echo "FAIL no timing model for $$corner"; exit 1; }; \
+		THREADS=$(HANDOFF_THREADS) STEP=$$corner OUT=$(HANDOFF)/$(1) DB=$(HANDOFF)/$(1)/lsl.odb \
+			SPEF=$(HANDOFF)/$(1)/lsl.spef SDC=$(HANDOFF)/logs/$(1)_views.sdc \
+			$(PNR_EXE) -exit flow/handoff.tcl > $(HANDOFF)/logs/$(1)_$$corner.log 2>&1 \
+			|| { tail -20 $(HANDOFF)/logs/$(1)_$$corner.log; exit 1; }; \
 	done
-	[ -s $(HANDOFF)/lsl.lef ] || { echo "FAIL no abstract"; exit 1; }
-	cp build/flow/final/lsl.gds build/flow/final/lsl.v $(HANDOFF)/
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/lsl.spef
-	cp constraints/lsl_func.sdc constraints/lsl_shift.sdc $(HANDOFF)/
-	ls -l $(HANDOFF)
+	cp constraints/lsl_func.sdc constraints/lsl_shift.sdc $(HANDOFF)/$(1)/
+	for file in $(HANDOFF_FILES); do \
+		[ -s $(HANDOFF)/$(1)/$$file ] || { echo "FAIL $(1): $$file is missing or empty"; exit 1; }; \
+	done
+	ls -l $(HANDOFF)/$(1)
+endef
+
+handoff: build/flow/final/lsl.gds $(CURDIR)/build/eco/final/lsl.gds
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/logs $(HANDOFF)/base $(HANDOFF)/border
+	cp $(RESULTS)/6_final.odb $(HANDOFF)/base/lsl.odb
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/base/lsl.spef
+	cp build/flow/final/lsl.def build/flow/final/lsl.gds build/flow/final/lsl.v $(HANDOFF)/base/
+	$(call handoff_views,base)
+	cp build/eco/final/lsl.odb build/eco/final/lsl.def build/eco/final/lsl.gds build/eco/final/lsl.v $(HANDOFF)/border/
+	THREADS=$(HANDOFF_THREADS) STEP=spef DB=$(HANDOFF)/border/lsl.odb SPEF=$(HANDOFF)/border/lsl.spef \
+		$(PNR_EXE) -exit flow/handoff.tcl > $(HANDOFF)/logs/border_spef.log 2>&1 \
+		|| { tail -20 $(HANDOFF)/logs/border_spef.log; exit 1; }
+	$(call handoff_views,border)
