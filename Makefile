@@ -69,12 +69,36 @@ early: $(PLACED)
 picture: $(PLACED)
 	DEF=$(PLACED) PNG=build/flow/placed.png QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_picture.tcl > build/flow/picture.log 2>&1
 
-# Whole sign-off from a clean checkout: the layout to GDS, every check of the
-# sign-off configuration, then the project's own checks. Both always run.
+# Whole sign-off of both revisions from a clean checkout. The base block is
+# built to GDS and signed off, with its own checks and the full-frame bench
+# case. The border change is then built on the routed base and signed off,
+# with its own checks and its equivalence job, whose fault run must be found
+# unequal. Every step runs, and the verdicts are printed together at the end.
+# SIGNOFF_FLAGS passes --record or --release to both sign-off runs.
+SIGNOFF_FLAGS ?=
+VERDICTS = build/verdicts.txt
+
+# Arguments: step name, command, text that the output's last line must hold
+define verdict
+	@mkdir -p build/logs; log=build/logs/$$(echo "$(1)" | tr ' ' '_').log; \
+	start=$$SECONDS; status=0; \
+	$(2) 2>&1 | tee $$log; status=$${PIPESTATUS[0]}; \
+	if [ -n "$(3)" ] && ! tail -1 $$log | grep -q "$(3)"; then status=1; fi; \
+	result=PASS; [ $$status -eq 0 ] || result=FAIL; \
+	printf '%-5s %-34s %5d s  %s\n' $$result "$(1)" $$((SECONDS - start)) "$$(tail -1 $$log | cut -c1-60)" >> $(VERDICTS)
+endef
+
 signoff: gds
-	signoff run signoff/lsl.toml --out build/signoff-full; status=$$?; \
-	$(MAKE) --no-print-directory signoff-scripts || status=1; \
-	exit $$status
+	@mkdir -p build; : > $(VERDICTS)
+	$(call verdict,base sign-off,signoff run signoff/lsl.toml $(SIGNOFF_FLAGS) --out build/signoff-full,SIGNOFF PASS)
+	$(call verdict,base own checks,$(MAKE) --no-print-directory signoff-scripts)
+	$(call verdict,base full-frame bench case,$(MAKE) --no-print-directory bench BENCH_TESTS=persist_full BENCH_DIR=build/bench-full,BENCH PASS)
+	$(call verdict,border layout,$(MAKE) --no-print-directory eco-rtl eco)
+	$(call verdict,border sign-off,signoff run signoff/lsl_eco.toml $(SIGNOFF_FLAGS) --out build/signoff-eco,SIGNOFF PASS)
+	$(call verdict,border own checks,$(MAKE) --no-print-directory eco-own-checks)
+	$(call verdict,border equivalence,$(MAKE) --no-print-directory eco-equivalence)
+	$(call verdict,border equivalence fault run,$(MAKE) --no-print-directory eco-equivalence-fault)
+	@echo; echo "Verdicts"; cat $(VERDICTS); ! grep -q '^FAIL' $(VERDICTS)
 
 # The project's own checks on the routed netlist
 signoff-scripts: $(FINAL)/lsl.def

@@ -54,7 +54,8 @@ eco-equivalence: eco-equivalence-run
 
 # The project's scan shift and four-state reset checks on the ECO netlist
 eco-own-checks: $(ECO_OUT)/lsl.def
-	OWN_DIR=$(ECO_DIR)/own bash scripts/run_own_checks.sh $(ECO_OUT)/lsl.v
+	OWN_DIR=$(ECO_DIR)/own FREEZE_BASE=build/flow/final/lsl.def FREEZE_DEF=$(ECO_OUT)/lsl.def \
+		bash scripts/run_own_checks.sh $(ECO_OUT)/lsl.v
 
 # Sign-off of the ECO against the base's final layout
 eco-signoff: eco-rtl eco build/flow/final/lsl.def

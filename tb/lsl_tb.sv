@@ -1,6 +1,6 @@
 // Self-checking top-level testbench of lsl against the model's cases
 // test=persist uses 3840x144 frames, which still saturate the 2047-cell count.
-// The full 3840x2160 case (persist_full) takes about 75 s and is not one of the runs.
+// The full 3840x2160 case (persist_full) takes about 40 s; make signoff runs it after the sign-off.
 `timescale 1ns/1ps
 
 module lsl_tb;
