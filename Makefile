@@ -66,8 +66,12 @@ equivalence: equivalence-run
 early: $(PLACED)
 	signoff run signoff/lsl.toml --early $(PLACED) --out build/signoff-early
 
-picture: $(PLACED)
-	DEF=$(PLACED) PNG=build/flow/placed.png QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_picture.tcl > build/flow/picture.log 2>&1
+# Picture of the routed block, which the README shows
+picture: $(FINAL)/lsl.def
+	mkdir -p build/picture
+	QT_QPA_PLATFORM=offscreen openroad -threads 4 -exit -no_splash scripts/layout_picture.tcl > build/picture/picture.log 2>&1 \
+		|| (tail -20 build/picture/picture.log; exit 1)
+	cp build/picture/lsl_layout.png doc/lsl_layout.png
 
 # Whole sign-off of both revisions from a clean checkout. The base block is
 # built to GDS and signed off, with its own checks and the full-frame bench
