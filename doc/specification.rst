@@ -5,8 +5,12 @@ Derby-LSL is the logo segmentation limiter of a 4K OLED TV display
 processor. It watches the video for static, high-contrast areas such as
 channel logos, groups them into objects, follows the objects from frame to
 frame and dims them slowly so that the panel does not burn in. The block is
-one flat level, ``lsl``, in ASAP7 at 1.0625 GHz (941.18 ps), with about
-50,000 standard cells and 16 SRAM macros.
+one flat level, ``lsl``, in ASAP7 at 1.0625 GHz (941.18 ps), with 16 SRAM
+macros and about 32,000 standard cells after synthesis (41,000 after
+placement, with scan, port buffers, repair and the clock tree). The
+requirements planned about 50,000 standard cells. That count was an
+estimate made before the RTL existed, and the measured counts replace it
+(see RTL freeze).
 
 This document is the plan that the RTL, the reference model and the
 testbench are built from. Port-level behaviour and the register map are in
@@ -570,7 +574,12 @@ the chains are stitched in the layout. Clock gates (``lsl_clock_gate``,
 test enable on ``scan_en``) sit on the resolver, the statistics pipeline,
 the flatten engine, the row pack registers and the register file.
 
-Both modes are constrained in ps and fF, one file each. The two clocks have
+Both modes are constrained in ps and fF, one file each. In shift only
+``test_mode`` is held at 1. ``scan_en`` is left free, so the 10 ns test clock
+times the shift paths, the capture paths and the ``scan_en`` tree to every
+scan flop and clock gate. The layout flow reads the function constraints
+with ``scan_en`` freed and given the whole period, so that the port gets its
+buffer and the tree gets its hold repair. The two clocks have
 no fixed phase, so every path between them is bounded to one period of the
 faster clock of the mode (941 ps in function, 10 ns in shift) with
 ``set_max_delay -ignore_clock_latency``, and its hold check is cut. This is
