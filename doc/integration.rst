@@ -7,29 +7,158 @@ its edges, what it hands over, and why the floorplan looks the way it does.
 Port behaviour and registers are in the Derby-LSL interface document, and
 the function in the Derby-LSL specification.
 
+Revisions
+---------
+
+We hand over two revisions of the block. They share the outline, the pins,
+the macros, the clock tree and the supply grid, so the chip can be laid out
+once and take either of them.
+
+========= ========================== ==============================================
+revision  folder                     contents
+========= ========================== ==============================================
+base      ``build/handoff/base``     the signed-off block as frozen at RTL freeze.
+                                     This is the revision that ships.
+border    ``build/handoff/border``   the base with the border change applied as an
+                                     ECO on its routed database. It ships once the
+                                     TV maker approves the tuning.
+========= ========================== ==============================================
+
+The border change keeps objects that touch the picture edge, such as tickers
+and corner logos, undimmed. The statistics unit collects a border flag for
+every label, the resolver copies it into the object, and the gain unit gives
+such an object level 0 when the new register bit allows it:
+
+====== ========= ==================== ====== =========================================
+index  register  bit                  reset  meaning
+====== ========= ==================== ====== =========================================
+0x01   CONTROL   [1] ``BORDER_KEEP``  0      1: objects with the border flag are not
+                                             dimmed
+====== ========= ==================== ====== =========================================
+
+``BORDER_KEEP`` is cleared by a core reset and, like the other configuration
+bits, takes effect at the next frame start. With it at 0 the border revision
+dims exactly as the base does, so the chip must write ``CONTROL`` with both
+``DIM_ENABLE`` and ``BORDER_KEEP`` set (the value 3) to get the new
+behaviour. Software can tell the revisions apart by writing ``BORDER_KEEP``
+and reading it back, because the base ignores the bit and reads it as 0. In
+the border revision the flag is also visible in bit 25 of ``OBJECT_DATA``
+and bit 31 of ``STATS_HI``, which read 0 in the base.
+
 Views
 -----
 
-``make handoff`` builds every view from a clean checkout into
-``build/handoff/``:
+``make handoff`` builds both folders from the routed layouts, and fails if
+any of the files below is missing or empty:
 
-============ ==================================================================
-view         contents
-============ ==================================================================
-GDS          the routed block with its cells as instances, macros as the kit's
-             abstracts
-LEF          the abstract that the layout tool writes from the routed
-             database (its contents were not inspected here)
-Liberty      one timing model for each corner (SS 0.63 V 100 C, TT, FF), each
-             written in a session with only that corner loaded
-netlist      the routed Verilog netlist with scan, without fill and taps
-SPEF         parasitics extracted from the routed database; the kit has one
-             set of extraction rules, so one file serves every corner
-SDC          ``constraints/lsl_func.sdc`` and ``constraints/lsl_shift.sdc``
-============ ==================================================================
+================================= ==============================================
+file                              contents
+================================= ==============================================
+``lsl.odb``                       the routed database, which only the router that
+                                  wrote it can read
+``lsl.def``                       the same layout as DEF, for any other tool
+``lsl.gds``                       the routed block with its cells as instances and
+                                  the macros as the kit's abstracts
+``lsl.lef``                       the abstract, written from the routed database
+``lsl_SS.lib``, ``_TT``, ``_FF``  one timing model for each corner, each written in
+                                  a session with only that corner loaded
+``lsl.v``                         the routed netlist with scan, without fill and taps
+``lsl.spef``                      parasitics of the routed database
+``lsl_func.sdc``                  function mode constraints
+``lsl_shift.sdc``                 scan test constraints (``test_mode`` at 1,
+                                  ``scan_en`` free, both clocks at 10 ns)
+================================= ==============================================
+
+The kit has one set of extraction rules, so one SPEF serves every corner.
+The base's SPEF is the one that its flow writes. The border revision's is
+extracted by ``make handoff`` from its database with the same rules and
+model. Extracting the base again in the same way gave the same total
+capacitance on all 42,697 nets as the flow's own file.
+
+The timing models describe function mode only. ``scan_en`` and
+``test_mode`` are held at 0 there and have no arcs, and shift timing at the
+top must come from ``lsl_shift.sdc`` and the netlist. The models are written
+from ``lsl_func.sdc`` without its ``set_driving_cell`` lines, because a model
+otherwise counts the clock port's driver into every arc. ``rst_n`` and
+``reg_rst_n`` carry only a setup arc, which stands for the first stage of
+their synchronizers. They are asynchronous at the top.
 
 The timing of the SRAM macros rests on typical-only Liberty with a 10%
 derate, so every slack that runs through a macro is an estimate.
+
+What the views show
+-------------------
+
+We read each revision's abstract and its three timing models once, from the
+views that ``make handoff`` wrote of the layouts built at commit cdc3250.
+Timing figures are interpolated from the models' tables at 40 ps transition
+on clocks and inputs and 10 fF on outputs.
+
+The abstract of either revision measures 223.02 x 140.13 um and has
+378 pins: 196 inputs, 180 outputs, ``VDD`` and ``VSS``.
+
+=========== ===== ===== =================== =================================
+edge        pins  layer shape (um)          span along the edge (um)
+=========== ===== ===== =================== =================================
+west        63    M4    0.084 x 0.024       ``vi_*`` at 5.81 to 50.26
+east        63    M4    0.084 x 0.024       ``vo_*`` at 5.81 to 50.26
+north       137   M5    0.024 x 0.084       ``m_axis_*`` at 116.26 to 131.52,
+                                            ``s_axis_*`` at 148.70 to 163.97
+south       113   M5    0.024 x 0.084       ``scan_in`` at 26.54 to 90.48,
+                                            ``clk`` at 111.50, ``reg_*`` at
+                                            116.30 to 177.60, ``scan_out`` at
+                                            184.56 to 210.14
+=========== ===== ===== =================== =================================
+
+``VDD`` and ``VSS`` are 21 straps each on M9, 1.6 um wide. Note that the
+abstract marks ``clk`` and ``reg_clk`` as signal pins, not clock pins. The
+obstructions cover M1 to M9 and also the cells' threshold implant layers
+(RVT, LVT and SLVT, N and P), which a top-level router does not use:
+
+===== ============== ===== ==============
+layer share of die   layer share of die
+===== ============== ===== ==============
+M1    91%            M6    44%
+M2    93%            M7    16%
+M3    73%            M8    21%
+M4    75%            M9    39%
+M5    63%
+===== ============== ===== ==============
+
+The base's timing models give:
+
+=================================== ============= ============= =============
+figure (ps)                         SS            TT            FF
+=================================== ============= ============= =============
+``clk`` insertion, early to late    250 to 315    180 to 225    138 to 176
+``reg_clk`` insertion               110 to 131    80 to 93      62 to 71
+minimum period of ``clk``           896.1         734.5         646.3
+``clk`` to ``vo_valid``             436 to 467    310 to 330    237 to 250
+``clk`` to ``m_axis_tdata[0]``      403 to 434    287 to 305    219 to 231
+``clk`` to ``s_axis_tready``        455 to 505    323 to 362    246 to 279
+``reg_clk`` to ``reg_ack``          275 to 297    192 to 203    143 to 149
+setup, hold at ``vi_valid``         56.9, 164.2   31.4, 123.7   24.5, 97.8
+setup, hold at ``s_axis_tvalid``    51.1, 163.8   31.8, 121.9   24.4, 97.6
+setup, hold at ``reg_req``          19.1, 37.5    10.0, 31.1    5.8, 24.1
+largest hold (``scan_in[9]``)       212.0         155.2         123.6
+=================================== ============= ============= =============
+
+The hold times at the inputs are large because the block's own clock
+insertion sits inside the model. A top whose flops are clocked in step with
+the block's registers, not with its ``clk`` pin, meets them with ordinary
+margins.
+
+The two revisions' abstracts agree: the same size, and all 378 pins with the
+same names, layers and shapes. Their obstructions differ by less than half a
+percent of the die on M2 to M7, where the border change added cells and
+wires. Their timing models differ by at most 1.7 ps on any of the 676 arcs
+that we compared at each corner, and most of all on ``s_axis_tready`` and
+``m_axis_tvalid``, whose reset leg (below) starts 1.5 ps later in the
+border revision. The minimum period of ``clk`` at SS is 899.8 ps there.
+
+We have not placed either abstract in a trial top, compared the models with
+flat timing of the block inside a top, or compared the GDS with the
+abstract.
 
 Edges and pins
 --------------
@@ -44,16 +173,67 @@ ports                     edge    note
 ``vo_*``                  east    south band, below the macros
 ``m_axis_*``              north   over street S3, above the map writer
 ``s_axis_*``              north   over street S4, above the map reader
-``reg_*``                 south   east of the centre
+``scan_in``, ``scan_en``, south   west of the centre
+``test_mode``, ``rst_n``
 ``clk``                   south   centre
-``rst_n``, scan and test  south   west of the centre
+``reg_*``                 south   east of the centre
+``scan_out``              south   east end
 ========================= ======= ===========================================
 
-Every port is registered next to its pin. Input budgets are 40% of the
-period for video, 55% for the streams and 50% for the register port, taken
-from the mean clock arrival at the block's registers. The top must
-therefore deliver each input with the rest of the period, measured to that
-mean arrival, and not to the ``clk`` pin.
+Ports
+-----
+
+Input budgets are 40% of the period for video, 55% for the streams and 50%
+for the register port, taken from the mean clock arrival at the block's
+registers, and output budgets are the same shares. The top must therefore
+deliver each input with the rest of the period, measured to that mean
+arrival, and not to the ``clk`` pin. For the streams the block keeps 45% of
+the period, 423.5 ps, of which the 30 ps setup uncertainty leaves 393.5 ps.
+
+Every output but two comes straight from a flop. ``s_axis_tready`` and
+``m_axis_tvalid`` pass one gate after their flops that forces them low while
+the core is in reset, because no port may accept or offer a transfer while
+the logic behind it is in reset. The gate's other input is the core reset
+from its synchronizer, so the worst path to each of these pins starts there
+and runs through the reset's buffers. In ``test_mode`` the synchronizer is
+bypassed, and the two pins then follow ``rst_n`` through logic alone.
+
+We measured the ports on the routed base of commit cdc3250 at SS, in a
+timing session of the router with that database, its SPEF, ``lsl_func.sdc``
+and the SS libraries only, the clock tree marked as built, and
+``report_checks -to [get_ports {s_axis_tready m_axis_tvalid}]``, or
+``-from`` for an input. The mean clock arrival was 284.4 ps. The two gated
+outputs gave:
+
+=================== ========== ========== ============= ============ ======
+port                gate       gate delay worst path    pin arrival  slack
+                               (ps)       starts at     after mean   (ps)
+                                                        arrival (ps)
+=================== ========== ========== ============= ============ ======
+``s_axis_tready``   OA21x2     38.4       core reset    261.7 (62%)  +119.2
+``m_axis_tvalid``   AOI21x1    18.6       core reset    217.1 (51%)  +163.8
+=================== ========== ========== ============= ============ ======
+
+The gate itself therefore takes 9% and 4% of the 423.5 ps. From their own
+flops (``u_map_in.u_pin_buffer.not_full`` and ``u_map_out.out_valid``) the
+two pins have +152.7 ps and +222.4 ps of slack. The same session on the
+border revision gave +117.5 ps and +162.2 ps for the worst paths.
+
+Data inputs (``vi_rgb``, ``s_axis_tdata``, ``tlast``, ``tuser``, ``tdest``
+and the register port) reach their first flop through buffers and at most
+the flop's load-enable gate. The handshake and framing inputs pass some
+logic first, because they steer the pin FIFOs and the frame counters in the
+cycle in which they arrive:
+
+=================== ============== ===========
+input               gates to flop  slack (ps)
+=================== ============== ===========
+``s_axis_tvalid``   6              +55.1
+``m_axis_tready``   4              +63.6
+``vi_valid``        3              +171.3
+``vi_ls``           3              +259.8
+``vi_fs``           2              +263.2
+=================== ============== ===========
 
 Clocks and resets
 -----------------
@@ -72,14 +252,16 @@ Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14
 hold the ``clk`` flops and chain 15 the ``reg_clk`` flops. ASAP7's scan flop
 has only an inverting output, so a chain inverts once per flop, and a
 pattern must be loaded with the polarity of its position. The chain lengths
-and polarities are printed by the project's scan check.
+and polarities are printed by the project's scan check. The flops that the
+border change adds join the existing chains, so its chain lengths differ
+from the base's.
 
 Supply
 ------
 
 VDD and VSS pins are the M9 straps of the block's top mesh. The static drop
 limit of 3% per rail is the block's own share, measured from feed points on
-those straps; the drop of the chip's grid above M9 comes on top and must be
+those straps. The drop of the chip's grid above M9 comes on top and must be
 budgeted by the top.
 
 Channels and pin access
@@ -99,13 +281,14 @@ one pack and unpack stage needs.
 Second, pin access decides the exact macro positions. The macro pins are
 24 nm squares on the edge, and the M4 obstruction starts 100 nm inside. A
 column whose edge lay 12 nm inside an M5 track made the router reach its
-pins by vias that hit the obstruction, and nearly all of the first run's
-631 router markers sat on one such edge. Every column with its pins on the
-west edge therefore stands so that the nearest M5 track runs just outside
-its pin edge, and stacked macros stand two M4 pitches apart so that the
-seam between them has free tracks.
+pins by vias that hit the obstruction, and nearly all of the 631 router
+markers of the first route (run R01) sat on one such edge. Every column with
+its pins on the west edge therefore stands so that the nearest M5 track
+runs just outside its pin edge, and stacked macros stand two M4 pitches
+apart so that the seam between them has free tracks.
 
 Third, nothing but signals uses M7. The supply grid goes from M6 to M8 and
 M9 through stacked vias, and M7 is left whole for the long wires over the
 macros, which is where the look-ahead and completion passes cross from the
-stream pins to the street logic.
+stream pins to the street logic. The abstract shows the result: the block's
+own wires cover 16% of M7, against 63% to 93% of M1 to M5.
