@@ -88,3 +88,78 @@ modes = ["func"]
 from = ["rst_n"]
 to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_reg_port.u_core_reset_sync.stage1", "u_reg_port.u_core_reset_sync.stage2"]
 reason = "core reset, an outside pin, into its synchronizers in both domains"
+
+# Faults that the project's own checks must find, each planted in a copy of
+# the build or of the constraints
+# The constraint and floorplan checks read the placed DEF, which make writes
+# from the placed database. PLACED is given as a relative path, so that make
+# takes that database as it stands and rebuilds nothing before it (a patched
+# constraint file or a newer flow script would otherwise start the layout
+# again in the copy).
+[[fault]]
+name = "macro_over_core_edge"
+build = "make place PLACED=build/flow/orfs/results/asap7/lsl/base/3_place.def && python3 tests/faults/move_macro.py build/flow/orfs/results/asap7/lsl/base/3_place.def u_front.u_edge.u_luma_row0.u_macro --by -1.08 0"
+command = "make check-floorplan PLACED=build/flow/orfs/results/asap7/lsl/base/3_place.def"
+says = "u_luma_row0.u_macro lies outside the core"
+needs = ["build/flow/orfs/results/asap7/lsl/base/3_place.odb"]
+
+[[fault]]
+name = "macro_on_macro"
+build = "make place PLACED=build/flow/orfs/results/asap7/lsl/base/3_place.def && python3 tests/faults/move_macro.py build/flow/orfs/results/asap7/lsl/base/3_place.def u_gain.u_gain_row1.u_macro --by 0 12"
+command = "make check-floorplan PLACED=build/flow/orfs/results/asap7/lsl/base/3_place.def"
+says = "u_gain_row1.u_macro overlaps u_gain.u_gain_row0.u_macro"
+needs = ["build/flow/orfs/results/asap7/lsl/base/3_place.odb"]
+
+[[fault]]
+name = "macro_pins_to_core_edge"
+build = "make place PLACED=build/flow/orfs/results/asap7/lsl/base/3_place.def && python3 tests/faults/move_macro.py build/flow/orfs/results/asap7/lsl/base/3_place.def u_front.u_edge.u_luma_row0.u_macro --orient N"
+command = "make check-floorplan PLACED=build/flow/orfs/results/asap7/lsl/base/3_place.def"
+says = "u_luma_row0.u_macro (R0) has its pins toward the core edge"
+needs = ["build/flow/orfs/results/asap7/lsl/base/3_place.odb"]
+
+[[fault]]
+patch = "tests/faults/output_delay_dropped.patch"
+command = "make check-constraints PLACED=build/flow/orfs/results/asap7/lsl/base/3_place.def"
+says = "FAIL -unconstrained_endpoints"
+needs = ["build/flow/orfs/results/asap7/lsl/base/3_place.odb"]
+
+[[fault]]
+patch = "tests/faults/scan_port_misnamed.patch"
+command = "make check-constraints PLACED=build/flow/orfs/results/asap7/lsl/base/3_place.def"
+says = "get_ports scan_in[16] matches nothing"
+needs = ["build/flow/orfs/results/asap7/lsl/base/3_place.odb"]
+
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/faults/rewire_netlist.py build/flow/final/lsl.v tie SI \"1'b0\" 'u_regs.access_addr[0]$_DFFE_PP_'"
+command = "bash scripts/scan_shift.sh build/flow/final/lsl.v"
+says = "cut after"
+needs = ["build/flow/final/lsl.v"]
+
+[[fault]]
+name = "scan_chains_crossed"
+build = "python3 tests/faults/rewire_netlist.py build/flow/final/lsl.v swap SI 'u_reg_port.core_addr[3]$_DFFE_PP_' 'u_regs.access_addr[0]$_DFFE_PP_'"
+command = "bash scripts/scan_shift.sh build/flow/final/lsl.v"
+says = "clocks clk x"
+needs = ["build/flow/final/lsl.v"]
+
+[[fault]]
+name = "scan_enable_tied_off"
+build = "python3 tests/faults/rewire_netlist.py build/flow/final/lsl.v tie SE \"1'b0\" 'u_reg_port.reg_ack$_DFFE_PP_'"
+command = "bash scripts/scan_shift.sh build/flow/final/lsl.v"
+says = "structure pass, shift fail"
+needs = ["build/flow/final/lsl.v"]
+
+[[fault]]
+name = "core_reset_sync_without_reset"
+build = "python3 tests/faults/rewire_netlist.py build/flow/final/lsl.v unreset 'u_core_reset.stage1$_DFF_PN0_' 'u_core_reset.stage2$_DFF_PN0_'"
+command = "bash scripts/reset_xcheck.sh build/flow/final/lsl.v"
+says = "FAIL m_axis_tvalid = x"
+needs = ["build/flow/final/lsl.v"]
+
+[[fault]]
+name = "register_reset_unconnected"
+build = "python3 tests/faults/rewire_netlist.py build/flow/final/lsl.v tie RESETN \"1'b1\" 'u_reg_reset.stage1$_DFF_PN0_' 'u_reg_reset.stage2$_DFF_PN0_'"
+command = "bash scripts/reset_xcheck.sh build/flow/final/lsl.v"
+says = "FAIL reg_ack = x"
+needs = ["build/flow/final/lsl.v"]
