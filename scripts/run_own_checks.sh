@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# The project's own netlist checks: scan shift and four-state reset
+# The project's own checks of a netlist, and the macro freeze of a changed layout
 set -uo pipefail
 
 netlist=${1:?usage: run_own_checks.sh NETLIST}
@@ -17,4 +17,18 @@ for check in scan_shift reset_xcheck; do
         status=1
     fi
 done
+
+# Macro freeze, only for a layout changed from a frozen base
+if [ -n "${FREEZE_BASE:-}${FREEZE_DEF:-}" ]; then
+    if [ -z "${FREEZE_BASE:-}" ] || [ -z "${FREEZE_DEF:-}" ]; then
+        echo "FAIL macro_freeze: FREEZE_BASE and FREEZE_DEF must both be given"
+        status=1
+    elif python3 scripts/check_macro_freeze.py "$FREEZE_BASE" "$FREEZE_DEF" > "$own_dir/macro_freeze.log" 2>&1; then
+        echo "PASS macro_freeze"
+    else
+        head -20 "$own_dir/macro_freeze.log"
+        echo "FAIL macro_freeze ($own_dir/macro_freeze.log)"
+        status=1
+    fi
+fi
 exit $status

@@ -102,3 +102,18 @@ modes = ["func"]
 from = ["rst_n"]
 to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_reg_port.u_core_reset_sync.stage1", "u_reg_port.u_core_reset_sync.stage2"]
 reason = "core reset, an outside pin, into its synchronizers in both domains"
+
+# Faults that the macro freeze check must find, each in a copy of the change's DEF
+[[fault]]
+name = "frozen_macro_moved"
+build = "python3 tests/faults/move_macro.py build/eco/final/lsl.def u_stats.u_stats1.u_macro --by 0.216 0"
+command = "python3 scripts/check_macro_freeze.py build/flow/final/lsl.def build/eco/final/lsl.def"
+says = "FAIL macro freeze: 1 of 16 macros differ"
+needs = ["build/flow/final/lsl.def", "build/eco/final/lsl.def"]
+
+[[fault]]
+name = "frozen_macro_turned"
+build = "python3 tests/faults/move_macro.py build/eco/final/lsl.def u_resolver.u_objects.u_macro --orient S"
+command = "python3 scripts/check_macro_freeze.py build/flow/final/lsl.def build/eco/final/lsl.def"
+says = "u_resolver.u_objects.u_macro: orientation N -> S"
+needs = ["build/flow/final/lsl.def", "build/eco/final/lsl.def"]
