@@ -9,7 +9,9 @@ export PYTHON_EXE ?= /opt/eda/bin/python3
 FEATHER_ROWS ?= 5
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 LATE_SCRIPTS := flow/cts_pre.tcl flow/cts_post.tcl flow/route_post.tcl flow/final_pre.tcl
-FLOW_SCRIPTS := $(filter-out $(LATE_SCRIPTS),$(wildcard flow/*.tcl flow/config.mk))
+# Scripts that read a finished layout are not inputs of it
+REPORT_SCRIPTS := flow/handoff.tcl flow/report_place.tcl
+FLOW_SCRIPTS := $(filter-out $(LATE_SCRIPTS) $(REPORT_SCRIPTS),$(wildcard flow/*.tcl flow/config.mk))
 PLACED = $(RESULTS)/3_place.def
 
 include tools/flow.mk
