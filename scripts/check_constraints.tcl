@@ -91,6 +91,58 @@ foreach kind {-unconstrained_endpoints -no_clock -multiple_clock -loops -generat
         incr failures
     }
 }
+# An input port without an input delay starts no timed path, so the
+# endpoint check above cannot see it. The ports are looked up in the
+# constraints as the timer holds them, written out again.
+set copy_channel [file tempfile sdc_copy .sdc]
+close $copy_channel
+write_sdc -no_timestamp $sdc_copy
+set copy_channel [open $sdc_copy]
+set written [read $copy_channel]
+close $copy_channel
+file delete $sdc_copy
+set bounds {}
+foreach line [split [string map [list "\\\n" " "] $written] "\n"] {
+    set ports {}
+    foreach {match names} [regexp -all -inline {\[get_ports \{([^\}]+)\}\]} $line] {
+        lappend ports {*}$names
+    }
+    set sides {}
+    if {[string match "set_input_delay *" $line]} {
+        if {[string match "* -max *" $line]} {
+            lappend sides max
+        }
+        if {[string match "* -min *" $line]} {
+            lappend sides min
+        }
+        if {![llength $sides]} {
+            set sides {max min}
+        }
+    } elseif {[regexp {^(create_clock|set_case_analysis|set_max_delay) } $line]} {
+        set sides {max min}
+    }
+    foreach port $ports {
+        foreach side $sides {
+            dict lappend bounds $port $side
+        }
+    }
+}
+set missing {}
+foreach port [all_inputs] {
+    set name [get_full_name $port]
+    set sides [expr {[dict exists $bounds $name] ? [dict get $bounds $name] : {}}]
+    if {"max" ni $sides || "min" ni $sides} {
+        lappend missing $name
+    }
+}
+if {[llength $missing]} {
+    puts "FAIL inputs without an input delay: [llength $missing] ports"
+    foreach name [lrange $missing 0 19] {
+        puts "  $name"
+    }
+    incr failures
+}
+
 if {$failures} {
     puts "FAIL constraints of [file tail $::env(SDC)]: $failures kinds of problem"
     exit 1

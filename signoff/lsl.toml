@@ -124,6 +124,12 @@ says = "FAIL -unconstrained_endpoints"
 needs = ["build/flow/orfs/results/asap7/lsl/base/3_place.odb"]
 
 [[fault]]
+patch = "tests/faults/input_delay_dropped.patch"
+command = "make check-constraints PLACED=build/flow/orfs/results/asap7/lsl/base/3_place.def"
+says = "FAIL inputs without an input delay: 1 ports"
+needs = ["build/flow/orfs/results/asap7/lsl/base/3_place.odb"]
+
+[[fault]]
 patch = "tests/faults/scan_port_misnamed.patch"
 command = "make check-constraints PLACED=build/flow/orfs/results/asap7/lsl/base/3_place.def"
 says = "get_ports scan_in[16] matches nothing"
