@@ -11,6 +11,9 @@ status=0
 for check in scan_shift reset_xcheck; do
     if scripts/$check.sh "$netlist" > "$own_dir/$check.log" 2>&1; then
         echo "PASS $check"
+        if [ $check = scan_shift ]; then
+            sed -n '/^chain length inv/,/^scan flops/p' "$own_dir/$check.log"
+        fi
     else
         grep -E "FAIL|cut after|clocks |synchronizer|Error|error" "$own_dir/$check.log" | head -20
         echo "FAIL $check ($own_dir/$check.log)"
