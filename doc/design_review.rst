@@ -4,8 +4,8 @@ Derby-LSL design review
 The plan was reviewed before design work by readers with no part in it, who
 worked concrete cases through it. A second reading of the plan and the
 requirements added cases S1 to S5, and the specification work added D1 to
-D3. Each row gives the failing case, its
-severity, what the design does about it, and the bench run or flow step
+D3. A reading of the signed-off block (run R06) added L1 to L8. Each row
+gives the failing case, its severity, what the design does about it, and the bench run or flow step
 that covers it. Bench runs are named by their plusargs.
 
 .. list-table::
@@ -133,3 +133,65 @@ that covers it. Bench runs are named by their plusargs.
      - Such a frame start abandons the run (SHORT_VBLANK) and clears
        map-valid.
      - test=vblank (0 and 10 cycles of blanking)
+   * - L1
+     - ``scan_en`` was held by case analysis in both modes, so the tree from
+       its pin to every SE pin and clock-gate test enable, and the capture
+       edge after shift, were timed in no mode.
+     - serious
+     - The shift mode holds only ``test_mode``, so shift, capture and the
+       ``scan_en`` tree are timed at 10 ns. This showed an unbuffered
+       ``scan_en`` port and a 59 ps hold miss at an SE pin, because the
+       flow had never seen the port free. The flow now reads the function
+       mode with ``scan_en`` free, and both misses are gone.
+     - sign-off slack and electrical in mode shift, run R07
+   * - L2
+     - The floorplan, constraint, scan shift and four-state reset checks
+       had never been seen to fail.
+     - moderate
+     - Each has faults that the sign-off plants and must see caught (macro
+       moved, overlapped or turned, input and output delay dropped, port
+       misnamed, chain cut, crossed or disabled, reset flops without
+       reset), and the border change's macro freeze check has two more.
+       The dropped input delay was not caught at first, so the constraint
+       check now also reads back every input's delay.
+     - sign-off faults, run R07 (12 faults for the base, 2 for the change)
+   * - L3
+     - The layout picture showed only the M8 and M9 mesh.
+     - minor
+     - ``make picture`` hides the grid and wires, fills and names the
+       macros by unit and numbers the streets.
+     - the README's picture, run R07
+   * - L4
+     - The specification still gave about 50,000 standard cells.
+     - minor
+     - The specification and README give the measured counts and say that
+       the requirement's count was an estimate, and why ``FEATHER_ROWS`` is
+       5 and 7 is refused.
+     - specification, RTL freeze
+   * - L5
+     - The integration notes said every port was registered next to its
+       pin, but ``s_axis_tready`` and ``m_axis_tvalid`` pass a gate driven
+       by the reset after their flops.
+     - minor
+     - No RTL change: the gate keeps the ports from offering or accepting a
+       transfer while the logic behind them is in reset, and it takes 9%
+       and 4% of the output budget with at least 117 ps of slack. The notes
+       state it, with the inputs that pass logic before their first flop.
+     - integration notes, Ports
+   * - L6
+     - The full-frame persistence case (3840x2160) was run by nothing.
+     - moderate
+     - ``make signoff`` runs it with the bench's simulator.
+     - test=persist_full, run R07
+   * - L7
+     - Setup, hold and power rest on typical-only SRAM views but were not
+       marked as estimates in the README's table.
+     - minor
+     - The table marks them, and says where the macros' power comes from.
+     - README
+   * - L8
+     - The README gave 8 minutes for ``make signoff``, against 25 minutes
+       recorded for run R04.
+     - minor
+     - The README gives the time measured on run R07.
+     - README
