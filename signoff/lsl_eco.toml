@@ -88,6 +88,14 @@ from = ["u_regs.core_rdata"]
 to = ["u_reg_port.reg_rdata"]
 reason = "held by the core while its acknowledge is high; the port takes it only behind the synchronized acknowledge"
 
+# Test mode bypasses the reset synchronizers, so both resets act directly on
+# the flops of both clocks, and the tester drives them as static levels.
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "reg_rst_n"]
+reason = "test_mode bypasses the reset synchronizers; the tester holds both resets static while it shifts and captures"
+
 # Resets: asserted asynchronously, released through their synchronizers
 [[crossing]]
 scheme = "reset"
