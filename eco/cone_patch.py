@@ -8,7 +8,7 @@ import json
 import re
 import sys
 
-PATTERNS = 4096
+PATTERNS = 8192
 MASK = (1 << PATTERNS) - 1
 CLOCK_PINS = {"CLK", "clk", "rclk", "wclk", "SE", "SI"}
 SPARE_PREFIX = "spare_"
@@ -58,17 +58,41 @@ def read_liberty(paths):
 
 
 def cut_value(key):
-    """The same random pattern for the same cut point in both netlists."""
+    """The same random pattern for the same cut point in both netlists.
+
+    Uniform patterns almost never make a wide AND true, such as a counter at
+    its maximum, so two nets that differ only there would look equal. Each
+    eighth of the patterns therefore sets a cut point with its own
+    probability, from 1/32 to 31/32."""
     seed = hashlib.sha256(key.encode()).digest()
-    value = int.from_bytes(seed, "little")
-    words = [value]
-    while len(words) * 256 < PATTERNS:
+    words = []
+    while len(words) * 256 < 5 * PATTERNS:
         seed = hashlib.sha256(seed).digest()
         words.append(int.from_bytes(seed, "little"))
+    per_value = PATTERNS // 256
+    values = []
+    for index in range(5):
+        total = 0
+        for offset, word in enumerate(words[index * per_value:(index + 1) * per_value]):
+            total |= word << (256 * offset)
+        values.append(total & MASK)
+    first, second, third, fourth, fifth = values
+    segments = [
+        first,
+        second,
+        first | second,
+        first & second,
+        first | second | third,
+        first & second & third,
+        first | second | third | fourth | fifth,
+        first & second & third & fourth & fifth,
+    ]
+    size = PATTERNS // len(segments)
     total = 0
-    for index, word in enumerate(words):
-        total |= word << (256 * index)
-    return total & MASK
+    for index, value in enumerate(segments):
+        segment = ((1 << size) - 1) << (index * size)
+        total |= value & segment
+    return total
 
 
 class Netlist:
