@@ -2,32 +2,33 @@ name,figure,value
 lsl,bench_cycles,194262
 lsl,bench_pixel_latency_cycles,6
 lsl,bench_pixels_per_cycle,2
-lsl,cell_area_um2,6280.57
+lsl,cell_area_um2,6257.84
 lsl,core_area_um2,30472.1
 lsl,die_area_um2,31251.8
-lsl,excepted_endpoints,3450
-lsl,exceptions,20
-lsl,hold_slack_ns,0.011893
+lsl,excepted_endpoints,3570
+lsl,exceptions,19
+lsl,hold_slack_ns,0.008754
 lsl,max_delays_ns,14.9412
 lsl,period_ns,0.941176
-lsl,power_mw,127.016
-lsl,setup_slack_ns,0.037597
+lsl,power_mw,126.886
+lsl,setup_slack_ns,0.045762
 lsl,synth_cells,32264
-lsl,timed_endpoints,38454
-lsl,wire_length_um,255678
+lsl,timed_endpoints,47304
+lsl,wire_length_um,254967
 lsl_eco,bench_cycles,194262
 lsl_eco,bench_pixel_latency_cycles,6
 lsl_eco,bench_pixels_per_cycle,2
-lsl_eco,cell_area_um2,6282.29
+lsl_eco,cell_area_um2,6258.7
 lsl_eco,core_area_um2,30472.1
 lsl_eco,die_area_um2,31251.8
-lsl_eco,excepted_endpoints,3456
-lsl_eco,exceptions,20
-lsl_eco,hold_slack_ns,0.002843
+lsl_eco,eco_cells_touched,0
+lsl_eco,excepted_endpoints,3576
+lsl_eco,exceptions,19
+lsl_eco,hold_slack_ns,0.008726
 lsl_eco,max_delays_ns,14.9412
 lsl_eco,period_ns,0.941176
-lsl_eco,power_mw,127.023
-lsl_eco,setup_slack_ns,0.03699
+lsl_eco,power_mw,126.894
+lsl_eco,setup_slack_ns,0.042312
 lsl_eco,synth_cells,31699
-lsl_eco,timed_endpoints,39028
-lsl_eco,wire_length_um,257332
+lsl_eco,timed_endpoints,47893
+lsl_eco,wire_length_um,256874
