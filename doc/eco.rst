@@ -8,41 +8,123 @@ The border flag of a statistics entry is ORed in on every update and every
 resolver fold, also after the entry has saturated, and saturation holds
 the other fields without blocking the bank write. Without it, a large
 object that touches only the bottom edge (a ticker panel of 1,200 x 60
-cells) saturates before its border row and loses the flag. The RTL change is
-``eco/border.patch`` and its bench change ``eco/bench.patch`` (the bench
-run ``border``); the frozen RTL itself is unchanged.
+cells) saturates before its border row and loses the flag. A new register
+bit, ``CONTROL[1]`` ``BORDER_KEEP`` (reset 0), lets the gain unit leave
+flagged objects undimmed. The RTL change is ``eco/border.patch`` and its
+bench change ``eco/bench.patch`` (the bench run ``border``). The frozen RTL
+itself is unchanged, and the base revision ships without the change.
 
 How it is built
 ---------------
 
-``make eco-signoff`` patches copies of the sources, runs all eleven bench
-runs on them, synthesizes the patched RTL, copies the fan-in cones of the
-changed registers into the routed base database
-(``eco/cone_patch.py``, ``eco/border_eco.tcl``), routes the changed nets
-incrementally, and runs the whole sign-off of ``signoff/lsl_eco.toml``,
-which holds the unchanged cells to the base layout, and the project's own
-scan and reset checks.
+``make signoff`` builds the base, then the change on the base's routed
+database. It patches copies of the sources, synthesizes the patched RTL,
+and copies the fan-in cones of the changed registers and macro pins into
+the routed database (``eco/cone_patch.py``, ``eco/border_eco.tcl``). New
+gates take spare cells where one of the right function lies within 25 um,
+and new flops take a clock leaf and a scan position next to a register of
+the same unit. The changed nets are then routed incrementally. The change
+is signed off with ``signoff/lsl_eco.toml``, which holds the existing cells,
+pins, outline, clock tree and the grid's own layers (V7, M8, V8, M9) to the
+base layout, and bounds the existing cells moved or resized at 200. The
+project's own checks follow (scan shift, four-state reset, and a macro
+freeze check that compares every macro's master, place and orientation
+with the base), and then the equivalence job of the change's final netlist
+against the patched RTL, with its fault run.
 
-Figures of the run on commit d9b917f (base run R06)
-------------------------------------------------
+The cone copy matches base nets to the new synthesis by random simulation
+at the register boundary. With uniform patterns, a net that differs from
+the wanted one only where a wide AND is true looks equal. On the R07 base
+this drove the statistics write masks from such a net, and the sign-off's
+equivalence and gate-level bench found it. The patterns are now biased
+(one-probabilities from 1/32 to 31/32), and the sign-off's formal
+equivalence remains the check that counts.
 
-* changed endpoints: 294 (3 by rewiring); new registers: 15; patch cells:
-  130; pins reconnected: 298
-* whole sign-off: 29 checks passed, frozen included, and a run with
-  ``--record`` ended in SIGNOFF PASS; the first run failed
-  only ``record``, because runs/signoff.csv had no row for lsl_eco yet, and
-  a run with ``--record`` writes it
-* setup slack +37.0 ps at SS, hold slack +2.8 ps at FF, cell area 6,282 um2,
-  power 127.0 mW
-* own checks: scan shift and four-state reset pass on the ECO netlist
+Figures of run R07 (commit 4e13336)
+-----------------------------------
+
+``make signoff`` on a fresh clone with an empty build folder, and
+``--record``:
+
+============================================ ==================================
+figure                                       R07
+============================================ ==================================
+sign-off of the change                       SIGNOFF PASS, 29 checks passed
+existing cells moved or resized              0 moved, 0 resized (limit 200)
+cells added, removed (sign-off's count)      159, 322
+patch                                        128 cells: 113 gates and 15 flops
+                                             (18 spare cells used), 43 buffers
+changed endpoints                            294, 298 pins reconnected
+setup slack, function mode, SS               +42.3 ps (base +45.8)
+hold slack, function mode, FF                +8.7 ps (base +8.8)
+setup slack, shift mode, SS                  +4,331.7 ps
+hold slack, shift mode, FF                   +8.7 ps
+static IR drop                               2.49% (17.4 mV)
+power (estimate)                             126.9 mW (113.9 in macros)
+cell area, utilization                       6,259 um2, 59.0%
+own checks                                   scan shift, four-state reset and
+                                             macro freeze pass
+equivalence job                              equivalent (8 s), fault run
+                                             found unequal (72 s)
+============================================ ==================================
+
+Most of the 322 removed cells are the 256 ties that held the four
+statistics banks' write masks high in the base. The worst setup path is the
+same as in the base (a statistics bank read into the next bank's write
+data), and so is the worst hold path.
+
+New flops
+---------
+
+Each new flop sits on an existing clock leaf and joins an existing chain
+next to a register of its unit. Six of them are spare flops of the base,
+which stood off the chains until the change joined them in.
+
+========================================== ========================== =====================
+flop                                       clock leaf                 chain, position
+========================================== ========================== =====================
+``u_front.u_edge.cell_border``             ``clknet_leaf_88_clk``     3, 99 of 585
+``u_labeler.s1_cell[7]``                   ``clknet_leaf_85_clk``     5, 477 of 586
+``u_labeler.lab_border``                   ``clknet_leaf_117_clk``    6, 206 of 585
+``u_labeler.s2_cell[7]``                   ``clknet_leaf_120_clk``    7, 79 of 589
+``u_labeler.s3_cell[7]``                   ``clknet_leaf_115_clk``    7, 44 of 589
+``u_labeler.s4_cell[7]``                   ``clknet_leaf_115_clk``    7, 43 of 589
+``u_labeler.s5_cell[7]``                   ``clknet_leaf_120_clk``    7, 80 of 589
+``u_stats.a_border``                       ``clknet_leaf_3__10148_``  8, 484 of 591
+``u_stats.b_border``                       ``clknet_leaf_1__10148_``  8, 520 of 591
+``u_stats.c_border``                       ``clknet_leaf_4__10148_``  8, 512 of 591
+``u_stats.result_border``                  ``clknet_leaf_5__10148_``  8, 508 of 591
+``u_regs.border_keep``                     ``clknet_leaf_2__10145_``  8, 127 of 591
+``u_regs.cfg_border_keep``                 ``clknet_leaf_3__10147_``  8, 136 of 591
+``u_resolver.child_border``                ``clknet_leaf_19__10146_`` 9, 351 of 586
+``u_resolver.root_border``                 ``clknet_leaf_16__10146_`` 9, 361 of 586
+========================================== ========================== =====================
+
+The leaves were read from the change's routed netlist and the positions
+from the chains that the scan check traces. The chain lengths that the scan
+check prints:
+
+===== ====== ====== ===== ====== ======
+chain base   change chain base   change
+===== ====== ====== ===== ====== ======
+0     584    584    8     585    591
+1     585    585    9     584    586
+2     585    585    10    585    585
+3     584    585    11    585    585
+4     585    585    12    584    584
+5     585    586    13    585    585
+6     584    585    14    585    585
+7     585    589    15    60     60
+===== ====== ====== ===== ====== ======
 
 Open
 ----
 
-Hold slack after the ECO is +2.8 ps, against +11.9 ps in the base: small but
-met. The surviving mutant of the base (a flatten write-mask bit) survives
-here too.
-
-The sign-off's equivalence check of the ECO netlist passes, but it notes
-that it is not a full proof: 91 of 28,625 compare points (Sobel gradient
-bits among them) rest on 20,000 random cycles. That weakness stands.
+* The sign-off's ``rtl`` check of the change is not a full proof: 91 of
+  28,625 compare points (Sobel gradient bits among them) rest on 20,000
+  random cycles. The equivalence job and the sign-off's ``equiv`` (against
+  the patched RTL's synthesis) are full proofs.
+* The surviving mutant of the base (a flatten write-mask bit) survives here
+  too.
+* Power and IR drop are estimates, since the macros have typical-only
+  Liberty. Timing through a macro is an estimate for the same reason.

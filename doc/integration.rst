@@ -81,7 +81,10 @@ top must come from ``lsl_shift.sdc`` and the netlist. The models are written
 from ``lsl_func.sdc`` without its ``set_driving_cell`` lines, because a model
 otherwise counts the clock port's driver into every arc. ``rst_n`` and
 ``reg_rst_n`` carry only a setup arc, which stands for the first stage of
-their synchronizers. They are asynchronous at the top.
+their synchronizers. They are asynchronous at the top. The model writer warns that it leaves out
+path exceptions given with ``-through`` or ``-to``, so the bounds between
+``clk`` and ``reg_clk`` are not in the models, and a model can be tighter
+than the block's own timing there.
 
 The timing of the SRAM macros rests on typical-only Liberty with a 10%
 derate, so every slack that runs through a macro is an estimate.
@@ -90,7 +93,13 @@ What the views show
 -------------------
 
 We read each revision's abstract and its three timing models once, from the
-views that ``make handoff`` wrote of the layouts built at commit cdc3250.
+views that ``make handoff`` wrote of the layouts built at commit cdc3250. The
+base layout of that commit is the one of release run R07 (equal DEF and
+netlist), and its views were equal byte for byte. The border layout was
+built again after a correction of the ECO's patch (see the border change
+document), so the border figures below come from the earlier border layout.
+R07's border abstract has the same 378 pins, unchanged, and its models were
+not compared again.
 Timing figures are interpolated from the models' tables at 40 ps transition
 on clocks and inputs and 10 fF on outputs.
 
@@ -198,7 +207,8 @@ from its synchronizer, so the worst path to each of these pins starts there
 and runs through the reset's buffers. In ``test_mode`` the synchronizer is
 bypassed, and the two pins then follow ``rst_n`` through logic alone.
 
-We measured the ports on the routed base of commit cdc3250 at SS, in a
+We measured the ports on the routed base of commit cdc3250 (the layout of
+run R07) at SS, in a
 timing session of the router with that database, its SPEF, ``lsl_func.sdc``
 and the SS libraries only, the clock tree marked as built, and
 ``report_checks -to [get_ports {s_axis_tready m_axis_tvalid}]``, or
@@ -217,7 +227,7 @@ port                gate       gate delay worst path    pin arrival  slack
 The gate itself therefore takes 9% and 4% of the 423.5 ps. From their own
 flops (``u_map_in.u_pin_buffer.not_full`` and ``u_map_out.out_valid``) the
 two pins have +152.7 ps and +222.4 ps of slack. The same session on the
-border revision gave +117.5 ps and +162.2 ps for the worst paths.
+earlier border layout gave +117.5 ps and +162.2 ps for the worst paths.
 
 Data inputs (``vi_rgb``, ``s_axis_tdata``, ``tlast``, ``tuser``, ``tdest``
 and the register port) reach their first flop through buffers and at most
