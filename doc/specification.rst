@@ -699,4 +699,13 @@ Outline: the frozen RTL's standard cells take 5,812 um2 after placement
 with scan, and the 16 macros 11,605 um2. At 56% starting utilization and
 about 1.6:1 this gives a die of 223.02 x 140.13 um (31,252 um2), with a core
 of 220.86 x 137.97 um (30,472 um2). The placed block measures 57.2%
-utilization and the routed block 59.1% (run R06).
+utilization and the routed block 59.0% (run R07).
+
+Size: synthesis of the frozen RTL gives 32,264 cells, 8,836 of them
+registers, and the placed block holds 40,817 cells without taps and fill
+(run R07). The requirements' 50,000 standard cells was an estimate made
+before the RTL existed. ``FEATHER_ROWS`` is 5, the largest window that the
+four gain row memories hold: five rows keep six live slots of the eight,
+while seven rows would need six gain row memories and row ``p+3`` complete
+before line ``2p``, which changes the stream order (see Memories). The RTL
+therefore refuses 7 at elaboration.

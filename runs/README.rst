@@ -19,6 +19,8 @@ R03   detailed route  +23.0     0       +14.9    0        2       18,095 um2, 59
 R04   GDS, sign-off   see R04   0       see R04  3        0       18,112 um2, 59%
 R05   GDS, sign-off   +44.9     0       +4.3     0        0       18,022 um2, 60%
 R06   GDS, sign-off   +37.6     0       +11.9    0        0       17,885 um2, 59%
+R07   GDS, sign-off   +45.8     0       +8.8     0        0       17,862 um2, 59%
+R07b  border change   +42.3     0       +8.7     --       0       17,863 um2, 59%
 ===== =============== ========= ======= ======== ======== ======= ================
 
 Records
@@ -31,3 +33,6 @@ Records
 * R04: ``r04_first_signoff.rst``, the first whole sign-off run
 * R05 and R06: ``r06_signoff_pass.rst``, the grid and tree of R05, and the
   run that passed
+* R07: ``r07_release.rst``, the scan enable timed, and both revisions
+  signed off from a clean checkout (R07b is the border change on the R07
+  base, recorded in ``doc/eco.rst``)
