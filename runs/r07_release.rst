@@ -61,7 +61,15 @@ Sign-off lines
     make exit 0 after 1397 s
 
 The clone stood outside the project's parent folder, so ``lock`` had
-nothing to compare there. It passes in the release run.
+nothing to compare there. The release run of 28204d9 (a fresh clone beside
+the project, ``SIGNOFF_FLAGS=--release``, 1,272 s) passed it and ``record``
+too::
+
+    SIGNOFF PASS lsl: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS lsl_eco: 31 passed; not applicable: antenna, rebuilt, levels
+    PASS  border equivalence                    11 s  eqcheck exit 0, 10 s
+    PASS  border equivalence fault run          76 s  eqcheck exit 1, 75 s
+    make exit 0 after 1272 s
 
 Worst paths
 -----------
