@@ -56,19 +56,19 @@ Sign-off lines
     PASS  border layout                         63 s
     PASS  border sign-off                      522 s  SIGNOFF PASS lsl_eco: 29 passed
     PASS  border own checks                      5 s  PASS macro_freeze
-    PASS  border equivalence                    10 s  eqcheck exit 0, 8 s
-    PASS  border equivalence fault run          72 s  eqcheck exit 1, 72 s
+    PASS  border equivalence                    10 s  equivalent, 8 s
+    PASS  border equivalence fault run          72 s  unequal, 72 s
     make exit 0 after 1397 s
 
-The clone stood outside the project's parent folder, so ``lock`` had
+The equivalence lines are shortened to the job's verdict. The clone stood outside the project's parent folder, so ``lock`` had
 nothing to compare there. The release run of 28204d9 (a fresh clone beside
 the project, ``SIGNOFF_FLAGS=--release``, 1,272 s) passed it and ``record``
 too::
 
     SIGNOFF PASS lsl: 30 passed; not applicable: frozen, antenna, rebuilt, levels
     SIGNOFF PASS lsl_eco: 31 passed; not applicable: antenna, rebuilt, levels
-    PASS  border equivalence                    11 s  eqcheck exit 0, 10 s
-    PASS  border equivalence fault run          76 s  eqcheck exit 1, 75 s
+    PASS  border equivalence                    11 s  equivalent, 10 s
+    PASS  border equivalence fault run          76 s  unequal, 75 s
     make exit 0 after 1272 s
 
 Worst paths
