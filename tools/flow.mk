@@ -1,6 +1,11 @@
 # Synthesis, layout and equivalence with the team's tools
 
-FLOW_BUILD := $(CURDIR)/build/flow
+# The speed grade runs these rules again with its own build folder,
+# sources, constraints and flow settings
+FLOW_BUILD ?= $(CURDIR)/build/flow
+FLOW_CONFIG ?= flow/config.mk
+FLOW_SDC ?= constraints/lsl_flow.sdc
+SYNTH_SDC ?= constraints/lsl_func.sdc
 SYNTH_DIR := $(FLOW_BUILD)/synth
 ORFS_WORK := $(FLOW_BUILD)/orfs
 RESULTS := $(ORFS_WORK)/results/asap7/lsl/base
@@ -8,7 +13,7 @@ PNR_EXE := $(shell command -v laypnr)
 FLOW_THREADS ?= 8
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
 	WORK_HOME=$(ORFS_WORK) \
 	OPENROAD_EXE=$(PNR_EXE) \
 	NUM_CORES=$(FLOW_THREADS) \
@@ -18,18 +23,18 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 # Synthesis
-$(SYNTH_DIR)/lsl.v: tools/synth.tcl constraints/lsl_func.sdc design.json $(RTL_FILES)
+$(SYNTH_DIR)/lsl.v: tools/synth.tcl $(SYNTH_SDC) design.json $(RTL_FILES)
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
-	gatesyn tools/synth.tcl $(SYNTH_DIR) $(FEATHER_ROWS) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	LSL_SYNTH_SDC=$(SYNTH_SDC) gatesyn tools/synth.tcl $(SYNTH_DIR) $(FEATHER_ROWS) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E "FLOW-040|FLOW-042" $(SYNTH_DIR)/synth.log || true
 
 # The flow takes this netlist as given, so its later results go with it
-$(RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/lsl.v constraints/lsl_flow.sdc
+$(RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/lsl.v $(FLOW_SDC)
 	rm -rf $(ORFS_WORK)
 	mkdir -p $(RESULTS)
 	cp $< $@
-	cp constraints/lsl_flow.sdc $(RESULTS)/1_2_yosys.sdc
+	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
 
 # Layout steps of the flow
 # The flow does not see our hooks change, so a step starts from clean results
@@ -87,7 +92,7 @@ $(RESULTS)/%_func.v: $(RESULTS)/%.odb
 # another (make equivalence-run EQ_NETLIST=.../6_final_func.v EQ_NAME=final)
 EQ_NETLIST ?= $(RESULTS)/3_place_func.v
 EQ_NAME ?= placed
-EQ_BUILD := $(CURDIR)/build/equiv
+EQ_BUILD ?= $(CURDIR)/build/equiv
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 REF_LIBS := $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
 	$(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeram7_64x28,$(LIB_DIR)/$(macro).lib)
@@ -134,40 +139,57 @@ place-report: $(RESULTS)/3_place.odb
 		|| (tail -20 $(FLOW_BUILD)/report_place.log; exit 1)
 	cat $(FLOW_BUILD)/reports/wns.txt
 
-# Hand-off views of both revisions, the base block and the border change,
-# each in a folder of its own: routed database and DEF, GDS, netlist, SPEF,
-# the constraints of both modes, the abstract and a timing model per corner.
-# The border change's GDS is named as eco/eco.mk names it.
+# Hand-off views of the three configurations, the base block, the border
+# change and the 1.2 GHz grade, each in a folder of its own: routed
+# database and DEF, GDS, netlist, SPEF, the constraints of both modes, the
+# abstract and a timing model per corner. The border change's GDS is named
+# as eco/eco.mk names it.
 HANDOFF := build/handoff
 HANDOFF_THREADS ?= 4
-HANDOFF_FILES := lsl.odb lsl.def lsl.gds lsl.v lsl.spef lsl.lef lsl_SS.lib lsl_TT.lib lsl_FF.lib lsl_func.sdc lsl_shift.sdc
+HANDOFF_FILES := lsl.odb lsl.def lsl.gds lsl.v lsl.spef lsl.lef lsl_SS.lib lsl_TT.lib lsl_FF.lib lsl_shift.sdc
 
-# Timing models and abstract of one revision from the database and SPEF in
-# its folder, each corner in a session of its own, then the check that every
-# view is there and not empty. Argument: revision.
+# Timing models and abstract of one configuration from the database and
+# SPEF in its folder, each corner in a session of its own, then the check
+# that every view is there and not empty. Arguments: folder, function-mode
+# constraints.
 define handoff_views
-	grep -v set_driving_cell constraints/lsl_func.sdc > $(HANDOFF)/logs/$(1)_views.sdc
+	grep -v set_driving_cell $(2) > $(HANDOFF)/logs/$(1)_views.sdc
 	for corner in SS TT FF; do \
 		THREADS=$(HANDOFF_THREADS) STEP=$$corner OUT=$(HANDOFF)/$(1) DB=$(HANDOFF)/$(1)/lsl.odb \
 			SPEF=$(HANDOFF)/$(1)/lsl.spef SDC=$(HANDOFF)/logs/$(1)_views.sdc \
 			$(PNR_EXE) -exit flow/handoff.tcl > $(HANDOFF)/logs/$(1)_$$corner.log 2>&1 \
 			|| { tail -20 $(HANDOFF)/logs/$(1)_$$corner.log; exit 1; }; \
 	done
-	cp constraints/lsl_func.sdc constraints/lsl_shift.sdc $(HANDOFF)/$(1)/
-	for file in $(HANDOFF_FILES); do \
+	cp $(2) constraints/lsl_shift.sdc $(HANDOFF)/$(1)/
+	for file in $(HANDOFF_FILES) $(notdir $(2)); do \
 		[ -s $(HANDOFF)/$(1)/$$file ] || { echo "FAIL $(1): $$file is missing or empty"; exit 1; }; \
 	done
 	ls -l $(HANDOFF)/$(1)
 endef
 
-handoff: build/flow/final/lsl.gds $(CURDIR)/build/eco/final/lsl.gds
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/logs $(HANDOFF)/base $(HANDOFF)/border
+FAST_RESULTS := $(CURDIR)/build/fast/flow/orfs/results/asap7/lsl/base
+
+handoff: build/flow/final/lsl.gds $(CURDIR)/build/eco/final/lsl.gds fast-gds
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/logs $(HANDOFF)/base $(HANDOFF)/border $(HANDOFF)/fast
 	cp $(RESULTS)/6_final.odb $(HANDOFF)/base/lsl.odb
 	cp $(RESULTS)/6_final.spef $(HANDOFF)/base/lsl.spef
 	cp build/flow/final/lsl.def build/flow/final/lsl.gds build/flow/final/lsl.v $(HANDOFF)/base/
-	$(call handoff_views,base)
+	$(call handoff_views,base,constraints/lsl_func.sdc)
 	cp build/eco/final/lsl.odb build/eco/final/lsl.def build/eco/final/lsl.gds build/eco/final/lsl.v $(HANDOFF)/border/
 	THREADS=$(HANDOFF_THREADS) STEP=spef DB=$(HANDOFF)/border/lsl.odb SPEF=$(HANDOFF)/border/lsl.spef \
 		$(PNR_EXE) -exit flow/handoff.tcl > $(HANDOFF)/logs/border_spef.log 2>&1 \
 		|| { tail -20 $(HANDOFF)/logs/border_spef.log; exit 1; }
-	$(call handoff_views,border)
+	$(call handoff_views,border,constraints/lsl_func.sdc)
+	cp $(FAST_RESULTS)/6_final.odb $(HANDOFF)/fast/lsl.odb
+	cp $(FAST_RESULTS)/6_final.spef $(HANDOFF)/fast/lsl.spef
+	cp build/fast/final/lsl.def build/fast/final/lsl.gds build/fast/final/lsl.v $(HANDOFF)/fast/
+	$(call handoff_views,fast,constraints/lsl_fast_func.sdc)
+
+# Setup endpoints by family of the speed grade's plan, on the routed layout
+# with its parasitics, or on the placed one (make families STAGE=3_place)
+STAGE ?= 6_final
+families: $(RESULTS)/$(STAGE).odb
+	DB=$< SPEF=$(if $(filter 6_final,$(STAGE)),$(RESULTS)/6_final.spef) SDC=$(FUNC_SDC) BOUND_PS=$(or $(BOUND_PS),0) \
+		$(PNR_EXE) -exit scripts/timing_families.tcl > $(FLOW_BUILD)/families_$(STAGE).log 2>&1 \
+		|| (tail -20 $(FLOW_BUILD)/families_$(STAGE).log; exit 1)
+	grep -E "^(endpoints|family|worst|tns)" $(FLOW_BUILD)/families_$(STAGE).log

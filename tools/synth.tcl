@@ -43,7 +43,12 @@ set_keep_registers
 set_design_rules -same_polarity
 
 read_rtl -top lsl -parameter FEATHER_ROWS=$feather_rows {*}$sources
-read_sdc -read_dir /opt/signoff constraints/lsl_func.sdc
+# The speed grade synthesizes against its own function-mode constraints
+set sdc constraints/lsl_func.sdc
+if {[info exists ::env(LSL_SYNTH_SDC)]} {
+    set sdc $::env(LSL_SYNTH_SDC)
+}
+read_sdc -read_dir /opt/signoff $sdc
 
 synthesize -effort high -stages $out_dir/stages
 
