@@ -11,12 +11,15 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 LATE_SCRIPTS := flow/cts_pre.tcl flow/cts_post.tcl flow/route_post.tcl flow/final_pre.tcl
 # Scripts that read a finished layout are not inputs of it
 REPORT_SCRIPTS := flow/handoff.tcl flow/report_place.tcl
-FLOW_SCRIPTS := $(filter-out $(LATE_SCRIPTS) $(REPORT_SCRIPTS),$(wildcard flow/*.tcl flow/config.mk))
+# Hooks of the speed grade alone, named fast_*, are inputs of its layout only
+GRADE_SCRIPTS := $(wildcard flow/fast_*.tcl)
+FLOW_SCRIPTS := $(filter-out $(LATE_SCRIPTS) $(REPORT_SCRIPTS) $(GRADE_SCRIPTS),$(wildcard flow/*.tcl flow/config.mk)) $(FLOW_EXTRA_SCRIPTS)
 PLACED = $(RESULTS)/3_place.def
 
 include tools/flow.mk
 include tools/sim.mk
 include eco/eco.mk
+include fast/fast.mk
 
 .PHONY: handoff synth floorplan place cts grt route final gds signoff signoff-scripts ci-flow check-constraints check-floorplan equivalence early picture ci
 
@@ -33,7 +36,7 @@ grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
 
 # Hand-off copies of the layout, where the sign-off configuration reads them
-FINAL = build/flow/final
+FINAL ?= build/flow/final
 final: $(FINAL)/lsl.def
 
 $(FINAL)/lsl.def: $(RESULTS)/6_final.def
@@ -47,26 +50,32 @@ gds: $(FINAL)/lsl.gds
 $(FINAL)/lsl.gds: $(RESULTS)/6_final.gds $(FINAL)/lsl.def
 	cp $< $@
 
-# Synthesis through global and detailed placement, then the checks of the placed design
+# Synthesis through global and detailed placement, then the checks of the placed design.
+# The speed grade gives its own function-mode constraints.
+FUNC_SDC ?= constraints/lsl_func.sdc
+SHIFT_SDC ?= constraints/lsl_shift.sdc
 ci-flow: place check-constraints check-floorplan
 
 check-constraints: $(PLACED)
-	for mode in func shift; do \
-		DEF=$(PLACED) SDC=constraints/lsl_$$mode.sdc openroad -exit -no_splash scripts/check_constraints.tcl \
-			> build/flow/check_constraints_$$mode.log 2>&1; status=$$?; \
-		grep -E "^(FAIL|PASS|Error)|^  " build/flow/check_constraints_$$mode.log | head -40; \
+	for pair in func:$(FUNC_SDC) shift:$(SHIFT_SDC); do \
+		mode=$${pair%%:*}; \
+		DEF=$(PLACED) SDC=$${pair#*:} openroad -exit -no_splash scripts/check_constraints.tcl \
+			> $(FLOW_BUILD)/check_constraints_$$mode.log 2>&1; status=$$?; \
+		grep -E "^(FAIL|PASS|Error)|^  " $(FLOW_BUILD)/check_constraints_$$mode.log | head -40; \
 		[ $$status -eq 0 ] || exit 1; \
 	done
 
 check-floorplan: $(PLACED)
 	DEF=$(PLACED) CONFIG=flow/config.mk openroad -exit -no_splash scripts/check_floorplan.tcl \
-		> build/flow/check_floorplan.log 2>&1; status=$$?; \
-	grep -E "^(FAIL|PASS|Error|Core|SLVT|Scan chain)" build/flow/check_floorplan.log; exit $$status
+		> $(FLOW_BUILD)/check_floorplan.log 2>&1; status=$$?; \
+	grep -E "^(FAIL|PASS|Error|Core|SLVT|Scan chain)" $(FLOW_BUILD)/check_floorplan.log; exit $$status
 
 equivalence: equivalence-run
 
+SIGNOFF_CONFIG ?= signoff/lsl.toml
+EARLY_OUT ?= build/signoff-early
 early: $(PLACED)
-	signoff run signoff/lsl.toml --early $(PLACED) --out build/signoff-early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED) --out $(EARLY_OUT)
 
 # Picture of the routed block, which the README shows
 picture: $(FINAL)/lsl.def
@@ -75,12 +84,15 @@ picture: $(FINAL)/lsl.def
 		|| (tail -20 build/picture/picture.log; exit 1)
 	cp build/picture/lsl_layout.png doc/lsl_layout.png
 
-# Whole sign-off of both revisions from a clean checkout. The base block is
-# built to GDS and signed off, with its own checks and the full-frame bench
-# case. The border change is then built on the routed base and signed off,
-# with its own checks and its equivalence job, whose fault run must be found
-# unequal. Every step runs, and the verdicts are printed together at the end.
-# SIGNOFF_FLAGS passes --record or --release to both sign-off runs.
+# Whole sign-off of every configuration from a clean checkout. The base
+# block is built to GDS and signed off, with its own checks and the
+# full-frame bench case. The border change is then built on the routed base
+# and signed off, with its own checks and its equivalence job, whose fault
+# run must be found unequal. The rebuilt base and border netlists are held
+# to those of release 1.0. Last, the 1.2 GHz grade is laid out and signed
+# off with its own checks. Every step runs, and the verdicts are printed
+# together at the end. SIGNOFF_FLAGS passes --record or --release to every
+# sign-off run.
 SIGNOFF_FLAGS ?=
 VERDICTS = build/verdicts.txt
 
@@ -104,6 +116,11 @@ signoff: gds
 	$(call verdict,border own checks,$(MAKE) --no-print-directory eco-own-checks)
 	$(call verdict,border equivalence,$(MAKE) --no-print-directory eco-equivalence)
 	$(call verdict,border equivalence fault run,$(MAKE) --no-print-directory eco-equivalence-fault)
+	$(call verdict,release 1.0 netlists unchanged,$(MAKE) --no-print-directory released-netlists)
+	$(call verdict,grade layout,$(MAKE) --no-print-directory fast-gds)
+	$(call verdict,grade sign-off,signoff run signoff/lsl_fast.toml $(SIGNOFF_FLAGS) --out build/signoff-fast,SIGNOFF PASS)
+	$(call verdict,grade own checks,$(MAKE) --no-print-directory fast-own-checks)
+	$(call verdict,grade floorplan and constraints,$(MAKE) --no-print-directory fast-check-floorplan fast-check-constraints)
 	@echo; echo "Verdicts"; cat $(VERDICTS); ! grep -q '^FAIL' $(VERDICTS)
 
 # The project's own checks on the routed netlist
@@ -111,5 +128,6 @@ signoff-scripts: $(FINAL)/lsl.def
 	@if [ -f scripts/run_own_checks.sh ]; then OWN_DIR=build/own-signoff bash scripts/run_own_checks.sh $(FINAL)/lsl.v; \
 	else echo "FAIL scripts/run_own_checks.sh is missing, so the scan and four-state checks did not run"; exit 1; fi
 
-ci: ci-flow equivalence early
+ci: ci-flow equivalence early fast-ci-flow fast-equivalence fast-early
 	signoff run signoff/lsl.toml --only lock,design,bench,coverage,mutants --out build/signoff-bench
+	signoff run signoff/lsl_fast.toml --only lock,design,bench --out build/signoff-fast-bench

@@ -16,14 +16,17 @@ ECO_TESTS = $(shell python3 -c 'import json; print(" ".join(a.split()[0].split("
 .PHONY: eco-rtl eco-bench eco eco-equivalence eco-equivalence-fault eco-own-checks eco-signoff eco-timing
 
 # Copies of the sources with the patches applied, and the bench cases of
-# the patched model
+# the patched model. The patches must fit the released sources exactly: an
+# offset or fuzz fails.
 eco-rtl: $(ECO_SRC)/.patched
 
 $(ECO_SRC)/.patched: eco/border.patch eco/bench.patch $(RTL_FILES) $(wildcard tb/*.sv tb/macros/*.v model/*.py)
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r rtl tb model tests $(ECO_SRC)/
-	cd $(ECO_SRC) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/border.patch
-	cd $(ECO_SRC) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/bench.patch
+	cd $(ECO_SRC) && patch -p1 --fuzz=0 --no-backup-if-mismatch < $(CURDIR)/eco/border.patch > $(ECO_DIR)/patch.log
+	cd $(ECO_SRC) && patch -p1 --fuzz=0 --no-backup-if-mismatch < $(CURDIR)/eco/bench.patch >> $(ECO_DIR)/patch.log
+	cat $(ECO_DIR)/patch.log
+	! grep -E "offset|fuzz" $(ECO_DIR)/patch.log
 	cd $(ECO_SRC)/model && python3 lsl_cases.py --border > $(ECO_DIR)/cases.log
 	touch $@
 
