@@ -86,7 +86,8 @@
       "+test=resets",
       "+test=persist",
       "+test=regport",
-      "+test=streams"
+      "+test=streams",
+      "+test=phases"
     ]
   },
   "spec": "doc/specification.rst",
