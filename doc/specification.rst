@@ -709,3 +709,110 @@ four gain row memories hold: five rows keep six live slots of the eight,
 while seven rows would need six gain row memories and row ``p+3`` complete
 before line ``2p``, which changes the stream order (see Memories). The RTL
 therefore refuses 7 at elaboration.
+
+Speed grade
+-----------
+
+The speed grade ``lsl_fast`` is the block with the core clock at 833.33 ps
+(1.2 GHz) at the slow corner. It is built from the same RTL as the base
+revision, synthesized and laid out again against its own function-mode
+constraints. Function, registers, ports and every other target are the
+base's. The grade is a drop-in for the base in the chip, so the outline
+(223.02 x 140.13 um), the pins with their layers, places and order, the
+macros and their places, the supply grid, the scan stitching and the clock
+tree settings are the base's too. It does not carry the border change.
+
+What the period changes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets are shares of the period, so they shrink with it. The
+register port keeps its 250 MHz clock and its budget, and shift mode stays at
+10 ns:
+
+=================== ======= ================ ================
+ports               share   outside (grade)  outside (base)
+=================== ======= ================ ================
+``vi_*``, ``vo_*``  40%     333.3 ps         376.5 ps
+streams             55%     458.3 ps         517.6 ps
+test and scan       50%     416.7 ps         470.6 ps
+``reg_*``           50%     2,000 ps         2,000 ps
+=================== ======= ================ ================
+
+The bounds that follow the core period become 833.33 ps: the paths between
+``clk`` and ``reg_clk``, which pass a synchronizer or are qualified by one,
+and the paths from ``rst_n``. Every rule of the design that is counted in
+cycles stays as it is, so the minimum blanking (see Blanking) is the same
+number of cycles and 11% shorter in time. A register access takes the same
+number of ``clk`` cycles, so ``reg_ack`` comes a little earlier in time, and
+never earlier than the handshake allows.
+
+Pipelines
+~~~~~~~~~
+
+Every pipeline depth, bypass depth and capture phase of the base holds in
+the grade, because the RTL is the same:
+
+=================== =========================================================
+unit                depth, bypass and phases (the base's sections give more)
+=================== =========================================================
+labeler             lookup of the upper label at s3, the raw union-find read
+                    used by the decision at s5, table writes two edges after
+                    their decision, a bypass of the links of the two previous
+                    cycles
+statistics          bank read issued in the cycle after ``lab_*``, read at
+                    the end of the next, sum and write at the end of the
+                    third, a bypass of one for a label that repeats in the
+                    next cycle
+resolver            a four-cycle fold slot, reads at phases 0 and 1, child
+                    captured at phase 2, root at phase 3, root written at
+                    phase 1 of the next slot
+register readback   a statistics entry read in cycle ``i`` is captured at the
+                    end of ``i+2`` and acknowledged in ``i+3``
+gain                ``STRENGTH`` copied at the ``vi_fs`` beat, factor formed
+                    from the level in cycle 4, product into ``vo_rgb`` in
+                    cycle 5, on the pins in cycle 6
+edge                Sobel sums and differences in s5, magnitude and threshold
+                    in s6, cell completion in s7
+=================== =========================================================
+
+The bench case ``phases`` drives the hazards of these phases: ``STRENGTH``
+written one edge before the frame-start copy, on it and one edge after it,
+the links 8 to 7, 7 to 6 and 6 to 3 in one row at the minimum horizontal
+blanking (36 cycles at 64 cell columns), with cells over labels 8 and 6 in
+the row below, and a statistics readback after a resolver run of labels that
+repeat one, two, three and four cells apart. It runs on the base and on the
+grade, at both periods.
+
+Why the pipelines stay
+~~~~~~~~~~~~~~~~~~~~~~
+
+Timed at 833.33 ps, the release layout (run R07) fails 392 setup endpoints
+at the slow corner, in five families of paths between registers and at the
+ports. The plan was to change a pipeline in each family. We first ran the
+released RTL through synthesis and layout at the grade's period (run R08),
+which sizes and buffers every path for the shorter clock, and every family
+closed with room to spare:
+
+=================================== ============ ============ ============
+family                              release at   R08          R08 worst
+                                    833 ps       endpoints    slack
+                                    endpoints
+=================================== ============ ============ ============
+merge queue (flatten union step)    175          0            +47.5 ps
+statistics read-modify-write        72           0            +35.0 ps
+labeler decision                    58           0            +56.3 ps
+gain scaling into ``vo_rgb``        63           0            +38.1 ps
+edge (Sobel)                        21           0            +33.4 ps
+=================================== ============ ============ ============
+
+The endpoint counts come from the project's family report on the flow's own
+extraction, with the grade's constraints, and R08's worst is +23.5 ps there,
+on the output stream. At sign-off, R08's setup slack is +26.5 ps at the slow
+corner, set by ``m_axis_tready`` into the map writer. No pipeline change
+would raise that figure, since none of them touches the stream ports, and
+each would move the phases that the table above fixes. So the grade keeps
+the released RTL, and the changes stay unbuilt: a register on the
+statistics bank read data with a bypass of two, less logic after the
+union-find read in the decision, a single-cycle compare in the flatten's
+union step, the gain factor formed a cycle earlier with the multiply split
+over two stages, and a third Sobel stage.
