@@ -26,7 +26,8 @@ FAST_FLOW = $(MAKE) --no-print-directory \
 # Every stage and check of the base for the grade: make fast-place,
 # fast-gds, fast-ci-flow, fast-equivalence, fast-early and so on
 fast-%:
-	$(FAST_FLOW) $*
+	@echo "make $* for lsl_fast in build/fast"
+	@$(FAST_FLOW) $*
 
 # Every bench run on the grade's RTL
 fast-bench:

@@ -1,8 +1,8 @@
 include = "signoff/lsl_fast.limits.toml"
 design = "designs/lsl_fast.json"
 
-# The grade's sources are the patched copies that make fast-rtl writes, and
-# its layout is the base's flow run on them (make fast-gds).
+# The grade is the released sources synthesized and laid out at 1.2 GHz by
+# the base's flow in build/fast (make fast-gds).
 [files]
 synth = "build/fast/flow/synth/lsl.v"
 def = "build/fast/final/lsl.def"
