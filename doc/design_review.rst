@@ -4,7 +4,10 @@ Derby-LSL design review
 The plan was reviewed before design work by readers with no part in it, who
 worked concrete cases through it. A second reading of the plan and the
 requirements added cases S1 to S5, and the specification work added D1 to
-D3. A reading of the signed-off block (run R06) added L1 to L8. Each row
+D3. A reading of the signed-off block (run R06) added L1 to L8. The plan of
+the 1.2 GHz speed grade was reviewed in the same way (F1 to F7), and the
+grade as specified, with the released RTL and no pipeline change, was read
+again by a reader with no part in it (G1 to G8). Each row
 gives the failing case, its severity, what the design does about it, and the bench run or flow step
 that covers it. Bench runs are named by their plusargs.
 
@@ -195,3 +198,111 @@ that covers it. Bench runs are named by their plusargs.
      - minor
      - The README gives the time measured on run R07.
      - README
+   * - F1
+     - A grade carried in the released sources moves the lines that the
+       border patch changes, so the patch fails, and renamed registers stop
+       the base from rebuilding to its released netlist.
+     - serious
+     - The released sources are not touched: the grade is the same RTL,
+       synthesized and laid out again in its own build folder. The border
+       patches must apply with no offset or fuzz, and the rebuilt base and
+       border netlists are held to release 1.0's by their hashes.
+     - make signoff (release 1.0 netlists unchanged, border layout)
+   * - F2
+     - A STRENGTH write that completes just before the vi_fs beat must take
+       effect on that beat, so the gain factor cannot be formed ahead of the
+       pixel.
+     - serious
+     - No gain pipeline change is built (specification, Speed grade). The
+       factor stays where the base forms it.
+     - test=phases (writes one edge before, on and after the frame-start
+       copy, at both periods)
+   * - F3
+     - A registered union-find read makes the flatten's write of label l and
+       its read for l+1 fall on one edge; links 8 to 7, 7 to 6 and 6 to 3
+       then leave the table unflat.
+     - serious
+     - The union-find read stays unregistered and the labeler is not
+       changed.
+     - test=phases (the link chain at the minimum horizontal blanking)
+   * - F4
+     - The plan's failing-endpoint count charged port paths the whole period
+       change, not their share.
+     - minor
+     - Counted again with the grade's constraints: 392 endpoints on the
+       release layout, none on the grade's own layout (run R08).
+     - make families, run R08
+   * - F5
+     - A statistics stage on the sum gains little, and the register readback
+       also uses the bank read.
+     - minor
+     - No statistics stage is built; the readback keeps the base's capture
+       phase.
+     - test=phases (readback after a resolver run, labels repeating one to
+       four cells apart)
+   * - F6
+     - An earlier lookup puts three merges in flight where the requirements
+       describe two.
+     - minor
+     - The lookup is not moved, so two merges stay in flight.
+     - test=phases, test=labels
+   * - F7
+     - The macro band is full, so macros can only swap inside a stacked
+       pair, and moving u_uf_table would lengthen the statistics path.
+     - minor
+     - No macro moves: the grade keeps the base's places, which the macro
+       freeze check compares.
+     - grade own checks (macro freeze), run R08
+   * - G1
+     - The family table gave 392 endpoints but its rows added up to 389, and
+       the column's constraints were misnamed.
+     - minor
+     - The table has the map streams (2) and resolver (1) rows and names the
+       report, its constraints and its bound.
+     - specification, Speed grade; run R08 record
+   * - G2
+     - The run behind the decision had no record, and its sign-off figure
+       came from a timing-only run.
+     - minor
+     - Run R08 has a row and a record, and the figures come from its whole
+       sign-off run.
+     - runs, R08
+   * - G3
+     - The drop-in claim left out that the grade's clock insertion is 25.8
+       ps shorter at SS, so a chip balanced for the base loses that from
+       every clk input budget.
+     - minor
+     - The specification and the integration notes state the grade's own
+       views and insertion, and what the chip must do.
+     - make handoff (build/handoff/fast), integration notes
+   * - G4
+     - The interface gave clk at 1.0625 GHz only, and the integration notes
+       gave the base's stream budget in ps.
+     - minor
+     - Both documents give the grade's figures beside the base's.
+     - interface, integration notes
+   * - G5
+     - The specification said reg_ack comes earlier in time; it rises on the
+       same reg_clk edges in both.
+     - minor
+     - Corrected: the same edges, with the late-synchronizer case rarer.
+     - test=regport at both periods
+   * - G6
+     - The Resets section said reg_ack does not rise during a core reset,
+       but an acknowledge on its last reg_clk edges can rise before the
+       reset reaches the register-port domain, as the interface allows.
+     - minor
+     - The sentence now follows the interface's edge rule. The design is
+       unchanged.
+     - test=resets, test=regport
+   * - G7
+     - A comment of the grade's sign-off configuration named patched sources
+       that do not exist.
+     - minor
+     - Corrected.
+     - reading
+   * - G8
+     - The review table had no rows for F1 to F7.
+     - minor
+     - Added above.
+     - reading

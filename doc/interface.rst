@@ -14,7 +14,7 @@ as loading 10 fF. All ports but ``reg_*`` are on ``clk``.
 ================= ===== ====== ============================================
 port              dir   width  meaning
 ================= ===== ====== ============================================
-clk               in    1      core clock, 1.0625 GHz
+clk               in    1      core clock, 1.0625 GHz (1.2 GHz in the speed grade)
 rst_n             in    1      core reset, active low, asynchronous assert
 vi_valid          in    1      input beat valid
 vi_fs             in    1      first beat of a frame (with vi_ls)

@@ -508,8 +508,10 @@ synchronously.
 A core reset (``rst_n``) alone clears the frame state, both FIFOs of the
 input stream and the one of the output stream, the map-valid and remap-valid
 flags, the object valid vector and the registers. While it lasts,
-``vo_valid``, ``s_axis_tready`` and ``m_axis_tvalid`` are low and
-``reg_ack`` does not rise. A register request that has not been acknowledged
+``vo_valid``, ``s_axis_tready`` and ``m_axis_tvalid`` are low, and
+``reg_ack`` does not rise once the reset has reached the register-port
+domain (an acknowledge already on its last ``reg_clk`` edges can still
+rise, by the edge rule of the interface specification). A register request that has not been acknowledged
 at the port when the core reset reaches the register-port domain is served
 after the reset; one whose acknowledge has reached the port is not repeated.
 After the reset the block waits for the next ``vi_fs``.
@@ -725,6 +727,13 @@ tree settings are the base's too. It does not carry the border change.
 What the period changes
 ~~~~~~~~~~~~~~~~~~~~~~~
 
+The layout is built again, so the cells, the scan order and the clock tree
+differ from the base's, and the grade has timing views of its own. Its clock
+insertion is shorter (260.8 ps at the slow corner in run R08, against
+286.6 ps in the base), so a chip that takes the grade runs ``clk`` at
+1.2 GHz, balances its clock to the grade's insertion and times the ports
+with the grade's views. Test patterns come from the grade's own netlist.
+
 The port budgets are shares of the period, so they shrink with it. The
 register port keeps its 250 MHz clock and its budget, and shift mode stays at
 10 ns:
@@ -743,8 +752,10 @@ The bounds that follow the core period become 833.33 ps: the paths between
 and the paths from ``rst_n``. Every rule of the design that is counted in
 cycles stays as it is, so the minimum blanking (see Blanking) is the same
 number of cycles and 11% shorter in time. A register access takes the same
-number of ``clk`` cycles, so ``reg_ack`` comes a little earlier in time, and
-never earlier than the handshake allows.
+number of ``clk`` cycles, and ``reg_ack`` rises on the same ``reg_clk``
+edges as in the base (the fifth after ``reg_req`` is sampled, or the sixth
+when a synchronizer resolves late, which happens less often at the faster
+core clock). Only the core's share of the wait is shorter.
 
 Pipelines
 ~~~~~~~~~
@@ -786,9 +797,10 @@ grade, at both periods.
 Why the pipelines stay
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Timed at 833.33 ps, the release layout (run R07) fails 392 setup endpoints
-at the slow corner, in five families of paths between registers and at the
-ports. The plan was to change a pipeline in each family. We first ran the
+Timed with the grade's constraints, the release layout (run R07) fails 392
+setup endpoints at the slow corner, 389 of them in five families of paths
+between registers and at the ports. The plan was to change a pipeline in
+each of the five. We first ran the
 released RTL through synthesis and layout at the grade's period (run R08),
 which sizes and buffers every path for the shorter clock, and every family
 closed with room to spare:
@@ -803,12 +815,16 @@ statistics read-modify-write        72           0            +35.0 ps
 labeler decision                    58           0            +56.3 ps
 gain scaling into ``vo_rgb``        63           0            +38.1 ps
 edge (Sobel)                        21           0            +33.4 ps
+map streams                         2            0            +23.5 ps
+resolver                            1            0            +43.9 ps
 =================================== ============ ============ ============
 
-The endpoint counts come from the project's family report on the flow's own
-extraction, with the grade's constraints, and R08's worst is +23.5 ps there,
-on the output stream. At sign-off, R08's setup slack is +26.5 ps at the slow
-corner, set by ``m_axis_tready`` into the map writer. No pipeline change
+The counts come from the project's family report (``make families``) on
+the flow's own extraction, with the grade's constraints and a bound of 0,
+and R08's worst is +23.5 ps there, on the output stream. R08's whole
+sign-off gives +26.5 ps of setup slack at the slow corner, set by
+``m_axis_tready`` into the map writer, and +7.1 ps of hold at the fast
+corner. No pipeline change
 would raise that figure, since none of them touches the stream ports, and
 each would move the phases that the table above fixes. So the grade keeps
 the released RTL, and the changes stay unbuilt: a register on the
