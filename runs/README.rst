@@ -21,6 +21,7 @@ R05   GDS, sign-off   +44.9     0       +4.3     0        0       18,022 um2, 60
 R06   GDS, sign-off   +37.6     0       +11.9    0        0       17,885 um2, 59%
 R07   GDS, sign-off   +45.8     0       +8.8     0        0       17,862 um2, 59%
 R07b  border change   +42.3     0       +8.7     --       0       17,863 um2, 59%
+R08   grade, sign-off +26.5     0       +7.1     0        0       17,981 um2, 59%
 ===== =============== ========= ======= ======== ======== ======= ================
 
 Records
@@ -36,3 +37,5 @@ Records
 * R07: ``r07_release.rst``, the scan enable timed, and both revisions
   signed off from a clean checkout (R07b is the border change on the R07
   base, recorded in ``doc/eco.rst``)
+* R08: ``r08_speed_grade.rst``, the 1.2 GHz grade laid out from the
+  released RTL, and why no pipeline changes
