@@ -32,3 +32,19 @@ lsl_eco,setup_slack_ns,0.042312
 lsl_eco,synth_cells,31699
 lsl_eco,timed_endpoints,47893
 lsl_eco,wire_length_um,256874
+lsl_fast,bench_cycles,194276
+lsl_fast,bench_pixel_latency_cycles,6
+lsl_fast,bench_pixels_per_cycle,2
+lsl_fast,cell_area_um2,6249.29
+lsl_fast,core_area_um2,30472.1
+lsl_fast,die_area_um2,31251.8
+lsl_fast,excepted_endpoints,3570
+lsl_fast,exceptions,19
+lsl_fast,hold_slack_ns,0.007133
+lsl_fast,max_delays_ns,14.8333
+lsl_fast,period_ns,0.833333
+lsl_fast,power_mw,136.676
+lsl_fast,setup_slack_ns,0.026487
+lsl_fast,synth_cells,31740
+lsl_fast,timed_endpoints,47304
+lsl_fast,wire_length_um,257844
