@@ -10,9 +10,11 @@ the function in the Derby-LSL specification.
 Revisions
 ---------
 
-We hand over two revisions of the block. They share the outline, the pins,
-the macros, the clock tree and the supply grid, so the chip can be laid out
-once and take either of them.
+We hand over two revisions of the block and one faster speed grade. All
+three share the outline, the pins and the macros' places, so the chip can
+be laid out once and take any of them. The two revisions also share the
+clock tree and the supply grid's wiring. The grade is laid out anew and has
+timing views of its own (see Speed grade).
 
 ========= ========================== ==============================================
 revision  folder                     contents
@@ -22,6 +24,9 @@ base      ``build/handoff/base``     the signed-off block as frozen at RTL freez
 border    ``build/handoff/border``   the base with the border change applied as an
                                      ECO on its routed database. It ships once the
                                      TV maker approves the tuning.
+fast      ``build/handoff/fast``     the 1.2 GHz speed grade ``lsl_fast``: the base's
+                                     RTL, synthesized and laid out again for a
+                                     ``clk`` of 833.33 ps, without the border change
 ========= ========================== ==============================================
 
 The border change keeps objects that touch the picture edge, such as tickers
@@ -48,8 +53,8 @@ and bit 31 of ``STATS_HI``, which read 0 in the base.
 Views
 -----
 
-``make handoff`` builds both folders from the routed layouts, and fails if
-any of the files below is missing or empty:
+``make handoff`` builds the three folders from the routed layouts, and fails
+if any of the files below is missing or empty:
 
 ================================= ==============================================
 file                              contents
@@ -64,7 +69,8 @@ file                              contents
                                   a session with only that corner loaded
 ``lsl.v``                         the routed netlist with scan, without fill and taps
 ``lsl.spef``                      parasitics of the routed database
-``lsl_func.sdc``                  function mode constraints
+``lsl_func.sdc``                  function mode constraints (the grade's are
+                                  ``lsl_fast_func.sdc``, with ``clk`` at 833.33 ps)
 ``lsl_shift.sdc``                 scan test constraints (``test_mode`` at 1,
                                   ``scan_en`` free, both clocks at 10 ns)
 ================================= ==============================================
@@ -169,6 +175,51 @@ We have not placed either abstract in a trial top, compared the models with
 flat timing of the block inside a top, or compared the GDS with the
 abstract.
 
+Speed grade
+-----------
+
+The grade runs ``clk`` at 1.2 GHz. Its RTL, registers, ports and function
+are the base's, and it is laid out again with the base's floorplan, pin and
+grid scripts, so the chip gets the same abstract and new timing views. We
+read the grade's abstract and models once, from the views that
+``make handoff`` wrote of run R09's layouts. The grade's abstract equals
+the base's in size (223.02 x 140.13 um) and in all 378 pins, with the same
+names, directions, layers and shapes. Its models give (same conditions as
+the table above):
+
+=================================== ============= ============= =============
+figure (ps)                         SS            TT            FF
+=================================== ============= ============= =============
+``clk`` insertion, early to late    225 to 290    163 to 213    126 to 170
+``reg_clk`` insertion               77 to 91      59 to 68      47 to 54
+minimum period of ``clk``           799.9         661.2         590.8
+``clk`` to ``vo_valid``             399 to 429    282 to 299    214 to 224
+``clk`` to ``m_axis_tdata[0]``      403 to 435    287 to 306    220 to 232
+``clk`` to ``s_axis_tready``        419 to 469    297 to 332    226 to 254
+``reg_clk`` to ``reg_ack``          245 to 266    171 to 183    127 to 134
+setup, hold at ``vi_valid``         44.8, 189.7   27.9, 133.1   25.6, 98.6
+setup, hold at ``s_axis_tvalid``    51.1, 164.0   24.8, 116.8   15.6, 88.6
+setup, hold at ``reg_req``          49.8, 1.9     30.7, 8.5     19.3, 8.9
+largest hold (``scan_in[5]``)       218.1         150.9         114.9
+=================================== ============= ============= =============
+
+A chip that takes the grade in place of the base must therefore:
+
+* run ``clk`` at 833.33 ps, with the port budgets as shares of that period
+  (the grade's block keeps 500.0 ps of it for video inputs and 375.0 ps for
+  the streams);
+* balance its clock to the grade's insertion, which is about 25 ps shorter
+  than the base's at SS (mean arrival 260.8 ps in the grade's sign-off,
+  286.6 ps in the base's), and time the block's ports with the grade's
+  models;
+* take the grade's netlist for its scan patterns. The chains have the base's
+  lengths and polarities, but the order of the flops differs.
+
+The supply pins are the same M9 straps. The grade draws more current, and
+its own static drop is 2.80% (19.6 mV, run R09) against 2.49% in the base,
+both within the block's 3%. We have not placed the grade's abstract in a
+trial top either.
+
 Edges and pins
 --------------
 
@@ -197,7 +248,8 @@ for the register port, taken from the mean clock arrival at the block's
 registers, and output budgets are the same shares. The top must therefore
 deliver each input with the rest of the period, measured to that mean
 arrival, and not to the ``clk`` pin. For the streams the block keeps 45% of
-the period, 423.5 ps, of which the 30 ps setup uncertainty leaves 393.5 ps.
+the period, 423.5 ps, of which the 30 ps setup uncertainty leaves 393.5 ps
+(375.0 ps and 345.0 ps in the speed grade).
 
 Every output but two comes straight from a flop. ``s_axis_tready`` and
 ``m_axis_tvalid`` pass one gate after their flops that forces them low while
@@ -248,7 +300,8 @@ input               gates to flop  slack (ps)
 Clocks and resets
 -----------------
 
-``clk`` (1.0625 GHz) and ``reg_clk`` (250 MHz) are asynchronous. The block
+``clk`` (1.0625 GHz, or 1.2 GHz for the grade) and ``reg_clk`` (250 MHz)
+are asynchronous. The block
 builds its own tree for each from the south-centre pin. Both resets are
 asynchronous inputs, asserted at any time and released through the block's
 own synchronizers, so the top needs no reset synchronizer for them. In
