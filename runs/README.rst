@@ -22,6 +22,8 @@ R06   GDS, sign-off   +37.6     0       +11.9    0        0       17,885 um2, 59
 R07   GDS, sign-off   +45.8     0       +8.8     0        0       17,862 um2, 59%
 R07b  border change   +42.3     0       +8.7     --       0       17,863 um2, 59%
 R08   grade, sign-off +26.5     0       +7.1     0        0       17,981 um2, 59%
+R09   all three,      see R09   0       see R09  0        0       as R07, R07b, R08
+      sign-off
 ===== =============== ========= ======= ======== ======== ======= ================
 
 Records
@@ -39,3 +41,5 @@ Records
   base, recorded in ``doc/eco.rst``)
 * R08: ``r08_speed_grade.rst``, the 1.2 GHz grade laid out from the
   released RTL, and why no pipeline changes
+* R09: ``r09_release_1_1.rst``, the three configurations from a clean
+  checkout, recorded, and the release 1.1 run
