@@ -5,7 +5,8 @@ Derby-LSL is the logo segmentation limiter of a 4K OLED TV display
 processor. It watches the video for static, high-contrast areas such as
 channel logos, groups them into objects, follows the objects from frame to
 frame and dims them slowly so that the panel does not burn in. The block is
-one flat level, ``lsl``, in ASAP7 at 1.0625 GHz (941.18 ps), with 16 SRAM
+one flat level, ``lsl``, in ASAP7 at 1.0625 GHz (941.18 ps), and at
+1.2 GHz in its speed grade (see Speed grade), with 16 SRAM
 macros and about 32,000 standard cells after synthesis (41,000 after
 placement, with scan, port buffers, repair and the clock tree). The
 requirements planned about 50,000 standard cells. That count was an

@@ -18,8 +18,8 @@ Verdicts
     PASS  border layout                         68 s
     PASS  border sign-off                      470 s  SIGNOFF PASS lsl_eco: 30 passed
     PASS  border own checks                      5 s  PASS macro_freeze
-    PASS  border equivalence                     9 s  eqcheck exit 0, 8 s
-    PASS  border equivalence fault run          69 s  eqcheck exit 1, 68 s
+    PASS  border equivalence                     9 s  equivalent, 8 s
+    PASS  border equivalence fault run          69 s  unequal, 68 s
     PASS  release 1.0 netlists unchanged         1 s  build/eco/synth/lsl.v: OK
     PASS  grade layout                         107 s
     PASS  grade sign-off                       516 s  SIGNOFF PASS lsl_fast: 30 passed
@@ -56,8 +56,8 @@ of the review), on another fresh clone with an empty build folder:
     PASS  border layout                         55 s
     PASS  border sign-off                      505 s  SIGNOFF PASS lsl_eco: 31 passed; not applicable: antenna, re
     PASS  border own checks                      6 s  PASS macro_freeze
-    PASS  border equivalence                    10 s  eqcheck exit 0, 9 s
-    PASS  border equivalence fault run          84 s  eqcheck exit 1, 83 s
+    PASS  border equivalence                    10 s  equivalent, 9 s
+    PASS  border equivalence fault run          84 s  unequal, 83 s
     PASS  release 1.0 netlists unchanged         1 s  build/eco/synth/lsl.v: OK
     PASS  grade layout                         121 s
     PASS  grade sign-off                       528 s  SIGNOFF PASS lsl_fast: 31 passed; not applicable: antenna, r
