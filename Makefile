@@ -13,13 +13,16 @@ LATE_SCRIPTS := flow/cts_pre.tcl flow/cts_post.tcl flow/route_post.tcl flow/fina
 REPORT_SCRIPTS := flow/handoff.tcl flow/report_place.tcl
 # Hooks of the speed grade alone, named fast_*, are inputs of its layout only
 GRADE_SCRIPTS := $(wildcard flow/fast_*.tcl)
-FLOW_SCRIPTS := $(filter-out $(LATE_SCRIPTS) $(REPORT_SCRIPTS) $(GRADE_SCRIPTS),$(wildcard flow/*.tcl flow/config.mk)) $(FLOW_EXTRA_SCRIPTS)
+# Tree hooks of the low-power revision, named lp_*, are inputs of its tree only
+LP_SCRIPTS := $(wildcard flow/lp_*.tcl)
+FLOW_SCRIPTS := $(filter-out $(LATE_SCRIPTS) $(REPORT_SCRIPTS) $(GRADE_SCRIPTS) $(LP_SCRIPTS),$(wildcard flow/*.tcl flow/config.mk)) $(FLOW_EXTRA_SCRIPTS)
 PLACED = $(RESULTS)/3_place.def
 
 include tools/flow.mk
 include tools/sim.mk
 include eco/eco.mk
 include fast/fast.mk
+include lp/lp.mk
 
 .PHONY: handoff synth floorplan place cts grt route final gds signoff signoff-scripts ci-flow check-constraints check-floorplan equivalence early picture ci
 
@@ -89,8 +92,8 @@ picture: $(FINAL)/lsl.def
 # full-frame bench case. The border change is then built on the routed base
 # and signed off, with its own checks and its equivalence job, whose fault
 # run must be found unequal. The rebuilt base and border netlists are held
-# to those of release 1.0. Last, the 1.2 GHz grade is laid out and signed
-# off with its own checks. Every step runs, and the verdicts are printed
+# to those of release 1.0. Then the 1.2 GHz grade and the low-power
+# revision are laid out and signed off, each with its own checks. Every step runs, and the verdicts are printed
 # together at the end. SIGNOFF_FLAGS passes --record or --release to every
 # sign-off run.
 SIGNOFF_FLAGS ?=
@@ -121,6 +124,10 @@ signoff: gds
 	$(call verdict,grade sign-off,signoff run signoff/lsl_fast.toml $(SIGNOFF_FLAGS) --out build/signoff-fast,SIGNOFF PASS)
 	$(call verdict,grade own checks,$(MAKE) --no-print-directory fast-own-checks)
 	$(call verdict,grade floorplan and constraints,$(MAKE) --no-print-directory fast-check-floorplan fast-check-constraints)
+	$(call verdict,low-power layout,$(MAKE) --no-print-directory lp-gds)
+	$(call verdict,low-power sign-off,signoff run signoff/lsl_lp.toml $(SIGNOFF_FLAGS) --out build/signoff-lp,SIGNOFF PASS)
+	$(call verdict,low-power own checks,$(MAKE) --no-print-directory lp-own-checks)
+	$(call verdict,low-power floorplan and constraints,$(MAKE) --no-print-directory lp-check-floorplan lp-check-constraints)
 	@echo; echo "Verdicts"; cat $(VERDICTS); ! grep -q '^FAIL' $(VERDICTS)
 
 # The project's own checks on the routed netlist
@@ -128,6 +135,7 @@ signoff-scripts: $(FINAL)/lsl.def
 	@if [ -f scripts/run_own_checks.sh ]; then OWN_DIR=build/own-signoff bash scripts/run_own_checks.sh $(FINAL)/lsl.v; \
 	else echo "FAIL scripts/run_own_checks.sh is missing, so the scan and four-state checks did not run"; exit 1; fi
 
-ci: ci-flow equivalence early fast-ci-flow fast-equivalence fast-early
+ci: ci-flow equivalence early fast-ci-flow fast-equivalence fast-early lp-ci-flow lp-equivalence lp-early
 	signoff run signoff/lsl.toml --only lock,design,bench,coverage,mutants --out build/signoff-bench
 	signoff run signoff/lsl_fast.toml --only lock,design,bench --out build/signoff-fast-bench
+	signoff run signoff/lsl_lp.toml --only lock,design,bench --out build/signoff-lp-bench
