@@ -50,7 +50,8 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb
 # and leaf clusters kept small so that routed leaves meet the clock slew limit
 CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 25 \
 	-sink_clustering_size 24 -sink_clustering_max_diameter 15
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts_post.tcl
+CTS_SCRIPTS ?= flow/cts_pre.tcl flow/cts_post.tcl
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_SCRIPTS)
 	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
 	$(ORFS) cts
 
@@ -139,11 +140,11 @@ place-report: $(RESULTS)/3_place.odb
 		|| (tail -20 $(FLOW_BUILD)/report_place.log; exit 1)
 	cat $(FLOW_BUILD)/reports/wns.txt
 
-# Hand-off views of the three configurations, the base block, the border
-# change and the 1.2 GHz grade, each in a folder of its own: routed
-# database and DEF, GDS, netlist, SPEF, the constraints of both modes, the
-# abstract and a timing model per corner. The border change's GDS is named
-# as eco/eco.mk names it.
+# Hand-off views of the four configurations, the base block, the border
+# change, the 1.2 GHz grade and the low-power revision, each in a folder of
+# its own: routed database and DEF, GDS, netlist, SPEF, the constraints of
+# both modes, the abstract and a timing model per corner. The border
+# change's GDS is named as eco/eco.mk names it.
 HANDOFF := build/handoff
 HANDOFF_THREADS ?= 4
 HANDOFF_FILES := lsl.odb lsl.def lsl.gds lsl.v lsl.spef lsl.lef lsl_SS.lib lsl_TT.lib lsl_FF.lib lsl_shift.sdc
@@ -168,9 +169,10 @@ define handoff_views
 endef
 
 FAST_RESULTS := $(CURDIR)/build/fast/flow/orfs/results/asap7/lsl/base
+LP_RESULTS := $(CURDIR)/build/lp/flow/orfs/results/asap7/lsl/base
 
-handoff: build/flow/final/lsl.gds $(CURDIR)/build/eco/final/lsl.gds fast-gds
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/logs $(HANDOFF)/base $(HANDOFF)/border $(HANDOFF)/fast
+handoff: build/flow/final/lsl.gds $(CURDIR)/build/eco/final/lsl.gds fast-gds lp-gds
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/logs $(HANDOFF)/base $(HANDOFF)/border $(HANDOFF)/fast $(HANDOFF)/lp
 	cp $(RESULTS)/6_final.odb $(HANDOFF)/base/lsl.odb
 	cp $(RESULTS)/6_final.spef $(HANDOFF)/base/lsl.spef
 	cp build/flow/final/lsl.def build/flow/final/lsl.gds build/flow/final/lsl.v $(HANDOFF)/base/
@@ -184,6 +186,10 @@ handoff: build/flow/final/lsl.gds $(CURDIR)/build/eco/final/lsl.gds fast-gds
 	cp $(FAST_RESULTS)/6_final.spef $(HANDOFF)/fast/lsl.spef
 	cp build/fast/final/lsl.def build/fast/final/lsl.gds build/fast/final/lsl.v $(HANDOFF)/fast/
 	$(call handoff_views,fast,constraints/lsl_fast_func.sdc)
+	cp $(LP_RESULTS)/6_final.odb $(HANDOFF)/lp/lsl.odb
+	cp $(LP_RESULTS)/6_final.spef $(HANDOFF)/lp/lsl.spef
+	cp build/lp/final/lsl.def build/lp/final/lsl.gds build/lp/final/lsl.v $(HANDOFF)/lp/
+	$(call handoff_views,lp,constraints/lsl_func.sdc)
 
 # Setup endpoints by family of the speed grade's plan, on the routed layout
 # with its parasitics, or on the placed one (make families STAGE=3_place)
@@ -193,3 +199,20 @@ families: $(RESULTS)/$(STAGE).odb
 		$(PNR_EXE) -exit scripts/timing_families.tcl > $(FLOW_BUILD)/families_$(STAGE).log 2>&1 \
 		|| (tail -20 $(FLOW_BUILD)/families_$(STAGE).log; exit 1)
 	grep -E "^(endpoints|family|worst|tns)" $(FLOW_BUILD)/families_$(STAGE).log
+
+# Clock of each macro pin against its wrapper's flops at SS, TT and FF, on
+# the routed layout with its parasitics, or on another stage with wires
+# estimated (make macro-clocks STAGE=4_cts)
+macro-clocks: $(RESULTS)/$(STAGE).odb
+	for corner in SS TT FF; do \
+		DB=$< CORNER=$$corner SDC=$(FUNC_SDC) SPEF=$(if $(filter 6_final,$(STAGE)),$(RESULTS)/6_final.spef) \
+			$(PNR_EXE) -exit scripts/macro_clock_report.tcl > $(FLOW_BUILD)/macro_clocks_$(STAGE)_$$corner.log 2>&1 \
+			|| { tail -20 $(FLOW_BUILD)/macro_clocks_$(STAGE)_$$corner.log; exit 1; }; \
+		echo "== $$corner"; sed -n '/^macro /,/^macro input hold/p' $(FLOW_BUILD)/macro_clocks_$(STAGE)_$$corner.log; \
+	done
+
+# Register bits and macro clock pins behind a clock gate, on the routed layout
+gating-share: $(RESULTS)/6_final.odb
+	DB=$< $(PNR_EXE) -exit scripts/clock_gating_share.tcl > $(FLOW_BUILD)/gating_share.log 2>&1 \
+		|| (tail -20 $(FLOW_BUILD)/gating_share.log; exit 1)
+	grep "behind a clock gate" $(FLOW_BUILD)/gating_share.log

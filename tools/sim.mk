@@ -10,7 +10,7 @@ CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_
 POPPY_TEST ?= resets
 POPPY_SEED ?= 1
 
-.PHONY: bench-cases bench-build bench bench-poppy
+.PHONY: bench-cases bench-build bench bench-poppy duty
 
 bench-cases:
 	cd model && python3 lsl_cases.py && python3 lsl_phase_cases.py
@@ -37,3 +37,19 @@ bench-poppy:
 	poppy sim --timescale 1ns/1ps --top lsl_tb --seed $(POPPY_SEED) -Irtl $(BENCH_RTL) -v $(CELL_MODELS) $(BENCH_FILES) \
 	    +test=$(POPPY_TEST) +period_ns=$(CLK_PERIOD_NS) | tee $(BENCH_DIR)/poppy_$(POPPY_TEST).log
 	grep -qx 'BENCH PASS' $(BENCH_DIR)/poppy_$(POPPY_TEST).log
+
+# Clock duty of every macro clock pin in one bench run (make duty, or
+# make lp-duty for the low-power revision): a build of the bench with a
+# counter bound into each memory wrapper, then a table by macro.
+DUTY_DIR ?= build/duty
+DUTY_TEST ?= workload
+DUTY_DEFINES ?=
+
+duty: $(BENCH_RTL) $(BENCH_FILES) scripts/macro_duty.sv scripts/macro_duty.py
+	mkdir -p $(DUTY_DIR)/obj
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ns/1ps $(DUTY_DEFINES) \
+	    --top-module lsl_tb -Mdir $(DUTY_DIR)/obj -j 4 -Irtl $(BENCH_RTL) -v $(CELL_MODELS) $(BENCH_FILES) scripts/macro_duty.sv \
+	    > $(DUTY_DIR)/build.log 2>&1 || (tail -20 $(DUTY_DIR)/build.log; exit 1)
+	$(DUTY_DIR)/obj/Vlsl_tb +test=$(DUTY_TEST) +period_ns=$(CLK_PERIOD_NS) > $(DUTY_DIR)/$(DUTY_TEST).log 2>&1
+	grep -qx 'BENCH PASS' $(DUTY_DIR)/$(DUTY_TEST).log
+	python3 scripts/macro_duty.py $(DUTY_DIR)/$(DUTY_TEST).log | tee $(DUTY_DIR)/duty.txt
