@@ -95,7 +95,10 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set hold [find_timing_paths -path_delay min -to $macro_inputs -group_path_count 100000 -endpoint_path_count 1 -slack_max 1.0]
+set hold [find_timing_paths -path_delay min -to $macro_inputs -group_path_count 100000 -endpoint_path_count 1 -slack_max 1000]
+if {[llength $hold] == 0} {
+    error "no hold paths found at the macro inputs"
+}
 set worst_hold {}
 set below 0
 foreach path $hold {
