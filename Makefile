@@ -24,7 +24,7 @@ include eco/eco.mk
 include fast/fast.mk
 include lp/lp.mk
 
-.PHONY: handoff synth floorplan place cts grt route final gds signoff signoff-scripts ci-flow check-constraints check-floorplan equivalence early picture ci
+.PHONY: power-breakdown handoff synth floorplan place cts grt route final gds signoff signoff-scripts ci-flow check-constraints check-floorplan equivalence early picture ci
 
 synth: $(SYNTH_DIR)/lsl.v
 
@@ -79,6 +79,12 @@ SIGNOFF_CONFIG ?= signoff/lsl.toml
 EARLY_OUT ?= build/signoff-early
 early: $(PLACED)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED) --out $(EARLY_OUT)
+
+# Power of a sign-off run by unit and by macro (make power-breakdown
+# POWER_RUN=build/signoff-lp for the low-power revision)
+POWER_RUN ?= build/signoff-full
+power-breakdown:
+	python3 scripts/power_breakdown.py $(POWER_RUN)/power/instances.tsv signoff/lsl.limits.toml
 
 # Picture of the routed block, which the README shows
 picture: $(FINAL)/lsl.def

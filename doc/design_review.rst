@@ -7,7 +7,10 @@ requirements added cases S1 to S5, and the specification work added D1 to
 D3. A reading of the signed-off block (run R06) added L1 to L8. The plan of
 the 1.2 GHz speed grade was reviewed in the same way (F1 to F7), and the
 grade as specified, with the released RTL and no pipeline change, was read
-again by a reader with no part in it (G1 to G8). Each row
+again by a reader with no part in it (G1 to G8). The plan of the
+low-power revision was reviewed before its RTL (P1 to P4), and each of its
+two changes was then read by a reviewer with no part in it, the macro clock
+gates (M1) and the tree to the gated pins (K rows). Each row
 gives the failing case, its severity, what the design does about it, and the bench run or flow step
 that covers it. Bench runs are named by their plusargs.
 
@@ -306,3 +309,52 @@ that covers it. Bench runs are named by their plusargs.
      - minor
      - Added above.
      - reading
+   * - P1
+     - Each macro clock pin behind its own ICGx1: the tree hooks find no
+       macro pin on the clock port's net, the tree builder leaves a one-sink
+       net alone and the flow keeps clock gates out of repair, so an ICGx1
+       drives 25 fF with about 235 ps of slew at TT.
+     - serious
+     - Each gate is an ICGx8DC, which drives the pin alone, instantiated in
+       the wrapper. The tree hooks find the gates and place them
+       (specification, Low-power revision).
+     - make macro-clocks in run R10: at most 42 ps of slew at SS, 31.0 ps
+       of clock slew at TT at sign-off
+   * - P2
+     - A gate on the register leaf clocks the macro about 80 ps late at SS:
+       the labeler decision fails setup and the macro inputs lose their
+       hold at FF.
+     - serious
+     - Each gate stands in for the leaf buffer of its nearest wrapper flop,
+       one level above the leaf, and beside its macro pin.
+     - make macro-clocks in run R10: every pin within -3 to +12 ps of its
+       wrapper's flops, labeler decision +62.0 ps at SS, macro input hold
+       +14.4 ps at FF
+   * - P3
+     - Synthesis makes no clock gates, so enables on the pin registers
+       would become hold muxes in the streets.
+     - minor
+     - The pin registers stay on the free clock: with the macros gated
+       the revision draws 65.7 mW, and the wrapper cells 2.8 mW.
+     - power report of run R10 (make power-breakdown)
+   * - P4
+     - One gate for a register file's clk would drop a statistics update's
+       write when no read falls on its edge, as for the last cell of a run.
+     - minor
+     - Two gates, rclk by the read select and wclk by the write select; the
+       statistics banks use an early superset of the write enable.
+     - test=phases and the other ten runs on the revision
+   * - M1
+     - The label rows rely on the macro holding its read output: the upper
+       label word is fetched once in eight cells and taken from the wrapper
+       register, which reloads from the macro in every cycle. A copy that
+       scrambles a macro's output in idle cycles fails the workload run for
+       either label row and for no other macro. Neither the plan nor the
+       specification said so.
+     - minor
+     - The specification's Memories section states when each macro's read
+       is taken and that the label rows rely on the hold, which the
+       revision gives by clocking no unselected macro. The base relies on
+       the macro models' hold.
+     - test=workload and test=labels, which fail when a label row's output
+       is not held

@@ -552,6 +552,24 @@ label start from zero, and the remap and object tables are guarded by the
 remap-valid flag and the object valid vector. A four-state simulation from
 unknown SRAM contents therefore gives known outputs.
 
+Every user takes a read at a fixed phase after its own read. Raw reads
+are taken in the cycle right after the macro's read edge: the decision's
+lookup in s5 after its request in s3, the flatten's and the resolver's two
+cycles after the request, a statistics update's operand in the cycle after
+the bank read, the fold's child and root at the end of phases 2 and 3 after
+reads issued at phases 0 and 1, and a statistics readback at the end of
+``i+2`` after a request in cycle ``i``. A registered read is taken in the
+cycle after the output register has captured it, with one exception: the
+labeler fetches the upper label word once every eight cells and takes it
+from the output register in s3 of each of the eight cells, while that
+register reloads from the macro in every cycle. The label rows therefore
+rely on the macro holding its read output over the seven cycles between
+fetches, in which that memory is neither read nor written. The base clocks
+every macro in every cycle and relies there on an unselected edge leaving
+the read output alone, as the project's macro models do. In the low-power
+revision no macro gets a clock edge in a cycle in which it is not selected,
+so every macro holds its output until its next access.
+
 ``FEATHER_ROWS`` (3 or 5, default 5) sets the feather window height, with
 ``A = (S*69) >> 10`` for 3 rows. The gain rows hold ``FEATHER_ROWS + 1``
 live slots among eight, so 3 and 5 fit the four gain row memories. Seven rows
@@ -833,3 +851,138 @@ statistics bank read data with a bypass of two, less logic after the
 union-find read in the decision, a single-cycle compare in the flatten's
 union step, the gain factor formed a cycle earlier with the multiply split
 over two stages, and a third Sobel stage.
+
+Low-power revision
+------------------
+
+The low-power revision ``lsl_lp`` is the base with its macro clocks gated.
+Function, registers, ports, pins, outline, macro places, the 1.0625 GHz
+clock and every other target are the base's, and its power at the bench's
+workload run must be at most 90 mW. It is a drop-in for the base, and it
+does not carry the border change. Its RTL is the released RTL with the
+patch ``lp/rtl.patch``, which make applies to a copy, so the base, the
+border change and the grade are built from unchanged sources.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 draws 126.9 mW at the workload run (run R10, the sign-off's
+power report of the rebuilt release layout, which equals release 1.0's). The
+macros take 113.9 mW of it, and most of that is spent whether or not a
+macro is used:
+
+=================================== ======== =====================================
+part                                mW       what it is
+=================================== ======== =====================================
+macro figures of the requirements   49.0     4, 2.5, 3 and 1 mW for each macro,
+                                             added to every instance
+macro clock pins                    62.8     1.345 pJ on every clock edge, on one
+                                             pin of a single-port memory and on
+                                             ``rclk`` and ``wclk`` of a register
+                                             file, in every cycle
+macro leakage                       2.1
+clock tree                          4.2
+memory wrapper cells                2.7      pin registers, clocked every cycle
+other standard cells                6.1      of which ``u_gain`` 1.7, ``u_map_in``
+                                             1.4, ``u_front`` 1.2
+=================================== ======== =====================================
+
+``make duty`` counts, in the same workload run, the cycles in which each
+macro clock pin's select is high (``ce_q`` of a single-port memory,
+``ren_q`` for ``rclk``, the write select for ``wclk``). The run has 194,263
+cycles, 512 x 64 frames with 6,000 cycles of vertical blanking, and the
+selects are sparse:
+
+=================================== ===== ========
+macro                               pin   selected
+=================================== ===== ========
+``u_luma_row0``, ``u_luma_row1``    clk   12.6%, 12.5%
+``u_pair_row``                      clk   8.4%
+``u_gain_row0`` to ``u_gain_row3``  clk   4.4%, 4.7%, 4.7%, 4.4%
+``u_label_row0``, ``u_label_row1``  clk   4.2%, 4.1%
+``u_uf_table``                      rclk  1.8%
+                                    wclk  0.3%
+``u_objects``                       clk   1.0%
+``u_remap``                         rclk  1.9%
+                                    wclk  0.5%
+``u_stats0`` to ``u_stats3``        rclk  0.3%, 0.3%, 0.2%, 0.4%
+                                    wclk  0.3%, 0.3%, 0.2%, 0.4%
+=================================== ===== ========
+
+A row memory moves 8 or 16 values a word, so it is selected once in eight
+to sixteen cycles of a line, and the statistics banks see only persistent
+cells, one bank in four. Gated by their selects, the 22 pins draw
+2.857 mW x 0.678 = 1.9 mW instead of 62.8, so we expect about
+126.9 - 62.8 + 1.9 = 66 mW, less a little for the 550 fF of macro pins that
+leave the leaf nets. The goal of 90 mW then holds with room, so the
+revision gates the macros and nothing else.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+Every macro clock pin is driven by a clock gate of its own
+(``lsl_macro_clock_gate``) inside the memory wrapper. Its enable is the
+wrapper's select register, a flop output with the whole cycle to reach the
+gate, and its test enable is ``scan_en``, as for every clock gate of the
+base. The macro's own enable pins keep their exact conditions.
+
+================= ===================== =======================================
+wrapper           pin                   gate enable
+================= ===================== =======================================
+single-port       ``clk``               ``ce_q``
+register file     ``rclk``              ``ren_q``
+register file     ``wclk``              ``wen_q``, or ``write_early`` where the
+                                        wrapper has no write register
+================= ===================== =======================================
+
+The statistics banks write straight from the adder, one edge after the read,
+and their write enable waits for the saturation test at the end of the
+block's longest path, so it cannot enable a gate. ``lsl_stats`` drives each
+bank's ``write_early`` with an update in stage c to that bank or a resolver
+write to that bank, a superset of the write enable made from registers
+alone. A saturated entry clocks ``wclk`` without a write. A register file
+has two gates because an update reads at one edge and writes at the next:
+one gate for both pins would miss the write of a run's last cell.
+
+A macro that is not selected is not clocked and holds its read output, as
+the macro models do when the select is low, so every read returns the same
+data in the same cycle as in the base (see Memories). In shift mode
+``scan_en`` opens every gate, so the macros see the test clock as in the
+base.
+
+Each gate is an ``ICGx8DC``, which drives the 25 fF pin alone (about 42 ps
+of slew at the slow corner). A gate behind the register leaf would clock its
+macro a gate delay after the wrapper's flops, which costs the labeler
+decision its setup margin and the macro inputs their hold. So the layout
+takes each gate's clock input off the clock net before the tree is built
+and puts the gate 3.5 um outside the macro edge, level with its clock pin.
+After the tree it joins the gate to the net that drives the leaf buffer of
+the nearest flop of its own wrapper, where the gate stands in for that leaf
+buffer. In run R10 every macro clock pin is clocked within -3 to +12 ps of
+the mean of its wrapper's flops at every corner, with at most 42 ps of slew
+at the slow corner.
+
+The wrappers' pin registers stay on the free clock. Together with the
+gates they draw 2.8 mW in run R10, and gating them would need instantiated
+gates in the same clock plan for at most about 2 mW, which the goal does not
+ask for.
+
+Figures
+~~~~~~~
+
+============================ ============ ============
+figure                       base (R10)   lsl_lp (R10)
+============================ ============ ============
+power at the workload run    126.9 mW     65.7 mW
+macros                       113.9 mW     53.0 mW
+macro clock pins             62.8 mW      2.0 mW
+standard cells               13.0 mW      12.6 mW
+clock tree                   4.2 mW       3.8 mW
+static IR drop               2.49%        1.12%
+clock slew at TT             57.7 ps      31.0 ps
+macro clock pins gated       0 of 22      22 of 22
+register bits gated          29.8%        29.8%
+============================ ============ ============
+
+All figures are estimates, because the macros' power and timing rest on
+typical-only views.

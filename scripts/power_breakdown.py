@@ -5,11 +5,12 @@ Standard cells are grouped by the unit that their name starts with. Cells
 that synthesis or the layout named without a unit (the tree, repair
 buffers, flattened logic) are grouped by kind. Cells inside a memory
 wrapper are counted apart from the rest of their unit, and each macro is
-listed with the sign-off's fixed figure for its kind added."""
+listed with the fixed figure for its kind that the sign-off adds."""
 import argparse
 import csv
 import re
 import sys
+import tomllib
 
 WRAPPERS = re.compile(r"^(.*\.u_(?:luma_row\d|pair_row|gain_row\d|label_row\d|uf_table|objects|remap|stats\d))\.")
 KINDS = [
@@ -24,12 +25,10 @@ KINDS = [
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("instances")
-    parser.add_argument("--macro-mw", nargs="*", default=[], help="KIND=MW added to each macro of that kind")
+    parser.add_argument("limits", help="limits file whose [power] macro_mw the sign-off adds to each macro")
     args = parser.parse_args()
-    fixed = {}
-    for item in args.macro_mw:
-        kind, value = item.split("=")
-        fixed[kind] = float(value)
+    with open(args.limits, "rb") as handle:
+        fixed = tomllib.load(handle).get("power", {}).get("macro_mw", {})
 
     units = {}
     wrappers = {}
