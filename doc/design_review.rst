@@ -318,8 +318,8 @@ that covers it. Bench runs are named by their plusargs.
      - Each gate is an ICGx8DC, which drives the pin alone, instantiated in
        the wrapper. The tree hooks find the gates and place them
        (specification, Low-power revision).
-     - make macro-clocks in run R10: at most 42 ps of slew at SS, 31.0 ps
-       of clock slew at TT at sign-off
+     - make macro-clocks in run R10: at most 29 ps of slew at a macro pin
+       at TT, 31.0 ps of clock slew at TT at sign-off
    * - P2
      - A gate on the register leaf clocks the macro about 80 ps late at SS:
        the labeler decision fails setup and the macro inputs lose their
@@ -327,7 +327,7 @@ that covers it. Bench runs are named by their plusargs.
      - serious
      - Each gate stands in for the leaf buffer of its nearest wrapper flop,
        one level above the leaf, and beside its macro pin.
-     - make macro-clocks in run R10: every pin within -3 to +12 ps of its
+     - make macro-clocks in run R10: every pin within -6 to +12 ps of its
        wrapper's flops, labeler decision +62.0 ps at SS, macro input hold
        +14.4 ps at FF
    * - P3

@@ -958,9 +958,9 @@ takes each gate's clock input off the clock net before the tree is built
 and puts the gate 3.5 um outside the macro edge, level with its clock pin.
 After the tree it joins the gate to the net that drives the leaf buffer of
 the nearest flop of its own wrapper, where the gate stands in for that leaf
-buffer. In run R10 every macro clock pin is clocked within -3 to +12 ps of
-the mean of its wrapper's flops at every corner, with at most 42 ps of slew
-at the slow corner.
+buffer. On the routed layout of run R10 every macro clock pin is clocked
+within -6 to +12 ps of the mean of its wrapper's flops at every corner
+(the base: -2 to +20 ps), with at most 29 ps of slew at TT (the base: 49 ps).
 
 The wrappers' pin registers stay on the free clock. Together with the
 gates they draw 2.8 mW in run R10, and gating them would need instantiated

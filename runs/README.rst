@@ -24,6 +24,8 @@ R07b  border change   +42.3     0       +8.7     --       0       17,863 um2, 59
 R08   grade, sign-off +26.5     0       +7.1     0        0       17,981 um2, 59%
 R09   all three,      see R09   0       see R09  0        0       as R07, R07b, R08
       sign-off
+R10   low-power,      +22.6     0       +8.6     0        0       17,826 um2, 59%
+      sign-off
 ===== =============== ========= ======= ======== ======== ======= ================
 
 Records
@@ -43,3 +45,5 @@ Records
   released RTL, and why no pipeline changes
 * R09: ``r09_release_1_1.rst``, the three configurations from a clean
   checkout, recorded, and the release 1.1 run
+* R10: ``r10_low_power.rst``, where the release's power goes, and the
+  low-power revision's first layout and sign-off
