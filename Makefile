@@ -134,6 +134,7 @@ signoff: gds
 	$(call verdict,low-power sign-off,signoff run signoff/lsl_lp.toml $(SIGNOFF_FLAGS) --out build/signoff-lp,SIGNOFF PASS)
 	$(call verdict,low-power own checks,$(MAKE) --no-print-directory lp-own-checks)
 	$(call verdict,low-power floorplan and constraints,$(MAKE) --no-print-directory lp-check-floorplan lp-check-constraints)
+	$(call verdict,low-power macro clocks,$(MAKE) --no-print-directory lp-macro-clocks STAGE=6_final,PASS macro clocks at FF)
 	@echo; echo "Verdicts"; cat $(VERDICTS); ! grep -q '^FAIL' $(VERDICTS)
 
 # The project's own checks on the routed netlist

@@ -2,14 +2,25 @@
 
 set block [ord::get_db_block]
 
+# Clock arrivals of the built tree, before the gates load it
+set ::clock_tree_built 1
+source $::env(LSL_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 # Macro clock gates onto the tree
-# Each gate takes the input net of the leaf buffer that clocks the nearest
-# flop of its own wrapper. The gate then stands level with that leaf buffer
-# and its delay into the 25 fF pin about equals the leaf's, so the macro is
-# clocked with the flops that drive its inputs and take its outputs.
-foreach name $::macro_gates {
-    set gate [$block findInst $name]
-    set wrapper [string range $name 0 [string last . [string range $name 0 [string last . $name]-1]]]
+# Each gate is clocked from the net above the leaf buffer that clocks the
+# nearest flop of its own wrapper. The gate then stands level with that leaf
+# buffer and its delay into the 25 fF pin about equals the leaf's, so the
+# macro is clocked with the flops that drive its inputs and take its
+# outputs. A leaf that is not driven by a buffer, or a net above it that is
+# not driven by a buffer, stops the flow, since the gate would then sit at
+# another level of the tree.
+set groups {}
+foreach entry $::macro_gates {
+    lassign $entry gate_name macro_name pin
+    set gate [$block findInst $gate_name]
+    set wrapper [string range $macro_name 0 [string last . $macro_name]]
     lassign [$gate getLocation] x y
     set best {}
     set best_distance {}
@@ -19,43 +30,106 @@ foreach name $::macro_gates {
             continue
         }
         set register_inst [$block findInst $register_name]
-        set leaf [[$register_inst findITerm $clock_pin] getNet]
-        if {$leaf eq "NULL"} {
-            continue
-        }
         lassign [$register_inst getLocation] rx ry
         set distance [expr {abs($rx - $x) + abs($ry - $y)}]
         if {$best eq "" || $distance < $best_distance} {
-            set best $leaf
+            set best [$register_inst findITerm $clock_pin]
             set best_distance $distance
         }
     }
     if {$best eq ""} {
-        error "no flop of $wrapper on the register tree"
+        error "no flop of $wrapper on the clock tree"
     }
-    set parent $best
-    foreach iterm [$best getITerms] {
+    set leaf [$best getNet]
+    set leaf_buffer {}
+    foreach iterm [$leaf getITerms] {
         if {[$iterm isOutputSignal]} {
             set leaf_buffer [$iterm getInst]
-            foreach input [$leaf_buffer getITerms] {
-                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-                    set parent [$input getNet]
-                }
-            }
         }
     }
-    [$gate findITerm CLK] connect $parent
-    puts "Macro clock gate $name on [$parent getName], beside leaf [$best getName]"
+    if {$leaf_buffer eq "" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+        error "the leaf [$leaf getName] of $wrapper is not driven by a buffer"
+    }
+    set parent [[$leaf_buffer findITerm A] getNet]
+    set parent_driver {}
+    foreach iterm [$parent getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set parent_driver [$iterm getInst]
+        }
+    }
+    if {$parent_driver eq "" || ![string match BUF* [[$parent_driver getMaster] getName]]} {
+        error "the net [$parent getName] above leaf [$leaf getName] is not driven by a buffer"
+    }
+    dict lappend groups [$parent_driver getName] [list $gate_name [$leaf_buffer getName]]
 }
-puts "Macro clock gates joined above register leaves: [llength $::macro_gates]"
+
+# A buffer of its own for the gates of each net
+# A gate's clock input loads 5.9 fF, as much as nine leaf buffers, and four
+# gates joined straight to one net made its leaves up to 17 ps late even
+# after its driver was made the largest buffer, because the net then also
+# reached out to the macro edge. So the gates of each net get a copy of the
+# net's driver, fed from the same net above and placed among them, and the
+# leaves keep the tree that the builder balanced.
+set copies {}
+dict for {driver_name members} $groups {
+    set driver [$block findInst $driver_name]
+    set above [[$driver findITerm A] getNet]
+    set copy [odb::dbInst_create $block [$driver getMaster] ${driver_name}_macro]
+    set net [odb::dbNet_create $block [[[$driver findITerm Y] getNet] getName]_macro]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect $above
+    [$copy findITerm Y] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+        set gate [$block findInst [lindex $member 0]]
+        [$gate findITerm CLK] connect $net
+        lassign [$gate getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $copy setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $copy setPlacementStatus PLACED
+    lappend copies [list $copy [lindex $members 0 1] [lmap member $members {lindex $member 0}]]
+}
+global_connect
+puts "Macro clock gates joined above register leaves: [llength $::macro_gates], through [llength $copies] buffers"
+
+# Each copy is sized so that its gates are clocked as close as can be to
+# the leaf buffer beside them.
+estimate_parasitics -placement
+set sizes {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R
+    BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+foreach entry $copies {
+    lassign $entry copy leaf_buffer gates
+    set reference [get_property [get_pins $leaf_buffer/A] arrival_max_rise]
+    set best_size {}
+    set best_error {}
+    foreach size $sizes {
+        $copy swapMaster [[ord::get_db] findMaster $size]
+        set latest 0.0
+        foreach gate $gates {
+            set latest [expr {max($latest, [get_property [get_pins $gate/CLK] arrival_max_rise])}]
+        }
+        set mismatch [expr {abs($latest - $reference)}]
+        if {$best_size eq "" || $mismatch < $best_error} {
+            set best_size $size
+            set best_error $mismatch
+        }
+    }
+    $copy swapMaster [[ord::get_db] findMaster $best_size]
+    puts [format "Gate buffer %s %s for %d gates, %.1f ps from leaf %s" \
+        [$copy getName] $best_size [llength $gates] $best_error $leaf_buffer]
+}
 
 # Gated branches without a buffer
 # The tree builder may leave a clock gate that drives ten registers or fewer
 # driving them directly, which the sign-off does not count as a tree. The
 # macro gates drive their pins alone and are left out.
+set macro_gate_names [lmap entry $::macro_gates {lindex $entry 0}]
 set unbuffered 0
 foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] in $::macro_gates} {
+    if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] in $macro_gate_names} {
         continue
     }
     set net [[$inst findITerm GCLK] getNet]
@@ -74,7 +148,6 @@ foreach inst [$block getInsts] {
 puts "Gated branches given a leaf buffer: $unbuffered"
 
 # Constraints again, so that port delays count from the mean arrival of the tree
-set ::clock_tree_built 1
 source $::env(LSL_SDC)
 set_propagated_clock [all_clocks]
 

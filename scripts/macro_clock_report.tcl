@@ -1,10 +1,15 @@
 # Clock of each macro pin against the flops of its own wrapper, at one
-# corner: the pin's arrival and slew, and the earliest, mean and latest
-# arrival at the wrapper's flops. Then the worst setup path from the
-# union-find read (the labeler decision) and the worst hold at the macro
-# inputs. DB, CORNER (SS, TT or FF) and SDC are
+# corner: the pin's arrival and slew, the slew at its gate's clock input,
+# and the earliest, mean and latest arrival at the wrapper's flops. Then the
+# worst setup path from the union-find read (the labeler decision) and the
+# worst hold at the macro inputs. DB, CORNER (SS, TT or FF) and SDC are
 # given in the environment, and SPEF for a routed layout; without it the
 # wires are estimated from the placement as in the flow.
+#
+# The report fails where a slew at TT is over the specification's 60 ps
+# (the sign-off's clock slew item counts register clock pins only), where a
+# pin is clocked more than 15 ps from its wrapper's mean, or where a macro
+# input misses hold.
 
 set corner $::env(CORNER)
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -34,7 +39,10 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 
 set block [ord::get_db_block]
 set pins 0
-puts [format "%-36s %-5s %8s %7s %8s %8s %8s %8s" macro pin arrival slew flop_min flop_mean flop_max pin-mean]
+set faults 0
+set slew_limit 60.0
+set offset_limit 15.0
+puts [format "%-36s %-5s %8s %7s %7s %8s %8s %8s %8s" macro pin arrival slew gate flop_min flop_mean flop_max pin-mean]
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -67,8 +75,26 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
         set pin [get_pins $name/$pin_name]
         set arrival [get_property $pin arrival_max_rise]
         set slew [get_property $pin slew_max]
-        puts [format "%-36s %-5s %8.1f %7.1f %8.1f %8.1f %8.1f %8.1f" $name $pin_name $arrival $slew \
-            [lindex $arrivals 0] $mean [lindex $arrivals end] [expr {$arrival - $mean}]]
+
+        # slew at the clock input of the gate that drives the pin, if any
+        set gate_slew 0.0
+        foreach driver [[$iterm getNet] getITerms] {
+            set driver_inst [$driver getInst]
+            if {[$driver isOutputSignal] && [string match ICG* [[$driver_inst getMaster] getName]]} {
+                set gate_slew [get_property [get_pins [$driver_inst getName]/CLK] slew_max]
+            }
+        }
+        set offset [expr {$arrival - $mean}]
+        puts [format "%-36s %-5s %8.1f %7.1f %7.1f %8.1f %8.1f %8.1f %8.1f" $name $pin_name $arrival $slew $gate_slew \
+            [lindex $arrivals 0] $mean [lindex $arrivals end] $offset]
+        if {$corner eq "TT" && max($slew, $gate_slew) > $slew_limit} {
+            puts "FAIL $name/$pin_name: clock slew over $slew_limit ps"
+            incr faults
+        }
+        if {abs($offset) > $offset_limit} {
+            puts "FAIL $name/$pin_name: clocked [format %.1f $offset] ps from its wrapper's mean"
+            incr faults
+        }
         incr pins
     }
 }
@@ -111,3 +137,10 @@ foreach path $hold {
     }
 }
 puts [format "macro input hold worst %.1f ps at %s, %d of %d pins below 0" {*}$worst_hold $below [llength $macro_inputs]]
+if {$below > 0} {
+    incr faults
+}
+if {$faults > 0} {
+    error "$faults macro clock faults at $corner"
+}
+puts "PASS macro clocks at $corner"

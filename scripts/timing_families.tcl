@@ -12,10 +12,14 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeram7_64x28}
     read_liberty $lib_dir/$macro.lib
 }
 
-# The constraints propagate the clocks only once the tree is built
-set ::clock_tree_built [expr {[info exists ::env(SPEF)] && $::env(SPEF) ne ""}]
+# Clocks are propagated from the tree stage on (PROPAGATED=1), and ideal
+# before it
+set ::clock_tree_built [expr {[info exists ::env(PROPAGATED)] && $::env(PROPAGATED)}]
 read_db $::env(DB)
 read_sdc $::env(SDC)
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     read_spef $::env(SPEF)
 } else {
