@@ -196,6 +196,7 @@ handoff: build/flow/final/lsl.gds $(CURDIR)/build/eco/final/lsl.gds fast-gds lp-
 STAGE ?= 6_final
 families: $(RESULTS)/$(STAGE).odb
 	DB=$< SPEF=$(if $(filter 6_final,$(STAGE)),$(RESULTS)/6_final.spef) SDC=$(FUNC_SDC) BOUND_PS=$(or $(BOUND_PS),0) \
+		PROPAGATED=$(if $(filter 2_% 3_%,$(STAGE)),0,1) \
 		$(PNR_EXE) -exit scripts/timing_families.tcl > $(FLOW_BUILD)/families_$(STAGE).log 2>&1 \
 		|| (tail -20 $(FLOW_BUILD)/families_$(STAGE).log; exit 1)
 	grep -E "^(endpoints|family|worst|tns)" $(FLOW_BUILD)/families_$(STAGE).log
@@ -208,7 +209,7 @@ macro-clocks: $(RESULTS)/$(STAGE).odb
 		DB=$< CORNER=$$corner SDC=$(FUNC_SDC) SPEF=$(if $(filter 6_final,$(STAGE)),$(RESULTS)/6_final.spef) \
 			$(PNR_EXE) -exit scripts/macro_clock_report.tcl > $(FLOW_BUILD)/macro_clocks_$(STAGE)_$$corner.log 2>&1 \
 			|| { tail -20 $(FLOW_BUILD)/macro_clocks_$(STAGE)_$$corner.log; exit 1; }; \
-		echo "== $$corner"; sed -n '/^macro /,/^macro input hold/p' $(FLOW_BUILD)/macro_clocks_$(STAGE)_$$corner.log; \
+		echo "== $$corner"; sed -n '/^macro /,/^PASS macro clocks/p' $(FLOW_BUILD)/macro_clocks_$(STAGE)_$$corner.log; \
 	done
 
 # Register bits and macro clock pins behind a clock gate, on the routed layout
