@@ -358,3 +358,47 @@ that covers it. Bench runs are named by their plusargs.
        the macro models' hold.
      - test=workload and test=labels, which fail when a label row's output
        is not held
+   * - K1
+     - The tree hooks did the wrong thing without an error on shapes they
+       did not expect: a buffer between a gate and its macro pin left that
+       gate on the tree as a sink (21 of 22 gates taken off), a wrapper
+       flop left on the clock port put its gate on the port, and an
+       inverting leaf was accepted.
+     - minor
+     - The list of gates starts from the macros, and every macro clock pin
+       must be driven alone by a gate on a clock port's net. The leaf and
+       the net above it must be driven by buffers, and the wrapper is named
+       from the macro. Each violation stops the flow.
+     - hand run R11: a buffer put behind u_label_row0's gate stops the
+       pre-tree hook
+   * - K2
+     - The 22 gates' clock inputs (5.9 fF each) were joined to nine
+       balanced tree nets; with four on one net its leaves came up to 26
+       ps late, the stream input registers under it drifted 20 ps from the
+       mean, and a gate's clock input had 55.4 ps of slew at TT.
+     - minor
+     - The gates of each net get a copy of the net's driver, fed from the
+       same net above, placed among them and sized so that they are
+       clocked within 2.3 ps of the leaf buffer beside them; the register
+       tree stays as built. Making the driver larger instead left the
+       leaves up to 17 ps late.
+     - runs R10 and R11 (make macro-clocks, sign-off slack and clocks)
+   * - K3
+     - Nothing held the macro clock pins to the 60 ps slew limit: the
+       sign-off's clock slew item counts register clock pins, and the
+       macro clock report failed on nothing.
+     - minor
+     - The report fails on a slew over 60 ps at TT at a macro pin or its
+       gate's clock input, on a pin clocked more than 15 ps from its
+       wrapper's mean, and on a macro input hold miss. make signoff runs
+       it on the revision's routed layout.
+     - hand run R11: an ICGx1 in place of u_uf_table's read gate fails it
+       (182 ps of slew, 92.6 ps late, 8 hold misses)
+   * - K4
+     - The family report timed every stage with ideal clocks, the tree and
+       routed stages too.
+     - minor
+     - The report propagates the clocks from the tree stage on. The speed
+       grade's family table was made before this, with ideal clocks, and
+       says so.
+     - make families

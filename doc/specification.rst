@@ -839,7 +839,8 @@ resolver                            1            0            +43.9 ps
 =================================== ============ ============ ============
 
 The counts come from the project's family report (``make families``) on
-the flow's own extraction, with the grade's constraints and a bound of 0,
+the flow's own extraction, with the grade's constraints, ideal clocks (the
+report propagated none before run R11) and a bound of 0,
 and R08's worst is +23.5 ps there, on the output stream. R08's whole
 sign-off gives +26.5 ps of setup slack at the slow corner, set by
 ``m_axis_tready`` into the map writer, and +7.1 ps of hold at the fast
@@ -956,9 +957,12 @@ macro a gate delay after the wrapper's flops, which costs the labeler
 decision its setup margin and the macro inputs their hold. So the layout
 takes each gate's clock input off the clock net before the tree is built
 and puts the gate 3.5 um outside the macro edge, level with its clock pin.
-After the tree it joins the gate to the net that drives the leaf buffer of
-the nearest flop of its own wrapper, where the gate stands in for that leaf
-buffer. On the routed layout of run R10 every macro clock pin is clocked
+After the tree it clocks the gate from the net that drives the leaf buffer
+of the nearest flop of its own wrapper, so that the gate stands in for a
+leaf buffer. The gates on one such net get a buffer of their own, a copy of
+the net's driver fed from the same net above and sized so that the gates
+are clocked with the leaf buffers beside them. The tree that the builder
+balanced for the registers then keeps its loads. On the routed layout of run R10 every macro clock pin is clocked
 within -6 to +12 ps of the mean of its wrapper's flops at every corner
 (the base: -2 to +20 ps), with at most 29 ps of slew at TT (the base: 49 ps).
 
