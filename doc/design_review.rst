@@ -395,10 +395,11 @@ that covers it. Bench runs are named by their plusargs.
      - hand run R11: an ICGx1 in place of u_uf_table's read gate fails it
        (182 ps of slew, 92.6 ps late, 8 hold misses)
    * - K4
-     - The family report timed every stage with ideal clocks, the tree and
-       routed stages too.
+     - The family report propagated the clocks only where it read a SPEF,
+       so the tree stage was timed with ideal clocks (worst +40.4 ps
+       against +10.2 ps propagated).
      - minor
-     - The report propagates the clocks from the tree stage on. The speed
-       grade's family table was made before this, with ideal clocks, and
-       says so.
+     - The report propagates the clocks from the tree stage on. The routed
+       figures, the speed grade's family table among them, are unchanged
+       (392 endpoints again on the release layout at 833 ps).
      - make families

@@ -10,11 +10,12 @@ the function in the Derby-LSL specification.
 Revisions
 ---------
 
-We hand over two revisions of the block and one faster speed grade. All
-three share the outline, the pins and the macros' places, so the chip can
-be laid out once and take any of them. The two revisions also share the
-clock tree and the supply grid's wiring. The grade is laid out anew and has
-timing views of its own (see Speed grade).
+We hand over two revisions of the block, one faster speed grade and one
+low-power revision. All four share the outline, the pins and the macros'
+places, so the chip can be laid out once and take any of them. The base and
+the border revision also share the clock tree and the supply grid's wiring.
+The grade and the low-power revision are laid out anew and have timing
+views of their own (see Speed grade and Low-power revision).
 
 ========= ========================== ==============================================
 revision  folder                     contents
@@ -27,6 +28,10 @@ border    ``build/handoff/border``   the base with the border change applied as 
 fast      ``build/handoff/fast``     the 1.2 GHz speed grade ``lsl_fast``: the base's
                                      RTL, synthesized and laid out again for a
                                      ``clk`` of 833.33 ps, without the border change
+lp        ``build/handoff/lp``       the low-power revision ``lsl_lp``: the base
+                                     with every macro clock pin behind a clock gate
+                                     of its own, laid out again at 1.0625 GHz,
+                                     without the border change
 ========= ========================== ==============================================
 
 The border change keeps objects that touch the picture edge, such as tickers
@@ -53,7 +58,7 @@ and bit 31 of ``STATS_HI``, which read 0 in the base.
 Views
 -----
 
-``make handoff`` builds the three folders from the routed layouts, and fails
+``make handoff`` builds the four folders from the routed layouts, and fails
 if any of the files below is missing or empty:
 
 ================================= ==============================================
@@ -219,6 +224,87 @@ The supply pins are the same M9 straps. The grade draws more current, and
 its own static drop is 2.80% (19.6 mV, run R09) against 2.49% in the base,
 both within the block's 3%. We have not placed the grade's abstract in a
 trial top either.
+
+Low-power revision
+------------------
+
+The low-power revision ``lsl_lp`` is the base with every macro clock pin
+behind a clock gate of its own inside the memory wrapper. Its function,
+registers, ports, pins, outline, macro places and 1.0625 GHz clock are the
+base's, and it is laid out again by the base's flow. A macro is clocked
+only in the cycles in which it is selected. At the bench's workload run
+the block draws about half the base's power, 65.7 mW against 126.9 mW
+(run R11), of which the macro clock pins take 2.0 mW instead of 62.8 mW.
+Both figures are estimates, because the macros' power rests on typical-only
+views. The revision does not carry the border change, so like the base it
+has no ``BORDER_KEEP``. The gates are described in the
+Derby-LSL specification (Low-power revision).
+
+We read the revision's abstract and its three timing models once, from
+views written by ``make handoff``'s steps (one session a corner) of the
+layout that run R11 signed off. The abstract equals the base's in size (223.02 x 140.13 um) and in
+all 378 pins, with the same names, directions, layers and shapes in the
+same order. Its obstructions differ from the base's by less than half a
+percent of the die on M2 to M7 and not at all on M1, M8 and M9. The same
+reading of the base's models gives the base's table above again, and the
+two tables compare like for like. The revision's models give (same
+conditions as the table above):
+
+=================================== ============= ============= =============
+figure (ps)                         SS            TT            FF
+=================================== ============= ============= =============
+``clk`` insertion, early to late    225 to 279    163 to 201    126 to 158
+``reg_clk`` insertion               77 to 92      59 to 68      46 to 54
+minimum period of ``clk``           900.5         733.2         646.1
+``clk`` to ``vo_valid``             404 to 435    283 to 302    213 to 225
+``clk`` to ``m_axis_tdata[0]``      415 to 450    290 to 310    218 to 230
+``clk`` to ``s_axis_tready``        411 to 480    305 to 340    242 to 260
+``reg_clk`` to ``reg_ack``          243 to 265    170 to 181    126 to 133
+setup, hold at ``vi_valid``         80.4, 161.8   48.5, 111.2   40.2, 82.5
+setup, hold at ``s_axis_tvalid``    88.2, 143.0   52.1, 104.7   38.4, 83.2
+setup, hold at ``reg_req``          35.4, 14.1    21.2, 16.4    12.7, 14.6
+largest hold (``scan_in[14]``)      173.8         126.6         101.3
+=================================== ============= ============= =============
+
+At TT the largest hold is at ``scan_in[6]``, 0.8 ps above ``scan_in[14]``.
+
+The revision's clock tree was built again with the rest of the layout, and
+it is shorter than the base's for both clocks. The insertion of ``clk`` is
+25 to 35 ps shorter at SS and 12 to 18 ps shorter at FF. That of
+``reg_clk``, which clocks no macro, is 32 to 40 ps shorter at SS. The
+change therefore comes from the new tree as a whole and not from the macro
+gates. The ``clk`` pin loads 10.4 fF at SS, against 8.4 fF in the base.
+With the earlier clock the inputs need more setup and less hold.
+``s_axis_tvalid`` needs 88.2 ps of setup at SS instead of 51.1 ps, and the
+largest hold falls from 212.0 to 173.8 ps. The stream data inputs move
+most. Their setup was negative in the base and is now up to 52.2 ps at SS,
+124 ps more on one bit. Most outputs come earlier (``vo_valid`` and
+``reg_ack`` by about 32 ps at SS), but ``m_axis_tdata[0]`` comes 12 to
+17 ps later. The minimum period of ``clk`` at SS is 900.5 ps, against
+896.1 ps in the base.
+
+A chip that takes the revision in place of the base must therefore:
+
+* time the block's ports with the revision's models. They have the base's
+  685 arcs, but the values differ by up to 124 ps at SS, and a top that was
+  timed with the base's models must be timed again;
+* balance its clock to the revision's insertion, which is 25 to 35 ps
+  shorter than the base's at SS, and drive the larger load on the ``clk``
+  pin. The port budgets are the base's shares of the period, counted from
+  the mean clock arrival at the block's own registers;
+* take the revision's netlist for its scan patterns. Every chain has the
+  base's length and the base's polarity from ``scan_in`` to ``scan_out``,
+  but the flops of chains 0 to 14 are spread over the chains in another
+  way, and the order differs in every chain, chain 15 included.
+
+In shift mode ``scan_en`` opens every macro clock gate, so the macros see
+the test clock as in the base. The supply pins are the same M9 straps. The
+revision draws less current, and its own static drop is 1.01% (7.1 mV,
+run R11) against 2.49% in the base.
+
+We have not placed the revision's abstract in a trial top, compared its
+models with flat timing of the block inside a top, or compared its GDS with
+the abstract.
 
 Edges and pins
 --------------

@@ -839,8 +839,7 @@ resolver                            1            0            +43.9 ps
 =================================== ============ ============ ============
 
 The counts come from the project's family report (``make families``) on
-the flow's own extraction, with the grade's constraints, ideal clocks (the
-report propagated none before run R11) and a bound of 0,
+the flow's own extraction, with the grade's constraints and a bound of 0,
 and R08's worst is +23.5 ps there, on the output stream. R08's whole
 sign-off gives +26.5 ps of setup slack at the slow corner, set by
 ``m_axis_tready`` into the map writer, and +7.1 ps of hold at the fast
@@ -864,8 +863,8 @@ does not carry the border change. Its RTL is the released RTL with the
 patch ``lp/rtl.patch``, which make applies to a copy, so the base, the
 border change and the grade are built from unchanged sources.
 
-Where the power goes
-~~~~~~~~~~~~~~~~~~~~
+Power
+~~~~~
 
 Release 1.0 draws 126.9 mW at the workload run (run R10, the sign-off's
 power report of the rebuilt release layout, which equals release 1.0's). The
@@ -962,12 +961,13 @@ of the nearest flop of its own wrapper, so that the gate stands in for a
 leaf buffer. The gates on one such net get a buffer of their own, a copy of
 the net's driver fed from the same net above and sized so that the gates
 are clocked with the leaf buffers beside them. The tree that the builder
-balanced for the registers then keeps its loads. On the routed layout of run R10 every macro clock pin is clocked
-within -6 to +12 ps of the mean of its wrapper's flops at every corner
-(the base: -2 to +20 ps), with at most 29 ps of slew at TT (the base: 49 ps).
+balanced for the registers then keeps its loads. On the routed layout of
+run R11 every macro clock pin is clocked within -7 to +10 ps of the mean of
+its wrapper's flops at every corner (the base: -2 to +20 ps), with at most
+28 ps of slew at TT (the base: 49 ps).
 
 The wrappers' pin registers stay on the free clock. Together with the
-gates they draw 2.8 mW in run R10, and gating them would need instantiated
+gates they draw 2.8 mW in run R11, and gating them would need instantiated
 gates in the same clock plan for at most about 2 mW, which the goal does not
 ask for.
 
@@ -975,15 +975,15 @@ Figures
 ~~~~~~~
 
 ============================ ============ ============
-figure                       base (R10)   lsl_lp (R10)
+figure                       base (R10)   lsl_lp (R11)
 ============================ ============ ============
 power at the workload run    126.9 mW     65.7 mW
 macros                       113.9 mW     53.0 mW
 macro clock pins             62.8 mW      2.0 mW
-standard cells               13.0 mW      12.6 mW
-clock tree                   4.2 mW       3.8 mW
-static IR drop               2.49%        1.12%
-clock slew at TT             57.7 ps      31.0 ps
+standard cells               13.0 mW      12.7 mW
+clock tree                   4.2 mW       3.9 mW
+static IR drop               2.49%        1.01%
+clock slew at TT             57.7 ps      29.3 ps
 macro clock pins gated       0 of 22      22 of 22
 register bits gated          29.8%        29.8%
 ============================ ============ ============

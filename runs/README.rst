@@ -26,6 +26,8 @@ R09   all three,      see R09   0       see R09  0        0       as R07, R07b, 
       sign-off
 R10   low-power,      +22.6     0       +8.6     0        0       17,826 um2, 59%
       sign-off
+R11   all four,       +37.2     0       +11.2    0        0       17,827 um2, 59%
+      sign-off        (lsl_lp)          (lsl_lp)                  (lsl_lp)
 ===== =============== ========= ======= ======== ======== ======= ================
 
 Records
@@ -47,3 +49,5 @@ Records
   checkout, recorded, and the release 1.1 run
 * R10: ``r10_low_power.rst``, where the release's power goes, and the
   low-power revision's first layout and sign-off
+* R11: ``r11_lp_tree_record.rst``, the revision's tree after its review,
+  and the four configurations from a clean checkout, recorded

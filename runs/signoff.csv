@@ -48,3 +48,19 @@ lsl_fast,setup_slack_ns,0.026487
 lsl_fast,synth_cells,31740
 lsl_fast,timed_endpoints,47304
 lsl_fast,wire_length_um,257844
+lsl_lp,bench_cycles,194262
+lsl_lp,bench_pixel_latency_cycles,6
+lsl_lp,bench_pixels_per_cycle,2
+lsl_lp,cell_area_um2,6222.51
+lsl_lp,core_area_um2,30472.1
+lsl_lp,die_area_um2,31251.8
+lsl_lp,excepted_endpoints,3570
+lsl_lp,exceptions,19
+lsl_lp,hold_slack_ns,0.011225
+lsl_lp,max_delays_ns,14.9412
+lsl_lp,period_ns,0.941176
+lsl_lp,power_mw,65.7246
+lsl_lp,setup_slack_ns,0.037151
+lsl_lp,synth_cells,31891
+lsl_lp,timed_endpoints,47370
+lsl_lp,wire_length_um,253620
