@@ -242,7 +242,8 @@ Derby-LSL specification (Low-power revision).
 
 We read the revision's abstract and its three timing models once, from
 views written by ``make handoff``'s steps (one session a corner) of the
-layout that run R11 signed off. The abstract equals the base's in size (223.02 x 140.13 um) and in
+layout that run R11 signed off. The views that ``make handoff`` wrote to
+``build/handoff/lp`` in the release run R12 are the same, byte for byte. The abstract equals the base's in size (223.02 x 140.13 um) and in
 all 378 pins, with the same names, directions, layers and shapes in the
 same order. Its obstructions differ from the base's by less than half a
 percent of the die on M2 to M7 and not at all on M1, M8 and M9. The same

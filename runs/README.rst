@@ -28,6 +28,8 @@ R10   low-power,      +22.6     0       +8.6     0        0       17,826 um2, 59
       sign-off
 R11   all four,       +37.2     0       +11.2    0        0       17,827 um2, 59%
       sign-off        (lsl_lp)          (lsl_lp)                  (lsl_lp)
+R12   release 1.2     as R09,   0       as R09,  0        0       as R09, R11
+                      R11               R11
 ===== =============== ========= ======= ======== ======== ======= ================
 
 Records
@@ -51,3 +53,4 @@ Records
   low-power revision's first layout and sign-off
 * R11: ``r11_lp_tree_record.rst``, the revision's tree after its review,
   and the four configurations from a clean checkout, recorded
+* R12: ``r12_release_1_2.rst``, the release 1.2 run

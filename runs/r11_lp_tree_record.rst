@@ -66,8 +66,8 @@ cores and printed:
     PASS  border layout                         65 s
     PASS  border sign-off                      470 s  SIGNOFF PASS lsl_eco: 30 passed
     PASS  border own checks                      5 s  PASS macro_freeze
-    PASS  border equivalence                    10 s  eqcheck exit 0, 8 s
-    PASS  border equivalence fault run          66 s  eqcheck exit 1, 65 s
+    PASS  border equivalence                    10 s  equivalent, 8 s
+    PASS  border equivalence fault run          66 s  unequal, 65 s
     PASS  release 1.0 netlists unchanged         1 s  build/eco/synth/lsl.v: OK
     PASS  grade layout                          96 s
     PASS  grade sign-off                       440 s  SIGNOFF PASS lsl_fast: 30 passed
