@@ -171,8 +171,8 @@ endef
 FAST_RESULTS := $(CURDIR)/build/fast/flow/orfs/results/asap7/lsl/base
 LP_RESULTS := $(CURDIR)/build/lp/flow/orfs/results/asap7/lsl/base
 
-handoff: build/flow/final/lsl.gds $(CURDIR)/build/eco/final/lsl.gds fast-gds lp-gds
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/logs $(HANDOFF)/base $(HANDOFF)/border $(HANDOFF)/fast $(HANDOFF)/lp
+handoff: build/flow/final/lsl.gds $(CURDIR)/build/eco/final/lsl.gds fast-gds lp-gds $(CURDIR)/build/metal/final/lsl.gds
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/logs $(HANDOFF)/base $(HANDOFF)/border $(HANDOFF)/fast $(HANDOFF)/lp $(HANDOFF)/metal
 	cp $(RESULTS)/6_final.odb $(HANDOFF)/base/lsl.odb
 	cp $(RESULTS)/6_final.spef $(HANDOFF)/base/lsl.spef
 	cp build/flow/final/lsl.def build/flow/final/lsl.gds build/flow/final/lsl.v $(HANDOFF)/base/
@@ -190,6 +190,12 @@ handoff: build/flow/final/lsl.gds $(CURDIR)/build/eco/final/lsl.gds fast-gds lp-
 	cp $(LP_RESULTS)/6_final.spef $(HANDOFF)/lp/lsl.spef
 	cp build/lp/final/lsl.def build/lp/final/lsl.gds build/lp/final/lsl.v $(HANDOFF)/lp/
 	$(call handoff_views,lp,constraints/lsl_func.sdc)
+	cp build/metal/final/lsl.odb build/metal/final/lsl.def build/metal/final/lsl.gds build/metal/final/lsl.v $(HANDOFF)/metal/
+	THREADS=$(HANDOFF_THREADS) STEP=spef DB=$(HANDOFF)/metal/lsl.odb SPEF=$(HANDOFF)/metal/lsl.spef \
+		$(PNR_EXE) -exit flow/handoff.tcl > $(HANDOFF)/logs/metal_spef.log 2>&1 \
+		|| { tail -20 $(HANDOFF)/logs/metal_spef.log; exit 1; }
+	$(call handoff_views,metal,constraints/lsl_func.sdc)
+	$(MAKE) --no-print-directory metal-mask-list MASK_LIST=$(HANDOFF)/metal/mask_list.txt
 
 # Setup endpoints by family of the speed grade's plan, on the routed layout
 # with its parasitics, or on the placed one (make families STAGE=3_place)

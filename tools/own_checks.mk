@@ -26,4 +26,4 @@ own-scan-shift:
 	$(POPPY_NETLIST) --top scan_shift_tb -I $(OWN_DIR) $(NETLIST) scripts/scan_shift.sv > $(OWN_DIR)/scan_shift_sim.log 2>&1
 
 own-reset-xcheck:
-	$(POPPY_NETLIST) --top reset_xcheck_tb $(NETLIST) scripts/reset_xcheck.sv > $(OWN_DIR)/reset_xcheck_sim.log 2>&1
+	$(POPPY_NETLIST) --top reset_xcheck_tb $(NETLIST) scripts/reset_xcheck.sv $(RESET_PLUSARGS) > $(OWN_DIR)/reset_xcheck_sim.log 2>&1
