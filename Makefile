@@ -23,6 +23,9 @@ include tools/sim.mk
 include eco/eco.mk
 include fast/fast.mk
 include lp/lp.mk
+include eco/metal.mk
+include tools/metal_layout.mk
+include eco/metal_checks.mk
 
 .PHONY: power-breakdown handoff synth floorplan place cts grt route final gds signoff signoff-scripts ci-flow check-constraints check-floorplan equivalence early picture ci
 
@@ -99,8 +102,11 @@ picture: $(FINAL)/lsl.def
 # and signed off, with its own checks and its equivalence job, whose fault
 # run must be found unequal. The rebuilt base and border netlists are held
 # to those of release 1.0. Then the 1.2 GHz grade and the low-power
-# revision are laid out and signed off, each with its own checks. Every step runs, and the verdicts are printed
-# together at the end. SIGNOFF_FLAGS passes --record or --release to every
+# revision are laid out and signed off, each with its own checks. Last, the
+# rebuilt base's layout is held to the release's digests, and the metal
+# revision is made on it, signed off with its own checks and equivalence,
+# and its masks are compared with the base's. Every step runs, and the
+# verdicts are printed together at the end. SIGNOFF_FLAGS passes --record or --release to every
 # sign-off run.
 SIGNOFF_FLAGS ?=
 VERDICTS = build/verdicts.txt
@@ -135,7 +141,22 @@ signoff: gds
 	$(call verdict,low-power own checks,$(MAKE) --no-print-directory lp-own-checks)
 	$(call verdict,low-power floorplan and constraints,$(MAKE) --no-print-directory lp-check-floorplan lp-check-constraints)
 	$(call verdict,low-power macro clocks,$(MAKE) --no-print-directory lp-macro-clocks STAGE=6_final,PASS macro clocks at FF)
+	$(call verdict,base layout digests,$(MAKE) --no-print-directory base-digest,PASS layout digest)
+	$(call verdict,metal layout,$(MAKE) --no-print-directory metal-rtl metal metal-synth)
+	$(call verdict,metal sign-off,signoff run signoff/lsl_metal.toml $(SIGNOFF_FLAGS) --out build/signoff-metal,SIGNOFF PASS)
+	$(call verdict,metal own checks,$(MAKE) --no-print-directory metal-own-checks)
+	$(call verdict,metal floorplan and constraints,$(MAKE) --no-print-directory metal-check-floorplan metal-check-constraints)
+	$(call verdict,metal equivalence,$(MAKE) --no-print-directory metal-equivalence)
+	$(call verdict,metal equivalence fault run,$(MAKE) --no-print-directory metal-equivalence-fault)
+	$(call verdict,metal mask list,$(MAKE) --no-print-directory metal-mask-list,PASS mask list)
+	$(call verdict,metal timing against the base,$(MAKE) --no-print-directory metal-timing)
 	@echo; echo "Verdicts"; cat $(VERDICTS); ! grep -q '^FAIL' $(VERDICTS)
+
+# Floorplan and constraint checks of the metal revision's layout, with the
+# base's rules
+metal-check-floorplan metal-check-constraints: metal-check-%: $(METAL_OUT)/lsl.def
+	mkdir -p $(METAL_DIR)/checks
+	$(MAKE) --no-print-directory check-$* PLACED=$(METAL_OUT)/lsl.def FLOW_BUILD=$(METAL_DIR)/checks
 
 # The project's own checks on the routed netlist
 signoff-scripts: $(FINAL)/lsl.def
@@ -146,3 +167,5 @@ ci: ci-flow equivalence early fast-ci-flow fast-equivalence fast-early lp-ci-flo
 	signoff run signoff/lsl.toml --only lock,design,bench,coverage,mutants --out build/signoff-bench
 	signoff run signoff/lsl_fast.toml --only lock,design,bench --out build/signoff-fast-bench
 	signoff run signoff/lsl_lp.toml --only lock,design,bench --out build/signoff-lp-bench
+	$(MAKE) --no-print-directory metal-rtl
+	signoff run signoff/lsl_metal.toml --only lock,design,bench --out build/signoff-metal-bench

@@ -130,8 +130,10 @@ completes in that same cycle waits for the frame after.
 ====== ================= ==== ========= =======================================
 index  name              kind reset     fields
 ====== ================= ==== ========= =======================================
-0x00   ID                RO   4C534C01  identification
-0x01   CONTROL           RW   0         [0] DIM_ENABLE
+0x00   ID                RO   4C534C01  identification; 4C534C02 in the
+                                        metal-only revision
+0x01   CONTROL           RW   0         [0] DIM_ENABLE; resets to 1 in the
+                                        metal-only revision
 0x02   EDGE_THRESHOLD    RW   32        [7:0] gradient threshold
 0x03   PERSIST_THRESHOLD RW   8         [3:0] count that makes a cell
                                         persistent

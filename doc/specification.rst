@@ -521,6 +521,14 @@ A register-port reset (``reg_rst_n``) alone returns the register-port
 handshake to idle and drops ``reg_ack``; the video path runs on. A core
 access in flight completes in the core and its acknowledge is discarded.
 
+In the metal-only revision a core reset sets ``CONTROL`` to 1
+(``DIM_ENABLE``), so a bright static object is dimmed from the first frame
+after the reset with no register write, and a register-port reset alone
+leaves ``CONTROL`` as it was. The frame-start copy of ``DIM_ENABLE`` still
+resets to 0. After a core reset the block waits for the next frame start,
+which loads the copy from the register, and no level is non-zero before the
+resolver's first run, so a 1 in the copy could not be seen at any port.
+
 The register-port crossing is specified in the interface specification.
 
 Memories
@@ -707,6 +715,99 @@ change is applied as an ECO on the routed base and does the following:
 * the resolver copies bit 63 of a root into bit 25 of its object;
 * a new bit ``CONTROL[1]`` (``BORDER_KEEP``) makes the look-ahead lookup give
   level 0 for an object with bit 25 set.
+
+Metal-only revision
+-------------------
+
+The metal-only revision ``lsl_metal`` is the base with the approved tuning's
+start-up behaviour, made in metal alone on the base's routed layout, so that
+wafers held before metal can take it. A core reset sets ``CONTROL[0]``
+(``DIM_ENABLE``) to 1, so the limiter protects the panel from the first
+frames after power-up, before the firmware has written anything, and ``ID``
+reads 0x4C534C02 so that software can tell the revision apart. Everything
+else is the base's: registers, reset values, pipeline phases, cells and
+their places, pins, outline, clock tree and grid. The base, the border
+change, the grade and ``lsl_lp`` keep ``ID`` 0x4C534C01. The RTL is the
+released RTL with ``eco/metal.patch`` applied to a copy, as for the border
+change.
+
+Logic
+~~~~~
+
+``DIM_ENABLE`` is clocked by the configuration registers' gate, which opens
+in reset and write cycles, so it sees every reset edge. No flop can be
+swapped for one with a set input, so the value comes in through the data
+input: D becomes the core's synchronized reset ORed with the old next state.
+The two are never 1 together, so an XOR would give the same function, but
+with an unknown old value only the OR gives 1 in a four-state simulation.
+The reset is the ``clk``-domain reset after ``u_core_reset`` and its test
+bypass, never the raw pin or the register port's reset.
+
+The ``ID`` constant differs in bits 0 and 1. At index 0 the base's read
+data is 1 on bit 0 and 0 on bit 1 whatever the state, so an XOR with a
+decode of index 0, placed ahead of the read data register's input gate,
+flips those two bits there and nothing else. The decode is an inverter on
+a net that already decodes a non-zero index.
+
+============== ======================= ================================================
+new gate       spare                   joins
+============== ======================= ================================================
+reset term     NOR2x1 and INVx1 (regs) a copy of the core reset and the old next
+                                       state, into D of ``u_regs.dim_enable``
+index 0        INVx1 (regs)            the existing non-zero index decode
+ID bits 0, 1   two XOR2x2 (regs)       read data of the bit and index 0, into the
+                                       register's input gate
+============== ======================= ================================================
+
+All five come from the register file's group of spares, 11.7 to 20.7 um
+from the logic that they join. ``eco/metal_plan.py`` finds every net by
+its function in the base's routed netlist rather than by its name: the
+reset from the synchronizer through its buffer tree, the decode by its
+truth table over the address and write registers. The change adds no flop,
+so the scan chains are the base's.
+
+Wiring
+~~~~~~
+
+The router reroutes a net whole once it gains a pin, and moves neighbours
+and clock trunks when it repairs around a change. Rerouted on M1 to M4, a
+net that runs on M5 would lose its upper segments, and the masks from V4 up
+would change. So the change is routed in a scratch layout in which every
+other net, and the kept wiring of the changed ones, is special wiring that
+the router can neither move nor rip, and only the new branches are routed:
+
+* A net that loses a pin loses only the branch that served it, found by
+  walking the wire back from the lost pin to the rest of its tree. The old
+  next state and the two read data nets lose their only load, so their
+  wiring goes and they are routed again to their new gate.
+* A net that gains a pin keeps all its shapes. After its wiring near the new
+  pin has been read by layer, a tap is chosen on its own wire: the point of
+  an M2 to M4 segment nearest the new pin. The scratch layout opens a gap in
+  that held segment and puts a pin of the branch there, and the branch is
+  routed from the new pin to it.
+* The five nets between the spares and their loads are new and routed whole.
+
+The held nets carry no pins in the scratch layout, since the router checks
+access to every connected pin and counts a net's own vias against it. The
+router works on M2 to M4 with pin access from M1. Its branches are then
+added to the base's DEF, every other net is copied unchanged, and the splice
+fails if a kept shape has moved or a new shape lies above M4. The reset is
+tapped on the buffer copy of the reset tree with a load nearest the new
+gate, so the tree's wider nets gain no pin.
+
+Eleven nets count as rerouted: the five new ones, the reset copy and the
+decode, which gain a pin, the three nets that lose their load, and the
+spares' tie-low net, which loses eight inputs.
+
+Start and masks
+~~~~~~~~~~~~~~~
+
+The revision is only valid on the shipped base. ``runs/base_layout_digest.txt``
+holds a digest of every GDS layer of the base's layout and of every cell's
+place, fill included, and the revision's build stops when the rebuilt base
+differs. The mask list compares the revision's GDS with the base's layer by
+layer and fails if a base layer or anything from V4 up differs. It may name
+fewer than the seven masks M1 to M4 and V1 to V3.
 
 RTL freeze
 ----------

@@ -5,7 +5,12 @@ module reset_xcheck_tb;
 
     localparam real CLK_PERIOD = 0.941176;
     localparam real REG_PERIOD = 4.0;
-    localparam logic [31:0] ID = 32'h4C534C01;
+    localparam logic [7:0] ID_INDEX = 8'h00;
+    localparam logic [7:0] CONTROL_INDEX = 8'h01;
+
+    // Reset values of the configuration under test
+    logic [31:0] expected_id;
+    logic [31:0] expected_control;
 
     // Ports
     logic        clk = 1'b0;
@@ -13,7 +18,9 @@ module reset_xcheck_tb;
     logic        rst_n = 1'b0;
     logic        reg_rst_n = 1'b0;
     logic        reg_req = 1'b0;
+    logic        reg_we = 1'b0;
     logic [7:0]  reg_addr = 8'd0;
+    logic [31:0] reg_wdata = 32'd0;
 
     wire         vo_valid;
     wire         vo_fs;
@@ -53,9 +60,9 @@ module reset_xcheck_tb;
         .reg_clk      (reg_clk),
         .reg_rst_n    (reg_rst_n),
         .reg_req      (reg_req),
-        .reg_we       (1'b0),
+        .reg_we       (reg_we),
         .reg_addr     (reg_addr),
-        .reg_wdata    (32'd0),
+        .reg_wdata    (reg_wdata),
         .reg_ack      (reg_ack),
         .reg_rdata    (reg_rdata),
         .scan_en      (1'b0),
@@ -121,17 +128,20 @@ module reset_xcheck_tb;
         reg_checked = 1'b1;
     endtask
 
-    // Register read of ID, four-phase
-    task automatic read_id();
+    // Register access, four-phase. A read compares the data at the
+    // acknowledge with the expected value.
+    task automatic access(bit write, logic [7:0] index, logic [31:0] data, string name);
         @(posedge reg_clk) #0.1;
-        reg_addr = 8'h00;
+        reg_we = write;
+        reg_addr = index;
+        reg_wdata = write ? data : 32'd0;
         reg_req = 1'b1;
         fork
             begin
                 wait (reg_ack === 1'b1);
                 @(negedge reg_clk);
-                if (reg_rdata !== ID) begin
-                    miss("reg_rdata of ID", $sformatf("%h", reg_rdata));
+                if (!write && reg_rdata !== data) begin
+                    miss($sformatf("reg_rdata of %s", name), $sformatf("%h, expected %h", reg_rdata, data));
                 end
             end
             begin
@@ -142,11 +152,22 @@ module reset_xcheck_tb;
         disable fork;
         @(posedge reg_clk) #0.1;
         reg_req = 1'b0;
+        reg_we = 1'b0;
         wait (reg_ack !== 1'b1);
     endtask
 
     initial begin
         $timeformat(-9, 3, " ns", 10);
+
+        if (!$value$plusargs("reset_id=%h", expected_id) || $isunknown(expected_id)) begin
+            $error("RESET XCHECK FAIL: no readable +reset_id");
+            $finish;
+        end
+        if (!$value$plusargs("reset_control=%h", expected_control) || $isunknown(expected_control)) begin
+            $error("RESET XCHECK FAIL: no readable +reset_control");
+            $finish;
+        end
+        $display("expected ID %h CONTROL %h", expected_id, expected_control);
 
         // Both resets from the unknown start
         fork
@@ -154,14 +175,22 @@ module reset_xcheck_tb;
             reg_reset(4);
         join
         repeat (50) @(posedge clk);
-        read_id();
+        access(1'b0, ID_INDEX, expected_id, "ID after both resets");
+        access(1'b0, CONTROL_INDEX, expected_control, "CONTROL after both resets");
+
+        // CONTROL is written away from its reset value first, so that each
+        // reset alone shows whether it restores the register or keeps it.
+        access(1'b1, CONTROL_INDEX, expected_control ^ 32'd1, "CONTROL");
+        access(1'b0, CONTROL_INDEX, expected_control ^ 32'd1, "CONTROL after the write");
 
         // Each reset alone
         reg_reset(4);
         repeat (10) @(posedge reg_clk);
+        access(1'b0, CONTROL_INDEX, expected_control ^ 32'd1, "CONTROL after the register-port reset");
         core_reset(8);
         repeat (50) @(posedge clk);
-        read_id();
+        access(1'b0, ID_INDEX, expected_id, "ID after the core reset");
+        access(1'b0, CONTROL_INDEX, expected_control, "CONTROL after the core reset");
 
         if (failures == 0 && core_samples > 100 && reg_samples > 20) begin
             $display("RESET XCHECK PASS (%0d clk and %0d reg_clk samples)", core_samples, reg_samples);

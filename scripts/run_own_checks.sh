@@ -8,11 +8,15 @@ cd "$(dirname "$0")/.."
 mkdir -p "$own_dir"
 status=0
 
+# RESET_ID and RESET_CONTROL, when set, pass a configuration's own reset
+# values to the four-state check, which otherwise expects the base's.
 for check in scan_shift reset_xcheck; do
     if scripts/$check.sh "$netlist" > "$own_dir/$check.log" 2>&1; then
         echo "PASS $check"
         if [ $check = scan_shift ]; then
             sed -n '/^chain length inv/,/^scan flops/p' "$own_dir/$check.log"
+        else
+            grep '^expected ID' "$own_dir/$check.log"
         fi
     else
         grep -E "FAIL|cut after|clocks |synchronizer|Error|error" "$own_dir/$check.log" | head -20
