@@ -10,7 +10,10 @@ grade as specified, with the released RTL and no pipeline change, was read
 again by a reader with no part in it (G1 to G8). The plan of the
 low-power revision was reviewed before its RTL (P1 to P4), and each of its
 two changes was then read by a reviewer with no part in it, the macro clock
-gates (M1) and the tree to the gated pins (K rows). Each row
+gates (M1) and the tree to the gated pins (K rows). The plan of the
+metal-only revision was read by a reader with no part in it, with the
+released design, the spare-cell script and the sign-off's notes on frozen
+layouts (E1 to E7). Each row
 gives the failing case, its severity, what the design does about it, and the bench run or flow step
 that covers it. Bench runs are named by their plusargs.
 
@@ -403,3 +406,86 @@ that covers it. Bench runs are named by their plusargs.
        figures, the speed grade's family table among them, are unchanged
        (392 endpoints again on the release layout at 833 ps).
      - make families
+   * - E1
+     - The four-state reset check fixed ``ID`` at 0x4C534C01 and compared
+       it after the joint reset and after the core reset alone. On
+       ``lsl_metal`` both reads give 0x4C534C02, so the revision could
+       never pass its own checks, and the check never read ``CONTROL``, so
+       the new reset path was not seen from unknown states at gate level.
+     - serious
+     - The check takes each configuration's expected ``ID`` and ``CONTROL``
+       reset value (0x4C534C02 and 1 for ``lsl_metal``, the base's values
+       for the others) and fails on a missing or malformed one. It reads
+       both after the joint reset, writes ``CONTROL`` away from its reset
+       value, reads it after a register-port reset alone (kept) and after a
+       core reset alone (reset value).
+     - own checks of all five configurations in make signoff; sign-off
+       fault with the base's values on the revision's netlist
+   * - E2
+     - Power-up asserts both resets together, and the existing runs write
+       ``DIM_ENABLE`` again after a core reset (``resets``) or before a
+       register-port reset (``regport``). A set on the wrong reset, or on
+       the frame-start copy only, passed every run.
+     - moderate
+     - A twelfth run walks the resets: dimmed after power-up with no
+       write, undimmed after a write of 0, a core reset alone in mid-frame
+       with ``CONTROL`` read as the first access (1) and dimming back with
+       no write, a write of 0 and a register-port reset alone with
+       ``CONTROL`` still 0. The model's reset value of ``CONTROL`` is 1 in
+       the bench patch. A set on the copy fails it (and ``gaps``), a set on
+       the register-port reset fails it alone.
+     - test=startup on the RTL and both netlists
+   * - E3
+     - The border change's script destroys each touched net's wire. Signal
+       nets here run on M5, so a touched net rerouted on M1 to M4 loses
+       its segments from V4 up and fails the frozen layers. On the routed
+       base, the router's own ECO route rerouted the reset copy whole
+       (125 of 146 shapes) and changed 171 nets.
+     - serious
+     - The change is routed in a scratch layout where every other net and
+       the kept wiring of the touched nets are held as special wiring. A
+       net that loses a pin loses only that branch; a net that gains one
+       keeps its shapes and gets a branch to a tap on its own M2 to M4
+       wire, chosen after reading its wiring by layer. The reset comes from
+       the nearest buffer copy of the reset tree. The splice fails on a
+       moved kept shape or a new shape above M4.
+     - sign-off frozen (V4 to M9 held, base layers kept) and the goal of
+       11 rerouted nets, run R13
+   * - E4
+     - Only the synthesized netlists were compared with the release. A flow
+       or tool change that moves one buffer would give another base, on
+       which the revision passes every check while its M1 to M4 no longer
+       fit the base layers already made.
+     - serious
+     - ``runs/base_layout_digest.txt`` holds a digest of every GDS layer
+       and of every cell's place of the base. The revision's plan step
+       checks the rebuilt base against it first, and make signoff runs the
+       check.
+     - make base-digest in make signoff; sign-off fault with one cell
+       moved by 54 nm
+   * - E5
+     - A reset value of 1 in the frame-start copy would cost spares and a
+       second reset tap for logic that no port can see.
+     - minor
+     - The copy keeps 0, and the specification (Resets) says why.
+     - test=startup
+   * - E6
+     - The core reset and the old next state are never both 1, so an XOR
+       is equal in logic, but an unknown old value then gives an unknown
+       register in the four-state check; an inverted reset near the
+       register file may be the raw pin or the register port's.
+     - minor
+     - The term is an OR (a spare NOR2 and INV). The plan step finds the
+       reset from ``u_core_reset``'s second stage through its AND with the
+       test bypass and the buffer tree, and taps a copy of that tree.
+     - four-state reset check, sign-off equivalence and crossings
+   * - E7
+     - ASAP7 has no antenna rules, so the plan's antenna step does
+       nothing, and a mask list that must show exactly seven masks fails on
+       a better result.
+     - minor
+     - No antenna step. The mask list fails on any base layer or any layer
+       from V4 up and may name fewer masks; the revision changes six (M1 is
+       unchanged).
+     - make metal-mask-list in make signoff and the hand-off; sign-off
+       fault with a wire added on M5

@@ -63,6 +63,10 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + $area}]
         continue
     }
+    # Fill and decap cells of a routed layout hold no logic
+    if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+        continue
+    }
     set cell_area [expr {$cell_area + $area}]
     if {[string match TAPCELL* [$master getName]]} {
         continue
