@@ -148,15 +148,28 @@ signoff: gds
 	$(call verdict,metal floorplan and constraints,$(MAKE) --no-print-directory metal-check-floorplan metal-check-constraints)
 	$(call verdict,metal equivalence,$(MAKE) --no-print-directory metal-equivalence)
 	$(call verdict,metal equivalence fault run,$(MAKE) --no-print-directory metal-equivalence-fault)
-	$(call verdict,metal mask list,$(MAKE) --no-print-directory metal-mask-list,PASS mask list)
+	$(call verdict,metal mask list,$(MAKE) --no-print-directory metal metal-mask-list,PASS mask list)
 	$(call verdict,metal timing against the base,$(MAKE) --no-print-directory metal-timing)
 	@echo; echo "Verdicts"; cat $(VERDICTS); ! grep -q '^FAIL' $(VERDICTS)
 
 # Floorplan and constraint checks of the metal revision's layout, with the
-# base's rules
-metal-check-floorplan metal-check-constraints: metal-check-%: $(METAL_OUT)/lsl.def
+# base's rules. The scripts are called here, not through check-floorplan,
+# whose prerequisites would lead make into the base's flow rules.
+metal-check-floorplan: $(METAL_OUT)/lsl.def
 	mkdir -p $(METAL_DIR)/checks
-	$(MAKE) --no-print-directory check-$* PLACED=$(METAL_OUT)/lsl.def FLOW_BUILD=$(METAL_DIR)/checks
+	DEF=$< CONFIG=flow/config.mk openroad -exit -no_splash scripts/check_floorplan.tcl \
+		> $(METAL_DIR)/checks/check_floorplan.log 2>&1; status=$$?; \
+	grep -E "^(FAIL|PASS|Error|Core|SLVT|Scan chain)" $(METAL_DIR)/checks/check_floorplan.log; exit $$status
+
+metal-check-constraints: $(METAL_OUT)/lsl.def
+	mkdir -p $(METAL_DIR)/checks
+	for pair in func:constraints/lsl_func.sdc shift:constraints/lsl_shift.sdc; do \
+		mode=$${pair%%:*}; \
+		DEF=$< SDC=$${pair#*:} openroad -exit -no_splash scripts/check_constraints.tcl \
+			> $(METAL_DIR)/checks/check_constraints_$$mode.log 2>&1; status=$$?; \
+		grep -E "^(FAIL|PASS|Error)|^  " $(METAL_DIR)/checks/check_constraints_$$mode.log | head -40; \
+		[ $$status -eq 0 ] || exit 1; \
+	done
 
 # The project's own checks on the routed netlist
 signoff-scripts: $(FINAL)/lsl.def

@@ -128,3 +128,84 @@ Open
   too.
 * Power and IR drop are estimates, since the macros have typical-only
   Liberty. Timing through a macro is an estimate for the same reason.
+
+Metal-only revision (lsl_metal)
+===============================
+
+The change
+----------
+
+A core reset sets ``CONTROL[0]`` (``DIM_ENABLE``) to 1 and ``ID`` reads
+0x4C534C02; nothing else changes (specification, Metal-only revision). The
+RTL change is ``eco/metal.patch`` and its bench change
+``eco/metal_bench.patch``, which sets the model's reset value of
+``CONTROL`` to 1, patches the bench's ``ID`` expectations and adds the run
+``startup``. Unlike the border change, every cell stays in its place with
+its size and threshold voltage, and every mask from V4 up stays the base's.
+
+How it is built
+---------------
+
+``make metal`` first holds the rebuilt base to the digests in
+``runs/base_layout_digest.txt`` and stops if it differs. The plan
+(``eco/metal_plan.py``) finds the changed nets by function in the base's
+routed netlist and takes the nearest spare of each function, from the
+register file's group first. ``eco/metal_wiring.py`` writes a scratch DEF in
+which every other net and the kept wiring of the changed ones are special
+wiring, without their pins. Nets that lose a pin lose only the branch that
+served it; nets that gain a pin get a branch to a tap on their own M2 to M4
+wire. The router routes those branches alone on M2 to M4
+(``eco/metal_route.tcl``), the splice adds them to the base's DEF and
+checks that no kept shape moved and no new shape lies above M4, and
+``eco/metal_final.tcl`` writes the database and netlists. The GDS comes from
+the flow's merge. ``signoff/lsl_metal.toml`` keeps the base's ports, pins,
+pin order, outline, clock tree and base layers, holds V4 to M9, and sets the
+goal of 11 rerouted nets. The own checks, the floorplan and constraint
+checks, the equivalence job with its fault run, the mask list and the
+timing comparison follow in ``make signoff``.
+
+Figures of run R13 (commit 14eea9f)
+-----------------------------------
+
+======================================= =======================================
+figure                                  lsl_metal
+======================================= =======================================
+spares used                             5 of 88, all of the register file's
+                                        group: NOR2x1, two INVx1, two XOR2x2
+cells added, moved, resized, swapped    0
+nets rerouted                           11: 5 new, 2 gaining a pin (reset
+                                        copy, index decode), 3 losing their
+                                        load, the spares' tie-low net
+masks changed                           6: V1, M2, V2, M3, V3, M4
+new wiring                              65 M2, 111 M3, 72 M4 shapes; 18 V1,
+                                        24 V2, 47 V3
+setup at SS, hold at FF (sign-off)      +45.8 ps, +8.4 ps (the base's)
+equivalence job                         equal (11 s); fault run unequal
+                                        (84 s)
+======================================= =======================================
+
+On the new paths (``make metal-timing``, function mode):
+
+================================ ============ ============ ============ ============
+endpoint                         setup, base  setup, rev.  hold, base   hold, rev.
+================================ ============ ============ ============ ============
+``u_regs.dim_enable`` D          +468.4 ps    +384.9 ps    +57.9 ps     +91.2 ps
+``u_regs.core_rdata[0]`` D       +212.8 ps    +120.9 ps    +44.6 ps     +44.5 ps
+``u_regs.core_rdata[1]`` D       +202.2 ps    +145.6 ps    +39.1 ps     +48.7 ps
+================================ ============ ============ ============ ============
+
+The spares left in the register file's group are four NAND2, three NOR2,
+two AOI22, two OAI22, two BUF and four scan flops; the other three groups
+are untouched.
+
+Open
+----
+
+* The equivalence job reads a copy of the netlist in which the one register
+  whose reset value changed is renamed as synthesis of the patched RTL names
+  it. The sign-off's ``equiv`` and ``rtl`` read the netlist as it is.
+* The sign-off's ``rtl`` check is not a full proof here either: 91 of
+  28,580 compare points rest on random cycles.
+* The base digests tie the revision to the base as rebuilt in run R13, not
+  to a kept GDS of release 1.0.
+* The revision does not carry the border change.

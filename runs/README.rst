@@ -30,6 +30,9 @@ R11   all four,       +37.2     0       +11.2    0        0       17,827 um2, 59
       sign-off        (lsl_lp)          (lsl_lp)                  (lsl_lp)
 R12   release 1.2     as R09,   0       as R09,  0        0       as R09, R11
                       R11               R11
+R13   metal-only      +45.8     0       +8.4     --       0       as R07, no cell
+      revision,       (metal)           (metal)                   added or moved
+      sign-off
 ===== =============== ========= ======= ======== ======== ======= ================
 
 Records
@@ -54,3 +57,5 @@ Records
 * R11: ``r11_lp_tree_record.rst``, the revision's tree after its review,
   and the four configurations from a clean checkout, recorded
 * R12: ``r12_release_1_2.rst``, the release 1.2 run
+* R13: ``r13_metal_revision.rst``, the metal-only revision's plan, wiring
+  and first sign-off

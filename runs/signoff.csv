@@ -64,3 +64,19 @@ lsl_lp,setup_slack_ns,0.037151
 lsl_lp,synth_cells,31891
 lsl_lp,timed_endpoints,47370
 lsl_lp,wire_length_um,253620
+lsl_metal,bench_cycles,194262
+lsl_metal,bench_pixel_latency_cycles,6
+lsl_metal,bench_pixels_per_cycle,2
+lsl_metal,cell_area_um2,6257.84
+lsl_metal,core_area_um2,30472.1
+lsl_metal,die_area_um2,31251.8
+lsl_metal,excepted_endpoints,3570
+lsl_metal,exceptions,19
+lsl_metal,hold_slack_ns,0.008399
+lsl_metal,max_delays_ns,14.9412
+lsl_metal,period_ns,0.941176
+lsl_metal,power_mw,126.886
+lsl_metal,setup_slack_ns,0.045762
+lsl_metal,synth_cells,31827
+lsl_metal,timed_endpoints,47304
+lsl_metal,wire_length_um,255062
