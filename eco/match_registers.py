@@ -1,16 +1,12 @@
-"""Copy of a layout netlist with its registers named as the patched RTL's synthesis names them.
-
-Synthesis ends a register's name with the kind of flop that it inferred, and
-the kind carries the reset value (dim_enable$_SDFFE_PP0P_ in the base,
-$_SDFFE_PP1P_ after the change). The metal revision keeps the base's cell
-and its name, so the equivalence job, which pairs registers by name, is
-given this copy. Only a register whose stem matches exactly one register of
-the new netlist, under another suffix, is renamed, and each is printed.
-"""
+"""Layout netlist with its registers named as synthesis of the patched RTL names them."""
 
 import re
 import sys
 
+# Synthesis ends a register's name with the kind of flop, which carries
+# the reset value (dim_enable$_SDFFE_PP0P_ in the base, $_SDFFE_PP1P_ after
+# the change), and the checker pairs registers by name. Only a stem that
+# matches one register of the new netlist under another suffix is renamed.
 layout_path, synthesis_path, output_path = sys.argv[1:4]
 register = re.compile(r"\\(\S+?)\$(_[A-Z0-9_]+_)\s")
 

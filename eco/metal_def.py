@@ -1,9 +1,4 @@
-"""DEF and LEF reading for the metal-only change: nets, their wiring and pin shapes.
-
-A regular wire is kept as a list of elements, each one segment, via or patch,
-so that a net's wiring can be compared, trimmed and written back element by
-element. Coordinates are in database units.
-"""
+"""DEF and LEF reading for the metal-only change, in database units."""
 
 import re
 

@@ -1,12 +1,4 @@
-"""Plan of the metal-only change on the base's routed netlist.
-
-We find the nets that the change joins by their function, not their names:
-the written DIM_ENABLE register and its old next state, the core reset, the
-read data of bits 0 and 1 ahead of the read data register, and a decode of
-a non-zero register address. Each new gate is the nearest spare of its
-function, from the register file's group first. The plan is written as
-JSON for the wiring step and as a table for the record.
-"""
+"""Plan of the metal-only change on the base's routed netlist."""
 
 import argparse
 import json
@@ -159,6 +151,9 @@ def main():
     def connect(instance, pin, net):
         old = netlist.cells[instance][1].get(pin)
         connections.append({"instance": instance, "pin": pin, "net": net, "old": old})
+
+    # Nets are found by their function, not by their names, and each new
+    # gate is the nearest spare of its function, the register file's group first
 
     # Written DIM_ENABLE register: D becomes the core reset ORed with the old next state
     dim = netlist.find(r"u_regs\.dim_enable\$\S*")

@@ -1,5 +1,4 @@
-# Router session on the scratch layout: held nets are special wiring, and
-# only the branch nets are routed, on M2 to M4 with pin access from M1
+# Router session on the scratch layout, for the branch nets alone
 
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef

@@ -1,5 +1,4 @@
-# Setup at SS or hold at FF of a routed database in one mode, from
-# extracted parasitics, with the paths through the revision's new gates
+# Setup at SS or hold at FF of a routed layout in one mode
 
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set corner $::env(METAL_CORNER)

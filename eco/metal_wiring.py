@@ -1,18 +1,4 @@
-"""Wiring of the metal-only change: the scratch layout for the router, then the splice.
-
-scratch: every net that the change leaves alone, and the kept wiring of
-every net that it touches, becomes special wiring, so that the router can
-neither move nor rip it. A net that loses a pin loses only the branch that
-served that pin. A net that gains a pin and keeps wiring gets a branch net
-from its new pins to a tap on its own wire: a point of an M2 to M4
-segment near the new pin, where the scratch layout opens a gap in the held
-wire and puts a pin of the branch net. Nets left with at most one old pin,
-and new nets, are routed whole.
-
-splice: the branches that the router drew are added to the base's wiring
-of their nets, every other net is copied as it was, and the result is
-checked: no kept shape moved, and every new shape lies on M1 to M4.
-"""
+"""Scratch layout for the router, and the splice of its branches into the base's DEF."""
 
 import argparse
 import json
@@ -238,6 +224,9 @@ def centre(boxes):
     return sum(xs) / len(xs), sum(ys) / len(ys)
 
 
+# Nets that the change leaves alone, and the kept wiring of those that it
+# touches, are held as special wiring, so the router can neither move nor
+# rip them. A net that gains a pin gets a branch to a tap on its own wire.
 def scratch(args):
     layout, tech, cells, plan = load_inputs(args)
     pins, gained, lost = changed_pins(layout, plan)
