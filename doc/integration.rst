@@ -10,10 +10,12 @@ the function in the Derby-LSL specification.
 Revisions
 ---------
 
-We hand over two revisions of the block, one faster speed grade and one
-low-power revision. All four share the outline, the pins and the macros'
-places, so the chip can be laid out once and take any of them. The base and
-the border revision also share the clock tree and the supply grid's wiring.
+We hand over two revisions of the block, one faster speed grade, one
+low-power revision and one metal-only revision. All five share the outline,
+the pins and the macros' places, so the chip can be laid out once and take
+any of them. The base, the border revision and the metal-only revision also
+share the clock tree and the supply grid's wiring, and the metal-only
+revision shares every cell and every mask but six with the base.
 The grade and the low-power revision are laid out anew and have timing
 views of their own (see Speed grade and Low-power revision).
 
@@ -32,6 +34,10 @@ lp        ``build/handoff/lp``       the low-power revision ``lsl_lp``: the base
                                      with every macro clock pin behind a clock gate
                                      of its own, laid out again at 1.0625 GHz,
                                      without the border change
+metal     ``build/handoff/metal``    the metal-only revision ``lsl_metal``: the base
+                                     changed in M1 to M4 alone with its spare cells,
+                                     for wafers held before metal; with the mask
+                                     list ``mask_list.txt``
 ========= ========================== ==============================================
 
 The border change keeps objects that touch the picture edge, such as tickers
@@ -306,6 +312,83 @@ run R11) against 2.49% in the base.
 We have not placed the revision's abstract in a trial top, compared its
 models with flat timing of the block inside a top, or compared its GDS with
 the abstract.
+
+Metal-only revision
+-------------------
+
+The metal-only revision ``lsl_metal`` is the base with the approved
+tuning's start-up behaviour, wired in metal alone with five of the base's
+spare cells. Its cells, their places, the fill, the clock tree, the supply
+grid, the pins and every mask from V4 up are the base's, so wafers held
+before metal can take it. Software sees two differences:
+
+====== ========= ============================ ============ ============
+index  register  field                        base         lsl_metal
+====== ========= ============================ ============ ============
+0x00   ID        identification               0x4C534C01   0x4C534C02
+0x01   CONTROL   [0] ``DIM_ENABLE`` at reset  0            1
+====== ========= ============================ ============ ============
+
+After a core reset the block therefore dims a bright static object from
+the first frame, before the firmware has written anything. A write of 0
+turns dimming off as in the base, and a register-port reset alone leaves
+``CONTROL`` as it was. The revision does not carry the border change.
+
+``mask_list.txt`` in the revision's folder lists the GDS layers in which
+its GDS differs from the base's: V1, M2, V2, M3, V3 and M4. M1, every base
+layer and every layer from V4 up are unchanged. That list comes from a
+layer-by-layer comparison of the two GDS files (``make metal-mask-list``),
+which fails if a base layer or anything from V4 up differs.
+
+The abstract has the base's size and all 378 pins with the base's names,
+directions, layers and shapes; only the order in the file differs (the
+supply pins come first). Its obstructions differ only on M3 and M4, where
+the new wires run. The timing model is new. It is written from a database
+read from the revision's DEF, since the revision has no flow database of
+its own. Read the same way from the base's DEF, the base's models equal the
+revision's within 0.44 ps on every arc at every corner (most on
+``scan_in[8]``, whose first flop is a register that the change feeds). The
+base's own models, written from the flow's database, give up to 8.6 ps less
+on the clock insertion and on the clock-to-output arcs: with the same
+capacitance, extraction reads more resistance from the DEF's copy of the
+clock trunks (1,506 against 1,318 ohm on ``clknet_1_1__f_clk``), and we have
+not traced which shapes cause it. The revision's models give (same
+conditions as the base's table):
+
+=================================== ============= ============= =============
+figure (ps)                         SS            TT            FF
+=================================== ============= ============= =============
+``clk`` insertion, early to late    254 to 322    184 to 233    142 to 184
+``reg_clk`` insertion               110 to 133    81 to 94      63 to 72
+minimum period of ``clk``           899.1         738.3         650.4
+``clk`` to ``vo_valid``             442 to 474    316 to 337    243 to 257
+``clk`` to ``m_axis_tdata[0]``      407 to 438    291 to 310    223 to 236
+``clk`` to ``s_axis_tready``        460 to 511    327 to 368    251 to 285
+``reg_clk`` to ``reg_ack``          277 to 298    193 to 205    144 to 151
+setup, hold at ``vi_valid``         53.7, 169.5   28.3, 129.3   21.2, 103.4
+setup, hold at ``s_axis_tvalid``    48.1, 170.5   28.9, 129.1   21.4, 105.2
+setup, hold at ``reg_req``          18.4, 38.5    9.3, 32.0     5.1, 25.1
+largest hold                        218.6         161.6         130.0
+=================================== ============= ============= =============
+
+The largest hold is at ``scan_in[9]`` at SS and TT and at ``scan_in[8]``
+at FF.
+
+A chip that takes the revision in place of the base must therefore:
+
+* time the block's ports with the revision's models, which are up to
+  8.6 ps more pessimistic than the base's hand-off models for the reason
+  above, and balance its clock to their insertion;
+* expect ``ID`` 0x4C534C02 and ``CONTROL`` 1 after a core reset;
+* take the revision's netlist for its scan patterns. The chains, their
+  lengths, polarities and order are the base's, since no flop was added or
+  moved, but the logic into three registers changed, so the patterns'
+  captured values must be simulated again.
+
+The supply pins, the grid and the static drop (2.49%) are the base's. We
+have not placed the revision's abstract in a trial top, compared its models
+with flat timing of the block inside a top, or compared its GDS with the
+abstract.
 
 Edges and pins
 --------------

@@ -33,6 +33,8 @@ R12   release 1.2     as R09,   0       as R09,  0        0       as R09, R11
 R13   metal-only      +45.8     0       +8.4     --       0       as R07, no cell
       revision,       (metal)           (metal)                   added or moved
       sign-off
+R14   all five,       +45.8     0       +8.4     0        0       as R09, R11, R13
+      sign-off        (metal)           (metal)
 ===== =============== ========= ======= ======== ======== ======= ================
 
 Records
@@ -59,3 +61,5 @@ Records
 * R12: ``r12_release_1_2.rst``, the release 1.2 run
 * R13: ``r13_metal_revision.rst``, the metal-only revision's plan, wiring
   and first sign-off
+* R14: ``r14_metal_record.rst``, the five configurations from a clean
+  checkout, recorded, and the make rule that dropped the revision's GDS
