@@ -340,8 +340,11 @@ layer and every layer from V4 up are unchanged. That list comes from a
 layer-by-layer comparison of the two GDS files (``make metal-mask-list``),
 which fails if a base layer or anything from V4 up differs.
 
-The abstract has the base's size and all 378 pins with the base's names,
-directions, layers and shapes; only the order in the file differs (the
+We read the revision's abstract and its three timing models once, from the
+views that ``make handoff`` wrote of run R15's layouts, and the base's from
+the same run. The abstract has the base's size and all 378 pins with the
+base's names, directions, layers and shapes; only the order in the file
+differs (the
 supply pins come first). Its obstructions differ only on M3 and M4, where
 the new wires run. The timing model is new. It is written from a database
 read from the revision's DEF, since the revision has no flow database of

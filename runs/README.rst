@@ -35,6 +35,9 @@ R13   metal-only      +45.8     0       +8.4     --       0       as R07, no cel
       sign-off
 R14   all five,       +45.8     0       +8.4     0        0       as R09, R11, R13
       sign-off        (metal)           (metal)
+R15   all five,       as R14    0       as R14   0        0       as R14
+      release bars
+R16   release 1.3     as R14    0       as R14   0        0       as R14
 ===== =============== ========= ======= ======== ======== ======= ================
 
 Records
@@ -63,3 +66,6 @@ Records
   and first sign-off
 * R14: ``r14_metal_record.rst``, the five configurations from a clean
   checkout, recorded, and the make rule that dropped the revision's GDS
+* R15: ``r15_release_check.rst``, the five configurations under the release
+  bars at commit 38e3581
+* R16: ``r16_release_1_3.rst``, the release 1.3 run

@@ -73,6 +73,12 @@ spare_regs_low     33     129    17      0       eight spare inputs left
 five new nets      2-3    0      0       11-24
 ================== ====== ====== ======= ======= =============================
 
+The five new nets are ``metal_dim_enable_set_n`` (NOR2 to INV),
+``metal_dim_enable_next`` (INV to D), ``metal_id_address_zero`` (INV to
+both XOR2) and ``metal_id_read_data_0`` and ``_1`` (XOR2 to the AO32s), so
+the eleven rerouted nets are those and ``net2725``, ``_12822_``,
+``_31119_``, ``_12825_``, ``_12841_`` and ``spare_regs_low``.
+
 New shapes by layer: 18 V1 landings, 65 on M2, 111 on M3, 72 on M4, 24 V2
 and 47 V3. Every removed shape lies on M1 to M3 or V1 to V3.
 

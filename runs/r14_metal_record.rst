@@ -19,8 +19,8 @@ Every sign-off run passed, and so did every own check but one:
     PASS  metal sign-off                       662 s  SIGNOFF PASS lsl_metal: 30 passed; not applicable: antenna,
     PASS  metal own checks                       8 s  PASS macro_freeze
     PASS  metal floorplan and constraints      238 s  PASS constraints of lsl_shift.sdc
-    PASS  metal equivalence                     10 s  eqcheck exit 0, 8 s
-    PASS  metal equivalence fault run           79 s  eqcheck exit 1, 77 s
+    PASS  metal equivalence                     10 s  exit 0 (equal), 8 s
+    PASS  metal equivalence fault run           79 s  exit 1 (unequal), 77 s
     FAIL  metal mask list                        3 s  make[1]: *** [eco/metal_checks.mk:26: metal-mask-list] Error
     PASS  metal timing against the base         48 s
 
