@@ -179,7 +179,7 @@ nets rerouted                           11: 5 new, 2 gaining a pin (reset
 masks changed                           6: V1, M2, V2, M3, V3, M4
 new wiring                              65 M2, 111 M3, 72 M4 shapes; 18 V1,
                                         24 V2, 47 V3
-setup at SS, hold at FF (sign-off)      +45.8 ps, +8.4 ps (the base's)
+setup at SS, hold at FF (sign-off)      +45.8 ps, +8.4 ps (base: +45.8, +8.8)
 equivalence job                         equal (11 s); fault run unequal
                                         (84 s)
 ======================================= =======================================
