@@ -26,6 +26,7 @@ include lp/lp.mk
 include eco/metal.mk
 include tools/metal_layout.mk
 include eco/metal_checks.mk
+include compact/compact.mk
 
 .PHONY: power-breakdown handoff synth floorplan place cts grt route final gds signoff signoff-scripts ci-flow check-constraints check-floorplan equivalence early picture ci
 
@@ -72,9 +73,9 @@ check-constraints: $(PLACED)
 	done
 
 check-floorplan: $(PLACED)
-	DEF=$(PLACED) CONFIG=flow/config.mk openroad -exit -no_splash scripts/check_floorplan.tcl \
+	DEF=$(PLACED) CONFIG=$(FLOW_CONFIG) openroad -exit -no_splash scripts/check_floorplan.tcl \
 		> $(FLOW_BUILD)/check_floorplan.log 2>&1; status=$$?; \
-	grep -E "^(FAIL|PASS|Error|Core|SLVT|Scan chain)" $(FLOW_BUILD)/check_floorplan.log; exit $$status
+	grep -E "^(FAIL|PASS|Error|Die|Core|SLVT|Scan chain)" $(FLOW_BUILD)/check_floorplan.log; exit $$status
 
 equivalence: equivalence-run
 
@@ -159,7 +160,7 @@ metal-check-floorplan: $(METAL_OUT)/lsl.def
 	mkdir -p $(METAL_DIR)/checks
 	DEF=$< CONFIG=flow/config.mk openroad -exit -no_splash scripts/check_floorplan.tcl \
 		> $(METAL_DIR)/checks/check_floorplan.log 2>&1; status=$$?; \
-	grep -E "^(FAIL|PASS|Error|Core|SLVT|Scan chain)" $(METAL_DIR)/checks/check_floorplan.log; exit $$status
+	grep -E "^(FAIL|PASS|Error|Die|Core|SLVT|Scan chain)" $(METAL_DIR)/checks/check_floorplan.log; exit $$status
 
 metal-check-constraints: $(METAL_OUT)/lsl.def
 	mkdir -p $(METAL_DIR)/checks

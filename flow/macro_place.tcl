@@ -108,6 +108,12 @@ set x [expr {($street_west + $street_east - $width) / 2}]
 # stacked via up to M9: the drop reached 8.45% at this macro against under
 # 2.4% at every other (sign-off drop map, R05 grid). Between the M8 pairs,
 # its M6 straps reach M9 where they cross it.
-place_macro -macro_name [$objects getName] -location [list $x [expr {$band_bottom - $height - 2.0 - 8.0}]] -orientation R0
+# A configuration may set LSL_OBJECTS_DROP to keep that relation in another
+# outline, since the grid counts from the core's bottom and the band from its top.
+set objects_drop 8.0
+if {[info exists ::env(LSL_OBJECTS_DROP)]} {
+    set objects_drop $::env(LSL_OBJECTS_DROP)
+}
+place_macro -macro_name [$objects getName] -location [list $x [expr {$band_bottom - $height - 2.0 - $objects_drop}]] -orientation R0
 
 source [file join [file dirname [info script]] pins.tcl]

@@ -29,14 +29,43 @@ proc overlap {a b} {
     expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
 }
 
-# Flow settings
-set config [read [open $::env(CONFIG)]]
-proc setting {name} {
-    if {![regexp -line "^export $name\\s*=\\s*(.*)$" $::config -> value]} {
-        fail "setting $name is missing from the flow configuration"
-        return ""
+# Flow settings, with the files that the configuration includes; the last
+# assignment of a name holds
+proc config_lines {path} {
+    set lines {}
+    set folder [file dirname $path]
+    foreach line [split [read [open $path]] "\n"] {
+        if {[regexp {^include\s+(.*)$} $line -> included]} {
+            set included [string map [list {$(dir $(lastword $(MAKEFILE_LIST)))} "$folder/"] [string trim $included]]
+            if {![file exists $included]} {
+                fail "included flow configuration $included is missing"
+                continue
+            }
+            lappend lines {*}[config_lines $included]
+        } else {
+            lappend lines $line
+        }
     }
-    string trim $value
+    return $lines
+}
+set config [config_lines $::env(CONFIG)]
+proc setting {name {default ""}} {
+    set value ""
+    set found 0
+    foreach line $::config {
+        if {[regexp "^export $name\\s*=\\s*(.*)$" $line -> value]} {
+            set found 1
+            set last $value
+        }
+    }
+    if {$found} {
+        return [string trim $last]
+    }
+    if {$default ne ""} {
+        return $default
+    }
+    fail "setting $name is missing from the flow configuration"
+    return ""
 }
 if {[setting MAX_ROUTING_LAYER] ne "M7"} {
     fail "signals may route above M7 ([setting MAX_ROUTING_LAYER])"
@@ -45,12 +74,32 @@ if {[setting MIN_ROUTING_LAYER] ne "M2"} {
     fail "signal routing starts on [setting MIN_ROUTING_LAYER], not M2"
 }
 
-# Outline and utilization
+# Outline: die and core as the configuration gives them, the die's aspect
+# ratio and the utilization within the configuration's bounds (the base's
+# are the defaults)
+foreach {name box} [list DIE_AREA $die CORE_AREA $core] {
+    set wanted [setting $name]
+    set actual [lmap value [corners $box] {format %.3f [um $value]}]
+    if {[llength $wanted] != 4} {
+        fail "setting $name is not four coordinates: $wanted"
+        continue
+    }
+    foreach want $wanted have $actual {
+        if {abs($want - $have) > 0.001} {
+            fail "$name of the layout is $actual um, not the configuration's $wanted"
+            break
+        }
+    }
+}
 set width [um [$core dx]]
 set height [um [$core dy]]
-set ratio [expr {$width / $height}]
-if {$ratio < 1.5 || $ratio > 1.7} {
-    fail "core aspect ratio [format %.2f $ratio], outside 1.5 to 1.7"
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set ratio [expr {$die_width / $die_height}]
+lassign [setting LSL_DIE_ASPECT {1.5 1.7}] ratio_min ratio_max
+puts [format "Die %.2f x %.2f um, %.0f um2, aspect ratio %.2f" $die_width $die_height [expr {$die_width * $die_height}] $ratio]
+if {$ratio < $ratio_min || $ratio > $ratio_max} {
+    fail "die aspect ratio [format %.2f $ratio], outside $ratio_min to $ratio_max"
 }
 set cell_area 0.0
 set macro_area 0.0
@@ -78,8 +127,9 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100 * ($cell_area + $macro_area) / ($width * $height)}]
 puts [format "Core %.2f x %.2f um, utilization %.1f%% (cells %.0f um2, macros %.0f um2)" $width $height $utilization $cell_area $macro_area]
-if {$utilization < 50 || $utilization > 66} {
-    fail [format "utilization %.1f%%, outside 50 to 66%%" $utilization]
+lassign [setting LSL_UTILIZATION {50 66}] utilization_min utilization_max
+if {$utilization < $utilization_min || $utilization > $utilization_max} {
+    fail [format "utilization %.1f%%, outside %s to %s%%" $utilization $utilization_min $utilization_max]
 }
 set share [expr {100.0 * $slvt / $cells}]
 puts [format "SLVT %d of %d cells, %.1f%%" $slvt $cells $share]
