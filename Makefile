@@ -106,7 +106,9 @@ picture: $(FINAL)/lsl.def
 # revision are laid out and signed off, each with its own checks. Last, the
 # rebuilt base's layout is held to the release's digests, and the metal
 # revision is made on it, signed off with its own checks and equivalence,
-# and its masks are compared with the base's. Every step runs, and the
+# and its masks are compared with the base's. Then the compact derivative
+# is laid out from the base's netlist and signed off with its own checks,
+# and its regions, drop and spares are measured. Every step runs, and the
 # verdicts are printed together at the end. SIGNOFF_FLAGS passes --record or --release to every
 # sign-off run.
 SIGNOFF_FLAGS ?=
@@ -151,6 +153,12 @@ signoff: gds
 	$(call verdict,metal equivalence fault run,$(MAKE) --no-print-directory metal-equivalence-fault)
 	$(call verdict,metal mask list,$(MAKE) --no-print-directory metal metal-mask-list,PASS mask list)
 	$(call verdict,metal timing against the base,$(MAKE) --no-print-directory metal-timing)
+	$(call verdict,compact netlist is release 1.0's,$(MAKE) --no-print-directory compact-netlist)
+	$(call verdict,compact layout,$(MAKE) --no-print-directory compact-gds)
+	$(call verdict,compact sign-off,signoff run signoff/lsl_compact.toml $(SIGNOFF_FLAGS) --out build/signoff-compact,SIGNOFF PASS)
+	$(call verdict,compact own checks,$(MAKE) --no-print-directory compact-own-checks)
+	$(call verdict,compact floorplan and constraints,$(MAKE) --no-print-directory compact-check-floorplan compact-check-constraints compact-check-final)
+	$(call verdict,compact regions and spares,$(MAKE) --no-print-directory compact-regions COMPACT_DROP=build/signoff-compact/ir)
 	@echo; echo "Verdicts"; cat $(VERDICTS); ! grep -q '^FAIL' $(VERDICTS)
 
 # Floorplan and constraint checks of the metal revision's layout, with the
@@ -183,3 +191,5 @@ ci: ci-flow equivalence early fast-ci-flow fast-equivalence fast-early lp-ci-flo
 	signoff run signoff/lsl_lp.toml --only lock,design,bench --out build/signoff-lp-bench
 	$(MAKE) --no-print-directory metal-rtl
 	signoff run signoff/lsl_metal.toml --only lock,design,bench --out build/signoff-metal-bench
+	$(MAKE) --no-print-directory compact-ci-flow compact-equivalence compact-early
+	signoff run signoff/lsl_compact.toml --only lock,design,bench --out build/signoff-compact-bench

@@ -19,7 +19,7 @@ COMPACT_FLOW = $(MAKE) --no-print-directory \
 	SIGNOFF_CONFIG=signoff/lsl_compact.toml \
 	EARLY_OUT=build/signoff-compact-early
 
-.PHONY: compact-own-checks compact-regions
+.PHONY: compact-own-checks compact-regions compact-maps compact-picture compact-netlist compact-check-final
 
 # Every stage and check of the base for the derivative: make compact-place,
 # compact-gds, compact-ci-flow, compact-equivalence, compact-early and so on
@@ -35,14 +35,16 @@ compact-own-checks: compact-gds
 # and the derivative's placed and routed layouts
 COMPACT_PLACED := $(COMPACT_DIR)/flow/orfs/results/asap7/lsl/base/3_place.def
 BASE_PLACED := $(CURDIR)/build/flow/orfs/results/asap7/lsl/base/3_place.def
+COMPACT_DROP ?=
 compact-regions: compact-place compact-final place final
 	mkdir -p $(COMPACT_DIR)/regions
 	for pair in base_placed:$(BASE_PLACED) base_routed:build/flow/final/lsl.def \
 			compact_placed:$(COMPACT_PLACED) compact_routed:$(COMPACT_FINAL)/lsl.def; do \
 		name=$${pair%%:*}; \
-		DEF=$${pair#*:} openroad -exit -no_splash scripts/region_density.tcl > $(COMPACT_DIR)/regions/$$name.log 2>&1 \
+		drop=""; [ -n "$(COMPACT_DROP)" ] && [ $$name = compact_routed ] && drop="$(COMPACT_DROP)/VDD.voltage.csv $(COMPACT_DROP)/VSS.voltage.csv"; \
+		DEF=$${pair#*:} DROP="$$drop" openroad -exit -no_splash scripts/region_density.tcl > $(COMPACT_DIR)/regions/$$name.log 2>&1 \
 			|| { tail -5 $(COMPACT_DIR)/regions/$$name.log; exit 1; }; \
-		echo "== $$name"; sed -n '/^Core/,/^total/p' $(COMPACT_DIR)/regions/$$name.log; \
+		echo "== $$name"; sed -n '/^Core/,$$p' $(COMPACT_DIR)/regions/$$name.log; \
 		grep -q '^total' $(COMPACT_DIR)/regions/$$name.log || exit 1; \
 	done
 	for pair in base:build/flow/final/lsl.def compact:$(COMPACT_FINAL)/lsl.def; do \
@@ -67,3 +69,14 @@ compact-picture: compact-final
 	QT_QPA_PLATFORM=offscreen DEF=$(COMPACT_FINAL)/lsl.def PNG=$(COMPACT_DIR)/picture/lsl_compact_layout.png \
 		openroad -threads 4 -exit -no_splash scripts/layout_picture.tcl > $(COMPACT_DIR)/picture/picture.log 2>&1 \
 		|| (tail -20 $(COMPACT_DIR)/picture/picture.log; exit 1)
+
+# The derivative's synthesis is the base's, whose netlist must be release 1.0's
+compact-netlist: build/flow/synth/lsl.v
+	grep -qx 'synth = "build/flow/synth/lsl.v"' signoff/lsl_compact.toml
+	grep ' build/flow/synth/lsl.v$$' runs/release_1.0.sha256 | sha256sum -c
+
+# Floorplan check of the routed layout, with fill and decap left out
+compact-check-final: compact-final
+	DEF=$(COMPACT_FINAL)/lsl.def CONFIG=flow/compact.mk openroad -exit -no_splash scripts/check_floorplan.tcl \
+		> $(COMPACT_DIR)/check_floorplan_final.log 2>&1; status=$$?; \
+	grep -E "^(FAIL|PASS|Error|Die|Core|SLVT)" $(COMPACT_DIR)/check_floorplan_final.log; exit $$status

@@ -1,5 +1,6 @@
 # Row area and standard-cell area by floorplan region
 # DEF=layout.def openroad -exit -no_splash scripts/region_density.tcl
+# DROP="VDD.voltage.csv VSS.voltage.csv" adds the worst static drop by region
 
 set platform $::env(FLOW_HOME)/platforms/asap7/lef
 read_lef $platform/asap7_tech_1x_201209.lef
@@ -130,3 +131,51 @@ foreach region {street pocket south} label {streets pockets "south band"} {
     puts [format "%-12s %10.0f %10.0f %7.1f%%" $label $row_area $cell_area [expr {$row_area > 0 ? 100 * $cell_area / $row_area : 0}]]
 }
 puts [format "%-12s %10.0f %10.0f %7.1f%%" total $total_rows $total_cells [expr {100 * $total_cells / $total_rows}]]
+
+# Worst drop by region from the sign-off's voltage files (instance, pin,
+# layer, x, y, volts); ground's voltage is its drop, supply's is taken
+# from the 0.7 V rail
+if {[info exists ::env(DROP)] && $::env(DROP) ne ""} {
+    puts [format "%-12s %-5s %10s" region net "worst mV"]
+    foreach path $::env(DROP) {
+        set net [lindex [split [file tail $path] .] 0]
+        set file [open $path]
+        gets $file header
+        set points {}
+        while {[gets $file line] >= 0} {
+            set fields [split $line ,]
+            if {[llength $fields] != 6 || ![string is double -strict [lindex $fields 5]]} {
+                puts "FAIL regions: unreadable line in $path: $line"
+                exit 1
+            }
+            lassign $fields inst pin layer x y volts
+            lappend points $inst [expr {$x * $dbu}] [expr {$y * $dbu}] $volts
+        }
+        close $file
+        if {![llength $points]} {
+            puts "FAIL regions: no points in $path"
+            exit 1
+        }
+        set worst {street 0.0 pocket 0.0 south 0.0 macros 0.0}
+        foreach {inst x y volts} $points {
+            set drop [expr {$net eq "VSS" ? $volts : 0.7 - $volts}]
+            set found [$block findInst [string map {\\ ""} $inst]]
+            if {$found ne "NULL" && [[$found getMaster] isBlock]} {
+                set region macros
+            } elseif {$y < $band_bottom} {
+                set region south
+            } else {
+                set region pocket
+                foreach street $streets {
+                    if {$x >= [lindex $street 0] && $x <= [lindex $street 1]} {
+                        set region street
+                    }
+                }
+            }
+            dict set worst $region [expr {max([dict get $worst $region], 1000 * $drop)}]
+        }
+        foreach region {street pocket south macros} label {streets pockets "south band" macros} {
+            puts [format "%-12s %-5s %10.1f" $label $net [dict get $worst $region]]
+        }
+    }
+}
