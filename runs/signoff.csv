@@ -15,6 +15,22 @@ lsl,setup_slack_ns,0.045762
 lsl,synth_cells,32264
 lsl,timed_endpoints,47304
 lsl,wire_length_um,254967
+lsl_compact,bench_cycles,194262
+lsl_compact,bench_pixel_latency_cycles,6
+lsl_compact,bench_pixels_per_cycle,2
+lsl_compact,cell_area_um2,6316.78
+lsl_compact,core_area_um2,25820.7
+lsl_compact,die_area_um2,26555
+lsl_compact,excepted_endpoints,3570
+lsl_compact,exceptions,19
+lsl_compact,hold_slack_ns,0.010749
+lsl_compact,max_delays_ns,14.9412
+lsl_compact,period_ns,0.941176
+lsl_compact,power_mw,127.047
+lsl_compact,setup_slack_ns,0.027439
+lsl_compact,synth_cells,32264
+lsl_compact,timed_endpoints,47304
+lsl_compact,wire_length_um,255154
 lsl_eco,bench_cycles,194262
 lsl_eco,bench_pixel_latency_cycles,6
 lsl_eco,bench_pixels_per_cycle,2
