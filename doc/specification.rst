@@ -685,7 +685,7 @@ M1, M2  rails        0.018  0.54    each other, M5
 M5      vertical     0.12   5.4     M2, M6, macro M4 supply pins
 M6      horizontal   0.288  5.4     M5, M9 through stacked vias
 M8      horizontal   1.6    21.6    M9
-M9      vertical     1.6    21.6    M6, M8; supply pins
+M9      vertical     1.6    10.8    M6, M8; supply pins
 ======= ============ ====== ======= ================================
 
 Vias from M6 to M9 and from M8 to M9 use a cut pitch of 0.114 um, because
@@ -1091,3 +1091,108 @@ register bits gated          29.8%        29.8%
 
 All figures are estimates, because the macros' power and timing rest on
 typical-only views.
+
+Compact derivative
+------------------
+
+The compact derivative ``lsl_compact`` is release 1.0's netlist in a smaller
+die, for a chip whose floorplan has a smaller slot for the block. RTL,
+netlist, function, registers, ports, clocks, modes and constraints are the
+base's, and so are the pin edges and the order of the pins along each edge.
+Every limit of the base holds but the die, which must be at most 26,560 um2
+(about 85% of release 1.0's 31,252 um2) in a rectangle of 1.4:1 to 2.0:1.
+The chip gets a new abstract, with the same pins at new positions.
+
+Outline
+~~~~~~~
+
+The macro band sets the width. Its columns are 142.12 um wide together, and
+five streets of at least 15 um make 217.1 um, so a narrower die would need
+another arrangement of the macros. The derivative keeps the band and the
+base's core width of 220.86 um (4,090 sites), with the same 15.71 um streets.
+The band also sets most of the height: the deepest columns (S5) end 84.14 um
+below the core's top, and their halo 86.14 um below.
+
+The base's rows outside the macros and their 2 um halos, measured on its
+placed layout, are:
+
+=============================== ========== ============ ========
+region                          rows       cells placed density
+=============================== ========== ============ ========
+streets S1 to S5                4,993 um2  2,208 um2    44.2%
+pockets under S3 and S4         343 um2    131 um2      38.3%
+south band, 51.8 um deep        11,412 um2 3,485 um2    30.5%
+all rows                        16,748 um2 5,824 um2    34.8%
+=============================== ========== ============ ========
+
+The south band is the slack, so the whole cut falls on it, as a full-width
+strip. A die of at most 26,560 um2 at the base's width of 223.02 um is at
+most 119.09 um tall, which leaves a core of at most 116.93 um. On the row
+pitch of 0.27 um that is 433 rows, a core of 220.86 x 116.91 um and a die of
+223.02 x 119.07 um (26,555 um2, 1.87:1); 434 rows would give 26,615 um2. The
+south band shrinks from 51.8 to 30.8 um, and its rows from 11,412 to
+6,771 um2, so the rows outside the macros come to 12,107 um2 and the same
+cells fill 48% of them at placement. The strip that is cut, the lowest
+21.06 um of the base's core, holds 893 um2 of its placed cells, only 149 um2
+of them at the near-empty west and east ends (within 40 um of the die's
+edges). The rest are the pixel path, the register port and the test logic
+along the bottom edge, and they move up among the other cells.
+
+The derivative's flow settings (``flow/compact.mk``) give the outline. The
+base's floorplan, pin, grid, spare and tree scripts run unchanged, because
+they place everything from the core's edges and find the macros by name.
+
+Places
+~~~~~~
+
+The pins keep their edges and their order along each edge. The video pins
+stay in the south band, spread from 4 um above the core's bottom to 4 um
+below the band (22.8 um for 63 pins on each side), because the macro columns
+stand next to the west and east edges with no rows beside them. The stream
+pins stay over S3 and S4, and the register port east of the centre, next to
+the clock.
+
+``u_objects`` stands 8.54 um below the band's halo instead of the base's
+8.0 um. The grid counts from the core's bottom and the band from its top, so
+in the shorter core the M6 strap pair that reaches M9 through stacked vias
+ran 0.16 um below the table, and the table's VSS reached M9 only through the
+strap at its top edge, which lies next to an M8 strap and has no stack. The
+first sign-off of the derivative read 8.43% of static drop at the table.
+Two rows lower, the stacked pair crosses its bottom edge as in the base, and
+the worst drop is 2.55%. The setting is ``LSL_OBJECTS_DROP``.
+
+The placement density target stays at 0.60. The first placement's density
+map showed the streets near that target and the south band below it, and
+its trial global route overflowed on 2 gcell edges, which the router
+cleared; a higher target would pack the pixel path tighter where the
+congestion map already runs hottest. The macro pin edges showed no
+congestion of their own, so no cells are padded there.
+
+Figures
+~~~~~~~
+
+=========================== ====================== ======================
+figure                      base (R16)             lsl_compact (R17)
+=========================== ====================== ======================
+die                         223.02 x 140.13 um,    223.02 x 119.07 um,
+                            31,252 um2             26,555 um2
+utilization placed, routed  57.2%, 59.0%           67.4%, 69.8%
+rows, streets               44.2%, 53.0%           50.3%, 60.3%
+rows, pockets               38.3%, 42.1%           35.1%, 36.9%
+rows, south band            30.5%, 31.5%           46.9%, 48.7%
+setup at SS                 +45.8 ps               +27.4 ps
+hold at FF                  +8.8 ps                +10.7 ps
+labeler decision at SS      +52.4 ps (R07)         +82.0 ps
+hold at macro inputs, FF    not recorded           +12.5 ps
+clock skew, port skew       28.1 ps, 17.1 ps       25.5 ps, 17.2 ps
+clock slew at TT            57.7 ps                59.99 ps
+static drop                 2.49%                  2.55%
+power at the workload run   126.9 mW               127.0 mW
+=========================== ====================== ======================
+
+The row densities are placed, then routed (with the tree, repair and tap
+cells, without fill). The worst drop by region is 17.9 mV in the streets,
+17.3 mV at the macros, 6.8 mV in the south band and 3.9 mV in the pockets,
+all on VSS; the grid needs no added strap. The clock slew leaves 0.01 ps to
+its limit, at a leaf of the map reader's pin buffer. All figures are
+estimates, for the same reason as the base's.

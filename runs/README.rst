@@ -38,6 +38,8 @@ R14   all five,       +45.8     0       +8.4     0        0       as R09, R11, R
 R15   all five,       as R14    0       as R14   0        0       as R14
       release bars
 R16   release 1.3     as R14    0       as R14   0        0       as R14
+R17   compact,        +27.4     0       +10.7    0        0       17,921 um2, 70%
+      sign-off        (compact)         (compact)                 (compact)
 ===== =============== ========= ======= ======== ======== ======= ================
 
 Records
@@ -69,3 +71,5 @@ Records
 * R15: ``r15_release_check.rst``, the five configurations under the release
   bars at commit 38e3581
 * R16: ``r16_release_1_3.rst``, the release 1.3 run
+* R17: ``r17_compact.rst``, the compact derivative's placement by region,
+  its maps, the object table's drop and its first sign-off
