@@ -1,14 +1,37 @@
-# Hand-off views of one routed revision
+# Hand-off views of one routed revision, from the DEF that its sign-off reads
 
 set_thread_count $::env(THREADS)
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set macros {fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeram7_64x28}
 
-# Parasitics of a revision that has no SPEF. These are the rules and the
-# model that the base flow's final report extracts with.
+proc read_layout {platform macros} {
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {R L SL} {
+        read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach macro $macros {
+        read_lef $platform/lef/$macro.lef
+    }
+    read_def $::env(DEF)
+}
+
+# Parasitics, with the rules and the model of the flow's final extraction.
+# The technology LEF gives no resistance, and the flow's own values stay in
+# its database, so a database read from a DEF has none and the extractor
+# guesses them from the wire sizes, 14 to 23% high on the clock trunks. The
+# layer values are set here as the flow sets them before its extraction.
+# set_layer_rc reads the session's units, SI without a Liberty view (M1
+# then gets 1e-9 of its resistance), so the kit's units are given. A view
+# is not read instead, because the extraction then gives 20% more
+# capacitance.
 if {$::env(STEP) eq "spef"} {
-    read_db $::env(DB)
+    set_cmd_units -resistance 1kohm -capacitance 1fF -distance 1um
+    read_layout $platform $macros
+    source $platform/setRC.tcl
+    source [file dirname [info script]]/final_pre.tcl
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $::env(SPEF)
     puts "SPEF written"
     exit
@@ -33,7 +56,7 @@ foreach vt {RVT LVT SLVT} {
 }
 
 # The macros have only one view, used at every corner
-foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeram7_64x28} {
+foreach macro $macros {
     read_liberty $lib_dir/$macro.lib
 }
 
@@ -41,7 +64,7 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeram7_64x28}
 # the clock port's driver into every arc. Its port delays count from the
 # built tree's mean arrival.
 set ::clock_tree_built 1
-read_db $::env(DB)
+read_layout $platform $macros
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)

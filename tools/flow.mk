@@ -140,23 +140,26 @@ place-report: $(RESULTS)/3_place.odb
 		|| (tail -20 $(FLOW_BUILD)/report_place.log; exit 1)
 	cat $(FLOW_BUILD)/reports/wns.txt
 
-# Hand-off views of the four configurations, the base block, the border
-# change, the 1.2 GHz grade and the low-power revision, each in a folder of
-# its own: routed database and DEF, GDS, netlist, SPEF, the constraints of
-# both modes, the abstract and a timing model per corner. The border
-# change's GDS is named as eco/eco.mk names it.
+# Hand-off views of every configuration, each in a folder of its own: routed
+# database and DEF, GDS, netlist, SPEF, the constraints of both modes, the
+# abstract and a timing model per corner. The SPEF, the abstract and the
+# models are made from the DEF, which is the layout that the configuration's
+# sign-off reads; the database is handed over as the router wrote it.
 HANDOFF := build/handoff
 HANDOFF_THREADS ?= 4
 HANDOFF_FILES := lsl.odb lsl.def lsl.gds lsl.v lsl.spef lsl.lef lsl_SS.lib lsl_TT.lib lsl_FF.lib lsl_shift.sdc
 
-# Timing models and abstract of one configuration from the database and
-# SPEF in its folder, each corner in a session of its own, then the check
-# that every view is there and not empty. Arguments: folder, function-mode
-# constraints.
+# Arguments: folder, function-mode constraints, folder of the final
+# database, DEF, GDS and netlist. Each corner's model is written in a
+# session of its own, and the folder must then hold every view, none empty.
 define handoff_views
+	cp $(3)/lsl.odb $(3)/lsl.def $(3)/lsl.gds $(3)/lsl.v $(HANDOFF)/$(1)/
+	THREADS=$(HANDOFF_THREADS) STEP=spef DEF=$(HANDOFF)/$(1)/lsl.def SPEF=$(HANDOFF)/$(1)/lsl.spef \
+		$(PNR_EXE) -exit flow/handoff.tcl > $(HANDOFF)/logs/$(1)_spef.log 2>&1 \
+		|| { tail -20 $(HANDOFF)/logs/$(1)_spef.log; exit 1; }
 	grep -v set_driving_cell $(2) > $(HANDOFF)/logs/$(1)_views.sdc
 	for corner in SS TT FF; do \
-		THREADS=$(HANDOFF_THREADS) STEP=$$corner OUT=$(HANDOFF)/$(1) DB=$(HANDOFF)/$(1)/lsl.odb \
+		THREADS=$(HANDOFF_THREADS) STEP=$$corner OUT=$(HANDOFF)/$(1) DEF=$(HANDOFF)/$(1)/lsl.def \
 			SPEF=$(HANDOFF)/$(1)/lsl.spef SDC=$(HANDOFF)/logs/$(1)_views.sdc \
 			$(PNR_EXE) -exit flow/handoff.tcl > $(HANDOFF)/logs/$(1)_$$corner.log 2>&1 \
 			|| { tail -20 $(HANDOFF)/logs/$(1)_$$corner.log; exit 1; }; \
@@ -170,32 +173,25 @@ endef
 
 FAST_RESULTS := $(CURDIR)/build/fast/flow/orfs/results/asap7/lsl/base
 LP_RESULTS := $(CURDIR)/build/lp/flow/orfs/results/asap7/lsl/base
+COMPACT_RESULTS := $(CURDIR)/build/compact/flow/orfs/results/asap7/lsl/base
 
-handoff: build/flow/final/lsl.gds $(CURDIR)/build/eco/final/lsl.gds fast-gds lp-gds $(CURDIR)/build/metal/final/lsl.gds
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/logs $(HANDOFF)/base $(HANDOFF)/border $(HANDOFF)/fast $(HANDOFF)/lp $(HANDOFF)/metal
-	cp $(RESULTS)/6_final.odb $(HANDOFF)/base/lsl.odb
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/base/lsl.spef
-	cp build/flow/final/lsl.def build/flow/final/lsl.gds build/flow/final/lsl.v $(HANDOFF)/base/
-	$(call handoff_views,base,constraints/lsl_func.sdc)
-	cp build/eco/final/lsl.odb build/eco/final/lsl.def build/eco/final/lsl.gds build/eco/final/lsl.v $(HANDOFF)/border/
-	THREADS=$(HANDOFF_THREADS) STEP=spef DB=$(HANDOFF)/border/lsl.odb SPEF=$(HANDOFF)/border/lsl.spef \
-		$(PNR_EXE) -exit flow/handoff.tcl > $(HANDOFF)/logs/border_spef.log 2>&1 \
-		|| { tail -20 $(HANDOFF)/logs/border_spef.log; exit 1; }
-	$(call handoff_views,border,constraints/lsl_func.sdc)
-	cp $(FAST_RESULTS)/6_final.odb $(HANDOFF)/fast/lsl.odb
-	cp $(FAST_RESULTS)/6_final.spef $(HANDOFF)/fast/lsl.spef
-	cp build/fast/final/lsl.def build/fast/final/lsl.gds build/fast/final/lsl.v $(HANDOFF)/fast/
-	$(call handoff_views,fast,constraints/lsl_fast_func.sdc)
-	cp $(LP_RESULTS)/6_final.odb $(HANDOFF)/lp/lsl.odb
-	cp $(LP_RESULTS)/6_final.spef $(HANDOFF)/lp/lsl.spef
-	cp build/lp/final/lsl.def build/lp/final/lsl.gds build/lp/final/lsl.v $(HANDOFF)/lp/
-	$(call handoff_views,lp,constraints/lsl_func.sdc)
-	cp build/metal/final/lsl.odb build/metal/final/lsl.def build/metal/final/lsl.gds build/metal/final/lsl.v $(HANDOFF)/metal/
-	THREADS=$(HANDOFF_THREADS) STEP=spef DB=$(HANDOFF)/metal/lsl.odb SPEF=$(HANDOFF)/metal/lsl.spef \
-		$(PNR_EXE) -exit flow/handoff.tcl > $(HANDOFF)/logs/metal_spef.log 2>&1 \
-		|| { tail -20 $(HANDOFF)/logs/metal_spef.log; exit 1; }
-	$(call handoff_views,metal,constraints/lsl_func.sdc)
+# Copies of a flow's final database beside its DEF, GDS and netlist
+HANDOFF_ODB = mkdir -p $(HANDOFF)/logs/$(1) && cp $(2)/6_final.odb $(HANDOFF)/logs/$(1)/lsl.odb && \
+	cp $(3)/lsl.def $(3)/lsl.gds $(3)/lsl.v $(HANDOFF)/logs/$(1)/
+
+handoff: build/flow/final/lsl.gds $(CURDIR)/build/eco/final/lsl.gds fast-gds lp-gds $(CURDIR)/build/metal/final/lsl.gds compact-gds
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/logs $(HANDOFF)/base $(HANDOFF)/border $(HANDOFF)/fast $(HANDOFF)/lp $(HANDOFF)/metal $(HANDOFF)/compact
+	$(call HANDOFF_ODB,base,$(RESULTS),build/flow/final)
+	$(call handoff_views,base,constraints/lsl_func.sdc,$(HANDOFF)/logs/base)
+	$(call handoff_views,border,constraints/lsl_func.sdc,build/eco/final)
+	$(call HANDOFF_ODB,fast,$(FAST_RESULTS),build/fast/final)
+	$(call handoff_views,fast,constraints/lsl_fast_func.sdc,$(HANDOFF)/logs/fast)
+	$(call HANDOFF_ODB,lp,$(LP_RESULTS),build/lp/final)
+	$(call handoff_views,lp,constraints/lsl_func.sdc,$(HANDOFF)/logs/lp)
+	$(call handoff_views,metal,constraints/lsl_func.sdc,build/metal/final)
 	$(MAKE) --no-print-directory metal-mask-list MASK_LIST=$(HANDOFF)/metal/mask_list.txt
+	$(call HANDOFF_ODB,compact,$(COMPACT_RESULTS),build/compact/final)
+	$(call handoff_views,compact,constraints/lsl_func.sdc,$(HANDOFF)/logs/compact)
 
 # Setup endpoints by family of the speed grade's plan, on the routed layout
 # with its parasitics, or on the placed one (make families STAGE=3_place)
