@@ -13,7 +13,9 @@ two changes was then read by a reviewer with no part in it, the macro clock
 gates (M1) and the tree to the gated pins (K rows). The plan of the
 metal-only revision was read by a reader with no part in it, with the
 released design, the spare-cell script and the sign-off's notes on frozen
-layouts (E1 to E7). Each row
+layouts (E1 to E7). The plan of the compact derivative was read by a
+reader with no part in it, who integrated the areas over the macro places
+(A1 to A5), and a reading of release 1.3 added H1 and H2. Each row
 gives the failing case, its severity, what the design does about it, and the bench run or flow step
 that covers it. Bench runs are named by their plusargs.
 
@@ -489,3 +491,61 @@ that covers it. Bench runs are named by their plusargs.
        unchanged).
      - make metal-mask-list in make signoff and the hand-off; sign-off
        fault with a wire added on M5
+   * - A1
+     - The first outline, 223.02 x 119.1 um, is 26,561.7 um2, over the
+       26,560 um2 goal, and its core of 116.94 um is not a whole number of
+       0.27 um rows.
+     - moderate
+     - The core is 433 rows (116.91 um) by 4,090 sites, and the die
+       223.02 x 119.07 um, 26,555 um2; 434 rows would give 26,615 um2. The
+       specification (Compact derivative) derives it.
+     - sign-off die goal; floorplan check, seen to fail on the base's
+       outline (sign-off fault compact_floorplan_on_base_outline)
+   * - A2
+     - The row areas were estimated, not integrated, and the cut was taken
+       as slack, while the lowest 21 um of the base's south band holds the
+       pixel path and the register port.
+     - moderate
+     - The base's placed cell area is measured by region
+       (scripts/region_density.tcl) and set beside the derivative's, with
+       the density and congestion maps of both placements.
+     - make compact-regions and compact-maps, run R17; global route with no
+       overflow
+   * - A3
+     - Video pins spread beside the macro band would have no rows near
+       them and reach their registers along the die's margin.
+     - minor
+     - The video pins stay in the south band, between 4 um above the core's
+       bottom and 4 um below the band.
+     - floorplan check (pin sides); sign-off port budgets
+   * - A4
+     - The band's depth was given without its halo.
+     - minor
+     - The band ends 84.14 um below the core's top and its halo 86.14 um
+       below, which leaves a south band of 51.8 um in the base and 30.8 um
+       on 433 rows.
+     - the specification's derivation
+   * - A5
+     - A skew comparison with the base by the project's own script has no
+       bar, beside the sign-off's port-skew check.
+     - minor
+     - The sign-off's port-skew check is the bar. The run record gives clock
+       and port skew beside the base's 28.1 and 17.1 ps, with no bar of the
+       project's own.
+     - lsl_compact sign-off, run R17
+   * - H1
+     - The base's hand-off timing models came from the flow's database,
+       while its sign-off reads the DEF, and they differed by up to 8.6 ps
+       on clock insertion and clock-to-output arcs.
+     - moderate
+     - Every configuration's SPEF, abstract and models are made from its DEF with the
+       flow's layer resistances, which a database read from a DEF lacks; the
+       base's models then equal the flow database's within 0.01 ps, and the
+       metal revision's lose the 8 ps that the missing resistances added.
+     - make handoff, run R18
+   * - H2
+     - The README's target table showed the continuation words "hold" and
+       "or resized" as rows of their own.
+     - minor
+     - Each target name fits on one line of the table's first column.
+     - the README as rendered

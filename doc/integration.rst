@@ -11,9 +11,11 @@ Revisions
 ---------
 
 We hand over two revisions of the block, one faster speed grade, one
-low-power revision and one metal-only revision. All five share the outline,
-the pins and the macros' places, so the chip can be laid out once and take
-any of them. The base, the border revision and the metal-only revision also
+low-power revision, one metal-only revision and a compact derivative. The
+first five share the outline, the pins and the macros' places, so the chip
+can be laid out once and take any of them. The compact derivative has a
+smaller outline with the same pins in the same order on each edge (see
+Compact derivative). The base, the border revision and the metal-only revision also
 share the clock tree and the supply grid's wiring, and the metal-only
 revision shares every cell and every mask but six with the base.
 The grade and the low-power revision are laid out anew and have timing
@@ -38,6 +40,9 @@ metal     ``build/handoff/metal``    the metal-only revision ``lsl_metal``: the 
                                      changed in M1 to M4 alone with its spare cells,
                                      for wafers held before metal; with the mask
                                      list ``mask_list.txt``
+compact   ``build/handoff/compact``  the compact derivative ``lsl_compact``: release
+                                     1.0's netlist laid out again in a die of
+                                     223.02 x 119.07 um, without the border change
 ========= ========================== ==============================================
 
 The border change keeps objects that touch the picture edge, such as tickers
@@ -64,8 +69,10 @@ and bit 31 of ``STATS_HI``, which read 0 in the base.
 Views
 -----
 
-``make handoff`` builds the four folders from the routed layouts, and fails
-if any of the files below is missing or empty:
+``make handoff`` builds the six folders from the routed layouts, and fails
+if any of the files below is missing or empty. The SPEF, the abstract and
+the timing models are made from the DEF, which is the layout that each
+configuration's sign-off reads:
 
 ================================= ==============================================
 file                              contents
@@ -75,11 +82,11 @@ file                              contents
 ``lsl.def``                       the same layout as DEF, for any other tool
 ``lsl.gds``                       the routed block with its cells as instances and
                                   the macros as the kit's abstracts
-``lsl.lef``                       the abstract, written from the routed database
+``lsl.lef``                       the abstract, written from the DEF
 ``lsl_SS.lib``, ``_TT``, ``_FF``  one timing model for each corner, each written in
                                   a session with only that corner loaded
 ``lsl.v``                         the routed netlist with scan, without fill and taps
-``lsl.spef``                      parasitics of the routed database
+``lsl.spef``                      parasitics extracted from the DEF
 ``lsl_func.sdc``                  function mode constraints (the grade's are
                                   ``lsl_fast_func.sdc``, with ``clk`` at 833.33 ps)
 ``lsl_shift.sdc``                 scan test constraints (``test_mode`` at 1,
@@ -87,10 +94,15 @@ file                              contents
 ================================= ==============================================
 
 The kit has one set of extraction rules, so one SPEF serves every corner.
-The base's SPEF is the one that its flow writes. The border revision's is
-extracted by ``make handoff`` from its database with the same rules and
-model. Extracting the base again in the same way gave the same total
-capacitance on all 42,697 nets as the flow's own file.
+``make handoff`` extracts it from the DEF with the rules, the model and the
+layer resistances of the flow's final extraction. The technology LEF has no
+resistances, so they are set as the flow sets them; a database read from
+the DEF without them made the extraction estimate its own, 14% high on the
+clock trunks (1,506 against 1,318 ohm on ``clknet_1_1__f_clk``), which put
+the clock insertion and clock-to-output arcs up to 8 ps above the flow's.
+Read this way, the base's models equal those written from the flow's own
+database and SPEF within 0.01 ps on every table (run R18). The sign-off's
+own extraction of the same net reads 1,328 ohm.
 
 The timing models describe function mode only. ``scan_en`` and
 ``test_mode`` are held at 0 there and have no arcs, and shift timing at the
@@ -340,48 +352,40 @@ layer and every layer from V4 up are unchanged. That list comes from a
 layer-by-layer comparison of the two GDS files (``make metal-mask-list``),
 which fails if a base layer or anything from V4 up differs.
 
-We read the revision's abstract and its three timing models once, from the
-views that ``make handoff`` wrote of run R15's layouts, and the base's from
-the same run. The abstract has the base's size and all 378 pins with the
-base's names, directions, layers and shapes; only the order in the file
-differs (the
-supply pins come first). Its obstructions differ only on M3 and M4, where
-the new wires run. The timing model is new. It is written from a database
-read from the revision's DEF, since the revision has no flow database of
-its own. Read the same way from the base's DEF, the base's models equal the
-revision's within 0.44 ps on every arc at every corner (most on
-``scan_in[8]``, whose first flop is a register that the change feeds). The
-base's own models, written from the flow's database, give up to 8.6 ps less
-on the clock insertion and on the clock-to-output arcs: with the same
-capacitance, extraction reads more resistance from the DEF's copy of the
-clock trunks (1,506 against 1,318 ohm on ``clknet_1_1__f_clk``), and we have
-not traced which shapes cause it. The revision's models give (same
-conditions as the base's table):
+We read the revision's abstract once, from the views that ``make handoff``
+wrote of run R15's layouts, and the base's from the same run. The abstract
+has the base's size and all 378 pins with the base's names, directions,
+layers and shapes; only the order in the file differs (the supply pins come
+first). Its obstructions differ only on M3 and M4, where the new wires run.
+Its timing models, written like every configuration's from its DEF (see
+Views), give the base's figures within 0.8 ps, most on the hold of
+``scan_in[9]``, whose first flop sits next to the registers that the change
+feeds (``make handoff`` of run R18, read by ``scripts/model_figures.py``):
 
 =================================== ============= ============= =============
 figure (ps)                         SS            TT            FF
 =================================== ============= ============= =============
-``clk`` insertion, early to late    254 to 322    184 to 233    142 to 184
-``reg_clk`` insertion               110 to 133    81 to 94      63 to 72
-minimum period of ``clk``           899.1         738.3         650.4
-``clk`` to ``vo_valid``             442 to 474    316 to 337    243 to 257
-``clk`` to ``m_axis_tdata[0]``      407 to 438    291 to 310    223 to 236
-``clk`` to ``s_axis_tready``        460 to 511    327 to 368    251 to 285
-``reg_clk`` to ``reg_ack``          277 to 298    193 to 205    144 to 151
-setup, hold at ``vi_valid``         53.7, 169.5   28.3, 129.3   21.2, 103.4
-setup, hold at ``s_axis_tvalid``    48.1, 170.5   28.9, 129.1   21.4, 105.2
-setup, hold at ``reg_req``          18.4, 38.5    9.3, 32.0     5.1, 25.1
-largest hold                        218.6         161.6         130.0
+``clk`` insertion, early to late    250 to 314    180 to 225    138 to 176
+``reg_clk`` insertion               110 to 131    80 to 93      62 to 71
+minimum period of ``clk``           896.1         734.5         646.3
+``clk`` to ``vo_valid``             436 to 467    310 to 330    237 to 250
+``clk`` to ``m_axis_tdata[0]``      403 to 434    287 to 305    219 to 231
+``clk`` to ``s_axis_tready``        455 to 505    323 to 362    246 to 279
+``reg_clk`` to ``reg_ack``          275 to 297    192 to 203    143 to 149
+setup, hold at ``vi_valid``         56.9, 164.2   31.4, 123.7   24.5, 97.8
+setup, hold at ``s_axis_tvalid``    51.1, 163.8   31.8, 121.9   24.4, 97.6
+setup, hold at ``reg_req``          19.1, 37.5    10.0, 31.1    5.8, 24.1
+largest hold (``scan_in[9]``)       212.6         155.5         123.9
 =================================== ============= ============= =============
 
-The largest hold is at ``scan_in[9]`` at SS and TT and at ``scan_in[8]``
-at FF.
+Release 1.3's models of the revision came from a DEF read without the
+layer resistances and gave up to 8 ps more on the clock insertion and the
+clock-to-output arcs (254 to 322 ps of ``clk`` insertion at SS).
 
 A chip that takes the revision in place of the base must therefore:
 
-* time the block's ports with the revision's models, which are up to
-  8.6 ps more pessimistic than the base's hand-off models for the reason
-  above, and balance its clock to their insertion;
+* time the block's ports with the revision's models, and balance its clock
+  to their insertion;
 * expect ``ID`` 0x4C534C02 and ``CONTROL`` 1 after a core reset;
 * take the revision's netlist for its scan patterns. The chains, their
   lengths, polarities and order are the base's, since no flop was added or
@@ -392,6 +396,75 @@ The supply pins, the grid and the static drop (2.49%) are the base's. We
 have not placed the revision's abstract in a trial top, compared its models
 with flat timing of the block inside a top, or compared its GDS with the
 abstract.
+
+Compact derivative
+------------------
+
+The compact derivative ``lsl_compact`` is release 1.0's netlist laid out
+again in a die of 223.02 x 119.07 um (26,555 um2) instead of 223.02 x
+140.13 um, for a chip whose floorplan gives the block a smaller slot. Its
+function, registers, reset values, ``ID`` (0x4C534C01), ports, clocks,
+modes and constraints are the base's, and it does not carry the border
+change. The macro band along the north edge is the base's; the die is
+21.06 um shorter at the south, where the rows below the band were mostly
+empty.
+
+The abstract is new. It has the same 378 pins with the base's names,
+directions, layers and shapes, on the same edges and in the same order
+along each edge, and the sign-off holds the ports and that order against
+the base's layout. The north and south pins keep their positions; only the
+video pins move, because the south band they sit in is shorter:
+
+=========== ===== ===== ========================== ==========================
+edge        pins  layer base (um)                  lsl_compact (um)
+=========== ===== ===== ========================== ==========================
+west        63    M4    ``vi_*`` at 5.82 to 50.27  ``vi_*`` at 5.48 to 29.53
+east        63    M4    ``vo_*`` at 5.82 to 50.27  ``vo_*`` at 5.48 to 29.53
+north       137   M5    as the base                the same positions
+south       113   M5    as the base                the same positions
+=========== ===== ===== ========================== ==========================
+
+``VDD`` and ``VSS`` stay on M9 with the base's widths and pitch, over the
+shorter height. The static drop is 2.55% (base 2.49%).
+
+The timing models are new (run R18, same conditions as the base's table):
+
+=================================== ============= ============= =============
+figure (ps)                         SS            TT            FF
+=================================== ============= ============= =============
+``clk`` insertion, early to late    240 to 298    177 to 219    134 to 174
+``reg_clk`` insertion               89 to 105     67 to 77      53 to 60
+minimum period of ``clk``           918.5         744.2         655.4
+``clk`` to ``vo_valid``             404 to 431    290 to 307    222 to 234
+``clk`` to ``m_axis_tdata[0]``      386 to 415    279 to 296    215 to 226
+``clk`` to ``s_axis_tready``        391 to 474    285 to 341    222 to 264
+``reg_clk`` to ``reg_ack``          256 to 280    179 to 191    134 to 141
+setup, hold at ``vi_valid``         79.3, 179.6   43.7, 128.3   33.0, 97.3
+setup, hold at ``s_axis_tvalid``    73.2, 186.2   43.9, 133.6   29.8, 105.2
+setup, hold at ``reg_req``          37.9, 15.9    22.0, 17.8    13.4, 15.7
+largest hold (``scan_in[10]``)      205.2         150.4         120.3
+=================================== ============= ============= =============
+
+The tree is shorter than the base's (up to 16 ps less ``clk`` insertion at
+SS), and the outputs leave earlier. The inputs' setup and hold times differ
+from the base's as well (up to 28 ps more setup at ``vi_valid`` at SS), so
+the top's budgets must be taken from these models, not the base's.
+
+A chip that takes the derivative in place of the base must:
+
+* give the block the smaller slot, and place the video pins again along the
+  west and east edges at the positions of the new abstract, in the base's
+  order;
+* time the block's ports with the derivative's models, and balance its
+  clock to their insertion;
+* take the derivative's netlist for its scan patterns. The 16 chains are
+  stitched again by location, so their order differs from the base's,
+  while their ports, clocks and count are the same.
+
+Its spare cells stand in the same four groups beside the same units, for a
+later metal change of its own. We have not placed its abstract in a trial
+top, compared its models with flat timing of the block inside a top, or
+compared its GDS with the abstract.
 
 Edges and pins
 --------------

@@ -39,7 +39,7 @@ R15   all five,       as R14    0       as R14   0        0       as R14
       release bars
 R16   release 1.3     as R14    0       as R14   0        0       as R14
 R17   compact,        +27.4     0       +10.7    0        0       17,921 um2, 70%
-      sign-off        (compact)         (compact)                 (compact)
+      sign-off
 ===== =============== ========= ======= ======== ======== ======= ================
 
 Records
