@@ -107,11 +107,13 @@ from = ["rst_n"]
 to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_reg_port.u_core_reset_sync.stage1", "u_reg_port.u_core_reset_sync.stage2"]
 reason = "core reset, an outside pin, into its synchronizers in both domains"
 
-# Faults that the derivative's own checks must find. The placed DEF is
-# named by a relative path, so that make takes it as it stands.
+# Faults that the derivative's own checks must find. The placed DEFs are
+# named by relative paths, so that make writes them from the placed
+# databases as they stand; a clean build has no base DEF, since make drops
+# it as an intermediate file.
 [[fault]]
 name = "compact_floorplan_on_base_outline"
-build = "cp build/flow/orfs/results/asap7/lsl/base/3_place.def build/compact/flow/orfs/results/asap7/lsl/base/3_place.def"
+build = "make place PLACED=build/flow/orfs/results/asap7/lsl/base/3_place.def && cp build/flow/orfs/results/asap7/lsl/base/3_place.def build/compact/flow/orfs/results/asap7/lsl/base/3_place.def"
 command = "make compact-check-floorplan PLACED=build/compact/flow/orfs/results/asap7/lsl/base/3_place.def"
 says = "not the configuration's 0 0 223.02 119.07"
-needs = ["build/compact/flow/orfs/results/asap7/lsl/base/3_place.odb", "build/compact/flow/orfs/results/asap7/lsl/base/3_place.def", "build/flow/orfs/results/asap7/lsl/base/3_place.def"]
+needs = ["build/compact/flow/orfs/results/asap7/lsl/base/3_place.odb", "build/flow/orfs/results/asap7/lsl/base/3_place.odb"]
