@@ -150,13 +150,17 @@ HANDOFF_THREADS ?= 4
 HANDOFF_FILES := lsl.odb lsl.def lsl.gds lsl.v lsl.spef lsl.lef lsl_SS.lib lsl_TT.lib lsl_FF.lib lsl_shift.sdc
 
 # Arguments: folder, function-mode constraints, folder of the final
-# database, DEF, GDS and netlist. Each corner's model is written in a
-# session of its own, and the folder must then hold every view, none empty.
+# database, DEF, GDS and netlist. An extraction that had to guess a layer's
+# resistance (LPN-0085) fails, since the clock nets then read a third slow.
+# Each corner's model is written in a session of its own, and the folder
+# must then hold every view, none empty.
 define handoff_views
 	cp $(3)/lsl.odb $(3)/lsl.def $(3)/lsl.gds $(3)/lsl.v $(HANDOFF)/$(1)/
 	THREADS=$(HANDOFF_THREADS) STEP=spef DEF=$(HANDOFF)/$(1)/lsl.def SPEF=$(HANDOFF)/$(1)/lsl.spef \
 		$(PNR_EXE) -exit flow/handoff.tcl > $(HANDOFF)/logs/$(1)_spef.log 2>&1 \
 		|| { tail -20 $(HANDOFF)/logs/$(1)_spef.log; exit 1; }
+	! grep LPN-0085 $(HANDOFF)/logs/$(1)_spef.log \
+		|| { echo "FAIL $(1): the extraction guessed a layer's resistance"; exit 1; }
 	grep -v set_driving_cell $(2) > $(HANDOFF)/logs/$(1)_views.sdc
 	for corner in SS TT FF; do \
 		THREADS=$(HANDOFF_THREADS) STEP=$$corner OUT=$(HANDOFF)/$(1) DEF=$(HANDOFF)/$(1)/lsl.def \
