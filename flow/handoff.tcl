@@ -16,14 +16,12 @@ proc read_layout {platform macros} {
     read_def $::env(DEF)
 }
 
-# Parasitics, with the rules and the model of the flow's final extraction.
-# The technology LEF gives no resistance, and the flow's own values stay in
-# its database, so a database read from a DEF has none and the extractor
-# guesses them from the wire sizes, 14 to 23% high on the clock trunks. The
-# layer values are set here as the flow sets them before its extraction.
-# set_layer_rc reads the session's units, SI without a Liberty view (M1
-# then gets 1e-9 of its resistance), so the kit's units are given. A view
-# is not read instead, because the extraction then gives 20% more
+# Parasitics, with the rules and model of the flow's final extraction. The
+# technology LEF gives no resistance, so a database read from a DEF has none
+# and the extractor would guess it from the wire sizes, a third too high.
+# The flow's layer values are set here instead, in the kit's units, because
+# set_layer_rc takes SI units when no Liberty view is read. Reading a view
+# for its units is no way out, since the extraction then gives 20% more
 # capacitance.
 if {$::env(STEP) eq "spef"} {
     set_cmd_units -resistance 1kohm -capacitance 1fF -distance 1um
