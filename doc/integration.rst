@@ -102,7 +102,12 @@ clock trunks (1,506 against 1,318 ohm on ``clknet_1_1__f_clk``), which put
 the clock insertion and clock-to-output arcs up to 8 ps above the flow's.
 Read this way, the base's models equal those written from the flow's own
 database and SPEF within 0.01 ps on every table (run R18). The sign-off's
-own extraction of the same net reads 1,328 ohm.
+own extraction of the same net reads 1,328 ohm. Over the whole block the
+sign-off's extraction reads about 10% more capacitance than the hand-off's
+from the same DEF, and models written with the sign-off's SPEF differ from
+ours by up to 8 ps on the clock insertion and clock-to-output arcs and by
+15 ps on the setup and hold of ``scan_in[12]``; we have not traced that
+difference, so the models stay those of the flow's extraction.
 
 The timing models describe function mode only. ``scan_en`` and
 ``test_mode`` are held at 0 there and have no arcs, and shift timing at the

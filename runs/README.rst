@@ -40,6 +40,8 @@ R15   all five,       as R14    0       as R14   0        0       as R14
 R16   release 1.3     as R14    0       as R14   0        0       as R14
 R17   compact,        +27.4     0       +10.7    0        0       17,921 um2, 70%
       sign-off
+R18   all six,        as R17    0       as R17   0        0       as R09, R11,
+      release bars                                                R14, R17
 ===== =============== ========= ======= ======== ======== ======= ================
 
 Records
@@ -73,3 +75,6 @@ Records
 * R16: ``r16_release_1_3.rst``, the release 1.3 run
 * R17: ``r17_compact.rst``, the compact derivative's placement by region,
   its maps, the object table's drop and its first sign-off
+* R18: ``r18_release_check.rst``, the six configurations under the release
+  bars at commit 8970f96, and the fault entry that a clean build could not
+  build
