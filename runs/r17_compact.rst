@@ -55,7 +55,13 @@ global route overflow       0                0
 router violations           0                0
 =========================== ================ ================
 
-The flow took 36 s from global route to GDS.
+The flow took 36 s from global route to GDS. The routed layout is drawn in
+``doc/lsl_compact_layout.png`` (``make compact-picture``): the base's band
+and streets over a south band of 30.8 um that the cells now fill from the
+west edge to the east.
+
+.. image:: ../doc/lsl_compact_layout.png
+   :width: 700
 
 Sign-off
 --------
