@@ -42,6 +42,7 @@ R17   compact,        +27.4     0       +10.7    0        0       17,921 um2, 70
       sign-off
 R18   all six,        as R17    0       as R17   0        0       as R09, R11,
       release bars                                                R14, R17
+R19   release 1.4     as R18    0       as R18   0        0       as R18
 ===== =============== ========= ======= ======== ======== ======= ================
 
 Records
@@ -78,3 +79,4 @@ Records
 * R18: ``r18_release_check.rst``, the six configurations under the release
   bars at commit 8970f96, and the fault entry that a clean build could not
   build
+* R19: ``r19_release_1_4.rst``, the release 1.4 run
