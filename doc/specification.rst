@@ -1196,3 +1196,123 @@ cells, without fill). The worst drop by region is 17.9 mV in the streets,
 all on VSS; the grid needs no added strap. The clock slew leaves 0.01 ps to
 its limit, at a leaf of the map reader's pin buffer. All figures are
 estimates, for the same reason as the base's.
+
+Trial top
+---------
+
+``lsl_top`` is the block as a chip would take it: one instance ``u_lsl`` of
+the released ``lsl``, hardened and read through its hand-off views (abstract,
+GDS and the three timing models), inside a shell of registers that stands in
+for the chip's neighbouring units. It is a test vehicle for the hand-off, not
+a product. Its outline has no target and its figures are reported beside the
+block's. ``u_lsl`` keeps its RTL and its default feather height; the top sets
+no parameter.
+
+Ports
+~~~~~
+
+The top has the block's ports, with the same names, widths and meaning, on
+the same edges as the block's, plus two scan chains of its own.
+
+================================ ======= ====================================
+ports                            edge    into the block
+================================ ======= ====================================
+``vi_*``                         west    one ``clk`` register stage
+``vo_*``                         east    one ``clk`` register stage
+``s_axis_*``, ``m_axis_*``       north   a register slice each, in ``clk``
+``reg_*`` except ``reg_clk``     south   one ``reg_clk`` register stage
+``clk``, ``reg_clk``             south   the clock tree
+``rst_n``, ``reg_rst_n``         south   straight, and the shell's own
+                                         reset synchronizers
+``scan_en``, ``test_mode``       south   straight, and the shell's flops
+``scan_in[15:0]``,               south   straight to the block's chains
+``scan_out[15:0]``
+``scan_in[16]``, ``scan_out[16]`` south  the shell's ``clk`` chain
+``scan_in[17]``, ``scan_out[17]`` south  the shell's ``reg_clk`` chain
+================================ ======= ====================================
+
+Shell
+~~~~~
+
+Every input of the video, stream and register-port interfaces is
+registered once before it reaches ``u_lsl``, and every output once before
+it reaches the top's pin, in that interface's clock. The shell changes no
+value and drops, adds or reorders no transfer.
+
+Video. ``vi_valid``, ``vi_fs``, ``vi_ls`` and ``vi_rgb`` are registered
+together, and so are ``vo_valid``, ``vo_fs``, ``vo_ls`` and ``vo_rgb``. The
+video path has no handshake, so the top passes 2 pixels per cycle with the
+block's latency plus two cycles: a ``vo_fs`` beat leaves the top's pins
+exactly 8 cycles after its ``vi_fs`` beat entered them (the block's own limit
+of 6 cycles stays on the block).
+
+Streams. Each AXI4-Stream interface passes through a register slice with
+two entries, a main register and a skid register, so that ``tvalid`` and
+``tdata`` leave the slice from a register and ``tready`` toward the source
+is a register too (high while the skid register is empty). A beat that
+arrives in a cycle where the main register cannot pass its beat on goes into
+the skid register, and ``tready`` falls in the next cycle. The slice passes
+one beat per cycle while its sink is ready, and adds one cycle of latency.
+The input slice sits between the top's ``s_axis_*`` and the block's, and
+carries ``tdata``, ``tlast``, ``tuser`` and ``tdest``; the output slice sits
+between the block's ``m_axis_*`` and the top's, and carries ``tdata``,
+``tlast`` and ``tuser``. ``s_axis_tready`` at the top therefore no longer
+depends on ``s_axis_tdest`` in the same cycle.
+
+Register port. ``reg_req``, ``reg_we``, ``reg_addr`` and ``reg_wdata`` are
+registered in ``reg_clk`` on their way in, and ``reg_ack`` and
+``reg_rdata`` on their way out, with no enable. The four-phase handshake is
+unchanged at the top's pins, and each edge of ``reg_req`` and of ``reg_ack``
+takes one ``reg_clk`` cycle more, so an access takes two cycles more than at
+the block. ``reg_rdata`` is registered in the same cycle as ``reg_ack``, so it
+holds the read data whenever ``reg_ack`` is high at the top's pins.
+
+Resets
+~~~~~~
+
+``rst_n``, ``reg_rst_n``, ``scan_en``, ``test_mode`` and the block's 16
+chains go straight from the top's pins to ``u_lsl``, which resets as the
+Resets section describes. The shell has its own reset synchronizer in each
+domain (``rst_n`` for ``clk``, ``reg_rst_n`` for ``reg_clk``), asserted
+asynchronously, released on the second clock edge after the pin rises, and
+bypassed in ``test_mode``, as the block's are. The shell's other flip-flops
+use the synchronized reset synchronously.
+
+No port of the top may accept or offer a transfer while the logic behind it
+is in reset. The registers that drive ``s_axis_tready``, ``m_axis_tvalid``
+and ``vo_valid`` are cleared by the ``clk`` domain's reset, and ``reg_ack``'s
+by the ``reg_clk`` domain's, and each of these four pins is also gated with
+its domain's synchronized reset. The pin therefore falls as soon as the reset
+pin falls, without waiting for a clock edge, and stays low until the shell's
+synchronizer releases.
+
+A core reset alone clears the video stages and both slices (a beat held in
+a slice is dropped, as the block drops the beats in its own FIFOs), while
+the register port's stages run on. A register-port reset alone clears the
+register port's stages and drops ``reg_ack`` while the video and stream
+paths run on. The shell and the block each release their domain on the
+second edge after the reset pin rises. If one comes out a cycle before the
+other, the input slice holds what it has taken until the block is ready, and
+the register-port stages pass nothing until a request is raised. A transfer
+offered in the first cycle after the reset ends is taken as soon as
+``s_axis_tready`` is high, and a request raised then is served.
+
+Scan
+~~~~
+
+The shell's flip-flops are scan flip-flops on two chains of their own,
+except the synchronizers': ``scan_in[16]`` to ``scan_out[16]`` holds the
+``clk`` flops and ``scan_in[17]`` to ``scan_out[17]`` the ``reg_clk`` ones.
+No chain mixes clocks, because the shift constraints cut hold between the
+two clocks, and the shell's two groups sit up to about 110 ps apart at FF
+once they are balanced against the block's insertion delays. As in the block,
+the RTL ties ``scan_out[17:16]`` low and the chains are stitched in the
+layout, by location, so that each is a short path along its side of the
+ring.
+
+What the shell does not do
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The shell checks no protocol and no frame geometry, gates no clock and adds
+no crossing of its own: its ``clk`` and ``reg_clk`` stages meet only through
+the block. It is not a model of any particular chip's neighbours.
