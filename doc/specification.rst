@@ -1279,23 +1279,24 @@ bypassed in ``test_mode``, as the block's are. The shell's other flip-flops
 use the synchronized reset synchronously.
 
 No port of the top may accept or offer a transfer while the logic behind it
-is in reset. The registers that drive ``s_axis_tready``, ``m_axis_tvalid``
-and ``vo_valid`` are cleared by the ``clk`` domain's reset, and ``reg_ack``'s
-by the ``reg_clk`` domain's, and each of these four pins is also gated with
-its domain's synchronized reset. The pin therefore falls as soon as the reset
-pin falls, without waiting for a clock edge, and stays low until the shell's
-synchronizer releases.
+is in reset. ``s_axis_tready``, ``m_axis_tvalid`` and ``vo_valid`` are gated
+with the ``clk`` domain's synchronized reset, and ``reg_ack`` with the
+``reg_clk`` domain's. Each of these four pins therefore falls as soon as its
+reset pin falls, without waiting for a clock edge, and stays low until the
+shell's synchronizer releases. Only the two slices hold state, so only they
+are cleared by the reset. The video and register-port stages have no reset,
+because they copy their inputs in every cycle and the block holds its own
+outputs low while it is in reset.
 
-A core reset alone clears the video stages and both slices (a beat held in
-a slice is dropped, as the block drops the beats in its own FIFOs), while
-the register port's stages run on. A register-port reset alone clears the
-register port's stages and drops ``reg_ack`` while the video and stream
-paths run on. The shell and the block each release their domain on the
-second edge after the reset pin rises. If one comes out a cycle before the
-other, the input slice holds what it has taken until the block is ready, and
-the register-port stages pass nothing until a request is raised. A transfer
-offered in the first cycle after the reset ends is taken as soon as
-``s_axis_tready`` is high, and a request raised then is served.
+A core reset alone clears both slices (a beat held in a slice is dropped, as
+the block drops the beats in its own FIFOs), while the register port's
+stages run on. A register-port reset alone drops ``reg_ack`` at the top's
+pin while the video and stream paths run on. The shell and the block each
+release their domain on the second edge after the reset pin rises. If the
+shell comes out a cycle before the block, the input slice holds what it has
+taken until the block is ready. A transfer offered in the first cycle after
+the reset ends is taken as soon as ``s_axis_tready`` is high, and a request
+raised then is served.
 
 Scan
 ~~~~
