@@ -1,0 +1,344 @@
+include = "signoff/lsl_top.limits.toml"
+design = "designs/lsl_top.json"
+
+[files]
+synth = "build/top/synth/lsl_top.v"
+def = "build/top/final/lsl_top.def"
+gds = "build/top/final/lsl_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lsl_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lsl_top_shift.sdc"]
+
+# The base block, hardened: its hand-off views and its own sign-off run
+[[macro]]
+name = "lsl"
+lef = "build/handoff/base/lsl.lef"
+gds = "build/handoff/base/lsl.gds"
+lib = { SS = "build/handoff/base/lsl_SS.lib", TT = "build/handoff/base/lsl_TT.lib", FF = "build/handoff/base/lsl_FF.lib" }
+report = "build/signoff-full/report.json"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/macros/fakeram7_64x28.v"]
+
+# The shell's chains are stitched in the layout; the block's pass straight
+# through to its own, which its layout stitched.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the shell's flops are swapped for scan flops after the floorplan and chained by location after global placement, in one chain for each clock"
+
+# The block's own run covers its RTL with its bench, coverage and mutants;
+# here the top's bench and mutants judge the shell.
+[[coverage.exclude]]
+module = "lsl_clock_gate"
+reason = "module of the hardened block, whose own sign-off judges its coverage"
+
+[[coverage.exclude]]
+module = "lsl_divider"
+reason = "module of the hardened block, whose own sign-off judges its coverage"
+
+[[coverage.exclude]]
+module = "lsl_edge"
+reason = "module of the hardened block, whose own sign-off judges its coverage"
+
+[[coverage.exclude]]
+module = "lsl_feather"
+reason = "module of the hardened block, whose own sign-off judges its coverage"
+
+[[coverage.exclude]]
+module = "lsl_fifo"
+reason = "module of the hardened block, whose own sign-off judges its coverage"
+
+[[coverage.exclude]]
+module = "lsl_flatten"
+reason = "module of the hardened block, whose own sign-off judges its coverage"
+
+[[coverage.exclude]]
+module = "lsl_front"
+reason = "module of the hardened block, whose own sign-off judges its coverage"
+
+[[coverage.exclude]]
+module = "lsl_gain"
+reason = "module of the hardened block, whose own sign-off judges its coverage"
+
+[[coverage.exclude]]
+module = "lsl_gain_fill"
+reason = "module of the hardened block, whose own sign-off judges its coverage"
+
+[[coverage.exclude]]
+module = "lsl_label_decide"
+reason = "module of the hardened block, whose own sign-off judges its coverage"
+
+[[coverage.exclude]]
+module = "lsl_label_flags"
+reason = "module of the hardened block, whose own sign-off judges its coverage"
+
+[[coverage.exclude]]
+module = "lsl_labeler"
+reason = "module of the hardened block, whose own sign-off judges its coverage"
+
+[[coverage.exclude]]
+module = "lsl_luma"
+reason = "module of the hardened block, whose own sign-off judges its coverage"
+
+[[coverage.exclude]]
+module = "lsl_map_ahead"
+reason = "module of the hardened block, whose own sign-off judges its coverage"
+
+[[coverage.exclude]]
+module = "lsl_map_comp"
+reason = "module of the hardened block, whose own sign-off judges its coverage"
+
+[[coverage.exclude]]
+module = "lsl_map_in"
+reason = "module of the hardened block, whose own sign-off judges its coverage"
+
+[[coverage.exclude]]
+module = "lsl_map_order"
+reason = "module of the hardened block, whose own sign-off judges its coverage"
+
+[[coverage.exclude]]
+module = "lsl_map_out"
+reason = "module of the hardened block, whose own sign-off judges its coverage"
+
+[[coverage.exclude]]
+module = "lsl_merge_queue"
+reason = "module of the hardened block, whose own sign-off judges its coverage"
+
+[[coverage.exclude]]
+module = "lsl_reg_counter"
+reason = "module of the hardened block, whose own sign-off judges its coverage"
+
+[[coverage.exclude]]
+module = "lsl_reg_port"
+reason = "module of the hardened block, whose own sign-off judges its coverage"
+
+[[coverage.exclude]]
+module = "lsl_regs"
+reason = "module of the hardened block, whose own sign-off judges its coverage"
+
+[[coverage.exclude]]
+module = "lsl_reset_sync"
+reason = "module of the hardened block, whose own sign-off judges its coverage"
+
+[[coverage.exclude]]
+module = "lsl_resolver"
+reason = "module of the hardened block, whose own sign-off judges its coverage"
+
+[[coverage.exclude]]
+module = "lsl_rf_128x64"
+reason = "module of the hardened block, whose own sign-off judges its coverage"
+
+[[coverage.exclude]]
+module = "lsl_scale"
+reason = "module of the hardened block, whose own sign-off judges its coverage"
+
+[[coverage.exclude]]
+module = "lsl_sobel"
+reason = "module of the hardened block, whose own sign-off judges its coverage"
+
+[[coverage.exclude]]
+module = "lsl_sram_256x128"
+reason = "module of the hardened block, whose own sign-off judges its coverage"
+
+[[coverage.exclude]]
+module = "lsl_sram_256x64"
+reason = "module of the hardened block, whose own sign-off judges its coverage"
+
+[[coverage.exclude]]
+module = "lsl_sram_64x28"
+reason = "module of the hardened block, whose own sign-off judges its coverage"
+
+[[coverage.exclude]]
+module = "lsl_stats"
+reason = "module of the hardened block, whose own sign-off judges its coverage"
+
+[[coverage.exclude]]
+module = "lsl_sync"
+reason = "module of the hardened block, whose own sign-off judges its coverage"
+
+[[coverage.exclude]]
+module = "lsl_timing"
+reason = "module of the hardened block, whose own sign-off judges its coverage"
+
+[[coverage.exclude]]
+module = "lsl"
+reason = "module of the hardened block, whose own sign-off judges its coverage"
+
+[[mutants.keep]]
+module = "lsl_clock_gate"
+reason = "module of the hardened block, whose own sign-off judges its mutants"
+
+[[mutants.keep]]
+module = "lsl_divider"
+reason = "module of the hardened block, whose own sign-off judges its mutants"
+
+[[mutants.keep]]
+module = "lsl_edge"
+reason = "module of the hardened block, whose own sign-off judges its mutants"
+
+[[mutants.keep]]
+module = "lsl_feather"
+reason = "module of the hardened block, whose own sign-off judges its mutants"
+
+[[mutants.keep]]
+module = "lsl_fifo"
+reason = "module of the hardened block, whose own sign-off judges its mutants"
+
+[[mutants.keep]]
+module = "lsl_flatten"
+reason = "module of the hardened block, whose own sign-off judges its mutants"
+
+[[mutants.keep]]
+module = "lsl_front"
+reason = "module of the hardened block, whose own sign-off judges its mutants"
+
+[[mutants.keep]]
+module = "lsl_gain"
+reason = "module of the hardened block, whose own sign-off judges its mutants"
+
+[[mutants.keep]]
+module = "lsl_gain_fill"
+reason = "module of the hardened block, whose own sign-off judges its mutants"
+
+[[mutants.keep]]
+module = "lsl_label_decide"
+reason = "module of the hardened block, whose own sign-off judges its mutants"
+
+[[mutants.keep]]
+module = "lsl_label_flags"
+reason = "module of the hardened block, whose own sign-off judges its mutants"
+
+[[mutants.keep]]
+module = "lsl_labeler"
+reason = "module of the hardened block, whose own sign-off judges its mutants"
+
+[[mutants.keep]]
+module = "lsl_luma"
+reason = "module of the hardened block, whose own sign-off judges its mutants"
+
+[[mutants.keep]]
+module = "lsl_map_ahead"
+reason = "module of the hardened block, whose own sign-off judges its mutants"
+
+[[mutants.keep]]
+module = "lsl_map_comp"
+reason = "module of the hardened block, whose own sign-off judges its mutants"
+
+[[mutants.keep]]
+module = "lsl_map_in"
+reason = "module of the hardened block, whose own sign-off judges its mutants"
+
+[[mutants.keep]]
+module = "lsl_map_order"
+reason = "module of the hardened block, whose own sign-off judges its mutants"
+
+[[mutants.keep]]
+module = "lsl_map_out"
+reason = "module of the hardened block, whose own sign-off judges its mutants"
+
+[[mutants.keep]]
+module = "lsl_merge_queue"
+reason = "module of the hardened block, whose own sign-off judges its mutants"
+
+[[mutants.keep]]
+module = "lsl_reg_counter"
+reason = "module of the hardened block, whose own sign-off judges its mutants"
+
+[[mutants.keep]]
+module = "lsl_reg_port"
+reason = "module of the hardened block, whose own sign-off judges its mutants"
+
+[[mutants.keep]]
+module = "lsl_regs"
+reason = "module of the hardened block, whose own sign-off judges its mutants"
+
+[[mutants.keep]]
+module = "lsl_reset_sync"
+reason = "module of the hardened block, whose own sign-off judges its mutants"
+
+[[mutants.keep]]
+module = "lsl_resolver"
+reason = "module of the hardened block, whose own sign-off judges its mutants"
+
+[[mutants.keep]]
+module = "lsl_rf_128x64"
+reason = "module of the hardened block, whose own sign-off judges its mutants"
+
+[[mutants.keep]]
+module = "lsl_scale"
+reason = "module of the hardened block, whose own sign-off judges its mutants"
+
+[[mutants.keep]]
+module = "lsl_sobel"
+reason = "module of the hardened block, whose own sign-off judges its mutants"
+
+[[mutants.keep]]
+module = "lsl_sram_256x128"
+reason = "module of the hardened block, whose own sign-off judges its mutants"
+
+[[mutants.keep]]
+module = "lsl_sram_256x64"
+reason = "module of the hardened block, whose own sign-off judges its mutants"
+
+[[mutants.keep]]
+module = "lsl_sram_64x28"
+reason = "module of the hardened block, whose own sign-off judges its mutants"
+
+[[mutants.keep]]
+module = "lsl_stats"
+reason = "module of the hardened block, whose own sign-off judges its mutants"
+
+[[mutants.keep]]
+module = "lsl_sync"
+reason = "module of the hardened block, whose own sign-off judges its mutants"
+
+[[mutants.keep]]
+module = "lsl_timing"
+reason = "module of the hardened block, whose own sign-off judges its mutants"
+
+[[mutants.keep]]
+module = "lsl"
+reason = "module of the hardened block, whose own sign-off judges its mutants"
+
+# Resets: asserted asynchronously, released through the shell's synchronizers
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+reason = "core reset, an outside pin, into the shell's clk synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["reg_rst_n"]
+to = ["u_port_reset.stage1", "u_port_reset.stage2"]
+reason = "register-port reset, an outside pin, into the shell's reg_clk synchronizer"
+
+# Test mode bypasses the synchronizers, so both resets act directly on the
+# shell's flops, and the tester drives them as static levels.
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "reg_rst_n"]
+reason = "test_mode bypasses the reset synchronizers; the tester holds both resets static while it shifts and captures"
