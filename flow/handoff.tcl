@@ -1,46 +1,16 @@
-# Hand-off views of one routed revision, from the DEF that its sign-off reads
+# Hand-off views of one routed revision at one corner, from its DEF and the parasitics of its sign-off
 
 set_thread_count $::env(THREADS)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set macros {fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeram7_64x28}
 
-proc read_layout {platform macros} {
-    read_lef $platform/lef/asap7_tech_1x_201209.lef
-    foreach vt {R L SL} {
-        read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-    }
-    foreach macro $macros {
-        read_lef $platform/lef/$macro.lef
-    }
-    read_def $::env(DEF)
-}
-
-# Parasitics, with the rules and model of the flow's final extraction. The
-# technology LEF gives no resistance, so a database read from a DEF has none
-# and the extractor would guess it from the wire sizes, a third too high.
-# The flow's layer values are set here instead, in the kit's units, because
-# set_layer_rc takes SI units when no Liberty view is read. Reading a view
-# for its units is no way out, since the extraction then gives 20% more
-# capacitance.
-if {$::env(STEP) eq "spef"} {
-    set_cmd_units -resistance 1kohm -capacitance 1fF -distance 1um
-    read_layout $platform $macros
-    source $platform/setRC.tcl
-    source [file dirname [info script]]/final_pre.tcl
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $::env(SPEF)
-    puts "SPEF written"
-    exit
-}
-
 # One corner per session. With several corners loaded, a timing model takes
 # the slow corner's clock-to-output for the fast one too, which hides hold
 # misses at the top.
-set corner $::env(STEP)
+set corner $::env(CORNER)
 if {$corner ni {SS TT FF}} {
-    error "unknown step $corner"
+    error "unknown corner $corner"
 }
 
 # The platform's views: sequential cells of 220123, buffers of 220122, the
@@ -58,19 +28,74 @@ foreach macro $macros {
     read_liberty $lib_dir/$macro.lib
 }
 
+# Layout
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macros {
+    read_lef $platform/lef/$macro.lef
+}
+read_def $::env(DEF)
+
 # The SDC comes without set_driving_cell, because a model otherwise counts
 # the clock port's driver into every arc. Its port delays count from the
 # built tree's mean arrival.
 set ::clock_tree_built 1
-read_layout $platform $macros
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# The corner's parasitics are those that the sign-off extracted from this
+# DEF. The router's own extraction reads 10% more wire capacitance over the
+# block but 5 to 12% less on the clock trunks and long nets, so its models
+# were not the block that was signed off.
 read_spef $::env(SPEF)
+
+# Parasitics check. Only pins and ports that drive nothing may lack them.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+puts -nonewline $annotation
+if {![regexp {Found (\d+) unannotated drivers.*Found 0 partially unannotated drivers} $annotation -> count]} {
+    puts "FAIL $corner: the SPEF leaves drivers partly unannotated, or the report was not read"
+    exit 1
+}
+set block [ord::get_db_block]
+set loaded {}
+foreach line [lrange [split $annotation \n] 1 $count] {
+    set name [string trim $line]
+    if {[regexp {^(.+)/([^/]+)$} $name -> instance pin]} {
+        set net [[[$block findInst $instance] findITerm $pin] getNet]
+    } else {
+        set net [[$block findBTerm $name] getNet]
+    }
+    if {$net eq "NULL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loaded $name
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            lappend loaded $name
+        }
+    }
+}
+if {[llength $loaded]} {
+    puts "FAIL $corner: [llength [lsort -unique $loaded]] loaded drivers have no parasitics, such as [lindex $loaded 0]"
+    exit 1
+}
 
 write_timing_model -library_name lsl_$corner $::env(OUT)/lsl_$corner.lib
 puts "Timing model written for $corner"
 
+# Abstract, with both clock ports marked as clocks for the top's tree
 if {$corner eq "SS"} {
+    foreach port {clk reg_clk} {
+        [$block findBTerm $port] setSigType CLOCK
+    }
     write_abstract_lef $::env(OUT)/lsl.lef
     puts "Abstract written"
 }

@@ -81,4 +81,5 @@ def main():
     print(f'largest hold                 {max(holds)[0]:.1f} ({max(holds)[1]})')
 
 
-main()
+if __name__ == '__main__':
+    main()
