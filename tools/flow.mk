@@ -141,32 +141,47 @@ place-report: $(RESULTS)/3_place.odb
 	cat $(FLOW_BUILD)/reports/wns.txt
 
 # Hand-off views of every configuration, each in a folder of its own: routed
-# database and DEF, GDS, netlist, SPEF, the constraints of both modes, the
-# abstract and a timing model per corner. The SPEF, the abstract and the
+# database and DEF, GDS, netlist, one SPEF a corner, the constraints of both
+# modes, the abstract and a timing model per corner. The abstract and the
 # models are made from the DEF, which is the layout that the configuration's
-# sign-off reads; the database is handed over as the router wrote it.
+# sign-off reads, and each corner's SPEF and model from the parasitics that
+# the sign-off extracted for that corner. The router's own extraction of the
+# same DEF reads 10% more wire capacitance over the block but less on the
+# clock trunks and long nets, so its models were not the signed-off block.
+# The database is handed over as the router wrote it.
 HANDOFF := build/handoff
 HANDOFF_THREADS ?= 4
-HANDOFF_FILES := lsl.odb lsl.def lsl.gds lsl.v lsl.spef lsl.lef lsl_SS.lib lsl_TT.lib lsl_FF.lib lsl_shift.sdc
+HANDOFF_FILES := lsl.odb lsl.def lsl.gds lsl.v lsl_SS.spef lsl_TT.spef lsl_FF.spef lsl.lef \
+	lsl_SS.lib lsl_TT.lib lsl_FF.lib lsl_shift.sdc
+
+# Sign-off folder of each configuration
+HANDOFF_BASE_SIGNOFF ?= build/signoff-full
+HANDOFF_BORDER_SIGNOFF ?= build/signoff-eco
+HANDOFF_FAST_SIGNOFF ?= build/signoff-fast
+HANDOFF_LP_SIGNOFF ?= build/signoff-lp
+HANDOFF_METAL_SIGNOFF ?= build/signoff-metal
+HANDOFF_COMPACT_SIGNOFF ?= build/signoff-compact
 
 # Arguments: folder, function-mode constraints, folder of the final
-# database, DEF, GDS and netlist. An extraction that had to guess a layer's
-# resistance (LPN-0085) fails, since the clock nets then read a third slow.
-# Each corner's model is written in a session of its own, and the folder
-# must then hold every view, none empty.
+# database, DEF, GDS and netlist, sign-off configuration, sign-off folder.
+# The sign-off must have passed, or be open, on this DEF. Each corner's
+# model is written in a session of its own, and the folder must then hold
+# every view, none empty.
 define handoff_views
 	cp $(3)/lsl.odb $(3)/lsl.def $(3)/lsl.gds $(3)/lsl.v $(HANDOFF)/$(1)/
-	THREADS=$(HANDOFF_THREADS) STEP=spef DEF=$(HANDOFF)/$(1)/lsl.def SPEF=$(HANDOFF)/$(1)/lsl.spef \
-		$(PNR_EXE) -exit flow/handoff.tcl > $(HANDOFF)/logs/$(1)_spef.log 2>&1 \
-		|| { tail -20 $(HANDOFF)/logs/$(1)_spef.log; exit 1; }
-	! grep LPN-0085 $(HANDOFF)/logs/$(1)_spef.log \
-		|| { echo "FAIL $(1): the extraction guessed a layer's resistance"; exit 1; }
+	tclsh scripts/check_signoff_parasitics.tcl $(1) $(4) $(5) $(HANDOFF)/$(1)/lsl.def
 	grep -v set_driving_cell $(2) > $(HANDOFF)/logs/$(1)_views.sdc
 	for corner in SS TT FF; do \
-		THREADS=$(HANDOFF_THREADS) STEP=$$corner OUT=$(HANDOFF)/$(1) DEF=$(HANDOFF)/$(1)/lsl.def \
-			SPEF=$(HANDOFF)/$(1)/lsl.spef SDC=$(HANDOFF)/logs/$(1)_views.sdc \
+		cp $(5)/parasitics/$$corner.spef $(HANDOFF)/$(1)/lsl_$$corner.spef || exit 1; \
+		THREADS=$(HANDOFF_THREADS) CORNER=$$corner OUT=$(HANDOFF)/$(1) DEF=$(HANDOFF)/$(1)/lsl.def \
+			SPEF=$(HANDOFF)/$(1)/lsl_$$corner.spef SDC=$(HANDOFF)/logs/$(1)_views.sdc \
 			$(PNR_EXE) -exit flow/handoff.tcl > $(HANDOFF)/logs/$(1)_$$corner.log 2>&1 \
 			|| { tail -20 $(HANDOFF)/logs/$(1)_$$corner.log; exit 1; }; \
+	done
+	for port in clk reg_clk; do \
+		awk -v port=$$port '$$1 == "PIN" && $$2 == port { inside = 1 } inside && $$1 == "USE" { print $$2; exit }' \
+			$(HANDOFF)/$(1)/lsl.lef | grep -qx CLOCK \
+			|| { echo "FAIL $(1): the abstract does not mark $$port as a clock pin"; exit 1; }; \
 	done
 	cp $(2) constraints/lsl_shift.sdc $(HANDOFF)/$(1)/
 	for file in $(HANDOFF_FILES) $(notdir $(2)); do \
@@ -186,16 +201,16 @@ HANDOFF_ODB = mkdir -p $(HANDOFF)/logs/$(1) && cp $(2)/6_final.odb $(HANDOFF)/lo
 handoff: build/flow/final/lsl.gds $(CURDIR)/build/eco/final/lsl.gds fast-gds lp-gds $(CURDIR)/build/metal/final/lsl.gds compact-gds
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/logs $(HANDOFF)/base $(HANDOFF)/border $(HANDOFF)/fast $(HANDOFF)/lp $(HANDOFF)/metal $(HANDOFF)/compact
 	$(call HANDOFF_ODB,base,$(RESULTS),build/flow/final)
-	$(call handoff_views,base,constraints/lsl_func.sdc,$(HANDOFF)/logs/base)
-	$(call handoff_views,border,constraints/lsl_func.sdc,build/eco/final)
+	$(call handoff_views,base,constraints/lsl_func.sdc,$(HANDOFF)/logs/base,signoff/lsl.toml,$(HANDOFF_BASE_SIGNOFF))
+	$(call handoff_views,border,constraints/lsl_func.sdc,build/eco/final,signoff/lsl_eco.toml,$(HANDOFF_BORDER_SIGNOFF))
 	$(call HANDOFF_ODB,fast,$(FAST_RESULTS),build/fast/final)
-	$(call handoff_views,fast,constraints/lsl_fast_func.sdc,$(HANDOFF)/logs/fast)
+	$(call handoff_views,fast,constraints/lsl_fast_func.sdc,$(HANDOFF)/logs/fast,signoff/lsl_fast.toml,$(HANDOFF_FAST_SIGNOFF))
 	$(call HANDOFF_ODB,lp,$(LP_RESULTS),build/lp/final)
-	$(call handoff_views,lp,constraints/lsl_func.sdc,$(HANDOFF)/logs/lp)
-	$(call handoff_views,metal,constraints/lsl_func.sdc,build/metal/final)
+	$(call handoff_views,lp,constraints/lsl_func.sdc,$(HANDOFF)/logs/lp,signoff/lsl_lp.toml,$(HANDOFF_LP_SIGNOFF))
+	$(call handoff_views,metal,constraints/lsl_func.sdc,build/metal/final,signoff/lsl_metal.toml,$(HANDOFF_METAL_SIGNOFF))
 	$(MAKE) --no-print-directory metal-mask-list MASK_LIST=$(HANDOFF)/metal/mask_list.txt
 	$(call HANDOFF_ODB,compact,$(COMPACT_RESULTS),build/compact/final)
-	$(call handoff_views,compact,constraints/lsl_func.sdc,$(HANDOFF)/logs/compact)
+	$(call handoff_views,compact,constraints/lsl_func.sdc,$(HANDOFF)/logs/compact,signoff/lsl_compact.toml,$(HANDOFF_COMPACT_SIGNOFF))
 
 # Setup endpoints by family of the speed grade's plan, on the routed layout
 # with its parasitics, or on the placed one (make families STAGE=3_place)
