@@ -1,6 +1,10 @@
 include = "signoff/lsl_top.limits.toml"
 design = "designs/lsl_top.json"
 
+# The block's views: its hand-off, or in CI early views of its placed layout
+[vars]
+block_views = "build/handoff/base"
+
 [files]
 synth = "build/top/synth/lsl_top.v"
 def = "build/top/final/lsl_top.def"
@@ -17,9 +21,9 @@ sdc = ["constraints/lsl_top_shift.sdc"]
 # The base block, hardened: its hand-off views and its own sign-off run
 [[macro]]
 name = "lsl"
-lef = "build/handoff/base/lsl.lef"
-gds = "build/handoff/base/lsl.gds"
-lib = { SS = "build/handoff/base/lsl_SS.lib", TT = "build/handoff/base/lsl_TT.lib", FF = "build/handoff/base/lsl_FF.lib" }
+lef = "$block_views/lsl.lef"
+gds = "$block_views/lsl.gds"
+lib = { SS = "$block_views/lsl_SS.lib", TT = "$block_views/lsl_TT.lib", FF = "$block_views/lsl_FF.lib" }
 report = "build/signoff-full/report.json"
 
 [[macro]]
