@@ -77,10 +77,16 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 12,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=streams",
+      "+test=resets",
+      "+test=regport",
+      "+test=gaps",
+      "+test=logos",
+      "+test=vblank"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1262,10 +1262,18 @@ depends on ``s_axis_tdest`` in the same cycle.
 Register port. ``reg_req``, ``reg_we``, ``reg_addr`` and ``reg_wdata`` are
 registered in ``reg_clk`` on their way in, and ``reg_ack`` and
 ``reg_rdata`` on their way out, with no enable. The four-phase handshake is
-unchanged at the top's pins, and each edge of ``reg_req`` and of ``reg_ack``
-takes one ``reg_clk`` cycle more, so an access takes two cycles more than at
-the block. ``reg_rdata`` is registered in the same cycle as ``reg_ack``, so it
-holds the read data whenever ``reg_ack`` is high at the top's pins.
+unchanged at the top's pins, but each of its edges passes two more
+registers, one on the way in and one on the way out. Counted from the edge
+on which the top samples ``reg_req`` high, ``reg_ack`` rises on the seventh
+edge (the eighth when a synchronizer resolves late), and it falls on the
+third edge after ``reg_req`` is sampled low, so an access takes four
+``reg_clk`` cycles more than at the block. The core-reset race of the
+interface specification moves with it: a core reset asserted before the
+fourth edge after the top's sampling edge cancels the acknowledge and the
+request is served after the reset, and one asserted after the fifth lets the
+access complete. ``reg_rdata`` is registered in the same cycle as
+``reg_ack``, so it holds the read data whenever ``reg_ack`` is high at the
+top's pins.
 
 Resets
 ~~~~~~
@@ -1286,7 +1294,9 @@ reset pin falls, without waiting for a clock edge, and stays low until the
 shell's synchronizer releases. Only the two slices hold state, so only they
 are cleared by the reset. The video and register-port stages have no reset,
 because they copy their inputs in every cycle and the block holds its own
-outputs low while it is in reset.
+outputs low while it is in reset. ``vo_fs``, ``vo_ls`` and ``vo_rgb`` are
+not gated, so for two edges after ``rst_n`` falls they can still show the
+last beat while ``vo_valid`` is already low.
 
 A core reset alone clears both slices (a beat held in a slice is dropped, as
 the block drops the beats in its own FIFOs), while the register port's
@@ -1296,7 +1306,9 @@ release their domain on the second edge after the reset pin rises. If the
 shell comes out a cycle before the block, the input slice holds what it has
 taken until the block is ready. A transfer offered in the first cycle after
 the reset ends is taken as soon as ``s_axis_tready`` is high, and a request
-raised then is served.
+raised then is served. A video beat that enters the top's pins in the first
+cycle after ``rst_n`` rises reaches the block while it is still in reset and
+is not seen, which the block's wait for the next ``vi_fs`` makes harmless.
 
 Scan
 ~~~~

@@ -153,10 +153,6 @@ module = "lsl_rf_128x64"
 reason = "module of the hardened block, whose own sign-off judges its coverage"
 
 [[coverage.exclude]]
-module = "lsl_scale"
-reason = "module of the hardened block, whose own sign-off judges its coverage"
-
-[[coverage.exclude]]
 module = "lsl_sobel"
 reason = "module of the hardened block, whose own sign-off judges its coverage"
 
@@ -184,145 +180,9 @@ reason = "module of the hardened block, whose own sign-off judges its coverage"
 module = "lsl_timing"
 reason = "module of the hardened block, whose own sign-off judges its coverage"
 
-[[coverage.exclude]]
-module = "lsl"
-reason = "module of the hardened block, whose own sign-off judges its coverage"
-
-[[mutants.keep]]
-module = "lsl_clock_gate"
-reason = "module of the hardened block, whose own sign-off judges its mutants"
-
-[[mutants.keep]]
-module = "lsl_divider"
-reason = "module of the hardened block, whose own sign-off judges its mutants"
-
-[[mutants.keep]]
-module = "lsl_edge"
-reason = "module of the hardened block, whose own sign-off judges its mutants"
-
-[[mutants.keep]]
-module = "lsl_feather"
-reason = "module of the hardened block, whose own sign-off judges its mutants"
-
-[[mutants.keep]]
-module = "lsl_fifo"
-reason = "module of the hardened block, whose own sign-off judges its mutants"
-
-[[mutants.keep]]
-module = "lsl_flatten"
-reason = "module of the hardened block, whose own sign-off judges its mutants"
-
-[[mutants.keep]]
-module = "lsl_front"
-reason = "module of the hardened block, whose own sign-off judges its mutants"
-
-[[mutants.keep]]
-module = "lsl_gain"
-reason = "module of the hardened block, whose own sign-off judges its mutants"
-
-[[mutants.keep]]
-module = "lsl_gain_fill"
-reason = "module of the hardened block, whose own sign-off judges its mutants"
-
-[[mutants.keep]]
-module = "lsl_label_decide"
-reason = "module of the hardened block, whose own sign-off judges its mutants"
-
-[[mutants.keep]]
-module = "lsl_label_flags"
-reason = "module of the hardened block, whose own sign-off judges its mutants"
-
-[[mutants.keep]]
-module = "lsl_labeler"
-reason = "module of the hardened block, whose own sign-off judges its mutants"
-
-[[mutants.keep]]
-module = "lsl_luma"
-reason = "module of the hardened block, whose own sign-off judges its mutants"
-
-[[mutants.keep]]
-module = "lsl_map_ahead"
-reason = "module of the hardened block, whose own sign-off judges its mutants"
-
-[[mutants.keep]]
-module = "lsl_map_comp"
-reason = "module of the hardened block, whose own sign-off judges its mutants"
-
-[[mutants.keep]]
-module = "lsl_map_in"
-reason = "module of the hardened block, whose own sign-off judges its mutants"
-
-[[mutants.keep]]
-module = "lsl_map_order"
-reason = "module of the hardened block, whose own sign-off judges its mutants"
-
-[[mutants.keep]]
-module = "lsl_map_out"
-reason = "module of the hardened block, whose own sign-off judges its mutants"
-
-[[mutants.keep]]
-module = "lsl_merge_queue"
-reason = "module of the hardened block, whose own sign-off judges its mutants"
-
-[[mutants.keep]]
-module = "lsl_reg_counter"
-reason = "module of the hardened block, whose own sign-off judges its mutants"
-
-[[mutants.keep]]
-module = "lsl_reg_port"
-reason = "module of the hardened block, whose own sign-off judges its mutants"
-
-[[mutants.keep]]
-module = "lsl_regs"
-reason = "module of the hardened block, whose own sign-off judges its mutants"
-
-[[mutants.keep]]
-module = "lsl_reset_sync"
-reason = "module of the hardened block, whose own sign-off judges its mutants"
-
-[[mutants.keep]]
-module = "lsl_resolver"
-reason = "module of the hardened block, whose own sign-off judges its mutants"
-
-[[mutants.keep]]
-module = "lsl_rf_128x64"
-reason = "module of the hardened block, whose own sign-off judges its mutants"
-
-[[mutants.keep]]
-module = "lsl_scale"
-reason = "module of the hardened block, whose own sign-off judges its mutants"
-
-[[mutants.keep]]
-module = "lsl_sobel"
-reason = "module of the hardened block, whose own sign-off judges its mutants"
-
-[[mutants.keep]]
-module = "lsl_sram_256x128"
-reason = "module of the hardened block, whose own sign-off judges its mutants"
-
-[[mutants.keep]]
-module = "lsl_sram_256x64"
-reason = "module of the hardened block, whose own sign-off judges its mutants"
-
-[[mutants.keep]]
-module = "lsl_sram_64x28"
-reason = "module of the hardened block, whose own sign-off judges its mutants"
-
-[[mutants.keep]]
-module = "lsl_stats"
-reason = "module of the hardened block, whose own sign-off judges its mutants"
-
-[[mutants.keep]]
-module = "lsl_sync"
-reason = "module of the hardened block, whose own sign-off judges its mutants"
-
-[[mutants.keep]]
-module = "lsl_timing"
-reason = "module of the hardened block, whose own sign-off judges its mutants"
-
 [[mutants.keep]]
 module = "lsl"
-reason = "module of the hardened block, whose own sign-off judges its mutants"
+reason = "the hardened block with all its modules, whose own sign-off judges its mutants"
 
 # Resets: asserted asynchronously, released through the shell's synchronizers
 [[crossing]]
