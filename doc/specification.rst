@@ -1292,7 +1292,9 @@ with the ``clk`` domain's synchronized reset, and ``reg_ack`` with the
 ``reg_clk`` domain's. Each of these four pins therefore falls as soon as its
 reset pin falls, without waiting for a clock edge, and stays low until the
 shell's synchronizer releases. Only the two slices hold state, so only they
-are cleared by the reset. The video and register-port stages have no reset,
+are cleared by the reset: their valid and ready registers, and the
+``tlast``, ``tuser`` and ``tdest`` bits of their main registers, so that these
+are never unknown at a pin with or without a valid beat. The video and register-port stages have no reset,
 because they copy their inputs in every cycle and the block holds its own
 outputs low while it is in reset. ``vo_fs``, ``vo_ls`` and ``vo_rgb`` are
 not gated, so for two edges after ``rst_n`` falls they can still show the

@@ -108,7 +108,8 @@ module lsl_top (
     wire        block_s_tdest;
 
     lsl_top_slice #(
-        .WIDTH(67)
+        .WIDTH  (67),
+        .CONTROL(3)
     ) u_in_slice (
         .clk      (clk),
         .rst      (~core_rst_n),
@@ -131,7 +132,8 @@ module lsl_top (
     wire        block_m_tuser;
 
     lsl_top_slice #(
-        .WIDTH(66)
+        .WIDTH  (66),
+        .CONTROL(2)
     ) u_out_slice (
         .clk      (clk),
         .rst      (~core_rst_n),

@@ -5,9 +5,12 @@
 // is empty. A beat that arrives while the main register is stalled goes into
 // the skid register, and in_ready falls in the next cycle. in_ready is a
 // register of its own, not the inverse of skid_valid, so that it is low
-// throughout a reset.
+// throughout a reset. The top CONTROL bits of the main register (tlast and
+// the like) are cleared by the reset, so that they are never unknown at a
+// pin, with or without a valid beat.
 module lsl_top_slice #(
-    parameter WIDTH = 64
+    parameter WIDTH = 64,
+    parameter CONTROL = 1
 ) (
     input  wire             clk,
     input  wire             rst,
@@ -58,7 +61,9 @@ module lsl_top_slice #(
 
     // data
     always @(posedge clk) begin
-        if (skid_valid) begin
+        if (rst) begin
+            main_data[WIDTH-1:WIDTH-CONTROL] <= {CONTROL{1'b0}};
+        end else if (skid_valid) begin
             if (main_free) begin
                 main_data <= skid_data;
             end

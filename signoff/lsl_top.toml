@@ -53,10 +53,6 @@ reason = "the shell's flops are swapped for scan flops after the floorplan and c
 # The block's own run covers its RTL with its bench, coverage and mutants;
 # here the top's bench and mutants judge the shell.
 [[coverage.exclude]]
-module = "lsl_clock_gate"
-reason = "module of the hardened block, whose own sign-off judges its coverage"
-
-[[coverage.exclude]]
 module = "lsl_divider"
 reason = "module of the hardened block, whose own sign-off judges its coverage"
 
