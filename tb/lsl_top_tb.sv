@@ -464,16 +464,21 @@ module lsl_top_tb;
     bit m_after_reset = 1'b1;
     longint m_stalls = 0;
 
+    // One stall of the sink in each frame without back-pressure, from the
+    // cycle after the first beat of cell row STALL_ROW is taken. Within a
+    // line the block sends a beat every fourth cycle. Its four-beat FIFO and
+    // the output slice's two entries hold all beats of a stall of up to 22
+    // cycles, one entry fewer only those of 18, so a stall of 20 cycles loses
+    // a beat of the map unless every entry is used.
+    localparam int STALL_ROW = 2;
+    localparam int STALL_CYCLES = 20;
+    int stall_left = 0;
+    int stall_frame = -1;
+    int stall_count = 0;
+
     always @(posedge clk) begin
         int flags;
         flags = frame_started >= 0 ? fw(frame_started, 12) : 0;
-        if ((flags & OUT_HEAVY_BACKPRESSURE) != 0) begin
-            m_axis_tready <= ($urandom % 16) == 0;
-        end else if ((flags & OUT_BACKPRESSURE) != 0) begin
-            m_axis_tready <= ($urandom % 4) != 0;
-        end else begin
-            m_axis_tready <= 1'b1;
-        end
 
         if (!core_held() && m_hold) begin
             if (m_axis_tvalid !== 1'b1 || {m_axis_tuser, m_axis_tlast, m_axis_tdata} !== m_held) begin
@@ -539,12 +544,29 @@ module lsl_top_tb;
                     end
                     default: ;
                 endcase
+                if (row == STALL_ROW && column == 0 && beats_per_row >= 8 && stall_frame != map_frame
+                        && (flags & (OUT_BACKPRESSURE | OUT_HEAVY_BACKPRESSURE)) == 0) begin
+                    stall_frame = map_frame;
+                    stall_left = STALL_CYCLES;
+                    stall_count++;
+                end
                 map_beat++;
                 bank_beats[map_frame % 2] = map_beat;
                 if (column == beats_per_row - 1) begin
                     map_rows[map_frame] = row + 1;
                 end
             end
+        end
+
+        if (stall_left > 0) begin
+            m_axis_tready <= 1'b0;
+            stall_left--;
+        end else if ((flags & OUT_HEAVY_BACKPRESSURE) != 0) begin
+            m_axis_tready <= ($urandom % 16) == 0;
+        end else if ((flags & OUT_BACKPRESSURE) != 0) begin
+            m_axis_tready <= ($urandom % 4) != 0;
+        end else begin
+            m_axis_tready <= 1'b1;
         end
     end
 
@@ -1321,7 +1343,8 @@ module lsl_top_tb;
                  port_resets);
         $display("reg_ack rose %0d to %0d edges after sampling and fell %0d to %0d edges after reg_req fell",
                  ack_rise_low, ack_rise_high, ack_fall_low, ack_fall_high);
-        $display("stream stalls: %0d m_axis cycles held, %0d s_axis gaps", m_stalls, s_gaps);
+        $display("stream stalls: %0d m_axis cycles held (%0d stalls of %0d cycles), %0d s_axis gaps", m_stalls,
+                 stall_count, STALL_CYCLES, s_gaps);
         $display("FIGURE cycles %0d", cycle);
         if (errors == 0) begin
             $display("BENCH PASS");
