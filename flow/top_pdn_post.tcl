@@ -1,0 +1,58 @@
+# After the grid: M9 straps carried into the block's straps, then the checks
+
+source [file join [file dirname [info script]] top_block.tcl]
+
+# The generator stops each M9 strap of the ring at its last M6 join, short
+# of the block. The block's own straps start 1.071 um inside its outline, so
+# each ring strap in line with one is carried on to overlap it by 1 um.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set lsl [find_block_instance]
+set transform [odb::dbTransform]
+$transform setOrient [$lsl getOrient]
+$transform setOffset [$lsl getOrigin]
+set overlap [expr {round(1.0 * $dbu)}]
+set joined 0
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set ring_straps {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+                lappend ring_straps [list $swire $box]
+            }
+        }
+    }
+    foreach mpin [[[$lsl getMaster] findMTerm $net_name] getMPins] {
+        foreach pin_box [$mpin getGeometry] {
+            if {[[$pin_box getTechLayer] getName] ne "M9"} {
+                continue
+            }
+            set rect [$pin_box getBox]
+            $transform apply $rect
+            set ends 0
+            foreach entry $ring_straps {
+                lassign $entry swire box
+                if {[$box xMin] != [$rect xMin] || [$box xMax] != [$rect xMax]} {
+                    continue
+                }
+                if {[$box yMax] < [$rect yMin]} {
+                    odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMax] \
+                        [$box xMax] [expr {[$rect yMin] + $overlap}] STRIPE
+                    incr ends
+                } elseif {[$box yMin] > [$rect yMax]} {
+                    odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [expr {[$rect yMax] - $overlap}] \
+                        [$box xMax] [$box yMin] STRIPE
+                    incr ends
+                }
+            }
+            if {$ends != 2} {
+                error "block strap of $net_name at x [expr {[$rect xMin] / double($dbu)}] um meets $ends ring straps, not 2"
+            }
+            incr joined
+        }
+    }
+}
+puts "Block straps joined to the ring at both ends: $joined"
+
+source [file join [file dirname [info script]] pdn_check.tcl]
