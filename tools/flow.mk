@@ -178,6 +178,7 @@ define handoff_views
 			$(PNR_EXE) -exit flow/handoff.tcl > $(HANDOFF)/logs/$(1)_$$corner.log 2>&1 \
 			|| { tail -20 $(HANDOFF)/logs/$(1)_$$corner.log; exit 1; }; \
 	done
+	python3 scripts/trim_abstract.py $(HANDOFF)/$(1)/lsl.lef
 	for port in clk reg_clk; do \
 		awk -v port=$$port '$$1 == "PIN" && $$2 == port { inside = 1 } inside && $$1 == "USE" { print $$2; exit }' \
 			$(HANDOFF)/$(1)/lsl.lef | grep -qx CLOCK \
