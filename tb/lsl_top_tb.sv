@@ -837,44 +837,50 @@ module lsl_top_tb;
         return limit;
     endfunction
 
+    // Judged from the first reg_clk edge on, once the power-on reset has
+    // acted: a netlist starts from a random state.
     always @(posedge reg_ack) begin
-        if (trace) begin
-            $display("[%0t] reg_ack rises, rst_n %b, reg_req %b, edge %0d after sampling, reset at edge %0d",
-                     $time, rst_n, reg_req, reg_edge - sample_edge, reset_edge);
-        end
-        reg_ack_seen = 1'b1;
-        ack_latency = reg_edge - sample_edge;
-        if (!rst_n && (reset_edge < CANCEL_BEFORE || ack_latency < ACK_RISE_FIRST || ack_latency > ACK_RISE_LAST)) begin
-            fail($sformatf("reg_ack rose in core reset (edge %0d after sampling, reset after edge %0d)",
-                           ack_latency, reset_edge));
-        end
-        if (rst_n && reset_edge < 0) begin
-            if (ack_latency < ACK_RISE_FIRST || ack_latency > latency_limit()) begin
-                fail($sformatf("reg_ack rose on edge %0d after sampling, expected %0d to %0d (reg_we %b, reg_addr 0x%02h)",
-                               ack_latency, ACK_RISE_FIRST, latency_limit(), reg_we, reg_addr));
+        if (reg_edge > 0) begin
+            if (trace) begin
+                $display("[%0t] reg_ack rises, rst_n %b, reg_req %b, edge %0d after sampling, reset at edge %0d",
+                         $time, rst_n, reg_req, reg_edge - sample_edge, reset_edge);
             end
-            if (ack_latency < ack_rise_low) ack_rise_low = ack_latency;
-            if (ack_latency > ack_rise_high) ack_rise_high = ack_latency;
-        end
-        if (reg_req !== 1'b1) begin
-            fail("reg_ack rose without a request");
+            reg_ack_seen = 1'b1;
+            ack_latency = reg_edge - sample_edge;
+            if (!rst_n && (reset_edge < CANCEL_BEFORE || ack_latency < ACK_RISE_FIRST || ack_latency > ACK_RISE_LAST)) begin
+                fail($sformatf("reg_ack rose in core reset (edge %0d after sampling, reset after edge %0d)",
+                               ack_latency, reset_edge));
+            end
+            if (rst_n && reset_edge < 0) begin
+                if (ack_latency < ACK_RISE_FIRST || ack_latency > latency_limit()) begin
+                    fail($sformatf("reg_ack rose on edge %0d after sampling, expected %0d to %0d (reg_we %b, reg_addr 0x%02h)",
+                                   ack_latency, ACK_RISE_FIRST, latency_limit(), reg_we, reg_addr));
+                end
+                if (ack_latency < ack_rise_low) ack_rise_low = ack_latency;
+                if (ack_latency > ack_rise_high) ack_rise_high = ack_latency;
+            end
+            if (reg_req !== 1'b1) begin
+                fail("reg_ack rose without a request");
+            end
         end
     end
 
     always @(negedge reg_ack) begin
-        if (trace) begin
-            $display("[%0t] reg_ack falls, rst_n %b, reg_req %b", $time, rst_n, reg_req);
-        end
-        if (reg_req === 1'b1 && reg_rst_n === 1'b1) begin
-            fail("reg_ack fell while reg_req was high");
-        end
-        if (reg_rst_n === 1'b1 && !request_seen) begin
-            if (reg_edge - low_edge != ACK_FALL) begin
-                fail($sformatf("reg_ack fell on edge %0d after reg_req was sampled low, expected %0d",
-                               reg_edge - low_edge, ACK_FALL));
+        if (reg_edge > 0) begin
+            if (trace) begin
+                $display("[%0t] reg_ack falls, rst_n %b, reg_req %b", $time, rst_n, reg_req);
             end
-            if (reg_edge - low_edge < ack_fall_low) ack_fall_low = reg_edge - low_edge;
-            if (reg_edge - low_edge > ack_fall_high) ack_fall_high = reg_edge - low_edge;
+            if (reg_req === 1'b1 && reg_rst_n === 1'b1) begin
+                fail("reg_ack fell while reg_req was high");
+            end
+            if (reg_rst_n === 1'b1 && !request_seen) begin
+                if (reg_edge - low_edge != ACK_FALL) begin
+                    fail($sformatf("reg_ack fell on edge %0d after reg_req was sampled low, expected %0d",
+                                   reg_edge - low_edge, ACK_FALL));
+                end
+                if (reg_edge - low_edge < ack_fall_low) ack_fall_low = reg_edge - low_edge;
+                if (reg_edge - low_edge > ack_fall_high) ack_fall_high = reg_edge - low_edge;
+            end
         end
     end
 
