@@ -195,6 +195,20 @@ from = ["reg_rst_n"]
 to = ["u_port_reset.stage1", "u_port_reset.stage2"]
 reason = "register-port reset, an outside pin, into the shell's reg_clk synchronizer"
 
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_lsl.rst_n"]
+reason = "core reset, an outside pin, straight to the block, whose own synchronizers in both its domains release it (checked by the block's sign-off)"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["reg_rst_n"]
+to = ["u_lsl.reg_rst_n"]
+reason = "register-port reset, an outside pin, straight to the block, whose own reg_clk synchronizer releases it (checked by the block's sign-off)"
+
 # Test mode bypasses the synchronizers, so both resets act directly on the
 # shell's flops, and the tester drives them as static levels.
 [[crossing]]
@@ -202,3 +216,40 @@ scheme = "other"
 modes = ["shift"]
 from = ["rst_n", "reg_rst_n"]
 reason = "test_mode bypasses the reset synchronizers; the tester holds both resets static while it shifts and captures"
+
+# Faults that the top's own checks must find, each planted in a copy of
+# its final netlist
+[[fault]]
+name = "shell_chain_cut"
+build = "python3 tests/faults/rewire_netlist.py build/top/final/lsl_top.v tie SI \"1'b0\" 'u_in_slice.main_data[0]$_DFFE_PP_'"
+command = "bash scripts/top_scan_shift.sh build/top/final/lsl_top.v build/flow/final/lsl.v"
+says = "cut after"
+needs = ["build/top/final/lsl_top.v", "build/flow/final/lsl.v"]
+
+[[fault]]
+name = "shell_chains_crossed"
+build = "python3 tests/faults/rewire_netlist.py build/top/final/lsl_top.v swap SI 'u_in_slice.main_data[0]$_DFFE_PP_' 'reg_addr_q[0]$_DFF_P_'"
+command = "bash scripts/top_scan_shift.sh build/top/final/lsl_top.v build/flow/final/lsl.v"
+says = "clocks clk x"
+needs = ["build/top/final/lsl_top.v", "build/flow/final/lsl.v"]
+
+[[fault]]
+name = "shell_scan_enable_tied_off"
+build = "python3 tests/faults/rewire_netlist.py build/top/final/lsl_top.v tie SE \"1'b0\" 'reg_ack_q$_DFF_P_'"
+command = "bash scripts/top_scan_shift.sh build/top/final/lsl_top.v build/flow/final/lsl.v"
+says = "structure pass, shift fail"
+needs = ["build/top/final/lsl_top.v", "build/flow/final/lsl.v"]
+
+[[fault]]
+name = "shell_core_reset_sync_tied_off"
+build = "python3 tests/faults/rewire_netlist.py build/top/final/lsl_top.v tie RESETN \"1'b1\" 'u_core_reset.stage1$_DFF_PN0_' 'u_core_reset.stage2$_DFF_PN0_'"
+command = "bash scripts/top_reset_xcheck.sh build/top/final/lsl_top.v build/flow/final/lsl.v"
+says = "FAIL s_axis_tready, m_axis_tvalid, vo_valid 1 ps after rst_n fell"
+needs = ["build/top/final/lsl_top.v", "build/flow/final/lsl.v"]
+
+[[fault]]
+name = "shell_port_reset_sync_tied_off"
+build = "python3 tests/faults/rewire_netlist.py build/top/final/lsl_top.v tie RESETN \"1'b1\" 'u_port_reset.stage1$_DFF_PN0_' 'u_port_reset.stage2$_DFF_PN0_'"
+command = "bash scripts/top_reset_xcheck.sh build/top/final/lsl_top.v build/flow/final/lsl.v"
+says = "FAIL reg_ack 1 ps after reg_rst_n fell"
+needs = ["build/top/final/lsl_top.v", "build/flow/final/lsl.v"]
