@@ -1325,6 +1325,68 @@ the RTL ties ``scan_out[17:16]`` low and the chains are stitched in the
 layout, by location, so that each is a short path along its side of the
 ring.
 
+Ring and grid
+~~~~~~~~~~~~~
+
+``u_lsl`` is placed unrotated in a die of 244.35 x 157.41 um, with its
+corner at (9.936, 6.480) um, inside a ring of standard-cell rows that starts
+1.08 um inside the die edge. Every top pin stands opposite the block pin of
+the same name, on the same layer (M4 on the west and east edges, M5 on the
+north and south), at the same y on the west and east edges and the same x
+on the north and south edges, so every shell stage sits on a straight path
+across the ring. The shell's own chain pins are on the south edge:
+``scan_in[16]`` 4.8 um west of the block's ``scan_in[0]``, ``scan_out[16]``
+4.8 um east of its ``scan_out[15]``, ``scan_in[17]`` between ``clk`` and
+``reg_clk``, and ``scan_out[17]`` 2.4 um east of the register port.
+
+The block's corner lies on a multiple of 0.432 um in x and 2.16 um in y.
+Its pins then stay on the top's M4 and M5 tracks, which repeat every
+0.048 um from the die corner as the block's own do, and its rows on the
+top's site grid (0.054 um) and row pitch (0.27 um). A halo of 2.16 um
+(40 sites, 8 rows) is kept free of rows between the ring and the block.
+
+Each side's depth starts from the placed cell area of the shell that it
+holds, taken from the first placement of the top, spread at 50% over the
+span of the block pins that the shell serves:
+
+====== ========================== ========= ======== ============ ========= =========
+side   shell                      cells     area     pin span     by area   depth
+====== ========================== ========= ======== ============ ========= =========
+west   video in                   195       30.8 um2 44.45 um     1.39 um   6.696 um
+east   video out                  197       31.1 um2 44.45 um     1.40 um   8.154 um
+north  stream slices              1,155     174.5 um2 47.71 um    7.32 um   7.56 um
+south  register port, clock       300       44.0 um2 183.6 um     0.48 um   3.24 um
+       roots, resets, scan
+====== ========================== ========= ======== ============ ========= =========
+
+The north side is set by its area, rounded up to 28 rows. The west and east
+sides are deeper than their cells need, because the ring is fed from M9
+straps that stand in line with the block's own, every 10.8 um, and each
+side needs one pair of its own: with only the M5 pair at the core's edge, a
+video stage would be fed over about 75 um of M5. The pair before the
+block's first lies 8.52 um west of the block, and the pair after its last
+ends 10.26 um east of its edge, which sets 6.696 um and 8.154 um once the
+halo and the grid are taken off. The south side needs two rows by area and
+has twelve, so that the block's corner lands on the 2.16 um grid.
+
+Signals route on M2 to M7. During placement and routing every layer up to
+M7 is closed over the block, 0.2 um inside its outline so that the pins at
+its edges stay open, and no top signal crosses it.
+
+The top's grid has M1 and M2 rails in the ring, M5 straps every 5.4 um and
+M6 straps every 5.4 um, as in the block, and M9 straps every 10.8 um in line
+with the block's straps. M6 reaches M9 through stacked vias with single
+cuts at a pitch of 0.114 um. The ring's M9 straps in line with the block
+are carried into the block's own M9 straps, which they overlap by 1 um, and
+are the top's supply pins. Nothing else of the top's grid lies over the
+block.
+
+The plan asked for an M8 and M9 mesh in the ring. With M8 straps in the
+ring the grid generator stopped (PDN-0179) at every offset tried, because
+each side of the ring was taken for an M6 channel that it could not mend,
+and without M6 the M8 straps crossed the block. The ring therefore has no
+M8, and its M9 straps are joined to the rails through M6 and M5 alone.
+
 What the shell does not do
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
