@@ -1214,22 +1214,22 @@ Ports
 The top has the block's ports, with the same names, widths and meaning, on
 the same edges as the block's, plus two scan chains of its own.
 
-================================ ======= ====================================
-ports                            edge    into the block
-================================ ======= ====================================
-``vi_*``                         west    one ``clk`` register stage
-``vo_*``                         east    one ``clk`` register stage
-``s_axis_*``, ``m_axis_*``       north   a register slice each, in ``clk``
-``reg_*`` except ``reg_clk``     south   one ``reg_clk`` register stage
-``clk``, ``reg_clk``             south   the clock tree
-``rst_n``, ``reg_rst_n``         south   straight, and the shell's own
-                                         reset synchronizers
-``scan_en``, ``test_mode``       south   straight, and the shell's flops
-``scan_in[15:0]``,               south   straight to the block's chains
-``scan_out[15:0]``
-``scan_in[16]``, ``scan_out[16]`` south  the shell's ``clk`` chain
-``scan_in[17]``, ``scan_out[17]`` south  the shell's ``reg_clk`` chain
-================================ ======= ====================================
+=================================== ======= ====================================
+ports                               edge    into the block
+=================================== ======= ====================================
+``vi_*``                            west    one ``clk`` register stage
+``vo_*``                            east    one ``clk`` register stage
+``s_axis_*``, ``m_axis_*``          north   a register slice each, in ``clk``
+``reg_*`` except ``reg_clk``        south   one ``reg_clk`` register stage
+``clk``, ``reg_clk``                south   the clock tree
+``rst_n``, ``reg_rst_n``            south   straight, and the shell's own
+                                            reset synchronizers
+``scan_en``, ``test_mode``          south   straight, and the shell's flops
+``scan_in[15:0]``                   south   straight to the block's chains
+``scan_out[15:0]``                  south   straight from the block's chains
+``scan_in[16]``, ``scan_out[16]``   south   the shell's ``clk`` chain
+``scan_in[17]``, ``scan_out[17]``   south   the shell's ``reg_clk`` chain
+=================================== ======= ====================================
 
 Shell
 ~~~~~
@@ -1349,15 +1349,15 @@ Each side's depth starts from the placed cell area of the shell that it
 holds, taken from the first placement of the top, spread at 50% over the
 span of the block pins that the shell serves:
 
-====== ========================== ========= ======== ============ ========= =========
-side   shell                      cells     area     pin span     by area   depth
-====== ========================== ========= ======== ============ ========= =========
-west   video in                   195       30.8 um2 44.45 um     1.39 um   6.696 um
-east   video out                  197       31.1 um2 44.45 um     1.40 um   8.154 um
-north  stream slices              1,155     174.5 um2 47.71 um    7.32 um   7.56 um
-south  register port, clock       300       44.0 um2 183.6 um     0.48 um   3.24 um
+====== ========================== ======= ========= ========= ======= ========
+side   shell                      cells   area      pin span  by area depth
+====== ========================== ======= ========= ========= ======= ========
+west   video in                   195     30.8 um2  44.45 um  1.39 um 6.696 um
+east   video out                  197     31.1 um2  44.45 um  1.40 um 8.154 um
+north  stream slices              1,155   174.5 um2 47.71 um  7.32 um 7.56 um
+south  register port, clock       300     44.0 um2  183.6 um  0.48 um 3.24 um
        roots, resets, scan
-====== ========================== ========= ======== ============ ========= =========
+====== ========================== ======= ========= ========= ======= ========
 
 The north side is set by its area, rounded up to 28 rows. The west and east
 sides are deeper than their cells need, because the ring is fed from M9
