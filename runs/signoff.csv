@@ -96,3 +96,18 @@ lsl_metal,setup_slack_ns,0.045762
 lsl_metal,synth_cells,31827
 lsl_metal,timed_endpoints,47304
 lsl_metal,wire_length_um,255062
+lsl_top,bench_cycles,194323
+lsl_top,bench_pixel_latency_cycles,8
+lsl_top,bench_pixels_per_cycle,2
+lsl_top,cell_area_um2,335.646
+lsl_top,core_area_um2,37600
+lsl_top,die_area_um2,38463.1
+lsl_top,excepted_endpoints,584
+lsl_top,exceptions,13
+lsl_top,hold_slack_ns,0.010371
+lsl_top,max_delays_ns,34.9412
+lsl_top,period_ns,0.941176
+lsl_top,setup_slack_ns,0.045185
+lsl_top,synth_cells,1397
+lsl_top,timed_endpoints,3061
+lsl_top,wire_length_um,11467.4
