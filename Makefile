@@ -225,3 +225,11 @@ ci: ci-flow equivalence early fast-ci-flow fast-equivalence fast-early lp-ci-flo
 	$(MAKE) --no-print-directory top-synth LSL_HANDOFF=$(TOP_CI_VIEWS)
 	signoff run signoff/lsl_top.toml --only lock,design,bench --out build/signoff-top-bench
 	signoff run signoff/lsl_top.toml --early build/top/synth/lsl_top.v -D block_views=build/top-ci/views --out build/signoff-top-early
+
+# Picture of the routed trial top, which the README shows
+top-picture: build/top/final/lsl_top.def
+	mkdir -p build/top/picture
+	QT_QPA_PLATFORM=offscreen DEF=build/top/final/lsl_top.def PNG=build/top/picture/lsl_top_layout.png \
+		BLOCK_LEF=build/handoff/base/lsl.lef openroad -threads 4 -exit -no_splash scripts/top_picture.tcl \
+		> build/top/picture/picture.log 2>&1 || (tail -20 build/top/picture/picture.log; exit 1)
+	cp build/top/picture/lsl_top_layout.png doc/lsl_top_layout.png
