@@ -70,9 +70,10 @@ Views
 -----
 
 ``make handoff`` builds the six folders from the routed layouts, and fails
-if any of the files below is missing or empty. The SPEF, the abstract and
-the timing models are made from the DEF, which is the layout that each
-configuration's sign-off reads:
+if any of the files below is missing or empty. The abstract and the timing
+models are made from the DEF, which is the layout that each configuration's
+sign-off reads, and the parasitics are those that its sign-off extracted
+from that DEF:
 
 ================================= ==============================================
 file                              contents
@@ -86,28 +87,26 @@ file                              contents
 ``lsl_SS.lib``, ``_TT``, ``_FF``  one timing model for each corner, each written in
                                   a session with only that corner loaded
 ``lsl.v``                         the routed netlist with scan, without fill and taps
-``lsl.spef``                      parasitics extracted from the DEF
+``lsl_SS.spef``, ``_TT``, ``_FF`` the parasitics that the configuration's sign-off
+                                  extracted for each corner
 ``lsl_func.sdc``                  function mode constraints (the grade's are
                                   ``lsl_fast_func.sdc``, with ``clk`` at 833.33 ps)
 ``lsl_shift.sdc``                 scan test constraints (``test_mode`` at 1,
                                   ``scan_en`` free, both clocks at 10 ns)
 ================================= ==============================================
 
-The kit has one set of extraction rules, so one SPEF serves every corner.
-``make handoff`` extracts it from the DEF with the rules, the model and the
-layer resistances of the flow's final extraction. The technology LEF has no
-resistances, so they are set as the flow sets them; a database read from
-the DEF without them made the extraction estimate its own, 14% high on the
-clock trunks (1,506 against 1,318 ohm on ``clknet_1_1__f_clk``), which put
-the clock insertion and clock-to-output arcs up to 8 ps above the flow's.
-Read this way, the base's models equal those written from the flow's own
-database and SPEF within 0.01 ps on every table (run R18). The sign-off's
-own extraction of the same net reads 1,328 ohm. Over the whole block the
-sign-off's extraction reads about 10% more capacitance than the hand-off's
-from the same DEF, and models written with the sign-off's SPEF differ from
-ours by up to 8 ps on the clock insertion and clock-to-output arcs and by
-15 ps on the setup and hold of ``scan_in[12]``; we have not traced that
-difference, so the models stay those of the flow's extraction.
+Each corner's model is written in a session of its own from the SPEF that
+the configuration's sign-off extracted for that corner, and ``make
+handoff`` first checks that the sign-off passed (or is open) on the very DEF
+that is handed over. The kit has one set of extraction rules, so the three
+SPEFs hold the same values. Until release 1.4 the hand-off ran the router's
+own extraction, which reads the same rules differently: 8.9% more
+capacitance over the whole block than the sign-off's, but 5 to 8% less on
+the clock trunks and 12.5% less on ``scan_in[12]``. The models written from
+the sign-off's parasitics differ from release 1.4's by up to 2.4 ps on clock
+insertion, -7.6 to +9.0 ps on clock-to-output and up to 13.7 ps on setup and
+hold (``scan_in[12]`` and ``scan_in[13]``) at SS (run R20). The port
+figures in the table below are those of release 1.4's models.
 
 The timing models describe function mode only. ``scan_en`` and
 ``test_mode`` are held at 0 there and have no arcs, and shift timing at the
@@ -153,9 +152,12 @@ south       113   M5    0.024 x 0.084       ``scan_in`` at 26.54 to 90.48,
                                             184.56 to 210.14
 =========== ===== ===== =================== =================================
 
-``VDD`` and ``VSS`` are 21 straps each on M9, 1.6 um wide. Note that the
-abstract marks ``clk`` and ``reg_clk`` as signal pins, not clock pins. The
-obstructions cover M1 to M9 and also the cells' threshold implant layers
+``VDD`` and ``VSS`` are 21 straps each on M9, 1.6 um wide. The abstract
+marks ``clk`` and ``reg_clk`` as clock pins (``USE CLOCK``). It leaves out
+the obstructions that stand for a single pin's own wire and short ones
+within the end-of-line keep-out beyond a pin (80 shapes in the base), since
+a top's wire that lands on the pin otherwise finds that metal in its
+keep-out (run R21). The other obstructions cover M1 to M9 and also the cells' threshold implant layers
 (RVT, LVT and SLVT, N and P), which a top-level router does not use:
 
 ===== ============== ===== ==============
@@ -199,9 +201,8 @@ that we compared at each corner, and most of all on ``s_axis_tready`` and
 ``m_axis_tvalid``, whose reset leg (below) starts 1.5 ps later in the
 border revision. The minimum period of ``clk`` at SS is 899.8 ps there.
 
-We have not placed either abstract in a trial top, compared the models with
-flat timing of the block inside a top, or compared the GDS with the
-abstract.
+The base's views have been used in a trial top (see Trial top). The border
+revision's have not, and we have not compared the GDS with the abstract.
 
 Speed grade
 -----------
@@ -470,6 +471,81 @@ Its spare cells stand in the same four groups beside the same units, for a
 later metal change of its own. We have not placed its abstract in a trial
 top, compared its models with flat timing of the block inside a top, or
 compared its GDS with the abstract.
+
+Trial top
+---------
+
+``lsl_top`` takes the base as a chip would, through ``build/handoff/base``:
+the abstract, the GDS and the three timing models, with a shell of
+registers around it (see the Trial top section of the specification). It is
+signed off as a level of its own (run R21), in SIGNOFF OPEN: 28 checks pass,
+and power and drop cannot run (below). What it showed about each view:
+
+================================ ==============================================
+view                             what the trial top showed
+================================ ==============================================
+abstract, pins                   All 376 signal pins were reached straight across
+                                 the ring from top pins on the same layer and at
+                                 the same position. No top wire lies inside the
+                                 block's outline.
+abstract, obstructions           As released, the abstract kept a pin's own
+                                 wire as an obstruction past the pin's inner
+                                 end, and the top's routing check failed with
+                                 38 end-of-line keep-out markers at 19 pins. The
+                                 abstract now leaves those shapes out; cutting
+                                 notches into the larger obstructions instead
+                                 shut 54 pins off from the router.
+abstract, clock pins             ``clk`` and ``reg_clk`` are clock pins, and the
+                                 tree builder took each as a sink.
+timing models, insertion         The tree builder read the model's clock insertion
+                                 (about 290 ps at SS) and reached the block's
+                                 ``clk`` pin at 29 ps and the shell's flops at
+                                 311 ps, so the shell is balanced against the
+                                 block's registers with no hand work.
+timing models, hold at the       Before any repair every block input met hold,
+block's inputs                   the worst by 37.7 ps at FF (``scan_in[15]``).
+                                 The 484 hold buffers of the top stand at its own
+                                 input ports, whose minimum delay of 0 counts
+                                 from the mean arrival of a 311 ps tree with 5%
+                                 derates on both sides.
+timing models against flat       Within 1.3 ps on every setup path but the
+                                 resets. At ``scan_in[10]`` to ``[12]`` the
+                                 models are 6.0 to 8.2 ps more optimistic than
+                                 flat timing on hold at FF (10.0 ps at TT),
+                                 because a long resistive wire inside the block
+                                 is lumped into the pin's capacitance. At
+                                 ``rst_n`` and ``reg_rst_n`` they are 169 and
+                                 98 ps more optimistic on setup at SS, because
+                                 ``-ignore_clock_latency`` on the top's reset
+                                 bounds drops the block's inner insertion flat
+                                 but not inside the model's setup arc.
+shift mode                       The models have no shift arcs. Flat, every path
+                                 through the block's ``scan_en``, ``test_mode``,
+                                 reset and scan pins has non-negative slack, the
+                                 worst hold being +27.6 ps at FF (``scan_in[8]``).
+supply                           Fed at the ends of its M9 straps, as a top on
+                                 this kit must feed it, the block alone drops
+                                 7.85% on VDD and 8.06% on VSS, against its
+                                 2.5% share of the 3% (run R21). The top's own
+                                 share could not be measured, since the
+                                 sign-off's power check wants the memories as
+                                 macros of the top's layout.
+================================ ==============================================
+
+A chip that takes the base should therefore:
+
+* time the block flat (its routed netlist ``lsl.v`` and the sign-off's
+  ``lsl_CORNER.spef`` read with ``-path``) for the reset pins, for
+  ``scan_in[9]`` to ``[12]`` and for shift mode, since the models are up to
+  10 ps optimistic there and have no shift arcs;
+* balance its flops against the model's clock insertion, as the trial top's
+  tree did, and expect its own input ports, not the block's, to take the
+  hold buffers;
+* feed the block's M9 straps along their length (bumps or a redistribution
+  layer above M9), not at their ends only, because fed at the ends the
+  block misses its share of the drop about three times over;
+* keep its own wires out of the block's outline, and route to each pin
+  straight from the die edge, as the trial top did.
 
 Edges and pins
 --------------
