@@ -15,7 +15,10 @@ metal-only revision was read by a reader with no part in it, with the
 released design, the spare-cell script and the sign-off's notes on frozen
 layouts (E1 to E7). The plan of the compact derivative was read by a
 reader with no part in it, who integrated the areas over the macro places
-(A1 to A5), and a reading of release 1.3 added H1 and H2. Each row
+(A1 to A5), and a reading of release 1.3 added H1 and H2. A reading of
+release 1.4 added H3 to H5, the plan of the trial top was read by a reader
+with no part in it (T1 to T5), and building the trial top found T6 to T12.
+Each row
 gives the failing case, its severity, what the design does about it, and the bench run or flow step
 that covers it. Bench runs are named by their plusargs.
 
@@ -549,3 +552,139 @@ that covers it. Bench runs are named by their plusargs.
      - minor
      - Each target name fits on one line of the table's first column.
      - the README as rendered
+   * - H3
+     - The hand-off's models came from the router's extraction, while the
+       sign-off's own extraction of the same DEF gave models up to 8 ps
+       (15 ps at ``scan_in[12]``) slower, so a chip would see less delay than
+       the signed-off block.
+     - moderate
+     - Traced: the two extractors read the same rules differently (8.9% less
+       capacitance over the block in the sign-off's, 5 to 12.5% more on the
+       clock trunks and ``scan_in[12]``); no set-up difference moves it.
+       Every configuration's SPEF and models now come from its sign-off's
+       parasitics, one corner a session.
+     - make handoff, run R20 (arcs before and after); flat timing, run R21
+   * - H4
+     - The abstract gave ``clk`` and ``reg_clk`` no clock use.
+     - minor
+     - Both are marked ``USE CLOCK``, and make handoff fails on an abstract
+       that does not mark them.
+     - make handoff; the trial top's tree took both as clock sinks, run R21
+   * - H5
+     - The README said that the surviving mutant (``flatten_wmask[12]`` stuck
+       at 1) was listed here, and it was not.
+     - minor
+     - Not killed and not proved. The locked bench cannot change, the
+       mutant reaches the union-find table's write-mask pin (equivalence
+       with the memories compared at their pins: exit 1, unequal), and with
+       the table as logic in both designs the equivalence tool gave no
+       answer twice (exit 2 after 1,029 and 1,789 s). By the Labeler
+       section, bits 15 to 9 of an entry are 0 until the resolver writes
+       them, so the mutant writes 0 over 0 except in label 0's entry, which
+       nothing reads. That is reasoning, not a proof, and the mutant stays a
+       listed survivor.
+     - tests/faults/h5_flatten_wmask.patch, equivalence runs of run R21
+   * - T1
+     - The top sees the block as an abstract that draws its own run's power,
+       so a 3% limit at the top would pass while the cells see the block's
+       drop plus the top's; and the top can feed the block's M9 straps only
+       at their ends.
+     - serious
+     - 0.5% for the top (locked) and 2.5% for the block fed at its strap ends,
+       measured by the sign-off's drop check on the base with sources at the
+       84 strap ends (signoff/lsl_strap_ends.toml), and added by
+       scripts/drop_sum.py. Fed so, the base reads 7.85% on VDD and 8.06% on
+       VSS: a finding for the block's grid, listed open. The top's own share
+       could not be measured (T12).
+     - run R21; drop sum seen to fail on edited reports
+   * - T2
+     - A registered skid slice keeps taking beats, and registered
+       ``vo_valid`` and ``reg_ack`` stay high, after the block's reset has
+       begun.
+     - serious
+     - The shell has its own reset synchronizer per domain (bypassed in
+       test mode), and gates ``s_axis_tready``, ``m_axis_tvalid``,
+       ``vo_valid`` and ``reg_ack`` with it, so they fall with the reset pin.
+     - test=resets and test=regport (each reset alone in mid-traffic, pins low
+       1 ps after the fall, an access in the first cycle after); the top's
+       four-state reset check
+   * - T3
+     - One top chain would mix ``clk`` and ``reg_clk`` flops 70 to 110 ps
+       apart at FF, with hold cut between them in shift.
+     - serious
+     - Two chains: ``scan_in[16]`` holds the 398 ``clk`` shell flops and
+       ``scan_in[17]`` the 75 ``reg_clk`` ones.
+     - scan shift through all 18 chains (seen to fail with the chains
+       crossed); the top's shift hold, +10.4 ps at FF
+   * - T4
+     - The models have no shift arcs, so the top's shift mode said nothing
+       about the block's test, reset and scan pins.
+     - moderate
+     - The flat timing script runs the top's shift constraints on both
+       netlists and the block's parasitics.
+     - flat timing, run R21: no negative slack at SS or FF
+   * - T5
+     - CI left out the top's early sign-off.
+     - moderate
+     - CI writes early views of the placed base, synthesizes the top against
+       them and runs the top's early sign-off on that netlist, beside the
+       top's short bench runs.
+     - CI on a clean clone, run R22
+   * - T6
+     - The abstract kept a pin's own wire as an obstruction past the pin's
+       inner end, and the top's routing check failed with 38 end-of-line
+       keep-out markers at 19 pins.
+     - moderate
+     - The hand-off leaves out obstructions that touch one pin alone and
+       short ones in the keep-out beyond a pin (scripts/trim_abstract.py).
+       Notching the larger ones instead left slivers that shut 54 pins off.
+     - the top's routing check, run R21
+   * - T7
+     - 484 hold buffers at the top, in the hundreds that the plan reads as a
+       wrong balance.
+     - minor
+     - The balance is right: before repair every block input met hold by
+       37.7 ps or more at FF. The buffers stand at the top's own input
+       ports, whose minimum delay of 0 counts from the mean arrival of a
+       311 ps tree with 5% derates. The repair after global route, which
+       added 711 more for misses of 3.2 ps at most, is off.
+     - run R21
+   * - T8
+     - ``m_axis_tlast`` and ``m_axis_tuser`` were unknown at the top's pins
+       after reset until the first beat, from the slice's main register.
+     - moderate
+     - The slices clear the control bits of their main registers in reset.
+     - the top's four-state reset check, run R21
+   * - T9
+     - The models are 6.0 to 8.2 ps more optimistic than flat timing on hold
+       at ``scan_in[10]`` to ``[12]`` (FF; 10.0 ps at TT).
+     - moderate
+     - Cause traced: a long resistive wire inside the block is lumped into
+       the pin's capacitance. A fix needs input buffers in the block, which
+       is frozen; a tuned pin capacitance was not taken. Listed open, and the
+       integration notes tell the chip to time these pins flat.
+     - flat timing, run R21
+   * - T10
+     - The models are 169 and 98 ps more optimistic than flat on setup at
+       ``rst_n`` and ``reg_rst_n`` (SS).
+     - moderate
+     - The top bounds both with ``-ignore_clock_latency``, which drops the
+       block's inner insertion flat but not in the model's setup arc;
+       without it ``reg_rst_n`` agrees and ``rst_n`` still differs by 84 ps,
+       untraced. Listed open; the chip times the resets flat.
+     - flat timing, run R21
+   * - T11
+     - The plan's M8 straps in the ring stopped the grid generator
+       (PDN-0179) at every offset tried.
+     - minor
+     - The ring has M1 and M2 rails, M5, M6 and M9, with M9 carried 1 um into
+       the block's straps; no M8.
+     - the top's grid check, run R21
+   * - T12
+     - The top's power and drop checks stop, because the locked limits give
+       the memories' power and the memories lie inside the hardened block,
+       not in the top's layout.
+     - moderate
+     - Listed open with a 'tool:' reason; the top's 0.5% share is not
+       measured and no own check stands in.
+     - the top's sign-off, run R21
