@@ -43,6 +43,12 @@ R17   compact,        +27.4     0       +10.7    0        0       17,921 um2, 70
 R18   all six,        as R17    0       as R17   0        0       as R09, R11,
       release bars                                                R14, R17
 R19   release 1.4     as R18    0       as R18   0        0       as R18
+R20   hand-off views  --        --      --       --       --      no layout changed
+      from sign-off
+      parasitics
+R21   trial top,      +45.2     0       +10.4    0        0       335.6 um2 in the
+      sign-off        (lsl_top)                                   ring (lsl_top)
+R22   release 1.5     see R22   0       see R22  0        0       as R19, R21
 ===== =============== ========= ======= ======== ======== ======= ================
 
 Records
@@ -80,3 +86,9 @@ Records
   bars at commit 8970f96, and the fault entry that a clean build could not
   build
 * R19: ``r19_release_1_4.rst``, the release 1.4 run
+* R20: ``r20_handoff_parasitics.rst``, the extraction difference traced,
+  and the hand-off's views written from each sign-off's parasitics
+* R21: ``r21_trial_top.rst``, the trial top's ring, layout runs, abstract
+  trimming, sign-off, own checks, flat timing and the base fed at its
+  strap ends
+* R22: ``r22_release_1_5.rst``, the release 1.5 run and CI's time
