@@ -583,7 +583,8 @@ that covers it. Bench runs are named by their plusargs.
        them, so the mutant writes 0 over 0 except in label 0's entry, which
        nothing reads. That is reasoning, not a proof, and the mutant stays a
        listed survivor.
-     - tests/faults/h5_flatten_wmask.patch, equivalence runs of run R21
+     - tests/faults/h5_flatten_wmask.patch and its equivalence job
+       (tools/h5_equivalence.sh), run R21
    * - T1
      - The top sees the block as an abstract that draws its own run's power,
        so a 3% limit at the top would pass while the cells see the block's
