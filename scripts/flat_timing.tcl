@@ -104,9 +104,12 @@ if {$view eq "model"} {
     write_sdc $out/model_func_$corner.sdc
 }
 
-# Worst setup and hold slack of the paths through each of the block's pins
+# Worst setup and hold slack of the paths through each of the block's pins.
+# A pin's paths can fall into several path groups (a reset's recovery checks
+# are in 'asynchronous', a bounded path in 'path delay'), and the timer lists
+# the groups in its own order, so the paths are sorted by slack first.
 proc worst {pin delay} {
-    set paths [find_timing_paths -through $pin -path_delay $delay -group_path_count 1]
+    set paths [find_timing_paths -through $pin -path_delay $delay -group_path_count 1 -sort_by_slack]
     if {![llength $paths]} {
         return "-"
     }
