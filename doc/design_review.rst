@@ -17,7 +17,7 @@ layouts (E1 to E7). The plan of the compact derivative was read by a
 reader with no part in it, who integrated the areas over the macro places
 (A1 to A5), and a reading of release 1.3 added H1 and H2. A reading of
 release 1.4 added H3 to H5, the plan of the trial top was read by a reader
-with no part in it (T1 to T5), and building the trial top found T6 to T12.
+with no part in it (T1 to T5), and building the trial top found T6 to T12, and its release run T13.
 Each row
 gives the failing case, its severity, what the design does about it, and the bench run or flow step
 that covers it. Bench runs are named by their plusargs.
@@ -666,14 +666,30 @@ that covers it. Bench runs are named by their plusargs.
        integration notes tell the chip to time these pins flat.
      - flat timing, run R21
    * - T10
-     - The models are 169 and 98 ps more optimistic than flat on setup at
+     - The models are 169 and 128 ps more optimistic than flat on setup at
        ``rst_n`` and ``reg_rst_n`` (SS).
      - moderate
-     - The top bounds both with ``-ignore_clock_latency``, which drops the
-       block's inner insertion flat but not in the model's setup arc;
-       without it ``reg_rst_n`` agrees and ``rst_n`` still differs by 84 ps,
-       untraced. Listed open; the chip times the resets flat.
-     - flat timing, run R21
+     - Cause traced: the block bounds its resets by a maximum delay that
+       ignores clock latency, and the model turns that bound into a setup
+       arc that counts the block's inner clock latency, which flat timing
+       under the same bound leaves out. Timed at the top as recovery checks
+       from the mean arrival, with only the crossing of ``rst_n`` into
+       ``reg_clk`` bounded, the two views agreed within 0.5 ps,
+       but the sign-off's constrained check then failed (an asynchronous
+       input with its hold cut needs a maximum delay); a maximum delay that
+       counts latency left 119 and 115 ps. Listed open; the chip times the
+       resets flat.
+     - flat timing, runs R21 and R22
+   * - T13
+     - The flat timing script took the first path that the timer listed
+       through a pin as its worst, and the timer lists paths group by
+       group, so a worse path in another group was missed: ``reg_rst_n``
+       read 97.6 ps of difference where the worst path gives 128.4 ps.
+     - moderate
+     - The script sorts a pin's paths by slack before it takes the worst.
+       Seen on the released top: the unsorted script gave ``reg_rst_n``
+       +1,947.84 ps flat at SS, the sorted one +1,917.09 ps.
+     - flat timing, run R22
    * - T11
      - The plan's M8 straps in the ring stopped the grid generator
        (PDN-0179) at every offset tried.

@@ -515,14 +515,16 @@ timing models against flat       Within 1.3 ps on every setup path but the
                                  because a long resistive wire inside the block
                                  is lumped into the pin's capacitance. At
                                  ``rst_n`` and ``reg_rst_n`` they are 169 and
-                                 98 ps more optimistic on setup at SS, because
-                                 ``-ignore_clock_latency`` on the top's reset
-                                 bounds drops the block's inner insertion flat
-                                 but not inside the model's setup arc.
+                                 128 ps more optimistic on setup at SS (run
+                                 R22), because the block's reset bound, a
+                                 maximum delay that ignores clock latency,
+                                 becomes a setup arc in the model that counts
+                                 the block's inner clock latency.
 shift mode                       The models have no shift arcs. Flat, every path
                                  through the block's ``scan_en``, ``test_mode``,
                                  reset and scan pins has non-negative slack, the
-                                 worst hold being +27.6 ps at FF (``scan_in[8]``).
+                                 worst hold being +25.3 ps at FF (``scan_in[8]``,
+                                 run R22).
 supply                           Fed at the ends of its M9 straps, as a top on
                                  this kit must feed it, the block alone drops
                                  7.85% on VDD and 8.06% on VSS, against its

@@ -91,4 +91,5 @@ Records
 * R21: ``r21_trial_top.rst``, the trial top's ring, layout runs, abstract
   trimming, sign-off, own checks, flat timing and the base fed at its
   strap ends
-* R22: ``r22_release_1_5.rst``, the release 1.5 run and CI's time
+* R22: ``r22_release_1_5.rst``, the release 1.5 run, CI's time, and the
+  resets' flat timing read path by path after it
