@@ -10,7 +10,7 @@ the function in the Derby-LSL specification.
 Revisions
 ---------
 
-We hand over two revisions of the block, one faster speed grade, one
+The hand-off holds two revisions of the block, one faster speed grade, one
 low-power revision, one metal-only revision and a compact derivative. The
 first five share the outline, the pins and the macros' places, so the chip
 can be laid out once and take any of them. The compact derivative has a
@@ -125,7 +125,7 @@ derate, so every slack that runs through a macro is an estimate.
 What the views show
 -------------------
 
-We read each revision's abstract and its three timing models once, from the
+Each revision's abstract and its three timing models were read once, from the
 views that ``make handoff`` wrote of the layouts built at commit cdc3250. The
 base layout of that commit is the one of release run R07 (equal DEF and
 netlist), and its views were equal byte for byte. The border layout was
@@ -197,20 +197,20 @@ The two revisions' abstracts agree: the same size, and all 378 pins with the
 same names, layers and shapes. Their obstructions differ by less than half a
 percent of the die on M2 to M7, where the border change added cells and
 wires. Their timing models differ by at most 1.7 ps on any of the 676 arcs
-that we compared at each corner, and most of all on ``s_axis_tready`` and
+that were compared at each corner, and most of all on ``s_axis_tready`` and
 ``m_axis_tvalid``, whose reset leg (below) starts 1.5 ps later in the
 border revision. The minimum period of ``clk`` at SS is 899.8 ps there.
 
 The base's views have been used in a trial top (see Trial top). The border
-revision's have not, and we have not compared the GDS with the abstract.
+revision's have not, and its GDS has not been compared with the abstract.
 
 Speed grade
 -----------
 
 The grade runs ``clk`` at 1.2 GHz. Its RTL, registers, ports and function
 are the base's, and it is laid out again with the base's floorplan, pin and
-grid scripts, so the chip gets the same abstract and new timing views. We
-read the grade's abstract and models once, from the views that
+grid scripts, so the chip gets the same abstract and new timing views. The
+grade's abstract and models were read once, from the views that
 ``make handoff`` wrote of run R09's layouts. The grade's abstract equals
 the base's in size (223.02 x 140.13 um) and in all 378 pins, with the same
 names, directions, layers and shapes. Its models give (same conditions as
@@ -246,7 +246,7 @@ A chip that takes the grade in place of the base must therefore:
 
 The supply pins are the same M9 straps. The grade draws more current, and
 its own static drop is 2.80% (19.6 mV, run R09) against 2.49% in the base,
-both within the block's 3%. We have not placed the grade's abstract in a
+both within the block's 3%. The grade's abstract has not been placed in a
 trial top either.
 
 Low-power revision
@@ -264,7 +264,7 @@ views. The revision does not carry the border change, so like the base it
 has no ``BORDER_KEEP``. The gates are described in the
 Derby-LSL specification (Low-power revision).
 
-We read the revision's abstract and its three timing models once, from
+The revision's abstract and its three timing models were read once, from
 views written by ``make handoff``'s steps (one session a corner) of the
 layout that run R11 signed off. The views that ``make handoff`` wrote to
 ``build/handoff/lp`` in the release run R12 are the same, byte for byte. The abstract equals the base's in size (223.02 x 140.13 um) and in
@@ -327,9 +327,9 @@ the test clock as in the base. The supply pins are the same M9 straps. The
 revision draws less current, and its own static drop is 1.01% (7.1 mV,
 run R11) against 2.49% in the base.
 
-We have not placed the revision's abstract in a trial top, compared its
-models with flat timing of the block inside a top, or compared its GDS with
-the abstract.
+The revision's abstract has not been placed in a trial top, nor its
+models compared with flat timing of the block inside a top, nor its GDS
+with the abstract.
 
 Metal-only revision
 -------------------
@@ -358,7 +358,7 @@ layer and every layer from V4 up are unchanged. That list comes from a
 layer-by-layer comparison of the two GDS files (``make metal-mask-list``),
 which fails if a base layer or anything from V4 up differs.
 
-We read the revision's abstract once, from the views that ``make handoff``
+The revision's abstract was read once, from the views that ``make handoff``
 wrote of run R15's layouts, and the base's from the same run. The abstract
 has the base's size and all 378 pins with the base's names, directions,
 layers and shapes; only the order in the file differs (the supply pins come
@@ -398,9 +398,9 @@ A chip that takes the revision in place of the base must therefore:
   moved, but the logic into three registers changed, so the patterns'
   captured values must be simulated again.
 
-The supply pins, the grid and the static drop (2.49%) are the base's. We
-have not placed the revision's abstract in a trial top, compared its models
-with flat timing of the block inside a top, or compared its GDS with the
+The supply pins, the grid and the static drop (2.49%) are the base's. The
+revision's abstract has not been placed in a trial top, nor its models
+compared with flat timing of the block inside a top, nor its GDS with the
 abstract.
 
 Compact derivative
@@ -468,9 +468,9 @@ A chip that takes the derivative in place of the base must:
   while their ports, clocks and count are the same.
 
 Its spare cells stand in the same four groups beside the same units, for a
-later metal change of its own. We have not placed its abstract in a trial
-top, compared its models with flat timing of the block inside a top, or
-compared its GDS with the abstract.
+later metal change of its own. Its abstract has not been placed in a trial
+top, nor its models compared with flat timing of the block inside a top,
+nor its GDS with the abstract.
 
 Trial top
 ---------
@@ -588,7 +588,7 @@ from its synchronizer, so the worst path to each of these pins starts there
 and runs through the reset's buffers. In ``test_mode`` the synchronizer is
 bypassed, and the two pins then follow ``rst_n`` through logic alone.
 
-We measured the ports on the routed base of commit cdc3250 (the layout of
+The ports were measured on the routed base of commit cdc3250 (the layout of
 run R07) at SS, in a
 timing session of the router with that database, its SPEF, ``lsl_func.sdc``
 and the SS libraries only, the clock tree marked as built, and

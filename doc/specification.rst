@@ -920,8 +920,8 @@ Why the pipelines stay
 Timed with the grade's constraints, the release layout (run R07) fails 392
 setup endpoints at the slow corner, 389 of them in five families of paths
 between registers and at the ports. The plan was to change a pipeline in
-each of the five. We first ran the
-released RTL through synthesis and layout at the grade's period (run R08),
+each of the five. First the
+released RTL was run through synthesis and layout at the grade's period (run R08),
 which sizes and buffers every path for the shorter clock, and every family
 closed with room to spare:
 
@@ -1013,7 +1013,7 @@ macro                               pin   selected
 A row memory moves 8 or 16 values a word, so it is selected once in eight
 to sixteen cycles of a line, and the statistics banks see only persistent
 cells, one bank in four. Gated by their selects, the 22 pins draw
-2.857 mW x 0.678 = 1.9 mW instead of 62.8, so we expect about
+2.857 mW x 0.678 = 1.9 mW instead of 62.8, so the revision should draw about
 126.9 - 62.8 + 1.9 = 66 mW, less a little for the 550 fF of macro pins that
 leave the leaf nets. The goal of 90 mW then holds with room, so the
 revision gates the macros and nothing else.

@@ -11,8 +11,8 @@ The question
 ------------
 
 The plan counted the endpoints that the release layout would fail at
-1.2 GHz and proposed a pipeline change for each of five families. We timed
-the release layout (run R07) with the grade's constraints first, with the
+1.2 GHz and proposed a pipeline change for each of five families. The
+release layout (run R07) was timed with the grade's constraints first, with the
 project's family report (``make families`` reads a routed database, its
 SPEF and the slow libraries and counts setup endpoints below a bound):
 
@@ -28,8 +28,8 @@ SPEF and the slow libraries and counts setup endpoints below a bound):
     family statistics      72  worst   -62.8 ps  u_stats.u_stats0.u_macro/wdata_in[29]
 
 That layout was sized and buffered for 941 ps, and its synthesis and repair
-stopped once that was met. Before changing any pipeline we let synthesis
-and the flow's repair work against 833 ps.
+stopped once that was met. Before any pipeline change, synthesis
+and the flow's repair were run against 833 ps.
 
 Result
 ------

@@ -18,7 +18,7 @@ came up to 26 ps late at SS, the map reader's stream input registers under
 233 buffers on the stream input cone (124 in the base). The worst setup
 path of R10, +22.6 ps, ran from ``s_axis_tvalid`` into that reader.
 
-We first made each loaded net's driver larger until its leaves were back on
+First each loaded net's driver was made larger until its leaves were back on
 time. Even at BUFx24 they stayed 4 to 17 ps late, because the net now also
 reached out to the macro edges::
 

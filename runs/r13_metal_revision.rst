@@ -34,7 +34,7 @@ spare_regs_XOR2x2_1      regs   ID bit 1                   20.68
 How the wiring was found
 ------------------------
 
-First we let the router make the change as an ordinary ECO on the routed
+First the router made the change as an ordinary ECO on the routed
 base: incremental global route, the spare's input joined to a reset copy,
 detailed route. It rerouted the reset copy whole (125 of its 146 shapes
 removed, 228 added) and changed the wiring of 171 nets, clock nets among

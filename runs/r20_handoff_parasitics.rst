@@ -5,7 +5,7 @@ Until now ``make handoff`` extracted each configuration's SPEF itself, with
 the router's extraction of the DEF, and wrote the timing models from it.
 The base's sign-off run (``build/signoff-full``, SIGNOFF PASS, on the DEF
 with digest ``0119bb9c``) extracts the same DEF with OpenROAD's extractor,
-and its SPEF gave different models. We traced the difference on
+and its SPEF gave different models. The difference was traced on
 ``build/flow/final/lsl.def`` by changing one part of the set-up at a time
 and summing the capacitance of every net in the SPEF.
 
@@ -104,7 +104,7 @@ Checks seen to fail
 -------------------
 
 The check of the sign-off folder printed a FAIL line and stopped on each
-bad input we gave it: a folder with no report (``build/signoff-eco``), a
+bad input given to it: a folder with no report (``build/signoff-eco``), a
 report that says FAIL (``build/signoff-fast``), the base's DEF against the
 derivative's sign-off, the base's sign-off named for the derivative, an
 empty SS SPEF and a cut-off report. The derivative's SPEF read on the base's
@@ -120,8 +120,8 @@ Not done
   sign-off yet, and the reports in ``build/signoff-fast``, ``-lp`` and
   ``-metal`` say FAIL (their record check finds no row in
   ``runs/signoff.csv``), so the hand-off now stops at the border change
-  and would stop again at the grade. We ran the recipe for base and
-  compact alone into a scratch folder (28 s for both), and
+  and would stop again at the grade. The recipe for base and
+  compact alone was run into a scratch folder (28 s for both), and
   ``build/handoff`` still holds the released views.
 * The trial top's flat-against-model check, which is meant to fail on the
   released models, was not run here.
