@@ -170,23 +170,31 @@ M4    75%            M9    39%
 M5    63%
 ===== ============== ===== ==============
 
-The base's timing models give:
+The base's timing models, as ``make handoff`` wrote them from the
+sign-off's parasitics in run R22 (read by ``scripts/model_figures.py`` at
+40 ps of transition and 10 fF of load), give:
 
 =================================== ============= ============= =============
 figure (ps)                         SS            TT            FF
 =================================== ============= ============= =============
-``clk`` insertion, early to late    250 to 315    180 to 225    138 to 176
-``reg_clk`` insertion               110 to 131    80 to 93      62 to 71
-minimum period of ``clk``           896.1         734.5         646.3
-``clk`` to ``vo_valid``             436 to 467    310 to 330    237 to 250
-``clk`` to ``m_axis_tdata[0]``      403 to 434    287 to 305    219 to 231
-``clk`` to ``s_axis_tready``        455 to 505    323 to 362    246 to 279
+``clk`` insertion, early to late    251 to 316    181 to 227    139 to 178
+``reg_clk`` insertion               110 to 132    81 to 93      62 to 71
+minimum period of ``clk``           895.7         734.8         647.1
+``clk`` to ``vo_valid``             438 to 469    312 to 331    238 to 251
+``clk`` to ``m_axis_tdata[0]``      403 to 434    287 to 306    220 to 232
+``clk`` to ``s_axis_tready``        450 to 503    320 to 362    244 to 279
 ``reg_clk`` to ``reg_ack``          275 to 297    192 to 203    143 to 149
-setup, hold at ``vi_valid``         56.9, 164.2   31.4, 123.7   24.5, 97.8
-setup, hold at ``s_axis_tvalid``    51.1, 163.8   31.8, 121.9   24.4, 97.6
-setup, hold at ``reg_req``          19.1, 37.5    10.0, 31.1    5.8, 24.1
-largest hold (``scan_in[9]``)       212.0         155.2         123.6
+setup, hold at ``vi_valid``         49.7, 170.6   25.9, 128.8   20.0, 102.0
+setup, hold at ``s_axis_tvalid``    51.3, 165.2   31.4, 123.0   24.1, 98.7
+setup, hold at ``reg_req``          18.8, 37.8    9.9, 31.3     5.6, 24.2
+largest hold (``scan_in[8]``)       212.3         155.4         124.0
 =================================== ============= ============= =============
+
+Release 1.4's models, from the router's own extraction, gave the same
+figures within 3 ps except at ``vi_valid`` (setup 56.9 ps and hold
+164.2 ps at SS, 4 to 7 ps apart at every corner) and the earliest ``clk``
+to ``s_axis_tready`` at SS (455 ps); their largest hold was at
+``scan_in[9]``.
 
 The hold times at the inputs are large because the block's own clock
 insertion sits inside the model. A top whose flops are clocked in step with
