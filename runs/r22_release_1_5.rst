@@ -66,7 +66,8 @@ CI
 commit c6d7ca7 and in 1,363 s at commit f39fa3f, each run beside the
 release run on the same cores, and in 1,005 s at commit f39fa3f alone.
 The first two exceed 20 minutes because the release run held most of the
-cores; alone, CI stays under 17 minutes.
+cores. On a replaced machine of the same kind, after the release run,
+commit 1177f63 passed alone in 1,296 s (21.6 minutes).
 
 After the release run
 ---------------------
