@@ -64,7 +64,7 @@ CI
 
 ``.ci/run`` on clean clones with an empty environment passed in 1,312 s at
 commit c6d7ca7 and in 1,363 s at commit f39fa3f on the machine before
-this one, each beside an earlier release run of the same commit that the
+this one, each beside an earlier release run of commit c6d7ca7 that the
 machine's replacement cut off (no verdict of it is kept), and in 1,005 s
 at commit f39fa3f alone there. On this machine, after run R22 and alone,
 commit 1177f63 passed in 1,296 s (21.6 minutes).
