@@ -4,14 +4,14 @@ kit = "asap7"
 cells = 4000                        # ceiling: twice the shell's planned 2,000 standard cells
 
 [limits]
-ir_drop_pct = 0.5                   # the top's share of the 3% per rail: supply pins to the ends of the
-                                    # block's M9 straps; the block keeps 2.5%, fed at those ends
+ir_drop_pct = 0.5                   # the top's share of the 3% per rail: its Pad supply pins down to the
+                                    # block's M9 straps; the block keeps 2.5%, fed from above along them
 
 [routing]
 top_layer = "M7"                    # signal and clock routing on M1 to M7
 
-[power]
-macro_mw = { fakeram_256x128 = 4.0, fakeram_256x64 = 2.5, fakeregfile_128x64 = 3.0, fakeram7_64x28 = 1.0 }
+# No [power] table: the memories lie inside the hardened block, which counts
+# with its own run's power, memories included
 
 # Clocks: core 1.0625 GHz and register port 250 MHz in function; scan shift 100 MHz
 [[timing.clock]]
