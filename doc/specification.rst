@@ -1302,7 +1302,13 @@ last beat while ``vo_valid`` is already low.
 
 A core reset alone clears both slices (a beat held in a slice is dropped, as
 the block drops the beats in its own FIFOs), while the register port's
-stages run on. A register-port reset alone drops ``reg_ack`` at the top's
+stages run on. The input slice offers no beat to the block from the first
+``clk`` edge after ``rst_n`` falls to the end of the first cycle after the
+reset ends, so ``u_lsl``'s ``s_axis_tvalid`` is low throughout. Note that a
+beat kept across the reset would change no pin of the top. It would carry
+no ``tuser``, and after its own reset the block discards every beat before
+the first frame start (Map streams), so this rule can be seen only at the
+block's port. A register-port reset alone drops ``reg_ack`` at the top's
 pin while the video and stream paths run on. The shell and the block each
 release their domain on the second edge after the reset pin rises. If the
 shell comes out a cycle before the block, the input slice holds what it has
