@@ -91,6 +91,56 @@ if {[llength $loaded]} {
 write_timing_model -library_name lsl_$corner $::env(OUT)/lsl_$corner.lib
 puts "Timing model written for $corner"
 
+# Drive delay into each input's own wire
+# A driver outside takes the model's pin capacitance, the whole net, as a
+# lumped load and is slower there than behind a resistive wire (scan_in[11]
+# has 1.15 kohm before 21.5 of its 22.5 fF), which made hold optimistic. So
+# we record the delay of the constraints' own driver into the real wire, and
+# scripts/effective_load.py makes it the pin's smallest capacitance, which
+# only early paths read.
+set file [open $::env(DRIVER_SDC)]
+set text [read $file]
+close $file
+if {![regexp -line {^set_driving_cell -lib_cell (\S+) -pin (\S+)} $text -> driver driver_pin]} {
+    error "no set_driving_cell in $::env(DRIVER_SDC)"
+}
+set inputs [lmap port [all_inputs] { if {[get_name $port] in {clk reg_clk}} continue; set port }]
+
+# Without derates, as in the driver's table
+unset_timing_derate
+
+proc port_arrival {port edge} {
+    set path [lindex [find_timing_paths -${edge}_from $port -path_delay min] 0]
+    if {$path eq ""} {
+        return ""
+    }
+    set point [lindex [get_property $path points] 0]
+    if {[get_full_name [get_property $point pin]] ne [get_full_name $port]} {
+        error "the path from [get_name $port] does not start at the port"
+    }
+    get_property $point arrival
+}
+
+set ideal {}
+foreach port $inputs {
+    lappend ideal [port_arrival $port rise] [port_arrival $port fall]
+}
+set_driving_cell -lib_cell $driver -pin $driver_pin $inputs
+set file [open $::env(DRIVE_TABLE) w]
+puts $file "driver [get_property [get_lib_cells */$driver] filename] $driver $driver_pin"
+set untimed 0
+foreach port $inputs {rise fall} $ideal {
+    set driven_rise [port_arrival $port rise]
+    set driven_fall [port_arrival $port fall]
+    if {"" in [list $rise $fall $driven_rise $driven_fall]} {
+        incr untimed
+        continue
+    }
+    puts $file "[get_name $port] [expr {$driven_rise - $rise}] [expr {$driven_fall - $fall}]"
+}
+close $file
+puts "Drive delays of $driver written for [expr {[llength $inputs] - $untimed}] inputs, $untimed with no early path left as written"
+
 # Abstract, with both clock ports marked as clocks for the top's tree
 if {$corner eq "SS"} {
     foreach port {clk reg_clk} {

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Arcs of two sets of timing models, lsl_SS/TT/FF.lib in two folders, at 40 ps and 10 fF"""
+"""Arcs and input loads of two sets of timing models, lsl_SS/TT/FF.lib in two folders, at 40 ps and 10 fF"""
 import os
+import re
 import sys
 
 from model_figures import look_up, parse
@@ -19,6 +20,17 @@ def figures(path):
                 if name in DELAYS + CONSTRAINTS:
                     arcs[(pin, related, kind, name)] = look_up(templates, table)
     return arcs
+
+
+def loads(path):
+    found = {}
+    text = open(path).read()
+    for match in re.finditer(r'\n    pin\("([^"]+)"\) \{(.*?)(?=\n      timing\(\)|\n    pin\(|\n  \})', text, re.S):
+        for edge, low, high in re.findall(r'(rise|fall)_capacitance_range \(([\d.]+), ([\d.]+)\)', match.group(2)):
+            found[(match.group(1), edge)] = (float(low), float(high))
+    if not found:
+        sys.exit(f'FAIL compare models: no capacitance ranges in {path}')
+    return found
 
 
 def pick(arcs, choose, kinds, pin=None, related=None):
@@ -67,6 +79,13 @@ def main():
             changes = [(after[arc] - before[arc], arc) for arc in before if arc[2] in kinds]
             low, high = min(changes), max(changes)
             print(f'{corner:<7}{label + " changes":<28}{low[0]:+8.1f}{high[0]:+8.1f}   at {low[1][0]}, {high[1][0]}')
+        before, after = (loads(os.path.join(folder, f'lsl_{corner}.lib')) for folder in sys.argv[1:])
+        if set(before) != set(after):
+            sys.exit(f'FAIL compare models: the {corner} models have different input pins')
+        for label, index in (('smallest load changes', 0), ('largest load changes', 1)):
+            changes = [(after[pin][index] - before[pin][index], pin) for pin in before]
+            low, high = min(changes), max(changes)
+            print(f'{corner:<7}{label + " (fF)":<28}{low[0]:+8.2f}{high[0]:+8.2f}   at {low[1][0]}, {high[1][0]}')
 
 
 main()
