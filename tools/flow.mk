@@ -148,7 +148,10 @@ place-report: $(RESULTS)/3_place.odb
 # the sign-off extracted for that corner. The router's own extraction of the
 # same DEF reads 10% more wire capacitance over the block but less on the
 # clock trunks and long nets, so its models were not the signed-off block.
-# The database is handed over as the router wrote it.
+# Each input's smallest capacitance is then lowered to the effective load
+# that the constraints' driver sees through the pin's own wire, because the
+# whole net lumped at the pin made hold up to 10 ps optimistic against flat
+# timing. The database is handed over as the router wrote it.
 HANDOFF := build/handoff
 HANDOFF_THREADS ?= 4
 HANDOFF_FILES := lsl.odb lsl.def lsl.gds lsl.v lsl_SS.spef lsl_TT.spef lsl_FF.spef lsl.lef \
@@ -175,8 +178,11 @@ define handoff_views
 		cp $(5)/parasitics/$$corner.spef $(HANDOFF)/$(1)/lsl_$$corner.spef || exit 1; \
 		THREADS=$(HANDOFF_THREADS) CORNER=$$corner OUT=$(HANDOFF)/$(1) DEF=$(HANDOFF)/$(1)/lsl.def \
 			SPEF=$(HANDOFF)/$(1)/lsl_$$corner.spef SDC=$(HANDOFF)/logs/$(1)_views.sdc \
+			DRIVER_SDC=$(2) DRIVE_TABLE=$(HANDOFF)/logs/$(1)_drive_$$corner.txt \
 			$(PNR_EXE) -exit flow/handoff.tcl > $(HANDOFF)/logs/$(1)_$$corner.log 2>&1 \
 			|| { tail -20 $(HANDOFF)/logs/$(1)_$$corner.log; exit 1; }; \
+		python3 scripts/effective_load.py $(HANDOFF)/logs/$(1)_drive_$$corner.txt $(HANDOFF)/$(1)/lsl_$$corner.lib \
+			>> $(HANDOFF)/logs/$(1)_$$corner.log || exit 1; \
 	done
 	python3 scripts/trim_abstract.py $(HANDOFF)/$(1)/lsl.lef
 	for port in clk reg_clk; do \
