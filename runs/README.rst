@@ -49,6 +49,9 @@ R20   hand-off views  --        --      --       --       --      no layout chan
 R21   trial top,      +45.2     0       +10.4    0        0       335.6 um2 in the
       sign-off        (lsl_top)                                   ring (lsl_top)
 R22   release 1.5     see R22   0       see R22  0        0       as R19, R21
+R24   hand-off models --        --      --       --       --      no layout changed
+      with effective
+      input loads
 ===== =============== ========= ======= ======== ======== ======= ================
 
 Records
@@ -93,3 +96,7 @@ Records
   strap ends
 * R22: ``r22_release_1_5.rst``, the release 1.5 run, CI's time, and the
   resets' flat timing read path by path after it
+* R24: ``r24_scan_in_hold.rst``, the hold difference between flat timing
+  and the models at ``scan_in[10]`` to ``[12]`` traced to the lumped pin
+  load, three ways of writing the models, and the effective input loads
+  taken into the hand-off
