@@ -16,7 +16,7 @@ TOP_FLOW_SDC := constraints/lsl_top_flow.sdc
 LSL_HANDOFF ?= $(CURDIR)/build/handoff/base
 TOP_VIEWS := $(LSL_HANDOFF)/lsl.lef $(LSL_HANDOFF)/lsl_SS.lib $(LSL_HANDOFF)/lsl_FF.lib $(LSL_HANDOFF)/lsl.gds
 
-TOP_FLOOR_SCRIPTS := flow/top.mk flow/top_floorplan.tcl flow/top_pins.tcl flow/top_pdn.tcl flow/top_pdn_post.tcl \
+TOP_FLOOR_SCRIPTS := flow/top.mk flow/top_floorplan.tcl flow/top_pins.tcl flow/top_pdn.tcl flow/top_pdn_post.tcl flow/top_pad.tcl \
 	flow/top_block.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn_check.tcl
 TOP_PLACE_SCRIPTS := flow/top_scan_stitch.tcl
 TOP_CTS_SCRIPTS := flow/top_cts_pre.tcl flow/top_cts_post.tcl
@@ -83,11 +83,12 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/route_post.tcl
 	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.* $(TOP_RESULTS)/6_*
 	$(TOP_ORFS) route
 
-$(TOP_RESULTS)/6_final.def: $(TOP_RESULTS)/5_route.odb flow/final_pre.tcl
+$(TOP_RESULTS)/6_final.def: $(TOP_RESULTS)/5_route.odb flow/final_pre.tcl flow/top_final_pre.tcl
 	rm -f $(TOP_RESULTS)/6_*
 	$(TOP_ORFS) do-finish
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def flow/top_layers.map
+	rm -f $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_1_merged.gds
 	$(TOP_ORFS) do-gds
 
 # Hand-over copies, where the sign-off configuration reads them
@@ -127,4 +128,4 @@ top-early: $(TOP_PLACED)
 top-check-final: $(TOP_FINAL)/lsl_top.def
 	DEF=$(TOP_FINAL)/lsl_top.def CONFIG=$(TOP_CONFIG) LSL_HANDOFF=$(LSL_HANDOFF) openroad -exit -no_splash scripts/check_top_floorplan.tcl \
 		> $(TOP_BUILD)/check_floorplan_final.log 2>&1; status=$$?; \
-	grep -E "^(FAIL|PASS|Error|Die|Core|Ring|Block|Scan chain|Pins)" $(TOP_BUILD)/check_floorplan_final.log; exit $$status
+	grep -E "^(FAIL|PASS|Error|Die|Core|Ring|Block|Scan chain|Pins|Supply)" $(TOP_BUILD)/check_floorplan_final.log; exit $$status
