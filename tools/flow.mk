@@ -12,7 +12,9 @@ RESULTS := $(ORFS_WORK)/results/asap7/lsl/base
 PNR_EXE := $(shell command -v laypnr)
 FLOW_THREADS ?= 8
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's makefile makes some results as side effects of a step, so it
+# runs one step at a time even where make was called with -j
+ORFS = $(MAKE) --no-print-directory --jobs=1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
 	WORK_HOME=$(ORFS_WORK) \
 	OPENROAD_EXE=$(PNR_EXE) \
