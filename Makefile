@@ -32,7 +32,8 @@ include compact/compact.mk
 include tools/top.mk
 include tools/top_ci.mk
 
-.PHONY: power-breakdown handoff synth floorplan place cts grt route final gds signoff signoff-scripts ci-flow check-constraints check-floorplan equivalence early picture ci
+.PHONY: power-breakdown handoff synth floorplan place cts grt route final gds signoff signoff-scripts ci-flow check-constraints check-floorplan equivalence early picture ci \
+	ci-parts ci-bench ci-bench-grade ci-bench-lp ci-bench-metal ci-bench-compact ci-bench-top ci-base ci-grade ci-lp ci-compact ci-top
 
 synth: $(SYNTH_DIR)/lsl.v
 
@@ -85,8 +86,10 @@ equivalence: equivalence-run
 
 SIGNOFF_CONFIG ?= signoff/lsl.toml
 EARLY_OUT ?= build/signoff-early
+# Cores of the early sign-off, all of them unless set
+EARLY_CORES ?=
 early: $(PLACED)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED) --out $(EARLY_OUT)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED) --out $(EARLY_OUT)$(if $(EARLY_CORES), -j $(EARLY_CORES))
 
 # Power of a sign-off run by unit and by macro (make power-breakdown
 # POWER_RUN=build/signoff-lp for the low-power revision)
@@ -213,18 +216,61 @@ signoff-scripts: $(FINAL)/lsl.def
 	@if [ -f scripts/run_own_checks.sh ]; then OWN_DIR=build/own-signoff bash scripts/run_own_checks.sh $(FINAL)/lsl.v; \
 	else echo "FAIL scripts/run_own_checks.sh is missing, so the scan and four-state checks did not run"; exit 1; fi
 
-ci: ci-flow equivalence early fast-ci-flow fast-equivalence fast-early lp-ci-flow lp-equivalence lp-early
-	signoff run signoff/lsl.toml --only lock,design,bench,coverage,mutants --out build/signoff-bench
-	signoff run signoff/lsl_fast.toml --only lock,design,bench --out build/signoff-fast-bench
-	signoff run signoff/lsl_lp.toml --only lock,design,bench --out build/signoff-lp-bench
-	$(MAKE) --no-print-directory metal-rtl
-	signoff run signoff/lsl_metal.toml --only lock,design,bench --out build/signoff-metal-bench
-	$(MAKE) --no-print-directory compact-ci-flow compact-equivalence compact-early
-	signoff run signoff/lsl_compact.toml --only lock,design,bench --out build/signoff-compact-bench
-	$(MAKE) --no-print-directory top-ci-views
+# CI runs its parts side by side, since they share no build or sign-off
+# folder, and gives each tool a fixed number of cores. Make keeps going past
+# a failed part, so that every failure is printed, and then fails.
+CI_JOBS ?= 10
+
+ci:
+	$(MAKE) --no-print-directory --jobs=$(CI_JOBS) --keep-going --output-sync=target EARLY_CORES=4 ci-parts
+
+# The layouts and their early sign-off are the longest chain, so the bench
+# runs are started at a lower priority and take the cores that are left. The
+# base's bench with coverage and mutants is the longest of them and gets the
+# most cores.
+ci-parts: ci-bench ci-base ci-compact ci-grade ci-lp ci-top \
+	ci-bench-grade ci-bench-lp ci-bench-metal ci-bench-compact ci-bench-top
+
+# Benches
+BENCH_NICE := nice -n 10
+ci-bench:
+	$(BENCH_NICE) signoff run signoff/lsl.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff-bench
+
+ci-bench-grade:
+	$(BENCH_NICE) signoff run signoff/lsl_fast.toml -j 2 --only lock,design,bench --out build/signoff-fast-bench
+
+ci-bench-lp: $(LP_SRC)/.patched
+	$(BENCH_NICE) signoff run signoff/lsl_lp.toml -j 2 --only lock,design,bench --out build/signoff-lp-bench
+
+ci-bench-metal: $(METAL_SRC)/.patched
+	$(BENCH_NICE) signoff run signoff/lsl_metal.toml -j 2 --only lock,design,bench --out build/signoff-metal-bench
+
+ci-bench-compact:
+	$(BENCH_NICE) signoff run signoff/lsl_compact.toml -j 2 --only lock,design,bench --out build/signoff-compact-bench
+
+ci-bench-top:
+	$(BENCH_NICE) signoff run signoff/lsl_top.toml -j 2 --only lock,design,bench --out build/signoff-top-bench
+
+# Placement with its checks, equivalence and early sign-off of each level.
+# The steps of one configuration go to one make, which builds what they
+# share once.
+ci-base: ci-flow equivalence early
+
+ci-grade:
+	$(FAST_FLOW) ci-flow equivalence early
+
+ci-lp: $(LP_SRC)/.patched
+	$(LP_FLOW) ci-flow equivalence early
+
+# The derivative places the base's synthesized netlist, so it starts once
+# that is written
+ci-compact: $(SYNTH_DIR)/lsl.v
+	$(COMPACT_FLOW) ci-flow equivalence early
+
+# The trial top, synthesized against early views of the placed base
+ci-top: $(TOP_CI_VIEWS)/lsl_SS.lib
 	$(MAKE) --no-print-directory top-synth LSL_HANDOFF=$(TOP_CI_VIEWS)
-	signoff run signoff/lsl_top.toml --only lock,design,bench --out build/signoff-top-bench
-	signoff run signoff/lsl_top.toml --early build/top/synth/lsl_top.v -D block_views=build/top-ci/views --out build/signoff-top-early
+	signoff run signoff/lsl_top.toml --early build/top/synth/lsl_top.v -D block_views=build/top-ci/views --out build/signoff-top-early$(if $(EARLY_CORES), -j $(EARLY_CORES))
 
 # Picture of the routed trial top, which the README shows
 top-picture: build/top/final/lsl_top.def
