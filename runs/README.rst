@@ -52,6 +52,8 @@ R22   release 1.5     see R22   0       see R22  0        0       as R19, R21
 R24   hand-off models --        --      --       --       --      no layout changed
       with effective
       input loads
+R26   CI, parts side  --        --      --       --       --      no layout changed
+      by side
 ===== =============== ========= ======= ======== ======== ======= ================
 
 Records
@@ -100,3 +102,5 @@ Records
   and the models at ``scan_in[10]`` to ``[12]`` traced to the lumped pin
   load, three ways of writing the models, and the effective input loads
   taken into the hand-off
+* R26: ``r26_ci_time.rst``, where CI's time went, and its parts run side
+  by side (1,280 s before and 294 s after, both beside other work)
