@@ -188,8 +188,12 @@ signoff: gds
 	$(call verdict,top own checks,env OWN_DIR=build/top-own bash scripts/top_own_checks.sh build/top/final/lsl_top.v build/flow/final/lsl.v)
 	$(call verdict,top floorplan and constraints,$(MAKE) --no-print-directory top-check-floorplan top-check-constraints top-check-final)
 	$(call verdict_or_pending,top flat timing against the models,$(MAKE) --no-print-directory top-flat-timing,lsl_top_flat_timing)
-	$(call verdict,block drop fed at its strap ends,signoff run signoff/lsl_strap_ends.toml --only ir --out build/signoff-ends,SIGNOFF)
-	$(call verdict_or_pending,top and block drop sum,python3 scripts/drop_sum.py build/signoff-ends/report.json build/signoff-top/report.json,lsl_top_drop_sum)
+	$(call verdict,top feed points current,$(MAKE) --no-print-directory top-feed-sources,PASS feed points)
+	$(call verdict,top Pad rules,bash scripts/pad_rules.sh build/top/final/lsl_top.gds,PASS Pad rules)
+	$(call verdict,block drop fed from the top,signoff run signoff/lsl_top_feed.toml --only ir --out build/signoff-feed,SIGNOFF)
+	$(call verdict,both levels in one drop analysis,signoff run signoff/lsl_flat_drop.toml --only ir --out build/signoff-flat-drop,SIGNOFF)
+	$(call verdict,drop at twice the bump pitch,$(MAKE) --no-print-directory top-doubled-pitch,PASS doubled pitch)
+	$(call verdict_or_pending,top and block drop sum,python3 scripts/drop_sum.py build/signoff-feed/report.json build/signoff-top/report.json --doubled build/signoff-top-doubled/report.json --flat build/signoff-flat-drop/report.json --flat-doubled build/signoff-flat-doubled/report.json,lsl_top_drop_sum)
 	@echo; echo "Verdicts"; cat $(VERDICTS); ! grep -q '^FAIL' $(VERDICTS)
 
 # Floorplan and constraint checks of the metal revision's layout, with the
@@ -271,6 +275,42 @@ ci-compact: $(SYNTH_DIR)/lsl.v
 ci-top: $(TOP_CI_VIEWS)/lsl_SS.lib
 	$(MAKE) --no-print-directory top-synth LSL_HANDOFF=$(TOP_CI_VIEWS)
 	signoff run signoff/lsl_top.toml --early build/top/synth/lsl_top.v -D block_views=build/top-ci/views --out build/signoff-top-early$(if $(EARLY_CORES), -j $(EARLY_CORES))
+
+# Feed points of the trial top's supply: its bumps on Pad at the pitch and
+# at twice the pitch, the base's feed at the V9 arrays, and the bumps over
+# the block for the analysis of both levels in one, all generated from the
+# routed layouts and committed; this checks that they are current, and
+# writes the copy of the base's layout with the top's Pad over it
+TOP_FEED_OUT := build/top/feed
+TOP_BUMP_PITCHES := 12.96 25.92
+top-feed-sources: build/top/final/lsl_top.def build/flow/final/lsl.def
+	mkdir -p $(TOP_FEED_OUT) build/top/flat-drop
+	for pitch in $(TOP_BUMP_PITCHES); do \
+		python3 scripts/bump_sources.py build/top/final/lsl_top.def $$pitch $(TOP_FEED_OUT)/lsl_top_bumps_$$pitch.toml || exit 1; \
+		python3 scripts/flat_drop_sources.py build/top/final/lsl_top.def signoff/lsl_top_bumps_$$pitch.toml \
+			build/top/flat-drop/shapes.tcl $(TOP_FEED_OUT)/lsl_flat_drop_bumps_$$pitch.toml || exit 1; \
+	done
+	python3 scripts/top_feed_sources.py build/flow/final/lsl.def build/top/final/lsl_top.def $(TOP_FEED_OUT)/lsl_top_feed.toml
+	for file in $(foreach pitch,$(TOP_BUMP_PITCHES),lsl_top_bumps_$(pitch).toml lsl_flat_drop_bumps_$(pitch).toml) lsl_top_feed.toml; do \
+		cmp -s $(TOP_FEED_OUT)/$$file signoff/$$file || { echo "FAIL feed points: signoff/$$file differs from the layout's, in $(TOP_FEED_OUT)"; exit 1; }; \
+	done
+	DEF=build/flow/final/lsl.def SHAPES=build/top/flat-drop/shapes.tcl OUT=build/top/flat-drop/lsl.def \
+		openroad -exit -no_splash scripts/flat_drop_def.tcl > build/top/flat-drop/flat_drop_def.log 2>&1 \
+		|| { tail -5 build/top/flat-drop/flat_drop_def.log; exit 1; }
+	@echo "PASS feed points: the committed bumps and block feed match the routed layouts"
+
+# The top and both levels in one analysis at twice the bump pitch. These
+# runs only have to read more drop than at the pitch, which the drop sum
+# judges, so a miss of the limit here is no failure.
+TOP_DOUBLED_PITCH := 25.92
+top-doubled-pitch:
+	-signoff run signoff/lsl_top.toml --only ir -D bump_pitch=$(TOP_DOUBLED_PITCH) --out build/signoff-top-doubled
+	-signoff run signoff/lsl_flat_drop.toml --only ir -D bump_pitch=$(TOP_DOUBLED_PITCH) --out build/signoff-flat-doubled
+	for folder in build/signoff-top-doubled build/signoff-flat-doubled; do \
+		python3 -c "import json, sys; status = json.load(open('$$folder/report.json'))['checks']['ir']['status']; sys.exit(status not in ('pass', 'fail'))" \
+			|| { echo "FAIL doubled pitch: $$folder has no drop figures"; exit 1; }; \
+	done
+	@echo "PASS doubled pitch: both runs read their drop"
 
 # Picture of the routed trial top, which the README shows
 top-picture: build/top/final/lsl_top.def

@@ -24,6 +24,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LSL_HANDOFF)/lsl_SS.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LSL_HANDOFF)/lsl_FF.lib
 export GDS_ALLOW_EMPTY = fake.*
 
+# Stream: the platform's layer map has no Pad, so the top streams with its own
+export GDS_LAYER_MAP = $(FLOW_DIR)/top_layers.map
+
 # Floorplan: the ring's depths west, east, north and south and the halo
 # are derived in the specification, Trial top
 export DIE_AREA = 0 0 244.35 157.41
@@ -67,4 +70,4 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_post.tcl
 
 # Final report
-export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/top_final_pre.tcl

@@ -14,20 +14,7 @@ set core_llx [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 
 # The block's straps, from its abstract: pairs of 1.6 um wires every 10.8 um
 proc strap_centres {inst net} {
-    set centres {}
-    set transform [odb::dbTransform]
-    $transform setOrient [$inst getOrient]
-    $transform setOffset [$inst getOrigin]
-    foreach mpin [[[$inst getMaster] findMTerm $net] getMPins] {
-        foreach box [$mpin getGeometry] {
-            if {[[$box getTechLayer] getName] eq "M9"} {
-                set rect [$box getBox]
-                $transform apply $rect
-                lappend centres [expr {([$rect xMin] + [$rect xMax]) / 2}]
-            }
-        }
-    }
-    lsort -integer $centres
+    lmap strap [block_straps $inst $net] {expr {([lindex $strap 0] + [lindex $strap 2]) / 2}}
 }
 set lsl [find_block_instance]
 set vss_centres [strap_centres $lsl VSS]

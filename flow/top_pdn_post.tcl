@@ -1,4 +1,5 @@
-# After the grid: M9 straps carried into the block's straps, then the checks
+# After the grid: M9 straps carried into the block's straps, Pad over them,
+# then the checks
 
 source [file join [file dirname [info script]] top_block.tcl]
 
@@ -8,9 +9,6 @@ source [file join [file dirname [info script]] top_block.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set lsl [find_block_instance]
-set transform [odb::dbTransform]
-$transform setOrient [$lsl getOrient]
-$transform setOffset [$lsl getOrigin]
 set overlap [expr {round(1.0 * $dbu)}]
 set joined 0
 foreach net_name {VDD VSS} {
@@ -23,36 +21,32 @@ foreach net_name {VDD VSS} {
             }
         }
     }
-    foreach mpin [[[$lsl getMaster] findMTerm $net_name] getMPins] {
-        foreach pin_box [$mpin getGeometry] {
-            if {[[$pin_box getTechLayer] getName] ne "M9"} {
+    foreach strap [block_straps $lsl $net_name] {
+        lassign $strap x_min y_min x_max y_max
+        set ends 0
+        foreach entry $ring_straps {
+            lassign $entry swire box
+            if {[$box xMin] != $x_min || [$box xMax] != $x_max} {
                 continue
             }
-            set rect [$pin_box getBox]
-            $transform apply $rect
-            set ends 0
-            foreach entry $ring_straps {
-                lassign $entry swire box
-                if {[$box xMin] != [$rect xMin] || [$box xMax] != [$rect xMax]} {
-                    continue
-                }
-                if {[$box yMax] < [$rect yMin]} {
-                    odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMax] \
-                        [$box xMax] [expr {[$rect yMin] + $overlap}] STRIPE
-                    incr ends
-                } elseif {[$box yMin] > [$rect yMax]} {
-                    odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [expr {[$rect yMax] - $overlap}] \
-                        [$box xMax] [$box yMin] STRIPE
-                    incr ends
-                }
+            if {[$box yMax] < $y_min} {
+                odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMax] \
+                    [$box xMax] [expr {$y_min + $overlap}] STRIPE
+                incr ends
+            } elseif {[$box yMin] > $y_max} {
+                odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [expr {$y_max - $overlap}] \
+                    [$box xMax] [$box yMin] STRIPE
+                incr ends
             }
-            if {$ends != 2} {
-                error "block strap of $net_name at x [expr {[$rect xMin] / double($dbu)}] um meets $ends ring straps, not 2"
-            }
-            incr joined
         }
+        if {$ends != 2} {
+            error "block strap of $net_name at x [expr {$x_min / double($dbu)}] um meets $ends ring straps, not 2"
+        }
+        incr joined
     }
 }
 puts "Block straps joined to the ring at both ends: $joined"
+
+source [file join [file dirname [info script]] top_pad.tcl]
 
 source [file join [file dirname [info script]] pdn_check.tcl]

@@ -107,6 +107,7 @@ lsl_top,exceptions,13
 lsl_top,hold_slack_ns,0.010371
 lsl_top,max_delays_ns,34.9412
 lsl_top,period_ns,0.941176
+lsl_top,power_mw,127.879
 lsl_top,setup_slack_ns,0.045185
 lsl_top,synth_cells,1397
 lsl_top,timed_endpoints,3061

@@ -230,39 +230,85 @@ foreach bterm [$block getBTerms] {
 }
 puts "Pins opposite the block's pins: $opposite"
 
-# Supply: pins on M9 only, and no grid wire on M7, which signals need. Over
-# the block only M9 lies, each piece on a block strap of its own net.
-# The block's M9 supply pins in the top's coordinates (u_lsl is R0, as checked above)
+# Supply: pins on Pad only, and no grid wire on M7, which signals need.
+# Over the block lie only M9 on a block strap of its own net, a Pad strap
+# over each such strap moved 0.55 um away from the other net's strap of the
+# pair, and V9 arrays inside the overlap of the two.
+# The block's M9 supply straps in the top's coordinates, its pieces joined
+# (u_lsl is R0, as checked above)
 proc block_straps {net_name} {
     set lsl [lindex $::lsl_instances 0]
     lassign [$lsl getLocation] dx dy
-    set rects {}
+    set spans [dict create]
     foreach mpin [[[$lsl getMaster] findMTerm $net_name] getMPins] {
         foreach box [$mpin getGeometry] {
-            if {[[$box getTechLayer] getName] eq "M9"} {
-                lappend rects [list [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
-                    [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+            if {[[$box getTechLayer] getName] ne "M9"} {
+                continue
             }
+            set key [list [expr {[$box xMin] + $dx}] [expr {[$box xMax] + $dx}]]
+            set low [expr {[$box yMin] + $dy}]
+            set high [expr {[$box yMax] + $dy}]
+            if {[dict exists $spans $key]} {
+                lassign [dict get $spans $key] was_low was_high
+                set low [expr {min($low, $was_low)}]
+                set high [expr {max($high, $was_high)}]
+            }
+            dict set spans $key [list $low $high]
         }
+    }
+    set rects {}
+    dict for {key span} $spans {
+        lappend rects [list [lindex $key 0] [lindex $span 0] [lindex $key 1] [lindex $span 1]]
     }
     return $rects
 }
 set outline [corners $lsl_box]
+set pad_shift [expr {round(0.55 * $dbu)}]
+set all_straps {}
+foreach net_name {VDD VSS} {
+    foreach strap [block_straps $net_name] {
+        lappend all_straps [list $net_name {*}$strap]
+    }
+}
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} {
         continue
     }
+    set pins 0
     foreach bterm [$net getBTerms] {
         foreach bpin [$bterm getBPins] {
             foreach box [$bpin getBoxes] {
-                if {[[$box getTechLayer] getName] ne "M9"} {
+                if {[[$box getTechLayer] getName] ne "Pad"} {
                     fail "supply pin of [$net getName] on [[$box getTechLayer] getName]"
+                } else {
+                    incr pins
                 }
             }
         }
     }
-    set straps [block_straps [$net getName]]
-    set over 0
+
+    # Each block strap's Pad strap and the overlap that takes the vias
+    set pad_straps {}
+    foreach strap $all_straps {
+        lassign $strap strap_net x0 y0 x1 y1
+        if {$strap_net ne [$net getName]} {
+            continue
+        }
+        set centre [expr {($x0 + $x1) / 2}]
+        set partner {}
+        foreach other $all_straps {
+            lassign $other other_net ox0 oy0 ox1 oy1
+            set other_centre [expr {($ox0 + $ox1) / 2}]
+            if {$other_net ne $strap_net && ($partner eq "" || abs($other_centre - $centre) < abs($partner - $centre))} {
+                set partner $other_centre
+            }
+        }
+        set shift [expr {$partner > $centre ? -$pad_shift : $pad_shift}]
+        lappend pad_straps [list [expr {$x0 + $shift}] [expr {$x1 + $shift}] \
+            [expr {max($x0, $x0 + $shift)}] [expr {min($x1, $x1 + $shift)}]]
+    }
+
+    set over [dict create M9 0 Pad 0 via 0]
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
             set layer [expr {[$box isVia] ? "via" : [[$box getTechLayer] getName]}]
@@ -273,22 +319,40 @@ foreach net [$block getNets] {
             if {![overlap $shape $outline]} {
                 continue
             }
-            set on_strap 0
-            foreach strap $straps {
-                lassign $strap x0 y0 x1 y1
-                lassign $shape sx0 sy0 sx1 sy1
-                if {$layer eq "M9" && $sx0 >= $x0 && $sx1 <= $x1} {
-                    set on_strap 1
+            lassign $shape sx0 sy0 sx1 sy1
+            set placed 0
+            if {$layer eq "M9"} {
+                foreach strap $all_straps {
+                    lassign $strap strap_net x0 y0 x1 y1
+                    if {$strap_net eq [$net getName] && $sx0 >= $x0 && $sx1 <= $x1} {
+                        set placed 1
+                    }
+                }
+            } elseif {$layer eq "Pad"} {
+                foreach pad $pad_straps {
+                    lassign $pad px0 px1
+                    if {$sx0 == $px0 && $sx1 == $px1} {
+                        set placed 1
+                    }
+                }
+            } elseif {$layer eq "via" && [$box getBlockVia] ne "" && [[$box getBlockVia] getBottomLayer] ne ""
+                      && [[[$box getBlockVia] getBottomLayer] getName] eq "M9"} {
+                foreach pad $pad_straps {
+                    lassign $pad px0 px1 ox0 ox1
+                    if {$sx0 >= $ox0 && $sx1 <= $ox1} {
+                        set placed 1
+                    }
                 }
             }
-            if {!$on_strap} {
+            if {!$placed} {
                 fail "supply shape of [$net getName] on $layer over u_lsl at [lmap value $shape {um $value}]"
             } else {
-                incr over
+                dict incr over $layer
             }
         }
     }
-    puts "Supply [$net getName]: $over M9 pieces over the block, all on its straps"
+    puts [format "Supply %s: %d pin shapes on Pad; over the block %d M9 pieces on its straps, %d Pad straps and %d V9 arrays in their overlaps" \
+        [$net getName] $pins [dict get $over M9] [dict get $over Pad] [dict get $over via]]
 }
 
 # No top signal crosses the block. A routed layout has no signal wire

@@ -29,11 +29,14 @@ set centre_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
 set centre_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
 
 # Drawing
-# The shell's cells in one color by side, the block as its abstract, and
-# the signal wires shown, since they are what crosses the ring
+# The shell's cells, the block as its abstract, the signal wires, since
+# they are what crosses the ring, and of the supply only the Pad straps
 set drawing {
-    gui::set_display_controls "Nets/Power" visible false
-    gui::set_display_controls "Nets/Ground" visible false
+    foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8 V9} {
+        gui::set_display_controls "Layers/$layer" visible true
+    }
+    gui::set_display_controls "Nets/Power" visible true
+    gui::set_display_controls "Nets/Ground" visible true
     gui::set_display_controls "Instances/Physical/*" visible false
     gui::highlight_inst u_lsl 0
     gui::add_label $centre_x $centre_y "u_lsl (abstract)" center white 14

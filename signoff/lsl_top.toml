@@ -1,14 +1,21 @@
-include = "signoff/lsl_top.limits.toml"
+include = ["signoff/lsl_top.limits.toml", "signoff/lsl_top_bumps_$bump_pitch.toml"]
 design = "designs/lsl_top.json"
 
-# The block's views: its hand-off, or in CI early views of its placed layout
+# The block's views: its hand-off, or in CI early views of its placed layout.
+# Bumps feed the Pad straps at the pitch that the specification derives;
+# the drop run at twice that pitch takes -D bump_pitch=25.92.
 [vars]
 block_views = "build/handoff/base"
+bump_pitch = "12.96"
 
 [files]
 synth = "build/top/synth/lsl_top.v"
 def = "build/top/final/lsl_top.def"
 gds = "build/top/final/lsl_top.gds"
+
+# Pad width, spacing and density, which the kit's deck does not read
+[decks]
+own = ["rules/pad.drc"]
 
 [[mode]]
 name = "func"
@@ -253,3 +260,17 @@ build = "python3 tests/faults/rewire_netlist.py build/top/final/lsl_top.v tie RE
 command = "bash scripts/top_reset_xcheck.sh build/top/final/lsl_top.v build/flow/final/lsl.v"
 says = "FAIL reg_ack 1 ps after reg_rst_n fell"
 needs = ["build/top/final/lsl_top.v", "build/flow/final/lsl.v"]
+
+[[fault]]
+name = "pad_strap_too_close"
+build = "python3 tests/faults/move_pad_strap.py build/top/final/lsl_top.gds 0.2"
+command = "bash scripts/pad_rules.sh build/top/final/lsl_top.gds"
+says = "PAD.S.1"
+needs = ["build/top/final/lsl_top.gds"]
+
+[[fault]]
+name = "pad_strap_off_its_place"
+build = "sed -i '0,/( 12466 1071 ) ( 12466 156339 )/s//( 12666 1071 ) ( 12666 156339 )/' build/top/final/lsl_top.def"
+command = "env DEF=build/top/final/lsl_top.def CONFIG=flow/top.mk LSL_HANDOFF=build/handoff/base openroad -exit -no_splash scripts/check_top_floorplan.tcl"
+says = "supply shape of VSS on Pad over u_lsl"
+needs = ["build/top/final/lsl_top.def", "build/handoff/base/lsl.lef"]
