@@ -18,6 +18,8 @@ reader with no part in it, who integrated the areas over the macro places
 (A1 to A5), and a reading of release 1.3 added H1 and H2. A reading of
 release 1.4 added H3 to H5, the plan of the trial top was read by a reader
 with no part in it (T1 to T5), and building the trial top found T6 to T12, and its release run T13.
+A reading of release 1.5 added V1, the plan of release 1.6 was read by a
+reader with no part in it (V2 to V6), and building it found V7 and V8.
 Each row
 gives the failing case, its severity, what the design does about it, and the bench run or flow step
 that covers it. Bench runs are named by their plusargs.
@@ -591,13 +593,11 @@ that covers it. Bench runs are named by their plusargs.
        drop plus the top's; and the top can feed the block's M9 straps only
        at their ends.
      - serious
-     - 0.5% for the top (locked) and 2.5% for the block fed at its strap ends,
-       measured by the sign-off's drop check on the base with sources at the
-       84 strap ends (signoff/lsl_strap_ends.toml), and added by
-       scripts/drop_sum.py. Fed so, the base reads 7.85% on VDD and 8.06% on
-       VSS: a finding for the block's grid, listed open. The top's own share
-       could not be measured (T12).
-     - run R21; drop sum seen to fail on edited reports
+     - 0.5% for the top (locked) and 2.5% for the block, added by
+       scripts/drop_sum.py. Fed at its 84 strap ends the base read 7.85% on
+       VDD and 8.06% on VSS (runs R21, R22), so release 1.6 feeds it from
+       above (V2).
+     - runs R21, R22 and R23; drop sum seen to fail on edited reports
    * - T2
      - A registered skid slice keeps taking beats, and registered
        ``vo_valid`` and ``reg_ack`` stay high, after the block's reset has
@@ -660,11 +660,14 @@ that covers it. Bench runs are named by their plusargs.
      - The models are 6.0 to 8.2 ps more optimistic than flat timing on hold
        at ``scan_in[10]`` to ``[12]`` (FF; 10.0 ps at TT).
      - moderate
-     - Cause traced: a long resistive wire inside the block is lumped into
-       the pin's capacitance. A fix needs input buffers in the block, which
-       is frozen; a tuned pin capacitance was not taken. Listed open, and the
-       integration notes tell the chip to time these pins flat.
-     - flat timing, run R21
+     - Cause traced: the top's driver takes the pin's whole capacitance
+       (22.5 fF at ``scan_in[11]``) as a lumped load, while 20.7 fF of it lies
+       behind a 1,039 ohm wire inside the block, so by the model the driver
+       is 13.7 ps slower than flat. Of three attempts on the models (V6) the
+       hand-off takes the effective load as each input's smallest
+       capacitance. The models are now 8.9 to 12.1 ps pessimistic at these
+       pins, and every other pin but the resets is within 3.1 ps.
+     - flat timing, runs R21 and R24
    * - T10
      - The models are 169 and 128 ps more optimistic than flat on setup at
        ``rst_n`` and ``reg_rst_n`` (SS).
@@ -698,10 +701,94 @@ that covers it. Bench runs are named by their plusargs.
        the block's straps; no M8.
      - the top's grid check, run R21
    * - T12
-     - The top's power and drop checks stop, because the locked limits give
-       the memories' power and the memories lie inside the hardened block,
-       not in the top's layout.
+     - The top's power and drop checks stopped, because the locked limits
+       gave the memories' power and the memories lie inside the hardened
+       block, not in the top's layout.
      - moderate
-     - Listed open with a 'tool:' reason; the top's 0.5% share is not
-       measured and no own check stands in.
-     - the top's sign-off, run R21
+     - The limits were wrong, not the sign-off (V1). The rows that blamed
+       the sign-off are gone, and the top's power and drop are measured.
+     - the top's sign-off, runs R21 and R23
+   * - V1
+     - The top's locked limits gave the memories' power (``macro_mw``) at a
+       level whose layout does not hold them, so the sign-off stopped
+       (``power.macro_mw: fakeram_256x128 must be a macro of the layout``) and
+       the top's power and drop were never measured. Two pending rows and T12
+       blamed the sign-off.
+     - serious
+     - The locked limits lost the table. The block counts with its own
+       run's 126.9 mW, memories included, and the top measures 127.9 mW with
+       its shell. The figure rests on the block's typical-only memory views
+       and is an estimate.
+     - the top's sign-off, power and ir, run R23
+   * - V2
+     - Fed along its Pad straps as pins, the top's share would measure the V9
+       cuts alone and could not fail; fed only at the top's edges, Pad would
+       add about 2.7% that the sum would miss.
+     - serious
+     - Bumps feed the Pad straps at points, as the sign-off's power sources,
+       at a pitch that the specification derives (Feed from above). A run at
+       twice the pitch must read more drop. The block's own share is measured
+       with a feed point at each V9 array over its straps, 1.08 um apart.
+     - the top's sign-off; the runs at twice the pitch; the block fed from
+       the top; drop sum; run R23
+   * - V3
+     - Pad straps in line with the M9 pairs stand 1.0 um apart against Pad's
+       2.0 um, and neither the kit's deck nor the router's check reads Pad.
+     - serious
+     - Each Pad strap is moved 0.55 um away from its pair partner (2.1 um
+       within a pair, 1.05 um of overlap with its M9 strap, 29.6% density).
+       A rule file of the project's own (rules/pad.drc, under the sign-off's
+       own decks) checks Pad width, spacing and density.
+     - the top's drc; fault ``pad_strap_too_close`` (a strap moved 0.2 um
+       toward its partner: ``PAD.S.1``); run R23
+   * - V4
+     - The flow's layer map has no Pad.
+     - moderate
+     - Worse than expected: with the platform's map the first layout streamed
+       the Pad straps and the Pad halves of the vias onto M3 (30/0) and the
+       supply pins and labels onto 30/2. The top streams with a map of its
+       own, Pad at 96/0, pins at 96/251 and labels at 96/2; every other layer
+       came out as before.
+     - the GDS held to the database (drc and lvs), run R23
+   * - V5
+     - The technology LEF's V9 vias break the deck's exact-width rule, and
+       the deck's draw of windows may miss V9 over the block.
+     - moderate
+     - A via of the project's own, ``V9_PAD_10x10``: 100 cuts of 40 nm at
+       57 nm spacing, 20 nm of M9 and Pad all round, one every 1.08 um. The
+       record lists the windows that the deck drew.
+     - the top's drc, run R23
+   * - V6
+     - The ``scan_in[10..12]`` hold difference was to be listed without
+       attempts on the models.
+     - moderate
+     - Three attempts on the models, with the layout frozen: the top's
+       slews and driver in the models' constraints (ignored by the writer),
+       OpenROAD's own model writer (worse, up to +17.4 ps), and each input's
+       smallest capacitance set to the effective load that
+       ``BUFx4_ASAP7_75t_R`` sees through the pin's own wire. The hand-off
+       takes the third: the models are now 8.9 to 12.1 ps pessimistic at
+       these pins, and every pin but the resets is within 3.1 ps.
+     - flat timing, run R24
+   * - V7
+     - The sign-off draws a hardened block's current at the middle of each
+       of its supply pin shapes, so at the top each 140 um strap's 8.6 mA is
+       one point load. At the planned 40 um bump pitch the top read 0.96%
+       on VDD and 1.27% on VSS at that point. Given in pieces, the pins are
+       all tied through the instance's one node, and the block read almost
+       no drop at any pitch.
+     - serious
+     - The abstract keeps one shape per strap. The pitch is derived so that
+       even that point load, midway between two bumps, stays within the
+       top's 0.5%: 12.96 um. Both levels are also analysed in one run, the
+       base's layout with the top's Pad and V9 over it fed at the bumps,
+       where the cells load the straps where they stand.
+     - the top's sign-off; both levels in one analysis; run R23
+   * - V8
+     - The plan's even load along the straps: the memories load them
+       unevenly, and at 40 um both levels in one analysis read 3.04% on VSS
+       at the union-find table, where the block alone reads 2.49%.
+     - moderate
+     - Covered by the pitch that V7 sets; both levels in one analysis read
+       within 3% at it.
+     - both levels in one analysis, run R23

@@ -1383,15 +1383,90 @@ The top's grid has M1 and M2 rails in the ring, M5 straps every 5.4 um and
 M6 straps every 5.4 um, as in the block, and M9 straps every 10.8 um in line
 with the block's straps. M6 reaches M9 through stacked vias with single
 cuts at a pitch of 0.114 um. The ring's M9 straps in line with the block
-are carried into the block's own M9 straps, which they overlap by 1 um, and
-are the top's supply pins. Nothing else of the top's grid lies over the
-block.
+are carried into the block's own M9 straps, which they overlap by 1 um.
+Over the block lie only these M9 joins, the Pad straps and their V9 arrays
+(Feed from above).
 
 The plan asked for an M8 and M9 mesh in the ring. With M8 straps in the
 ring the grid generator stopped (PDN-0179) at every offset tried, because
 each side of the ring was taken for an M6 channel that it could not mend,
 and without M6 the M8 straps crossed the block. The ring therefore has no
 M8, and its M9 straps are joined to the rails through M6 and M5 alone.
+
+Feed from above
+~~~~~~~~~~~~~~~
+
+The die is fed from bumps on Pad, the kit's layer above M9, as a flip-chip
+die is. M9 alone cannot feed the block from the ends of its straps: at
+0.401 ohm a square a 1.6 um strap 140.13 um long is about 35 ohm, and the
+8.6 mA that each of the block's 21 VDD straps carries (126.9 mW at 0.7 V)
+leaves its middle 38 mV (5.4%) below its ends before any lower layer is
+counted. The block's own sign-off feeds the straps along their whole
+length, and Pad does the same here.
+
+Every M9 strap of the top gets a Pad strap of the same net over it: the 42
+that are carried into the block's straps and the two pairs beside the
+block. A Pad strap is 1.6 um wide and runs the M9 strap's whole height
+(1.071 to 156.339 um). The M9 pairs are 1.0 um apart and Pad needs 2.0 um
+of spacing, so each Pad strap is moved 0.55 um away from the other net's
+strap of its pair:
+
+=========================== =========================================
+Pad spacing within a pair   1.0 + 2 x 0.55 = 2.1 um (rule 2.0 um)
+Pad spacing between pairs   10.8 - (2 x 1.6 + 2.1) = 5.5 um
+overlap with its M9 strap   1.6 - 0.55 = 1.05 um
+Pad density                 2 x 1.6 / 10.8 = 29.6% (rule 20% to 80%)
+=========================== =========================================
+
+The kit's rule deck takes a V9 only 40 nm square (or 40 by 120 nm),
+enclosed by 20 nm of M9 and of Pad, at 57 nm spacing. The technology LEF's
+generated V9 (32 nm) and its fixed V9 (100 nm) both break it, so the grid
+script defines a via of its own, ``V9_PAD_10x10``: 10 by 10 cuts of 40 nm
+at a pitch of 97 nm, 0.913 um across, 0.953 um with its enclosure, which
+leaves 48 nm to spare on each side of the 1.05 um overlap. One array stands
+every 1.08 um (four rows) along each strap, so 0.127 um lies between
+arrays, and a strap has 143 arrays, 14,300 cuts. At 6.3 ohm a cut that is
+0.068 ohm um along a strap, 4 uV at the block's 61.6 uA per um.
+
+The top's supply pins are its Pad straps, and bumps feed them at points.
+The top's share of the drop is 0.5% (3.5 mV at 0.7 V), from the bumps to
+the block's M9 straps, and must cover Pad between bumps, the V9 arrays and
+the ring's grid. A strap loaded evenly by the block and fed by bumps
+``p`` apart drops ``i r p^2 / 8`` midway between two bumps. With the
+block's 61.6 uA per um and Pad alone at 0.251 ohm per um, that is 1.93 uV
+times ``p^2``, so an even load would allow 42.6 um.
+
+The load is not even, and the sign-off does not see it as even. The memories
+draw 114 of the block's 127 mW, and the sign-off draws a hardened block's
+current at the middle of each of its supply pin shapes, so at the top each
+strap's 8.6 mA is one load at the strap's middle (y = 76.545 um). The pitch
+must therefore hold a point load of 8.6 mA midway between two bumps, where
+it meets ``p / 2`` of strap on each side, Pad and the block's M9 in
+parallel (0.125 ohm per um): ``I r p / 4`` = 0.27 mV per um of pitch, so
+about 13 um within 3.5 mV. The bumps stand 12.96 um apart (12 arrays)
+along every Pad strap, centred on the strap's length, twelve a strap, as
+many as keep every point of a strap within half a pitch of a bump. A
+bump stands over the middle of a V9 array.
+
+Both levels are also analysed together, which the hierarchy cannot show:
+a copy of the block's layout with the top's Pad straps and V9 arrays over
+it, fed at the bumps that lie over the block, so that the cells load the
+straps where they stand. That analysis must stay within 3% per rail, and
+at twice the pitch it must read more.
+
+Fed so, the block sees its straps held at the V9 arrays every 1.08 um, which
+is how its own share of 2.5% is measured: its layout with a feed point at
+each array over its straps. The two shares add to 3% per rail.
+
+The GDS layer map of the flow has no Pad, so the top streams with a map of
+its own that puts Pad at 96/0, its pins at 96/251 and their labels at
+96/2, where the rule deck and the sign-off read them. Neither the rule deck
+nor the router's check reads Pad's own rules, which the technology LEF
+gives: width at least 0.04 um, spacing at least 2.0 um (3.0 um between
+wires 12 um wide over 12 um of run) and density from 20% to 80% in every
+window of 100 um stepped by 50 um. A rule file of the project's own checks
+them in the sign-off. Its density windows end at the die's edge, so the
+last window of a row or column is moved back to lie wholly inside the die.
 
 What the shell does not do
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
