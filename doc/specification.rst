@@ -1445,8 +1445,7 @@ it meets ``p / 2`` of strap on each side, Pad and the block's M9 in
 parallel (0.125 ohm per um): ``I r p / 4`` = 0.27 mV per um of pitch, so
 about 13 um within 3.5 mV. The bumps stand 12.96 um apart (12 arrays)
 along every Pad strap, centred on the strap's length, twelve a strap, as
-many as keep every point of a strap within half a pitch of a bump. A
-bump stands over the middle of a V9 array.
+many as keep every point of a strap within half a pitch of a bump.
 
 Both levels are also analysed together, which the hierarchy cannot show:
 a copy of the block's layout with the top's Pad straps and V9 arrays over
