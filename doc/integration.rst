@@ -486,8 +486,8 @@ Trial top
 ``lsl_top`` takes the base as a chip would, through ``build/handoff/base``:
 the abstract, the GDS and the three timing models, with a shell of
 registers around it (see the Trial top section of the specification). It is
-signed off as a level of its own (run R21), in SIGNOFF OPEN: 28 checks pass,
-and power and drop cannot run (below). What it showed about each view:
+signed off as a level of its own, fed from above through Pad (runs R23
+and R25). What it showed about each view:
 
 ================================ ==============================================
 view                             what the trial top showed
@@ -516,44 +516,61 @@ block's inputs                   the worst by 37.7 ps at FF (``scan_in[15]``).
                                  input ports, whose minimum delay of 0 counts
                                  from the mean arrival of a 311 ps tree with 5%
                                  derates on both sides.
-timing models against flat       Within 1.3 ps on every setup path but the
-                                 resets. At ``scan_in[10]`` to ``[12]`` the
-                                 models are 6.0 to 8.2 ps more optimistic than
-                                 flat timing on hold at FF (10.0 ps at TT),
-                                 because a long resistive wire inside the block
-                                 is lumped into the pin's capacitance. At
-                                 ``rst_n`` and ``reg_rst_n`` they are 169 and
-                                 128 ps more optimistic on setup at SS (run
-                                 R22), because the block's reset bound, a
-                                 maximum delay that ignores clock latency,
+timing models against flat       Within 3.1 ps on every path but the resets
+                                 (run R24). At ``rst_n`` and ``reg_rst_n`` the
+                                 models are 169 and 128 ps more optimistic on
+                                 setup at SS, because the block's reset bound,
+                                 a maximum delay that ignores clock latency,
                                  becomes a setup arc in the model that counts
                                  the block's inner clock latency.
+timing models, input loads       Each input's smallest capacitance in the
+                                 models is the effective load that a
+                                 ``BUFx4_ASAP7_75t_R`` sees through the pin's
+                                 own wire inside the block. Hold and other
+                                 early paths read it, while setup and the
+                                 electrical limits read the whole net. At
+                                 ``scan_in[10]`` to ``[12]``, where 20.7 fF lies
+                                 behind a 1 kohm wire, the models are then 8.9
+                                 to 12.1 ps pessimistic on hold against flat
+                                 timing (run R24).
 shift mode                       The models have no shift arcs. Flat, every path
                                  through the block's ``scan_en``, ``test_mode``,
                                  reset and scan pins has non-negative slack, the
                                  worst hold being +25.3 ps at FF (``scan_in[8]``,
                                  run R22).
-supply                           Fed at the ends of its M9 straps, as a top on
-                                 this kit must feed it, the block alone drops
-                                 7.85% on VDD and 8.06% on VSS, against its
-                                 2.5% share of the 3% (run R21). The top's own
-                                 share could not be measured, since the
-                                 sign-off's power check wants the memories as
-                                 macros of the top's layout.
+supply                           Fed from above: a Pad strap over each M9 strap,
+                                 joined to it by V9 arrays every 1.08 um, with
+                                 bumps every 12.96 um along each Pad strap. The
+                                 block then drops 2.34% on VDD and 2.49% on VSS
+                                 (its share is 2.5%), the top 0.34% and 0.39%
+                                 (0.5%), and both levels in one analysis 2.57%
+                                 and 2.69% (runs R23 and R25). Fed at the ends
+                                 of its M9 straps only, the block alone drops
+                                 7.85% on VDD and 8.06% on VSS (run R21).
+supply, the block's current      A top's drop analysis draws the block's
+                                 current at the middle of each M9 strap, one
+                                 point each. Given in pieces, the straps are
+                                 tied together through the instance and the
+                                 block reads almost no drop. The abstract keeps
+                                 one shape a strap, which is conservative.
 ================================ ==============================================
 
 A chip that takes the base should therefore:
 
 * time the block flat (its routed netlist ``lsl.v`` and the sign-off's
-  ``lsl_CORNER.spef`` read with ``-path``) for the reset pins, for
-  ``scan_in[9]`` to ``[12]`` and for shift mode, since the models are up to
-  10 ps optimistic there and have no shift arcs;
+  ``lsl_CORNER.spef`` read with ``-path``) for the reset pins and for shift
+  mode, since the models are optimistic at the resets and have no shift
+  arcs, and for ``scan_in[10]`` to ``[12]`` if it drives them with a cell
+  stronger than ``BUFx4_ASAP7_75t_R``;
 * balance its flops against the model's clock insertion, as the trial top's
   tree did, and expect its own input ports, not the block's, to take the
   hold buffers;
-* feed the block's M9 straps along their length (bumps or a redistribution
-  layer above M9), not at their ends only, because fed at the ends the
-  block misses its share of the drop about three times over;
+* feed the block's M9 straps along their whole length from above, as the
+  trial top does: a Pad strap of the same net over each strap, joined by
+  V9 every 1.08 um or closer, and bumps no more than about 13 um apart
+  along it. Fed at the ends only, the block misses its share of the drop
+  about three times over. With bumps 40 um apart, both levels together
+  read 3.04% on VSS, because the memories load the straps unevenly;
 * keep its own wires out of the block's outline, and route to each pin
   straight from the die edge, as the trial top did.
 
@@ -659,10 +676,10 @@ from the base's.
 Supply
 ------
 
-VDD and VSS pins are the M9 straps of the block's top mesh. The static drop
-limit of 3% per rail is the block's own share, measured from feed points on
-those straps. The drop of the chip's grid above M9 comes on top and must be
-budgeted by the top.
+VDD and VSS pins are the M9 straps of the block's top mesh. The block's own
+sign-off feeds them along their whole length, and its 2.49% is measured so.
+In a top the 3% per rail is shared, 2.5% for the block fed from above along
+its straps and 0.5% for the top's grid (Trial top, above).
 
 Channels and pin access
 -----------------------

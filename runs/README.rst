@@ -49,6 +49,9 @@ R20   hand-off views  --        --      --       --       --      no layout chan
 R21   trial top,      +45.2     0       +10.4    0        0       335.6 um2 in the
       sign-off        (lsl_top)                                   ring (lsl_top)
 R22   release 1.5     see R22   0       see R22  0        0       as R19, R21
+R23   trial top fed   +45.2     0       +10.1    0        0       335.6 um2 in the
+      from above,     (lsl_top)         (lsl_top)                 ring (lsl_top)
+      sign-off
 R24   hand-off models --        --      --       --       --      no layout changed
       with effective
       input loads
@@ -98,6 +101,9 @@ Records
   strap ends
 * R22: ``r22_release_1_5.rst``, the release 1.5 run, CI's time, and the
   resets' flat timing read path by path after it
+* R23: ``r23_feed_from_above.rst``, the trial top fed from Pad: the first
+  stream, the deck and trace, how the sign-off loads the block, the bump
+  pitch, both levels in one analysis and the drop by level
 * R24: ``r24_scan_in_hold.rst``, the hold difference between flat timing
   and the models at ``scan_in[10]`` to ``[12]`` traced to the lumped pin
   load, three ways of writing the models, and the effective input loads
