@@ -8,6 +8,13 @@ so each change below was laid out again from the floorplan. The final
 state is that of commit 92f569b, which release run R25 rebuilt from an
 empty build folder.
 
+.. image:: ../doc/lsl_top_layout.png
+   :width: 100%
+
+The final layout (``make top-picture``): the 46 Pad straps run the die's
+height in grey over the block's abstract and the ring, beside the ring's
+M9 in magenta.
+
 First layout and its stream
 ---------------------------
 
