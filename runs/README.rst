@@ -50,11 +50,12 @@ R21   trial top,      +45.2     0       +10.4    0        0       335.6 um2 in t
       sign-off        (lsl_top)                                   ring (lsl_top)
 R22   release 1.5     see R22   0       see R22  0        0       as R19, R21
 R23   trial top fed   +45.2     0       +10.1    0        0       335.6 um2 in the
-      from above,     (lsl_top)         (lsl_top)                 ring (lsl_top)
+      from above,     (lsl_top)         (top)                     ring (lsl_top)
       sign-off
 R24   hand-off models --        --      --       --       --      no layout changed
       with effective
       input loads
+R25   release 1.6     see R25   0       see R25  0        0       as R19, R23
 R26   CI, parts side  --        --      --       --       --      no layout changed
       by side
 ===== =============== ========= ======= ======== ======== ======= ================
@@ -108,5 +109,7 @@ Records
   and the models at ``scan_in[10]`` to ``[12]`` traced to the lumped pin
   load, three ways of writing the models, and the effective input loads
   taken into the hand-off
+* R25: ``r25_release_1_6.rst``, the release 1.6 run, with the drop by
+  level and flat timing
 * R26: ``r26_ci_time.rst``, where CI's time went, and its parts run side
   by side (1,280 s before and 294 s after, both beside other work)
