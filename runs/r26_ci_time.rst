@@ -116,8 +116,11 @@ printed, every other part ran to its end, and ``.ci/run`` exited 2::
     make[1]: Target 'ci-parts' not remade because of errors.
     make: *** [Makefile:225: ci] Error 2
 
-Not checked: CI's time on a machine alone, which was never free. The lock
-check had nothing to compare in the clones and reads N/A in both runs. The
+On the machine alone, after release run R25, ``.ci/run`` on a clean clone
+of commit 6489117 with an empty environment passed in 255 s (4.2 minutes).
+Beside that release run it had taken 430 s at commit 5597222. The lock
+check had nothing to compare in the clones, which lie away from the locked
+limits, and reads N/A there. The
 trial top's layout and the border and metal revisions' GDS steps also
 call the flow's makefile, without ``--jobs=1``. They are not part of CI and
 were left as they are, so ``make -j`` must not be used for them.
