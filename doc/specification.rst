@@ -1308,7 +1308,10 @@ reset ends, so ``u_lsl``'s ``s_axis_tvalid`` is low throughout. Note that a
 beat kept across the reset would change no pin of the top. It would carry
 no ``tuser``, and after its own reset the block discards every beat before
 the first frame start (Map streams), so this rule can be seen only at the
-block's port. A register-port reset alone drops ``reg_ack`` at the top's
+block's port. The shell's RTL therefore states it as a concurrent assertion
+at that port, ``slice_empty_after_reset``: after any ``clk`` edge that sees
+the core reset, ``u_lsl``'s ``s_axis_tvalid`` is low in the next cycle. Every
+bench run checks it, and synthesis passes over it. A register-port reset alone drops ``reg_ack`` at the top's
 pin while the video and stream paths run on. The shell and the block each
 release their domain on the second edge after the reset pin rises. If the
 shell comes out a cycle before the block, the input slice holds what it has

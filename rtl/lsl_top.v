@@ -123,6 +123,13 @@ module lsl_top (
 
     assign s_axis_tready = in_slice_ready & core_rst_n;
 
+    // The input slice offers the block no beat in the cycle after any clk
+    // edge that sees the core reset, so no beat is kept across it
+    // (specification, Resets). No pin of the top shows such a beat, since
+    // the block drops it, so every bench run checks it here. Synthesis
+    // passes over the assertion.
+    slice_empty_after_reset: assert property (@(posedge clk) !core_rst_n |=> !block_s_tvalid);
+
     // map stream out
     wire        out_slice_valid;
     wire        block_m_tvalid;
