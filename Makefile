@@ -33,7 +33,8 @@ include tools/top.mk
 include tools/top_ci.mk
 
 .PHONY: power-breakdown handoff synth floorplan place cts grt route final gds signoff signoff-scripts ci-flow check-constraints check-floorplan equivalence early picture ci \
-	ci-parts ci-bench ci-bench-grade ci-bench-lp ci-bench-metal ci-bench-compact ci-bench-top ci-base ci-grade ci-lp ci-compact ci-top
+	ci-parts ci-bench ci-bench-grade ci-bench-lp ci-bench-metal ci-bench-compact ci-bench-top ci-base ci-grade ci-lp ci-compact ci-top \
+	slice-mutant
 
 synth: $(SYNTH_DIR)/lsl.v
 
@@ -186,6 +187,7 @@ signoff: gds
 	$(call verdict,top layout,$(MAKE) --no-print-directory top-gds)
 	$(call verdict,top sign-off,signoff run signoff/lsl_top.toml $(SIGNOFF_FLAGS) --out build/signoff-top,SIGNOFF PASS)
 	$(call verdict,top own checks,env OWN_DIR=build/top-own bash scripts/top_own_checks.sh build/top/final/lsl_top.v build/flow/final/lsl.v)
+	$(call verdict,top slice mutant and assertion,$(MAKE) --no-print-directory slice-mutant,PASS slice mutant)
 	$(call verdict,top floorplan and constraints,$(MAKE) --no-print-directory top-check-floorplan top-check-constraints top-check-final)
 	$(call verdict_or_pending,top flat timing against the models,$(MAKE) --no-print-directory top-flat-timing,lsl_top_flat_timing)
 	$(call verdict,top feed points current,$(MAKE) --no-print-directory top-feed-sources,PASS feed points)
@@ -233,7 +235,7 @@ ci:
 # base's bench with coverage and mutants is the longest of them and gets the
 # most cores.
 ci-parts: ci-bench ci-base ci-compact ci-grade ci-lp ci-top \
-	ci-bench-grade ci-bench-lp ci-bench-metal ci-bench-compact ci-bench-top
+	ci-bench-grade ci-bench-lp ci-bench-metal ci-bench-compact ci-bench-top slice-mutant
 
 # Benches
 BENCH_NICE := nice -n 10
@@ -254,6 +256,11 @@ ci-bench-compact:
 
 ci-bench-top:
 	$(BENCH_NICE) signoff run signoff/lsl_top.toml -j 2 --only lock,design,bench --out build/signoff-top-bench
+
+# The shell's assertion against the mutant that survives the sign-off's
+# mutant runs, which simulate the RTL without assertions
+slice-mutant:
+	$(BENCH_NICE) bash scripts/slice_mutant.sh build/slice-mutant
 
 # Placement with its checks, equivalence and early sign-off of each level.
 # The steps of one configuration go to one make, which builds what they
