@@ -19,7 +19,8 @@ reader with no part in it, who integrated the areas over the macro places
 release 1.4 added H3 to H5, the plan of the trial top was read by a reader
 with no part in it (T1 to T5), and building the trial top found T6 to T12, and its release run T13.
 A reading of release 1.5 added V1, the plan of release 1.6 was read by a
-reader with no part in it (V2 to V6), and building it found V7 and V8.
+reader with no part in it (V2 to V6, and V9 from its minor findings), and
+building it found V7 and V8.
 Each row
 gives the failing case, its severity, what the design does about it, and the bench run or flow step
 that covers it. Bench runs are named by their plusargs.
@@ -792,3 +793,24 @@ that covers it. Bench runs are named by their plusargs.
      - Covered by the pitch that V7 sets; both levels in one analysis read
        within 3% at it.
      - both levels in one analysis, run R23
+   * - V9
+     - The shell's surviving mutant was to be handled as H5 was, which ended
+       without a proof. It is ``u_in_slice``'s ``main_valid`` losing its
+       reset (the sign-off's mutant list: the core reset stuck inactive in
+       that register's logic), so a beat held in the input slice at a core
+       reset is offered to the block afterwards. No pin of the top shows it,
+       since the block skips a beat without ``tuser`` before its first frame
+       start, the bench may not read inside the design, and the sign-off's
+       proof cuts the block out.
+     - minor
+     - The shell's RTL states the rule of the specification's Resets section
+       as a concurrent assertion at the block's port,
+       ``slice_empty_after_reset``, which every bench run checks; the
+       ``test=resets`` case, whose resets fall while beats are in flight,
+       stops there on the mutant. The sign-off's mutant runs simulate a copy
+       of the RTL written back by Yosys, which holds no assertion, so the
+       mutant still survives there (29 of 30, within the bar) and stays
+       listed. The project's own check applies the mutant to a copy and sees
+       the case fail at the assertion; without the assertion it passes.
+     - ``make slice-mutant`` (``tests/faults/slice_main_valid_lost_reset.patch``),
+       the top's mutant check, run R27

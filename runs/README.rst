@@ -58,6 +58,9 @@ R24   hand-off models --        --      --       --       --      no layout chan
 R25   release 1.6     see R25   0       see R25  0        0       as R19, R23
 R26   CI, parts side  --        --      --       --       --      no layout changed
       by side
+R27   release 1.6     see R27   0       see R27  0        0       as R25
+      again, shell
+      assertion
 ===== =============== ========= ======= ======== ======== ======= ================
 
 Records
@@ -113,3 +116,6 @@ Records
   level and flat timing
 * R26: ``r26_ci_time.rst``, where CI's time went, and its parts run side
   by side (1,280 s before and 294 s after, both beside other work)
+* R27: ``r27_slice_mutant.rst``, the shell's surviving mutant read, the
+  assertion that catches it outside the sign-off's mutant runs, and the
+  release 1.6 run again on that RTL
