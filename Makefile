@@ -17,7 +17,9 @@ GRADE_SCRIPTS := $(wildcard flow/fast_*.tcl)
 LP_SCRIPTS := $(wildcard flow/lp_*.tcl)
 # Scripts of the trial top, named top_*, and its early block views are inputs of the top alone
 TOP_SCRIPTS := $(wildcard flow/top_*.tcl flow/top.mk) flow/early_views.tcl
-FLOW_SCRIPTS := $(filter-out $(LATE_SCRIPTS) $(REPORT_SCRIPTS) $(GRADE_SCRIPTS) $(LP_SCRIPTS) $(TOP_SCRIPTS),$(wildcard flow/*.tcl flow/config.mk)) $(FLOW_EXTRA_SCRIPTS)
+# Layout hooks of the seven-row derivative, named f7_*, are inputs of its layout only
+F7_SCRIPTS := $(wildcard flow/f7_*.tcl)
+FLOW_SCRIPTS := $(filter-out $(LATE_SCRIPTS) $(REPORT_SCRIPTS) $(GRADE_SCRIPTS) $(LP_SCRIPTS) $(TOP_SCRIPTS) $(F7_SCRIPTS),$(wildcard flow/*.tcl flow/config.mk)) $(FLOW_EXTRA_SCRIPTS)
 PLACED = $(RESULTS)/3_place.def
 
 include tools/flow.mk
@@ -29,6 +31,7 @@ include eco/metal.mk
 include tools/metal_layout.mk
 include eco/metal_checks.mk
 include compact/compact.mk
+include f7/f7.mk
 include tools/top.mk
 include tools/top_ci.mk
 

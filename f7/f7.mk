@@ -1,0 +1,70 @@
+# Seven-row feather derivative lsl_f7: copies of the released sources, model
+# and bench with f7/rtl.patch, f7/model.patch and f7/bench.patch applied, the
+# bench cases that the patched model writes, and the base's flow rules in a
+# build folder of its own. Included from the Makefile after the flow and
+# simulator includes.
+
+F7_DIR := $(CURDIR)/build/f7
+F7_SRC := $(F7_DIR)/src
+F7_FINAL := build/f7/final
+F7_PATCHES := f7/rtl.patch f7/model.patch f7/bench.patch
+F7_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/lsl_f7.json"))["files"]))')
+F7_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/lsl_f7.json"))["bench"]["files"]))')
+F7_TESTS = $(shell python3 -c 'import json; print(" ".join(a.split()[0].split("=", 1)[1] for a in json.load(open("designs/lsl_f7.json"))["bench"]["plusargs"]))')
+
+# The base's rules with the derivative's folder, sources and window height
+F7_FLOW = $(MAKE) --no-print-directory \
+	FLOW_BUILD=$(F7_DIR)/flow \
+	FLOW_CONFIG=flow/f7.mk \
+	FLOW_EXTRA_SCRIPTS="flow/f7.mk $(F7_SCRIPTS)" \
+	FINAL=$(F7_FINAL) \
+	EQ_BUILD=$(F7_DIR)/equiv \
+	SIGNOFF_CONFIG=signoff/lsl_f7.toml \
+	EARLY_OUT=build/signoff-f7-early \
+	FEATHER_ROWS=7 \
+	RTL_FILES="$(F7_RTL)"
+
+.PHONY: f7-rtl f7-bench f7-own-checks
+
+# Copies of the released sources, model and bench with the patches applied,
+# which must fit them exactly: an offset or fuzz fails. The patched model
+# writes the derivative's cases into the copy's tests/cases. The copies are
+# touched after the marker, so that they count as made by it.
+f7-rtl: $(F7_SRC)/.patched
+
+$(F7_SRC)/.patched: $(F7_PATCHES) $(wildcard rtl/*.v tb/*.sv tb/macros/*.v model/*.py)
+	rm -rf $(F7_SRC) && mkdir -p $(F7_SRC)/tests/cases
+	cp -r rtl tb model $(F7_SRC)/
+	: > $(F7_DIR)/patch.log
+	for patch in $(F7_PATCHES); do \
+		(cd $(F7_SRC) && patch -p1 --fuzz=0 --no-backup-if-mismatch < $(CURDIR)/$$patch) >> $(F7_DIR)/patch.log || exit 1; \
+	done
+	cat $(F7_DIR)/patch.log
+	! grep -E "offset|fuzz" $(F7_DIR)/patch.log
+	cd $(F7_SRC)/model && python3 lsl_model.py --self-test > $(F7_DIR)/model.log && python3 lsl_cases.py > $(F7_DIR)/cases.log && python3 lsl_phase_cases.py >> $(F7_DIR)/cases.log
+	head -1 $(F7_DIR)/model.log
+	cat $(F7_DIR)/cases.log
+	! grep -q "note:" $(F7_DIR)/cases.log
+	touch $@
+	touch $(F7_SRC)/rtl/*.v
+
+$(F7_RTL) $(F7_BENCH_FILES): $(F7_SRC)/.patched
+
+# Every stage and check of the base for the derivative: make f7-place,
+# f7-gds, f7-ci-flow, f7-equivalence, f7-early and so on
+f7-%: $(F7_SRC)/.patched
+	@echo "make $* for lsl_f7 in build/f7"
+	@$(F7_FLOW) $*
+
+# Every bench run of the derivative, on its patched RTL, bench and cases
+f7-bench: $(F7_SRC)/.patched
+	mkdir -p $(F7_DIR)/bench
+	$(MAKE) --no-print-directory -C $(F7_SRC) -f $(CURDIR)/tools/sim.mk bench \
+		BENCH_DIR=$(F7_DIR)/bench BENCH_TESTS="$(F7_TESTS)" BENCH_RTL="$(RTL_FILES)" \
+		BENCH_FILES="$(patsubst build/f7/src/%,%,$(F7_BENCH_FILES))"
+
+# Scan shift and four-state reset on the derivative's routed netlist, and
+# its macros against the base's final layout
+f7-own-checks: f7-gds
+	OWN_DIR=$(F7_DIR)/own FREEZE_BASE=build/flow/final/lsl.def FREEZE_DEF=$(F7_FINAL)/lsl.def \
+		bash scripts/run_own_checks.sh $(F7_FINAL)/lsl.v
