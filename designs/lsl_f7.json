@@ -77,17 +77,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +cases=build/f7/src/tests/cases",
-      "+test=wide +cases=build/f7/src/tests/cases",
-      "+test=labels +cases=build/f7/src/tests/cases",
-      "+test=gaps +cases=build/f7/src/tests/cases",
-      "+test=logos +cases=build/f7/src/tests/cases",
-      "+test=vblank +cases=build/f7/src/tests/cases",
-      "+test=resets +cases=build/f7/src/tests/cases",
-      "+test=persist +cases=build/f7/src/tests/cases",
-      "+test=regport +cases=build/f7/src/tests/cases",
-      "+test=streams +cases=build/f7/src/tests/cases",
-      "+test=phases +cases=build/f7/src/tests/cases"
+      "+test=../../build/f7/src/tests/cases/workload",
+      "+test=../../build/f7/src/tests/cases/wide",
+      "+test=../../build/f7/src/tests/cases/labels",
+      "+test=../../build/f7/src/tests/cases/gaps",
+      "+test=../../build/f7/src/tests/cases/logos",
+      "+test=../../build/f7/src/tests/cases/vblank",
+      "+test=../../build/f7/src/tests/cases/resets",
+      "+test=../../build/f7/src/tests/cases/persist",
+      "+test=../../build/f7/src/tests/cases/regport",
+      "+test=../../build/f7/src/tests/cases/streams",
+      "+test=../../build/f7/src/tests/cases/phases"
     ]
   },
   "spec": "doc/specification.rst",

@@ -10,7 +10,10 @@ F7_FINAL := build/f7/final
 F7_PATCHES := f7/rtl.patch f7/model.patch f7/bench.patch
 F7_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/lsl_f7.json"))["files"]))')
 F7_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/lsl_f7.json"))["bench"]["files"]))')
-F7_TESTS = $(shell python3 -c 'import json; print(" ".join(a.split()[0].split("=", 1)[1] for a in json.load(open("designs/lsl_f7.json"))["bench"]["plusargs"]))')
+# The locked bench reads tests/cases/NAME from where it runs, which for the
+# sign-off is the project root, so the derivative's tests are paths into its
+# copy; its own runs here take the names alone from inside the copy.
+F7_TESTS = $(shell python3 -c 'import json; print(" ".join(a.split("/")[-1] for a in json.load(open("designs/lsl_f7.json"))["bench"]["plusargs"]))')
 
 # The base's rules with the derivative's folder, sources and window height
 F7_FLOW = $(MAKE) --no-print-directory \
