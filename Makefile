@@ -36,7 +36,7 @@ include tools/top.mk
 include tools/top_ci.mk
 
 .PHONY: power-breakdown handoff synth floorplan place cts grt route final gds signoff signoff-scripts ci-flow check-constraints check-floorplan equivalence early picture ci \
-	ci-parts ci-bench ci-bench-grade ci-bench-lp ci-bench-metal ci-bench-compact ci-bench-top ci-base ci-grade ci-lp ci-compact ci-top \
+	ci-parts ci-bench ci-bench-grade ci-bench-lp ci-bench-metal ci-bench-compact ci-bench-top ci-bench-f7 ci-base ci-grade ci-lp ci-compact ci-top ci-f7 \
 	slice-mutant
 
 synth: $(SYNTH_DIR)/lsl.v
@@ -186,6 +186,11 @@ signoff: gds
 	$(call verdict,compact own checks,$(MAKE) --no-print-directory compact-own-checks)
 	$(call verdict,compact floorplan and constraints,$(MAKE) --no-print-directory compact-check-floorplan compact-check-constraints compact-check-final)
 	$(call verdict,compact regions and spares,$(MAKE) --no-print-directory compact-regions COMPACT_DROP=build/signoff-compact/ir)
+	$(call verdict,seven-row layout,$(MAKE) --no-print-directory f7-gds)
+	$(call verdict,seven-row sign-off,signoff run signoff/lsl_f7.toml $(SIGNOFF_FLAGS) --out build/signoff-f7,SIGNOFF PASS)
+	$(call verdict,seven-row own checks,$(MAKE) --no-print-directory f7-own-checks)
+	$(call verdict,seven-row floorplan and constraints,$(MAKE) --no-print-directory f7-check-floorplan f7-check-constraints f7-check-final)
+	$(call verdict,seven-row equivalence and fault run,$(MAKE) --no-print-directory f7-final-equivalence)
 	$(call verdict,hand-off views from sign-off parasitics,$(MAKE) --no-print-directory handoff)
 	$(call verdict,top layout,$(MAKE) --no-print-directory top-gds)
 	$(call verdict,top sign-off,signoff run signoff/lsl_top.toml $(SIGNOFF_FLAGS) --out build/signoff-top,SIGNOFF PASS)
@@ -238,7 +243,7 @@ ci:
 # base's bench with coverage and mutants is the longest of them and gets the
 # most cores.
 ci-parts: ci-bench ci-base ci-compact ci-grade ci-lp ci-top \
-	ci-bench-grade ci-bench-lp ci-bench-metal ci-bench-compact ci-bench-top slice-mutant
+	ci-bench-grade ci-bench-lp ci-bench-metal ci-bench-compact ci-bench-top ci-bench-f7 ci-f7 slice-mutant
 
 # Benches
 BENCH_NICE := nice -n 10
@@ -260,6 +265,9 @@ ci-bench-compact:
 ci-bench-top:
 	$(BENCH_NICE) signoff run signoff/lsl_top.toml -j 2 --only lock,design,bench --out build/signoff-top-bench
 
+ci-bench-f7: $(F7_SRC)/.patched
+	$(BENCH_NICE) signoff run signoff/lsl_f7.toml -j 2 --only lock,design,bench --out build/signoff-f7-bench
+
 # The shell's assertion against the mutant that survives the sign-off's
 # mutant runs, which simulate the RTL without assertions
 slice-mutant:
@@ -275,6 +283,9 @@ ci-grade:
 
 ci-lp: $(LP_SRC)/.patched
 	$(LP_FLOW) ci-flow equivalence early
+
+ci-f7: $(F7_SRC)/.patched
+	$(F7_FLOW) ci-flow equivalence early
 
 # The derivative places the base's synthesized netlist, so it starts once
 # that is written

@@ -27,7 +27,7 @@ F7_FLOW = $(MAKE) --no-print-directory \
 	FEATHER_ROWS=7 \
 	RTL_FILES="$(F7_RTL)"
 
-.PHONY: f7-rtl f7-bench f7-own-checks
+.PHONY: f7-rtl f7-bench f7-own-checks f7-check-final f7-final-equivalence
 
 # Copies of the released sources, model and bench with the patches applied,
 # which must fit them exactly: an offset or fuzz fails. The patched model
@@ -71,3 +71,15 @@ f7-bench: $(F7_SRC)/.patched
 f7-own-checks: f7-gds
 	OWN_DIR=$(F7_DIR)/own FREEZE_BASE=build/flow/final/lsl.def FREEZE_DEF=$(F7_FINAL)/lsl.def \
 		bash scripts/run_own_checks.sh $(F7_FINAL)/lsl.v
+
+# Floorplan check of the routed layout, with fill and decap left out
+f7-check-final: f7-gds
+	DEF=$(F7_FINAL)/lsl.def CONFIG=flow/f7.mk openroad -exit -no_splash scripts/check_floorplan.tcl \
+		> $(F7_DIR)/check_floorplan_final.log 2>&1; status=$$?; \
+	grep -E "^(FAIL|PASS|Error|Die|Core|SLVT)" $(F7_DIR)/check_floorplan_final.log; exit $$status
+
+# Equivalence of the routed netlist with the derivative's patched RTL, and
+# the same job on a faulted copy, which must be found unequal
+F7_FINAL_NETLIST := $(F7_DIR)/flow/orfs/results/asap7/lsl/base/6_final_func.v
+f7-final-equivalence: f7-gds
+	$(F7_FLOW) equivalence-run equivalence-fault EQ_NETLIST=$(F7_FINAL_NETLIST) EQ_NAME=final
