@@ -166,6 +166,7 @@ HANDOFF_FAST_SIGNOFF ?= build/signoff-fast
 HANDOFF_LP_SIGNOFF ?= build/signoff-lp
 HANDOFF_METAL_SIGNOFF ?= build/signoff-metal
 HANDOFF_COMPACT_SIGNOFF ?= build/signoff-compact
+HANDOFF_F7_SIGNOFF ?= build/signoff-f7
 
 # Arguments: folder, function-mode constraints, folder of the final
 # database, DEF, GDS and netlist, sign-off configuration, sign-off folder.
@@ -202,13 +203,14 @@ endef
 FAST_RESULTS := $(CURDIR)/build/fast/flow/orfs/results/asap7/lsl/base
 LP_RESULTS := $(CURDIR)/build/lp/flow/orfs/results/asap7/lsl/base
 COMPACT_RESULTS := $(CURDIR)/build/compact/flow/orfs/results/asap7/lsl/base
+F7_RESULTS := $(CURDIR)/build/f7/flow/orfs/results/asap7/lsl/base
 
 # Copies of a flow's final database beside its DEF, GDS and netlist
 HANDOFF_ODB = mkdir -p $(HANDOFF)/logs/$(1) && cp $(2)/6_final.odb $(HANDOFF)/logs/$(1)/lsl.odb && \
 	cp $(3)/lsl.def $(3)/lsl.gds $(3)/lsl.v $(HANDOFF)/logs/$(1)/
 
-handoff: build/flow/final/lsl.gds $(CURDIR)/build/eco/final/lsl.gds fast-gds lp-gds $(CURDIR)/build/metal/final/lsl.gds compact-gds
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/logs $(HANDOFF)/base $(HANDOFF)/border $(HANDOFF)/fast $(HANDOFF)/lp $(HANDOFF)/metal $(HANDOFF)/compact
+handoff: build/flow/final/lsl.gds $(CURDIR)/build/eco/final/lsl.gds fast-gds lp-gds $(CURDIR)/build/metal/final/lsl.gds compact-gds f7-gds
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/logs $(HANDOFF)/base $(HANDOFF)/border $(HANDOFF)/fast $(HANDOFF)/lp $(HANDOFF)/metal $(HANDOFF)/compact $(HANDOFF)/f7
 	$(call HANDOFF_ODB,base,$(RESULTS),build/flow/final)
 	$(call handoff_views,base,constraints/lsl_func.sdc,$(HANDOFF)/logs/base,signoff/lsl.toml,$(HANDOFF_BASE_SIGNOFF))
 	$(call handoff_views,border,constraints/lsl_func.sdc,build/eco/final,signoff/lsl_eco.toml,$(HANDOFF_BORDER_SIGNOFF))
@@ -220,6 +222,8 @@ handoff: build/flow/final/lsl.gds $(CURDIR)/build/eco/final/lsl.gds fast-gds lp-
 	$(MAKE) --no-print-directory metal-mask-list MASK_LIST=$(HANDOFF)/metal/mask_list.txt
 	$(call HANDOFF_ODB,compact,$(COMPACT_RESULTS),build/compact/final)
 	$(call handoff_views,compact,constraints/lsl_func.sdc,$(HANDOFF)/logs/compact,signoff/lsl_compact.toml,$(HANDOFF_COMPACT_SIGNOFF))
+	$(call HANDOFF_ODB,f7,$(F7_RESULTS),build/f7/final)
+	$(call handoff_views,f7,constraints/lsl_func.sdc,$(HANDOFF)/logs/f7,signoff/lsl_f7.toml,$(HANDOFF_F7_SIGNOFF))
 
 # Setup endpoints by family of the speed grade's plan, on the routed layout
 # with its parasitics, or on the placed one (make families STAGE=3_place)
