@@ -119,7 +119,10 @@ picture: $(FINAL)/lsl.def
 # revision is made on it, signed off with its own checks and equivalence,
 # and its masks are compared with the base's. Then the compact derivative
 # is laid out from the base's netlist and signed off with its own checks,
-# and its regions, drop and spares are measured. Then every configuration's
+# and its regions, drop and spares are measured. The seven-row derivative is
+# laid out from its patched sources on the base's floorplan and signed off,
+# with its own checks and the equivalence of its routed netlist, whose fault
+# run must be found unequal. Then every configuration's
 # hand-off views are written from its sign-off's parasitics, and the trial
 # top is laid out on the base's views and signed off, with its own checks,
 # its flat timing against the models, the base's drop fed at its strap ends
