@@ -20,7 +20,10 @@ release 1.4 added H3 to H5, the plan of the trial top was read by a reader
 with no part in it (T1 to T5), and building the trial top found T6 to T12, and its release run T13.
 A reading of release 1.5 added V1, the plan of release 1.6 was read by a
 reader with no part in it (V2 to V6, and V9 from its minor findings), and
-building it found V7 and V8.
+building it found V7 and V8. For release 1.7 the plan of release 1.6 was
+read again (W5), the plan of the seven-row derivative was read by a reader
+with no part in it (W1 to W4), and building the derivative found X1, X2 and
+X4 (run R28's probe X3 is X2 at full width).
 Each row
 gives the failing case, its severity, what the design does about it, and the bench run or flow step
 that covers it. Bench runs are named by their plusargs.
@@ -814,3 +817,95 @@ that covers it. Bench runs are named by their plusargs.
        the case fail at the assertion; without the assertion it passes.
      - ``make slice-mutant`` (``tests/faults/slice_main_valid_lost_reset.patch``),
        the top's mutant check, run R27
+   * - W1
+     - The plan widened the window to 7 by 7, while the requirements vary
+       only its height: every pixel near a logo's edge would be dimmed
+       otherwise than the specification and the model define it, and S5
+       would take two more column stages.
+     - serious
+     - Rows ``p-3`` to ``p+3`` by columns ``c-2`` to ``c+2``, ``S`` at most
+       525, ``A = (S*469) >> 14``, which equals ``S/35`` rounded down for
+       every ``S`` up to 525. The five-column pipeline stays
+       (specification, Seven-row derivative).
+     - the derivative's bench against the model at 7 rows, run R28
+   * - W2
+     - A look-ahead row costs ``C`` cycles of vertical blanking, not
+       ``C/4``, since records are looked up one a cycle. With the bound
+       grown by ``C/4`` a 3840 x 2160 frame at the bound finishes row 3
+       about 1,000 cycles into line 0, and pixel row 0 loses it with
+       ``SHORT_VBLANK`` clear. The bench's 64-pixel frames hide it.
+     - serious
+     - ``VBLANK >= 5*C + 9*N + 13*K + 9*ceil(N/4) + 400``, 22,416 cycles at
+       full width with 512 labels, checked by the model at full width and
+       given to the chip's DMA in the integration notes.
+     - ``test=vblank`` (3840 x 32 frames, the last after exactly the bound,
+       dimmed as the model) and the model's bound check, run R28
+   * - W3
+     - Changing released files in place shifts hunks of the low-power patch
+       and of both bench patches, so the border change, ``lsl_metal`` and
+       ``lsl_lp`` would stop in ``make signoff``.
+     - serious
+     - Every released file stays byte for byte. The derivative's RTL, model
+       and bench changes are patches applied to copies in ``build/f7``,
+       with no offset or fuzz allowed.
+     - the release run R31 (released netlists and the base's digests
+       unchanged)
+   * - W4
+     - An early look-ahead case and a vertical blanking case on top of the
+       base's eleven runs make thirteen, over the twelve that a
+       configuration may have.
+     - moderate
+     - The early look-ahead joins ``test=streams`` (six 64-pixel frames
+       after a core reset) and the bound joins ``test=vblank``, so the
+       derivative keeps eleven runs.
+     - the derivative's eleven bench runs within 40 s, run R28
+   * - W5
+     - The integration notes gave the chip a bump pitch of about 13 um,
+       which is the hierarchical sign-off's point load at the middle of
+       each strap, not what the block needs.
+     - minor
+     - The notes give both: 12.96 um for the point load, and the analysis
+       of both levels together by pitch (2.67% on VSS at 21.6 um, 2.77% at
+       16.2 um, 3.00% at 25.92 um, 3.04% at 40 um), which does not fall
+       steadily with the pitch because the memories load the straps
+       unevenly. The chip must analyse both levels with its own bump map.
+     - the integration notes (Supply); no run, the figures of run R23
+   * - X1
+     - After a width change, rows of the old map taken before the change
+       is seen keep their levels, so the released RTL dims later lines of
+       that frame with the old map's levels while the model dims none. Seen
+       on the base with the streams case extended by 128 x 32 frames with a
+       logo at the top followed by 64 x 32 frames (frame 25, lines 0 to 11
+       dimmed where the model dims none), and on the derivative in the
+       released resets case (frame 9).
+     - moderate
+     - Fixed in the derivative: its slots and the row being filled are
+       cleared when the size change is seen, so only pixel row 0 (lines 0
+       and 1) can still take the old levels, which the model does not
+       give. Open in the released base, whose RTL is frozen.
+     - the derivative's ``test=resets`` and the probe, run R28
+   * - X2
+     - After a width change to 64 pixels without a core reset, from the
+       third frame on, the cell diagonally above and left of a logo (row 0,
+       cell 2 in the probe) keeps count 1 where the model counts up, and
+       later frames are left undimmed where the model dims them. After a core
+       reset the same frames pass. Full-width frames after a width change
+       from 64 pixels also showed differences in map row 0. Seen in both
+       the base and the derivative.
+     - moderate
+     - None yet, because the cause has not been traced. Open in both. The
+       streams case's 64-pixel frames follow a core reset, so the bench
+       does not reach it.
+     - the probe, run R28
+   * - X4
+     - At 256 pixels with 8 to 10 cycles of horizontal blanking, inside the
+       specification's bound ``max(8, 4*N + 68 - C)``, 22 pixel lines of
+       each frame differ from the model on the derivative and 24 on the
+       released base, and 11 or 12 cycles pass. Display statements show
+       window row ``p+3`` with its second read still in flight at line
+       starts, so row ``p+3`` seems to complete late at that width.
+     - moderate
+     - None yet, because it has not been traced: either both designs miss
+       the bound or the specification gives it too low. No bench case runs
+       at the minimum horizontal blanking. Open in both.
+     - the probe ``probe_h8``, run R28

@@ -480,6 +480,37 @@ later metal change of its own. Its abstract has not been placed in a trial
 top, nor its models compared with flat timing of the block inside a top,
 nor its GDS with the abstract.
 
+Seven-row derivative
+--------------------
+
+The seven-row derivative ``lsl_f7`` feathers over seven cell rows instead of
+five (see the Seven-row derivative section of the specification). Its pins,
+their order and places, its outline and its ``ID`` (0x4C534C01) are the
+base's, so it takes the base's slot, and software cannot tell the two apart
+by ``ID``. It reads the map on ``s_axis`` four rows ahead instead of three,
+and that is a change for the chip's DMA, which must send the two passes in
+the derivative's order and leave more vertical blanking:
+
+=========================== ============================ ============================
+                            base                         ``lsl_f7``
+=========================== ============================ ============================
+look-ahead row in line      ``r+3``                      ``r+4``
+``2r+1``
+before the frame            ``LA0 LA1 LA2``              ``LA0 LA1 LA2 LA3``
+stream order                ``... | LA3 C0 LA4 C1 ... |  ``... | LA4 C0 LA5 C1 ... |
+                            C(R-3) C(R-2) C(R-1)``       C(R-4) ... C(R-1)``
+vertical blanking of a      ``4*C + 9*N + 13*K +``       ``5*C + 9*N + 13*K +``
+dimmed frame, cycles        ``9*ceil(N/4) + 400``        ``9*ceil(N/4) + 400``
+=========================== ============================ ============================
+
+``tuser`` marks the first beat of ``LA0`` and of ``C0`` in both, and a frame
+of four rows is ``LA0 LA1 LA2 LA3 C0 C1 C2 C3`` in both. For taller frames
+each order breaks the other block's pass-order check, which sets
+``IN_ORDER`` and discards the rest of the frame's map. At full width with 512 labels, all of them roots, the
+derivative needs 22,416 cycles of vertical blanking, well within the 45
+blank lines of a 2160-line frame. The completion pass, the frame timing and
+the registers are the base's.
+
 Trial top
 ---------
 
@@ -567,10 +598,10 @@ A chip that takes the base should therefore:
   hold buffers;
 * feed the block's M9 straps along their whole length from above, as the
   trial top does: a Pad strap of the same net over each strap, joined by
-  V9 every 1.08 um or closer, and bumps no more than about 13 um apart
-  along it. Fed at the ends only, the block misses its share of the drop
-  about three times over. With bumps 40 um apart, both levels together
-  read 3.04% on VSS, because the memories load the straps unevenly;
+  V9 every 1.08 um or closer, with bumps along it. Fed at the ends only,
+  the block misses its share of the drop about three times over;
+* set its bump pitch from an analysis of both levels together with its own
+  bump map (see Supply);
 * keep its own wires out of the block's outline, and route to each pin
   straight from the die edge, as the trial top did.
 
@@ -680,6 +711,33 @@ VDD and VSS pins are the M9 straps of the block's top mesh. The block's own
 sign-off feeds them along their whole length, and its 2.49% is measured so.
 In a top the 3% per rail is shared, 2.5% for the block fed from above along
 its straps and 0.5% for the top's grid (Trial top, above).
+
+The trial top places its bumps 12.96 um apart along every Pad strap. That
+pitch comes from the point load of the hierarchical sign-off, which draws
+the block's current at the middle of each strap, and it keeps such a load
+of 8.6 mA midway between two bumps within the top's 0.5%. It is much denser
+than a flip-chip bump map usually is, and it is not a figure of the block.
+The analysis of both levels together, the block's layout with the top's Pad
+straps and V9 over it and fed at the bumps, draws the current where the
+cells stand. On VSS, in percent of 0.7 V (run R23, and run R25 again at
+12.96 um):
+
+=========== ========================= ==========================
+bump pitch  top's sign-off            both levels together
+=========== ========================= ==========================
+12.96 um    0.39                      2.69
+16.2 um     0.50                      2.77
+21.6 um     0.69                      2.67
+25.92 um    0.83                      3.00
+40 um       1.27                      3.04
+=========== ========================= ==========================
+
+The drop of both levels does not fall steadily with the pitch, because the
+memories load the straps unevenly and the result follows where the bumps
+fall against them. The worst point is at the union-find table and the
+statistics banks, about 122 um up the block. The chip must therefore analyse
+both levels together with its own bump map, against 3% per rail, and not
+take a pitch from this table.
 
 Channels and pin access
 -----------------------

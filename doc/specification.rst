@@ -578,11 +578,15 @@ the read output alone, as the project's macro models do. In the low-power
 revision no macro gets a clock edge in a cycle in which it is not selected,
 so every macro holds its output until its next access.
 
-``FEATHER_ROWS`` (3 or 5, default 5) sets the feather window height, with
-``A = (S*69) >> 10`` for 3 rows. The gain rows hold ``FEATHER_ROWS + 1``
-live slots among eight, so 3 and 5 fit the four gain row memories. Seven rows
-would need six gain rows and row ``p+3`` complete before line ``2p``, which
-changes the stream order, so the RTL refuses 7 at elaboration.
+``FEATHER_ROWS`` (3 or 5, default 5) is the released RTL's window height,
+with ``A = (S*69) >> 10`` for 3 rows. That formula is not ``S/15`` rounded
+down, and the two first differ at ``S = 104``. No model or bench run covers
+the 3-row option, which is not a configuration of the project. The gain rows
+hold ``FEATHER_ROWS + 1`` live slots among eight, so 3 and 5 fit the four
+gain row memories with slots to spare. Seven rows fit them as well, with all
+eight slots live, but they need row ``p+3`` complete before line ``2p`` and
+therefore another stream order. The released RTL refuses 7 at elaboration,
+and seven rows are built as a derivative (see Seven-row derivative).
 
 Clocks and test
 ---------------
@@ -826,11 +830,12 @@ utilization and the routed block 59.0% (run R07).
 Size: synthesis of the frozen RTL gives 32,264 cells, 8,836 of them
 registers, and the placed block holds 40,817 cells without taps and fill
 (run R07). The requirements' 50,000 standard cells was an estimate made
-before the RTL existed. ``FEATHER_ROWS`` is 5, the largest window that the
-four gain row memories hold: five rows keep six live slots of the eight,
-while seven rows would need six gain row memories and row ``p+3`` complete
-before line ``2p``, which changes the stream order (see Memories). The RTL
-therefore refuses 7 at elaboration.
+before the RTL existed. ``FEATHER_ROWS`` is 5, the plan's window, which
+keeps six live slots of the eight. Seven rows also fit the four gain row
+memories, with every slot live, but they need the look-ahead one row earlier
+and so a new stream order (see Memories). The frozen RTL therefore refuses 7
+at elaboration, and the seven-row window is built from patched copies (see
+Seven-row derivative).
 
 Speed grade
 -----------
@@ -1196,6 +1201,286 @@ cells, without fill). The worst drop by region is 17.9 mV in the streets,
 all on VSS; the grid needs no added strap. The clock slew leaves 0.01 ps to
 its limit, at a leaf of the map reader's pin buffer. All figures are
 estimates, for the same reason as the base's.
+
+Seven-row derivative
+--------------------
+
+The seven-row derivative ``lsl_f7`` feathers the attenuation over seven
+cell rows instead of five, for a chip that wants a wider dimmed edge around
+larger logos. It keeps the sixteen memories, the pins, the outline and the
+pixel latency of the base, and it is a drop-in for the base. Its RTL,
+model and bench are the released files with ``f7/rtl.patch``, ``f7/model.patch`` and
+``f7/bench.patch`` applied to copies (``make f7-rtl``, no offset or fuzz
+allowed), so every released file, netlist and layout digest stays as it is.
+It does not carry the border change. ``ID`` reads 0x4C534C01 as in the base,
+because the derivative's bench is the released bench patched for the
+four-row lead alone, and that bench checks the value. Software therefore
+cannot tell the derivative from the base by ``ID``.
+
+Window
+~~~~~~
+
+The requirements vary only the window's height, so the columns stay at five
+and the window is rows ``p-3`` to ``p+3`` by columns ``c-2`` to ``c+2``::
+
+    V[c'] = sum of level(p+i, c') for i = -3..3
+    S     = sum of V[c+j] for j = -2..2
+    A     = (S * 469) >> 14                   (0 to 15)
+
+``S`` sums 35 levels and is at most 525, so it takes 10 bits.
+``(S*469) >> 14`` equals ``S/35`` rounded down for every ``S`` up to 525 (the first
+difference is at 559). The rules for rows outside the picture and for
+incomplete slots are the base's. The five-column pipeline stays, with
+fourteen landing words (the current and the next word of each window row)
+instead of ten. Pixel latency stays at 6 cycles and throughput at 2 pixels
+per cycle.
+
+Slots
+~~~~~
+
+Row ``k`` still uses slot ``k mod 8``, half ``k mod 2`` of gain row memory
+``(k mod 8)/2``. The seven window rows and the row being filled are now all
+eight slots, and row ``p+4`` is filled into the slot of row ``p-4``. Window row
+``i`` (``i = 0`` for row ``p-3`` up to ``i = 6`` for row ``p+3``) reads the
+next word of its slot at phase ``i`` of every 16-column group. Seven
+consecutive rows take seven different slots, so a memory holds at most two
+window rows and serves at most two reads in each group, at two different phases. The
+memory that holds the slot being filled holds exactly one window row. The
+fill writes one word every 16 cells from a one-word buffer, and the buffer
+waits for a cycle in which its memory is not read, so reads come first.
+
+The hazard is the first write of row ``p+4`` against the last use of row
+``p-4`` in the same slot. The RTL orders them as follows:
+
+#. Row ``p-4`` is last read by pixel row ``p-1``, in line ``2p-1``, at phase
+   0 of each group. A read lands in its row's word buffer three cycles after
+   it is issued (address register, macro, output register).
+#. In the horizontal blanking after line ``2p-1`` the feather fetches the
+   first two words of rows ``p-3`` to ``p+3`` for line ``2p``, one read per
+   memory and cycle, lowest window row first. That takes four cycles and
+   lands three cycles later. The slot of row ``p-4`` is not among them.
+#. The gain unit takes look-ahead row ``k`` only while ``k <= p + 4``, with
+   ``p`` from the current line number, which turns with the first beat of
+   line ``2p`` in the port register. Row ``p+4`` is therefore taken no
+   earlier than that beat. Its first record tags the slot with the new row
+   and clears the slot's complete bit, so no later fetch can take the old
+   row from it.
+#. The first word of row ``p+4`` goes to the buffer after its sixteenth
+   cell (or the row's last cell in a narrower frame) and is written in the
+   next cycle in which its memory is not read.
+
+So the first write comes at least 16 cycles after the first beat of line
+``2p``. By then the last read of row ``p-4`` landed at least a whole
+horizontal blanking earlier, and the blanking fetch for line ``2p`` has
+landed too.
+
+The table below is a line boundary of the streams case, traced in a
+simulation of that case on a copy of the derivative's RTL with display
+statements added (the bench's own run has none). The frame is the fourth of
+the six 64-pixel frames after the core reset (``C = 32``, horizontal
+blanking 52 cycles), and the boundary is from line 9 to line 10, so ``p =
+5`` and row 9 is filled into slot 1 of ``u_gain_row0``, which held row 1.
+Cycles count from the one in which the last beat of line 9 is in the port
+register:
+
+====== ====================================================================
+cycle  event
+====== ====================================================================
+-1     last read of row 1 (slot 1), at phase 0 of line 9's last group
+0      last beat of line 9 in the port register
+1, 2   line end seen. First, then second words of rows 2, 4, 6 and 8 from
+       ``u_gain_row1``, ``u_gain_row2``, ``u_gain_row3`` and ``u_gain_row0``.
+       The read of row 1 lands at cycle 2.
+3, 4   first, then second words of rows 3, 5 and 7 from ``u_gain_row1`` to
+       ``u_gain_row3``, while ``u_gain_row0`` is idle
+4 to 7 the fetched words land, three cycles after their reads
+53     first beat of line 10. The line number is 10, and the gain unit now
+       takes rows up to 9.
+54     the map reader's drop limit follows, one cycle later
+60     the first cell of row 4 completes and takes its record. The records
+       of row 4 hold the remap port for their lookups until cycle 84.
+66     the first beat of row 9 is taken from the stream, once the last
+       beats of row 4's completion records have left the pin buffer
+84     last beat of line 10 in the port register
+85     first remap lookup of row 9
+92     first level of row 9 taken by the gain unit. Slot 1 is tagged as
+       row 9 and its complete bit cleared.
+108    first word of row 9 written into slot 1, at once, since nothing
+       reads in blanking
+====== ====================================================================
+
+At 64 pixels a whole completion row fits in the eight beats that the block
+holds ahead, so row 9 enters as soon as the records of row 4 leave, and the
+source does not slow it down. It still waits for the remap port, which
+serves completion records first, and those of row 4 take it for the whole of
+line 10. Row ``p+4`` is therefore written from the horizontal blanking after
+line ``2p``, seven cycles after that line's end is seen, and not from the
+first beat of line ``2p`` that the gain unit's limit allows. In wider
+frames the completion row arrives while its cells complete, so row ``p+4``
+starts no earlier. The limit itself is what holds the row only where a whole
+completion row is looked up before its line starts, which needs rows of at
+most eight cells. No bench frame is that narrow, so that case rests on the
+reading of the RTL above and was not simulated.
+
+Stream order
+~~~~~~~~~~~~
+
+Row ``p+3`` must be complete before line ``2p``, so the look-ahead pass
+runs four rows ahead, one more than in the base:
+
+========== ======= ========================== =================================
+pass       tdest   rows                       use
+========== ======= ========================== =================================
+look-ahead 0       row ``r+4`` during line    levels for the gain rows; rows 0
+                   ``2r+1``                   to 3 in the vertical blanking
+                                              before the frame
+completion 1       row ``r`` during line      as in the base
+                   ``2r+2``
+========== ======= ========================== =================================
+
+The stream order for a frame of ``R`` cell rows is::
+
+    LA0 LA1 LA2 LA3 | LA4 C0 LA5 C1 ... LA(R-1) C(R-5) | C(R-4) ... C(R-1)
+
+and for a frame of four rows ``LA0 LA1 LA2 LA3 | C0 C1 C2 C3``, with ``C0``
+right after ``LA3``. ``tuser`` marks the first beat of ``LA0`` and of
+``C0``, and the pass-order check follows this order. For frames of more
+than four rows the base's order is an order error here, and this one is an
+error in the base.
+
+A look-ahead row ``k`` is written into its slot only while ``k <= p + 4``
+(rows 0 to 3 before line 0). The map reader's own limit for rows that it
+drops while the remap table is not valid moves with it, to rows 0 to 3
+before line 0 and ``p + 4`` after. Left at ``p + 3``, a dropped row ``p+4``
+would wait until line ``2p+2`` and hold completion row ``p``, which follows
+it in the stream, back past its cells.
+
+Vertical blanking
+~~~~~~~~~~~~~~~~~
+
+Look-ahead records are looked up one a cycle, so each look-ahead row in the
+vertical blanking costs ``C`` cycles, and the fourth row adds a whole row to
+the base's bound::
+
+    VBLANK >= 5*C + 9*N + 13*K + 9*ceil(N/4) + 400
+
+with ``N`` labels and ``K`` roots in the frame. At full width (``C =
+1920``) with 512 labels, all of them roots, this is 22,416 cycles, well
+within the 45 blank lines of a 2160-line frame (about 99,000 cycles).
+Shorter blanking is handled as in the base: the resolver is abandoned, and
+look-ahead rows that come late leave their rows undimmed.
+
+Size change
+~~~~~~~~~~~
+
+The derivative also clears all slots, and the row being filled, when it
+sees a size change. A width change is seen at the end of line 0 of the new
+frame. By then rows 0 to 4 may already hold levels from the old map.
+Without the clear they would stay complete and dim the later lines of that
+frame, while the model dims none of them because the map
+is not valid. The released resets case failed so at its frame 9 on the
+derivative before the clear was added, with lines 2 onwards dimmed by row
+4's old levels (seen while the derivative was built, not in a recorded
+run). With the clear, only pixel row 0 (lines 0 and 1) can still
+take the old levels, which the model does not give. The released
+base keeps the old behaviour. This and a second difference after a width
+change, found by probes of both the base and the derivative, are listed in
+the design review (X1 and X2).
+
+Checks
+~~~~~~
+
+The derivative's bench is the locked bench patched for the four-row lead and
+nothing else, run with the cases that the patched model writes into its own
+folder. It has the base's eleven runs, and through ``make f7-bench`` on
+those cases they pass in 16.5 s together (run R28), within the 40 s that a
+configuration's runs may take:
+
+=========================== ===================================================
+run                         what it checks for the derivative
+=========================== ===================================================
+every run                   the output against the model at seven rows, with
+                            the new divider and stream order
+``test=streams``            after its 128-pixel frames, a core reset and six
+                            64-pixel frames, which bring the look-ahead as early
+                            as the block takes it (Slots, above)
+``test=vblank``             the blanking sweep at 64 pixels, then four frames of
+                            3840 x 32 pixels, the last after exactly the bound
+                            (10,115 cycles for its labels), which must be
+                            dimmed as the model dims it
+``test=resets``             resets and size changes, with the slots cleared at
+                            the size change
+model self-test             the divider for every ``S`` up to 525, and the bound
+                            at full width with a full label table against 45
+                            blank lines at the minimum horizontal blanking
+                            (22,416 of 86,760 cycles)
+=========================== ===================================================
+
+The bench's frames are narrow (64 and 128 pixels, and 3840 pixels only in
+the vblank case, with 32 lines and few labels). The full-width check of the
+bound is therefore that case's last frame together with the model's
+arithmetic for a full label table, and no run has a full-size frame. The
+vblank case leaves the size change's frame out of its blanking rule,
+because that frame's first pixel row can still take the old map's levels.
+
+The sign-off runs every bench from the project's root, and the locked bench
+reads ``tests/cases/NAME`` from where it runs, so the derivative's
+configuration names each run by its path into the derivative's cases
+(``+test=../../build/f7/src/tests/cases/workload`` and so on). A first
+sign-off run without that compared the derivative with the base's cases and
+failed eight of the eleven runs (run R28). The derivative's coverage and
+mutant figures are those of its sign-off (run R29).
+
+Size and layout
+~~~~~~~~~~~~~~~
+
+The derivative's first synthesis gives 33,775 cells against the base's
+32,264 (the sign-off's count), 1,511 more, which is the derivative's planned
+size. The feather's registers grow from 867 to 1,148, mostly the four extra
+landing words. The synthesized netlist is flat, so the other 1,230 new
+cells were not counted by unit. They belong to the feather's column sums,
+read arbitration and divider, since the rest of the change alters
+constants and one clear term.
+
+The derivative keeps the base's outline, pins, floorplan, macro places,
+power grid and tree plan (``flow/f7.mk`` includes the base's settings and
+changes only the netlist). Placement takes its 36,515 standard cells (the
+base's 34,922, both without taps, fill and macros):
+
+========================== ================ ================
+figure                     base             ``lsl_f7``
+========================== ================ ================
+cells at first synthesis   32,264           33,775
+cells placed               34,922           36,515
+utilization placed         57.2%            57.9%
+utilization routed         59.0%            59.9%
+trial route at placement   1 track over     6 tracks over
+placed setup slack, ideal  +24.5 ps         +11.4 ps
+routed setup slack (SS)    +45.8 ps         +26.3 ps
+routed hold slack (FF)     +8.8 ps          +9.9 ps
+labeler decision (SS)      +47.9 ps         +45.7 ps
+macro input hold (FF)      +14.4 ps         +14.8 ps
+power (estimate)           126.9 mW         127.4 mW
+========================== ================ ================
+
+The base's sign-off figures are from run R27 and the derivative's from run
+R29. The placed figures of both, and the labeler decision and macro input
+hold of both (with the router's extraction, ``scripts/macro_clock_report.tcl``
+on the routed databases), are from run R29.
+Starting utilization rises with the cells in the same outline, from 56%
+for the base's first synthesis to about 57% for the derivative's (the
+synthesized areas, 16,194.7 and 16,388.3 um2 with macros, differ by 1.2%).
+
+The landing words and column sums sit at S5's mouth, between the four gain
+row memories, where the streets already bind. The first placement's
+density map shows S5 itself no denser than in the base, its upper half
+still sparse, while the new cells spread into the south band below S5 and
+S4, and the congestion map shows the same vertical bands out of S5's mouth
+as the base with slightly more demand at the mouth. The trial global
+route at placement ends with 6 tracks over on 6 edges (the base: 1 on 1),
+and the routed layout has no violation. No padding or region was needed, so
+the derivative's layout settings are the base's. The labeler decision and
+the hold at the macro inputs stay within 2.2 ps and 0.4 ps of the base's.
 
 Trial top
 ---------

@@ -27,7 +27,7 @@ F7_FLOW = $(MAKE) --no-print-directory \
 	FEATHER_ROWS=7 \
 	RTL_FILES="$(F7_RTL)"
 
-.PHONY: f7-rtl f7-bench f7-own-checks f7-check-final f7-final-equivalence
+.PHONY: f7-rtl f7-bench f7-own-checks f7-check-final f7-final-equivalence f7-maps f7-picture
 
 # Copies of the released sources, model and bench with the patches applied,
 # which must fit them exactly: an offset or fuzz fails. The patched model
@@ -83,3 +83,21 @@ f7-check-final: f7-gds
 F7_FINAL_NETLIST := $(F7_DIR)/flow/orfs/results/asap7/lsl/base/6_final_func.v
 f7-final-equivalence: f7-gds
 	$(F7_FLOW) equivalence-run equivalence-fault EQ_NETLIST=$(F7_FINAL_NETLIST) EQ_NAME=final
+
+# Density and congestion maps of the base's and the derivative's placed
+# layouts, and the picture of the derivative's routed layout
+F7_PLACED := $(F7_DIR)/flow/orfs/results/asap7/lsl/base/3_place.def
+f7-maps: f7-place place
+	mkdir -p $(F7_DIR)/maps
+	for pair in base:$(PLACED) f7:$(F7_PLACED); do \
+		QT_QPA_PLATFORM=offscreen DEF=$${pair#*:} OUT=$(F7_DIR)/maps/$${pair%%:*} \
+			openroad -threads 4 -exit -no_splash scripts/heat_maps.tcl > $(F7_DIR)/maps/$${pair%%:*}.log 2>&1 \
+			|| { tail -5 $(F7_DIR)/maps/$${pair%%:*}.log; exit 1; }; \
+	done
+
+f7-picture: f7-gds
+	mkdir -p $(F7_DIR)/picture
+	QT_QPA_PLATFORM=offscreen DEF=$(F7_FINAL)/lsl.def PNG=$(F7_DIR)/picture/lsl_f7_layout.png \
+		openroad -threads 4 -exit -no_splash scripts/layout_picture.tcl > $(F7_DIR)/picture/picture.log 2>&1 \
+		|| (tail -20 $(F7_DIR)/picture/picture.log; exit 1)
+	cp $(F7_DIR)/picture/lsl_f7_layout.png doc/lsl_f7_layout.png

@@ -59,6 +59,9 @@ R25   release 1.6     see R25   0       see R25  0        0       as R19, R23
 R26   CI, parts side  --        --      --       --       --      no layout changed
       by side
 R27   release 1.6     see R27   0       see R27  0        0       as R25
+R28   lsl_f7 bench    --        --      --       --       --      no layout
+R29   lsl_f7 layout,  +26.3     0       +9.9     1        0       18,131 um2, 60%
+      sign-off
       again, shell
       assertion
 ===== =============== ========= ======= ======== ======== ======= ================
@@ -119,3 +122,10 @@ Records
 * R27: ``r27_slice_mutant.rst``, the shell's surviving mutant read, the
   assertion that catches it outside the sign-off's mutant runs, and the
   release 1.6 run again on that RTL
+* R28: ``r28_f7_bench.rst``, the seven-row derivative's bench, coverage and
+  mutants, a first sign-off that read the base's cases, the vertical
+  blanking bound seen to fail on the base's bound, and the probes of size
+  changes and of the look-ahead lead
+* R29: ``r29_f7_layout.rst``, the derivative's first synthesis, the S5 maps
+  at placement, its layout on the base's settings and its first sign-off
+  runs
