@@ -1452,6 +1452,7 @@ figure                     base             ``lsl_f7``
 ========================== ================ ================
 cells at first synthesis   32,264           33,775
 cells placed               34,922           36,515
+cells routed               40,817           42,991
 utilization placed         57.2%            57.9%
 utilization routed         59.0%            59.9%
 trial route at placement   1 track over     6 tracks over

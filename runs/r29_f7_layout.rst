@@ -62,6 +62,7 @@ labeler decision at SS          +47.9 ps          +45.7 ps
 hold at macro inputs, FF        +14.4 ps          +14.8 ps
 cell area                       6,257.8 um2       6,525.5 um2
 routed utilization              59.0%             59.9%
+cells routed                    40,817            42,991
 wire length                     254,967 um        265,020 um
 power (estimate)                126.9 mW          127.4 mW
 coverage, lines and branches    99.2%, 98.0%      99.2%, 98.0%

@@ -48,6 +48,22 @@ lsl_eco,setup_slack_ns,0.042312
 lsl_eco,synth_cells,31699
 lsl_eco,timed_endpoints,47893
 lsl_eco,wire_length_um,256874
+lsl_f7,bench_cycles,194262
+lsl_f7,bench_pixel_latency_cycles,6
+lsl_f7,bench_pixels_per_cycle,2
+lsl_f7,cell_area_um2,6525.48
+lsl_f7,core_area_um2,30472.1
+lsl_f7,die_area_um2,31251.8
+lsl_f7,excepted_endpoints,3618
+lsl_f7,exceptions,19
+lsl_f7,hold_slack_ns,0.009896
+lsl_f7,max_delays_ns,14.9412
+lsl_f7,period_ns,0.941176
+lsl_f7,power_mw,127.37
+lsl_f7,setup_slack_ns,0.026274
+lsl_f7,synth_cells,33775
+lsl_f7,timed_endpoints,48709
+lsl_f7,wire_length_um,265022
 lsl_fast,bench_cycles,194276
 lsl_fast,bench_pixel_latency_cycles,6
 lsl_fast,bench_pixels_per_cycle,2
