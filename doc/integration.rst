@@ -511,6 +511,12 @@ derivative needs 22,416 cycles of vertical blanking, well within the 45
 blank lines of a 2160-line frame. The completion pass, the frame timing and
 the registers are the base's.
 
+The derivative's hand-off views (``make handoff``, folder
+``build/handoff/f7``) are written as the base's, from its own sign-off's
+parasitics. Its margins are thinner than the base's: 59.88 ps of clock slew
+at TT against 60 ps and 2.82% of static drop on VSS against 3% (run R29),
+so the chip's grid over it should be no weaker than over the base.
+
 Trial top
 ---------
 
