@@ -62,6 +62,7 @@ R27   release 1.6     see R27   0       see R27  0        0       as R25
 R28   lsl_f7 bench    --        --      --       --       --      no layout
 R29   lsl_f7 layout,  +26.3     0       +9.9     1        0       18,131 um2, 60%
       sign-off
+R31   release 1.7     see R31   0       see R31  0        0       as R27, R29
       again, shell
       assertion
 ===== =============== ========= ======= ======== ======== ======= ================
@@ -129,3 +130,4 @@ Records
 * R29: ``r29_f7_layout.rst``, the derivative's first synthesis, the S5 maps
   at placement, its layout on the base's settings and its first sign-off
   runs
+* R31: ``r31_release_1_7.rst``, the release 1.7 run, with ``lsl_f7``
