@@ -25,6 +25,8 @@ PLACED = $(RESULTS)/3_place.def
 include tools/flow.mk
 include tools/sim.mk
 include eco/eco.mk
+include eco/fix.mk
+include eco/fix_bench.mk
 include fast/fast.mk
 include lp/lp.mk
 include eco/metal.mk
@@ -37,7 +39,7 @@ include tools/top_ci.mk
 
 .PHONY: power-breakdown handoff synth floorplan place cts grt route final gds signoff signoff-scripts ci-flow check-constraints check-floorplan equivalence early picture ci \
 	ci-parts ci-bench ci-bench-grade ci-bench-lp ci-bench-metal ci-bench-compact ci-bench-top ci-bench-f7 ci-base ci-grade ci-lp ci-compact ci-top ci-f7 \
-	slice-mutant
+	slice-mutant ci-bench-fix ci-fix-groups
 
 synth: $(SYNTH_DIR)/lsl.v
 
@@ -122,7 +124,10 @@ picture: $(FINAL)/lsl.def
 # and its regions, drop and spares are measured. The seven-row derivative is
 # laid out from its patched sources on the base's floorplan and signed off,
 # with its own checks and the equivalence of its routed netlist, whose fault
-# run must be found unequal. Then every configuration's
+# run must be found unequal. The functional fixes are made as an ECO on the
+# border change's routed database and signed off with the same checks, and
+# each fault group of their size case must fail on the border change's RTL.
+# Then every configuration's
 # hand-off views are written from its sign-off's parasitics, and the trial
 # top is laid out on the base's views and signed off, with its own checks,
 # its flat timing against the models, the base's drop fed at its strap ends
@@ -194,7 +199,16 @@ signoff: gds
 	$(call verdict,seven-row own checks,$(MAKE) --no-print-directory f7-own-checks)
 	$(call verdict,seven-row floorplan and constraints,$(MAKE) --no-print-directory f7-check-floorplan f7-check-constraints f7-check-final)
 	$(call verdict,seven-row equivalence and fault run,$(MAKE) --no-print-directory f7-final-equivalence)
+	$(call verdict,fixes layout,$(MAKE) --no-print-directory fix-rtl fix)
+	$(call verdict,fixes sign-off,signoff run signoff/lsl_fix.toml $(SIGNOFF_FLAGS) --out build/signoff-fix,SIGNOFF PASS)
+	$(call verdict,fixes own checks,$(MAKE) --no-print-directory fix-own-checks)
+	$(call verdict,fixes floorplan and constraints,$(MAKE) --no-print-directory fix-check-floorplan fix-check-constraints)
+	$(call verdict,fixes equivalence,$(MAKE) --no-print-directory fix-equivalence)
+	$(call verdict,fixes equivalence fault run,$(MAKE) --no-print-directory fix-equivalence-fault)
+	$(call verdict,fixes groups on the border change,$(MAKE) --no-print-directory fix-groups)
+	$(call verdict,fixes cases written again,$(MAKE) --no-print-directory fix-case-diff)
 	$(call verdict,hand-off views from sign-off parasitics,$(MAKE) --no-print-directory handoff)
+	$(call verdict,fixes hand-off views,$(MAKE) --no-print-directory fix-handoff)
 	$(call verdict,top layout,$(MAKE) --no-print-directory top-gds)
 	$(call verdict,top sign-off,signoff run signoff/lsl_top.toml $(SIGNOFF_FLAGS) --out build/signoff-top,SIGNOFF PASS)
 	$(call verdict,top own checks,env OWN_DIR=build/top-own bash scripts/top_own_checks.sh build/top/final/lsl_top.v build/flow/final/lsl.v)
@@ -246,7 +260,8 @@ ci:
 # base's bench with coverage and mutants is the longest of them and gets the
 # most cores.
 ci-parts: ci-bench ci-base ci-compact ci-grade ci-lp ci-top \
-	ci-bench-grade ci-bench-lp ci-bench-metal ci-bench-compact ci-bench-top ci-bench-f7 ci-f7 slice-mutant
+	ci-bench-grade ci-bench-lp ci-bench-metal ci-bench-compact ci-bench-top ci-bench-f7 ci-f7 slice-mutant \
+	ci-bench-fix ci-fix-groups
 
 # Benches
 BENCH_NICE := nice -n 10
@@ -270,6 +285,13 @@ ci-bench-top:
 
 ci-bench-f7: $(F7_SRC)/.patched
 	$(BENCH_NICE) signoff run signoff/lsl_f7.toml -j 2 --only lock,design,bench --out build/signoff-f7-bench
+
+ci-bench-fix: $(FIX_SRC)/.patched
+	$(BENCH_NICE) signoff run signoff/lsl_fix.toml -j 2 --only lock,design,bench --out build/signoff-fix-bench
+
+# The fixes' fault groups fail on the border change's RTL and pass on lsl_fix
+ci-fix-groups: ci-bench-fix
+	$(BENCH_NICE) $(MAKE) --no-print-directory fix-groups
 
 # The shell's assertion against the mutant that survives the sign-off's
 # mutant runs, which simulate the RTL without assertions

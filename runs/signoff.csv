@@ -80,6 +80,23 @@ lsl_fast,setup_slack_ns,0.026487
 lsl_fast,synth_cells,31740
 lsl_fast,timed_endpoints,47304
 lsl_fast,wire_length_um,257844
+lsl_fix,bench_cycles,194262
+lsl_fix,bench_pixel_latency_cycles,6
+lsl_fix,bench_pixels_per_cycle,2
+lsl_fix,cell_area_um2,6297.22
+lsl_fix,core_area_um2,30472.1
+lsl_fix,die_area_um2,31251.8
+lsl_fix,eco_cells_touched,0
+lsl_fix,excepted_endpoints,3578
+lsl_fix,exceptions,19
+lsl_fix,hold_slack_ns,0.008224
+lsl_fix,max_delays_ns,14.9412
+lsl_fix,period_ns,0.941176
+lsl_fix,power_mw,126.926
+lsl_fix,setup_slack_ns,0.055589
+lsl_fix,synth_cells,32494
+lsl_fix,timed_endpoints,47898
+lsl_fix,wire_length_um,272581
 lsl_lp,bench_cycles,194262
 lsl_lp,bench_pixel_latency_cycles,6
 lsl_lp,bench_pixels_per_cycle,2

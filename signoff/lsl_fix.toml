@@ -1,0 +1,127 @@
+include = "signoff/lsl.limits.toml"
+design = "designs/lsl_fix.json"
+
+# The patched sources are copies made by make fix-rtl, and the layout is the
+# ECO on the border change's routed database (make fix).
+[files]
+synth = "build/fix/synth/lsl.v"
+def = "build/fix/final/lsl.def"
+gds = "build/fix/final/lsl.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lsl_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lsl_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/macros/fakeram7_64x28.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chained by location after global placement; the flops of both ECOs join those chains"
+
+[frozen]
+start = "build/eco/final/lsl.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["V7", "M8", "V8", "M9"]
+except = ["spare_*", "u_map_in.last_row_pending*"]
+reason = "the fixes are a late change on the border change's routed layout, whose ports, pins, outline and clock tree the chip already has; the one new flop (u_map_in.last_row_pending) takes a spare flop's cell and clock leaf, so the spare's name leaves the tree where the new flop joins it; M8, M9 and the vias up from M7 carry only the supply grid"
+
+# Existing cells that the change may move or resize
+[[goal]]
+figure = "eco_cells_touched"
+value = "cells_moved + cells_resized"
+max = 200
+
+# The same unread inputs and crossings as the base block (signoff/lsl.toml)
+# No register field reaches above bit 10 (MIN_CELLS is the widest), so the
+# upper write data is not read.
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "register fields end at bit 10; the register map in the interface specification has no wider field"
+
+# Bits 15:13 of each 16-bit cell record are spare and not read.
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[13]", "s_axis_tdata[14]", "s_axis_tdata[15]", "s_axis_tdata[29]", "s_axis_tdata[30]", "s_axis_tdata[31]", "s_axis_tdata[45]", "s_axis_tdata[46]", "s_axis_tdata[47]", "s_axis_tdata[61]", "s_axis_tdata[62]", "s_axis_tdata[63]"]
+reason = "spare bits 15:13 of the four cell records in a beat, which the specification leaves unused"
+
+# Register-port crossing, as the interface specification describes it
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.core_req"]
+reason = "the request level enters the clk domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.core_ack"]
+gated_by = ["u_reg_port.request", "u_reg_port.core_req", "u_reg_port.reg_ack", "u_reg_port.ack_seen"]
+reason = "the core's acknowledge returns through three flip-flops, cleared at each launch of a request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.core_we", "u_reg_port.core_addr", "u_reg_port.core_wdata"]
+reason = "held from the rise of the request until the acknowledge; the core takes them only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_rdata"]
+to = ["u_reg_port.reg_rdata"]
+reason = "held by the core while its acknowledge is high; the port takes it only behind the synchronized acknowledge"
+
+# Test mode bypasses the reset synchronizers, so both resets act directly on
+# the flops of both clocks, and the tester drives them as static levels.
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "reg_rst_n"]
+reason = "test_mode bypasses the reset synchronizers; the tester holds both resets static while it shifts and captures"
+
+# Resets: asserted asynchronously, released through their synchronizers
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["reg_rst_n"]
+to = ["u_reg_reset.stage1", "u_reg_reset.stage2"]
+reason = "register-port reset, an outside pin, into its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_reg_port.u_core_reset_sync.stage1", "u_reg_port.u_core_reset_sync.stage2"]
+reason = "core reset, an outside pin, into its synchronizers in both domains"
+
+# Faults that the macro freeze check must find, each in a copy of the revision's DEF
+[[fault]]
+name = "frozen_macro_moved"
+build = "python3 tests/faults/move_macro.py build/fix/final/lsl.def u_stats.u_stats1.u_macro --by 0.216 0"
+command = "python3 scripts/check_macro_freeze.py build/eco/final/lsl.def build/fix/final/lsl.def"
+says = "FAIL macro freeze: 1 of 16 macros differ"
+needs = ["build/eco/final/lsl.def", "build/fix/final/lsl.def"]
+
+[[fault]]
+name = "frozen_macro_turned"
+build = "python3 tests/faults/move_macro.py build/fix/final/lsl.def u_resolver.u_objects.u_macro --orient S"
+command = "python3 scripts/check_macro_freeze.py build/eco/final/lsl.def build/fix/final/lsl.def"
+says = "u_resolver.u_objects.u_macro: orientation N -> S"
+needs = ["build/eco/final/lsl.def", "build/fix/final/lsl.def"]
