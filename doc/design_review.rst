@@ -23,7 +23,9 @@ reader with no part in it (V2 to V6, and V9 from its minor findings), and
 building it found V7 and V8. For release 1.7 the plan of release 1.6 was
 read again (W5), the plan of the seven-row derivative was read by a reader
 with no part in it (W1 to W4), and building the derivative found X1, X2 and
-X4 (run R28's probe X3 is X2 at full width).
+X4 (run R28's probe X3 is X2 at full width). A reading of release 1.7 added
+Y1 to Y4, the plan of release 1.8 was read by a reader with no part in it
+(Y5 to Y9), and tracing the faults for ``lsl_fix`` found Z1 to Z3.
 Each row
 gives the failing case, its severity, what the design does about it, and the bench run or flow step
 that covers it. Bench runs are named by their plusargs.
@@ -877,13 +879,25 @@ that covers it. Bench runs are named by their plusargs.
        on the base with the streams case extended by 128 x 32 frames with a
        logo at the top followed by 64 x 32 frames (frame 25, lines 0 to 11
        dimmed where the model dims none), and on the derivative in the
-       released resets case (frame 9).
+       released resets case (frame 9). In ``test=sizes`` the group
+       ``old_levels`` (256 to 64 and 64 to 256 pixels) fails on the border
+       change's RTL in frames 46 and 50 from line 1.
      - moderate
-     - Fixed in the derivative: its slots and the row being filled are
-       cleared when the size change is seen, so only pixel row 0 (lines 0
-       and 1) can still take the old levels, which the model does not
-       give. Open in the released base, whose RTL is frozen.
-     - the derivative's ``test=resets`` and the probe, run R28
+     - Traced (run R32). The width is seen only at the end of line 0, when
+       ``frame_same_size`` falls. The look-ahead has then written rows 0 to
+       2 of the old map before ``vi_fs`` and started row 3, and clearing
+       map-valid zeroes only the levels that follow. The slots stay
+       complete, so the feather takes old levels into pixel rows 0 to 5.
+       Fixed in ``lsl_fix``, where a window row's ``have`` is set only while
+       ``frame_same_size`` is high (one AND term on each of five flags, no
+       flop), so nothing is dimmed from line 1. Line 0 keeps rows 0 to 2,
+       which the specification now states exactly (Errors) and the model
+       copy gives. The derivative clears its slots, so only its pixel row 0
+       takes the old levels. The base and the other revisions keep the
+       fault (README, Open).
+     - ``test=sizes`` group ``old_levels`` and ``make fix-groups`` (fails on
+       the border change's RTL, passes on ``lsl_fix``), run R33; the width
+       change probes of run R32
    * - X2
      - After a width change to 64 pixels without a core reset, from the
        third frame on, the cell diagonally above and left of a logo (row 0,
@@ -891,21 +905,218 @@ that covers it. Bench runs are named by their plusargs.
        later frames are left undimmed where the model dims them. After a core
        reset the same frames pass. Full-width frames after a width change
        from 64 pixels also showed differences in map row 0. Seen in both
-       the base and the derivative.
-     - moderate
-     - None yet, because the cause has not been traced. Open in both. The
-       streams case's 64-pixel frames follow a core reset, so the bench
-       does not reach it.
-     - the probe, run R28
+       the base and the derivative. In ``test=sizes`` the groups
+       ``narrower_map`` (a 2048-pixel map read by 64-pixel frames) and
+       ``taller_map`` (a 64 x 32 map read by 3840 x 16 frames) fail on the
+       border change's RTL in their third and fourth new frames.
+     - serious
+     - Traced (run R32). While the map was not valid, the map reader still
+       looked up every record and took completion records at the pace of
+       the new frame's cells, counted against the old width, and the rest
+       of a look-ahead pass whose frame had ended waited for the next
+       frame. The stream stayed late, the third frame's first completing
+       cell found no record, and that input underrun cleared map-valid and
+       restarted the counts, which is the count of 1. Where the height
+       shrinks too, the held rows lie beyond every later frame and the
+       stream stops. Fixed in ``lsl_fix``, where records that no frame can
+       use are dropped a beat a cycle while the map is not valid, and the rest
+       of a look-ahead pass is dropped once its frame is over (specification,
+       Functional fixes). A beat a cycle stays the limit (Z2). The base and
+       the other revisions keep the fault (README, Open).
+     - ``test=sizes`` groups ``narrower_map`` and ``taller_map`` and ``make
+       fix-groups`` (fail on the border change's RTL, pass on ``lsl_fix``),
+       run R33; the probes of run R32, with run R28's X2 and X3
    * - X4
      - At 256 pixels with 8 to 10 cycles of horizontal blanking, inside the
        specification's bound ``max(8, 4*N + 68 - C)``, 22 pixel lines of
        each frame differ from the model on the derivative and 24 on the
        released base, and 11 or 12 cycles pass. Display statements show
        window row ``p+3`` with its second read still in flight at line
-       starts, so row ``p+3`` seems to complete late at that width.
+       starts, so row ``p+3`` seems to complete late at that width. At 3840
+       pixels 8 and 10 cycles fail too (8 lines a frame).
      - moderate
-     - None yet, because it has not been traced: either both designs miss
-       the bound or the specification gives it too low. No bench case runs
-       at the minimum horizontal blanking. Open in both.
-     - the probe ``probe_h8``, run R28
+     - Traced (run R32). Line ``2p`` needs look-ahead row ``p+2``, whose
+       lookups start only when row ``p-2``'s completion records have passed
+       the remap port and lose eight cycles to those of row ``p-1``. Its
+       last word is then written ``2*HBLANK - 15`` cycles before the line,
+       and the feather's fetch needs 7, so every width from 64 to 3840
+       pixels needs 11 cycles (10 fails). The feather and fill can save at
+       most three cycles, and meeting 8 needs a new schedule of the remap
+       port, which does not fit a change on the routed database. The
+       specification's bound becomes ``max(11, 4*N + 68 - C)`` for every
+       revision, the model checks it, and the integration notes give it to
+       the chip with the reason.
+     - ``test=sizes`` groups ``bound_64``, ``bound_256`` and ``bound_3840``
+       (frames at exactly the bound with the ``phases`` link chain, passing
+       on the border change's RTL and on ``lsl_fix``) and ``old_bound``
+       (release 1.0's figure, failing on both, ``make fix-groups``), run
+       R33; ``probe_h8`` and the bound probes of run R32
+   * - Y1
+     - The shipping block differs from its model inside the specification
+       after width changes and at the minimum horizontal blanking (X1, X2,
+       X4), and no bench case reaches it. A television changes its picture
+       size at every input or mode switch without a reset, and small
+       pictures come with short blanking.
+     - serious
+     - Each fault traced to its cause in run R32 and fixed there or in the
+       specification (X1, X2, X4). The fixes are taken into ``lsl_fix``, a
+       late change on the border change's routed database, which is now the
+       revision that ships. Line 0 after a width change is stated exactly.
+     - ``test=sizes`` (seen to fail on the border change's RTL), run R33;
+       the release run R34
+   * - Y2
+     - ``lsl_f7`` closes at +26.3 ps against the base's +45.8 ps on the same
+       floorplan, and its record named only the worst placed path with
+       ideal clocks, so it could not be told whether the divider, the
+       landing words or a path of the base lost the 19.5 ps.
+     - minor
+     - The R29 record names the worst setup paths. In both designs it is
+       the statistics banks' read-to-write path between macros:
+       ``u_stats3`` to ``u_stats0`` at +26.3 ps in ``lsl_f7``, ``u_stats1``
+       to ``u_stats0`` at +45.8 ps in the base. The data path is within
+       2.3 ps of the base's, and the loss is in the clock tree, with the
+       launch latency 11.2 ps later, the capture 5.0 ps later and 11.0 ps less
+       common-path pessimism removal, since in ``lsl_f7`` launch and capture
+       share only the root buffer. Neither the divider nor the landing
+       words are on it.
+     - the R29 record; no new run
+   * - Y3
+     - The Blanking paragraph gave about 15,000 cycles at full size with a
+       full label table, where its own formula gives 20,496.
+     - minor
+     - The paragraph gives 20,496 cycles for 512 labels and 512 roots. The
+       conclusion holds, since 45 blank lines give about 99,000 cycles.
+     - none, arithmetic
+   * - Y4
+     - ``lsl_f7`` reads the base's ``ID``, so software cannot tell the two
+       apart.
+     - minor
+     - Not changed, because the derivative's bench may change only the
+       look-ahead lead and checks that value. Listed in the README's Open
+       list and in the interface document's table of revisions. A later
+       change to the derivative gives it an ``ID`` of its own.
+     - none
+   * - Y5
+     - The border change's ECO script builds its spare pool from every
+       instance named ``spare_*``, while twelve spare gates of its database
+       already carry border logic under their spare names. Rebuilding the
+       register read data cone for the new ``ID`` could rewire one of them,
+       and a border net would lose its driver. The cone copy also skipped
+       nets driven by spare cells, so border logic on spares would be copied
+       again.
+     - serious
+     - ``lsl_fix`` has a spare list of its own (``make fix-spares``), which
+       gives every spare of the border change's database as used or free
+       before the run. Its cone copy treats border logic on spares as logic
+       of the start, reusing those nets, and takes only free spares for new
+       gates. The border change's scripts and result are unchanged.
+       Before the run 70 spares were free (gain 16, register file 15,
+       resolver 18, statistics 21 of 22 each); the ECO used 16 gates and
+       one flop of them.
+     - the spare list and the ECO record, run R33; the equivalence job of
+       ``lsl_fix``'s final netlist and its fault run
+   * - Y6
+     - Every ``sizes`` group was to fail on the border change, which cannot
+       hold for a fault settled by a corrected bound. The border change
+       shares the blanking schedule, so frames at 11 cycles pass on both
+       and at 8 to 10 fail on both, and the 64-pixel bound already passes in
+       the base's ``phases`` run.
+     - serious
+     - ``sizes`` holds fault groups (``old_levels``, ``narrower_map``,
+       ``taller_map``), which fail on the border change's RTL and pass on
+       ``lsl_fix``, and bound groups at 64, 256 and 3840 pixels with the
+       ``phases`` link chain, which pass on both. The old figure is shown by
+       its own group, ``old_bound``, failing on both.
+     - ``test=sizes`` and ``make fix-groups``, run R33
+   * - Y7
+     - ``lsl_fix`` on the border change would reset ``DIM_ENABLE`` to 0 with
+       an ``ID`` later than ``lsl_metal``'s 0x4C534C02, so a driver that
+       takes that ``ID`` and later as dimming on from reset would leave a
+       logo undimmed after power-up. The metal patch cannot be stacked on
+       the border change's, because their hunks in the register file
+       overlap.
+     - moderate
+     - ``lsl_fix``'s own RTL patch sets ``DIM_ENABLE`` from a core reset,
+       with ``ID`` 0x4C534C03. The interface document gives ``ID`` and the
+       reset of ``DIM_ENABLE`` for every revision, and the integration notes
+       and README say the same.
+     - ``test=sizes`` group ``startup``, which fails on the border change's
+       RTL (``ID`` 4C534C01, ``CONTROL`` 0, and frames 11 and 25 undimmed)
+       and passes on ``lsl_fix``, run R33
+   * - Y8
+     - Rows 0 to 2 of a frame are looked up before ``vi_fs`` with the copy
+       of ``BORDER_KEEP`` taken at the frame start before. If the firmware
+       writes ``CONTROL`` during a full-width frame and the next frame is
+       256 pixels wide, line 0 of that frame dims an edge object or not
+       according to the resolver's length and the map's arrival. Seen in a
+       probe, with ``CONTROL`` written as 3 between the last 256-pixel frame
+       and the first 64-pixel one, ``lsl_fix`` differs from the model on
+       that frame's line 0 alone.
+     - minor
+     - The specification names the exception (Errors), and the interface
+       document lists it where requests meet. The case writer leaves the
+       pixels of such a frame uncompared, and ``sizes`` has none.
+     - ``test=sizes``; the probe ``w256_64_keep``, run R33
+   * - Y9
+     - "A survivor gets a better test" cannot hold for a mutant that no
+       input inside the specification reaches, such as H5 (``flatten_wmask[12]``
+       stuck at 1) or the derivative's survivor of the blanking fetch.
+     - minor
+     - Each survivor of ``lsl_fix``'s mutant runs gets a better test or,
+       where no input inside the specification reaches it, a written reason
+       here. In run R33 29 of 30 mutants and 20 of 20 control mutants
+       were caught, and the one survivor is H5, whose reason stands.
+     - the mutant runs of ``lsl_fix``, run R33
+   * - Z1
+     - The vertical blanking bound's ``C``, ``N`` and ``K`` are those of the
+       frame that has just ended, whose map is looked ahead, but the case
+       writer took a frame's default blanking from its own width. Before
+       the first 64-pixel frame after 3840-pixel frames that blanking
+       leaves rows 1 and 2 unfinished at line 0, and line 0 is left
+       undimmed where the model dims it.
+     - minor
+     - The specification says whose ``C``, ``N`` and ``K`` the bound takes
+       (Blanking), and the integration notes tell the chip. The case
+       writer's default is unchanged, so ``old_levels`` gives the first
+       narrower frame the old width's blanking itself.
+     - ``test=sizes`` group ``old_levels``; the probes ``w3840_64_short``
+       and ``w3840_64``, runs R32 and R33
+   * - Z2
+     - After a change from 3840 to 64 or 256 pixels at 32 lines, with or
+       without a core reset, the old map (15,360 beats) outlasts the two
+       64-pixel frames of the bench (11,280 cycles), since the block takes
+       at most a beat a cycle. The third frame finds its completion records
+       missing and is left undimmed, and the bench's source, which sends
+       every map in turn, stays a frame behind. No later frame was dimmed
+       in 14 frames on ``lsl_fix``.
+     - moderate
+     - None in the RTL, because no block that takes a beat a cycle can use
+       the map in the third frame there, and every revision shares it. The
+       specification states the condition (Errors) and the integration
+       notes give it to the chip's DMA. What a source that drops the rest
+       of the old map would give is not specified or simulated. Listed in
+       the README's Open list.
+     - the probes ``w3840_64``, ``w3840_256`` (with and without a core
+       reset) and ``long3840_64``, run R33; no bench case, since
+       ``narrower_map`` (8,192 beats) meets the condition
+   * - Z3
+     - Height changes without a core reset, found by run R32's probes with
+       logos. A taller frame lost the map in the middle of its last row,
+       because the size change of its first extra line cleared map-valid
+       while that row was still completing (256 pixels, 16 to 32 lines:
+       ``map: frame 3 row 7 cell 115: label 2 count 1, expected label 2
+       count 3``). After a shorter frame the model dimmed nothing below its
+       last row and gave ``STATE`` 2 and a new ``FRAME_SIZE`` in the
+       blanking after it, where the block, which sees a short frame only at
+       the next ``vi_fs``, dims lines 12 to 15 with old map rows and reads
+       ``STATE`` 3.
+     - moderate
+     - The taller frame is fixed in the map reader: a flop
+       ``last_row_pending`` holds the map through the last row's
+       completion. The shorter frame is the model's and the
+       specification's fault: the model copy takes the old height until the
+       next frame start, and Frame geometry states it. Every other revision
+       keeps the taller frame's fault.
+     - ``test=sizes`` group ``height_change`` (fails on the border change's
+       RTL, passes on ``lsl_fix``; with the old model its shorter frames
+       fail on every RTL), ``make fix-groups``, runs R32 and R33

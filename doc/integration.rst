@@ -10,25 +10,35 @@ the function in the Derby-LSL specification.
 Revisions
 ---------
 
-The hand-off holds two revisions of the block, one faster speed grade, one
-low-power revision, one metal-only revision and a compact derivative. The
-first five share the outline, the pins and the macros' places, so the chip
+The revision that ships is ``lsl_fix``, the border change with three
+functional fixes and the metal-only revision's start-up behaviour, made on
+the border change's routed database (see Functional fixes). The hand-off
+also holds the base, the border revision, a faster speed grade, a low-power
+revision, a metal-only revision, a compact derivative and a seven-row
+derivative, which keep the released RTL's faults. All but the compact
+derivative share the outline, the pins and the macros' places, so the chip
 can be laid out once and take any of them. The compact derivative has a
 smaller outline with the same pins in the same order on each edge (see
-Compact derivative). The base, the border revision and the metal-only revision also
-share the clock tree and the supply grid's wiring, and the metal-only
-revision shares every cell and every mask but six with the base.
-The grade and the low-power revision are laid out anew and have timing
-views of their own (see Speed grade and Low-power revision).
+Compact derivative). The base, the border revision, the metal-only revision
+and ``lsl_fix`` also share the clock tree and the supply grid's wiring, and
+the metal-only revision shares every cell and every mask but six with the
+base. The grade, the low-power revision and the seven-row derivative are
+laid out anew and have timing views of their own (see Speed grade,
+Low-power revision and Seven-row derivative). The interface document
+(Registers, Revisions) gives each revision's ``ID`` and the reset value of
+``DIM_ENABLE``.
 
 ========= ========================== ==============================================
 revision  folder                     contents
 ========= ========================== ==============================================
-base      ``build/handoff/base``     the signed-off block as frozen at RTL freeze.
+fix       ``build/handoff/fix``      ``lsl_fix``: the border change with the
+                                     functional fixes and dimming on from a core
+                                     reset, as an ECO on its routed database.
                                      This is the revision that ships.
+base      ``build/handoff/base``     the signed-off block as frozen at RTL freeze,
+                                     for chips already laid out with it
 border    ``build/handoff/border``   the base with the border change applied as an
-                                     ECO on its routed database. It ships once the
-                                     TV maker approves the tuning.
+                                     ECO on its routed database
 fast      ``build/handoff/fast``     the 1.2 GHz speed grade ``lsl_fast``: the base's
                                      RTL, synthesized and laid out again for a
                                      ``clk`` of 833.33 ps, without the border change
@@ -43,6 +53,10 @@ metal     ``build/handoff/metal``    the metal-only revision ``lsl_metal``: the 
 compact   ``build/handoff/compact``  the compact derivative ``lsl_compact``: release
                                      1.0's netlist laid out again in a die of
                                      223.02 x 119.07 um, without the border change
+f7        ``build/handoff/f7``       the seven-row derivative ``lsl_f7``: the base
+                                     with a 7 x 5 feather window and the map four
+                                     rows ahead, laid out again in the base's
+                                     outline, without the border change
 ========= ========================== ==============================================
 
 The border change keeps objects that touch the picture edge, such as tickers
@@ -516,6 +530,96 @@ The derivative's hand-off views (``make handoff``, folder
 parasitics. Its margins are thinner than the base's: 59.88 ps of clock slew
 at TT against 60 ps and 2.82% of static drop on VSS against 3% (run R29),
 so the chip's grid over it should be no weaker than over the base.
+
+Functional fixes
+----------------
+
+``lsl_fix`` is the revision that ships. It is the border change with three
+functional fixes and the metal-only revision's start-up behaviour, made as a
+late change on the border change's routed database (see the Functional
+fixes section of the specification). Its outline, pins, pin order, macro
+places, clock tree and supply grid are the border change's, held by its
+sign-off against the border change's final layout, so a chip laid out for
+the base or the border change takes it in the same slot. Its views are in
+``build/handoff/fix``, written like every configuration's from its own
+sign-off's parasitics (``make fix-handoff``). Its port figures are within
+1.2 ps of the border change's (``scripts/model_figures.py`` on the models of
+run R33 and on the border change's of run R31):
+
+=================================== ===================== =====================
+figure (ps), SS                     border change         ``lsl_fix``
+=================================== ===================== =====================
+``clk`` insertion, early to late    251 to 316            252 to 317
+minimum period of ``clk``           899.1                 878.3
+``clk`` to ``vo_valid``             438 to 469            439 to 470
+``clk`` to ``s_axis_tready``        452 to 505            452 to 506
+setup, hold at ``vi_valid``         49.7, 170.9           50.9, 171.1
+setup, hold at ``s_axis_tvalid``    51.1, 165.5           50.2, 166.6
+largest hold (``scan_in[8]``)       212.6                 213.6
+=================================== ===================== =====================
+
+At FF the port figures differ by at most 0.9 ps (``clk`` insertion 140 to
+179 ps), and the minimum period of ``clk`` is 634.1 ps against 647.5 ps. The sign-off gives +55.6 ps of setup at SS, +8.2 ps of hold at FF and
+2.49% of static drop per rail, as the border change's layout, whose grid it
+keeps.
+
+Software sees two differences from the border change:
+
+====== ========= ============================== ============== ============
+index  register  field                          border change  ``lsl_fix``
+====== ========= ============================== ============== ============
+0x00   ID        identification                 0x4C534C01     0x4C534C03
+0x01   CONTROL   [0] ``DIM_ENABLE`` at reset    0              1
+====== ========= ============================== ============== ============
+
+After a core reset the block therefore dims a bright static object from the
+first frames, before the firmware has written anything, and a register-port
+reset alone leaves ``CONTROL`` as it was. ``BORDER_KEEP`` still resets to
+0, so the firmware must write ``CONTROL`` as 3 to keep objects at the
+picture edge undimmed, as with the border change. A write of 0 turns
+dimming off.
+
+The chip's video timing and DMA must take four points into account. The
+first two are rules for every revision, and the last two say what the block
+does after a width change.
+
+* Horizontal blanking must be at least ``max(11, 4*N + 68 - C)`` cycles, with
+  ``N`` labels in use and ``C`` cell columns (specification, Blanking).
+  Releases 1.0 to 1.7 gave 8 as the first term, which left out the fetch of the
+  look-ahead row that each pixel row needs last, written in the blanking just
+  before its line. With 8 to 10 cycles that row comes too late, and logos are
+  feathered over fewer rows than specified (24 of 32 lines of a 256-pixel frame
+  differ, run R32). Every revision shares that schedule, and ``lsl_fix``
+  changes the figure, not the logic. Broadcast timings give far more blanking.
+  The limit matters for small pictures such as picture in picture and menus,
+  whose timing generator must give at least 11 cycles (22 pixel periods at two
+  pixels a cycle).
+* The vertical blanking bound counts the frame that has just ended, whose
+  map is looked ahead. Before the first frame of a narrower size it is
+  therefore the wider frame's bound (specification, Blanking).
+* In ``lsl_fix`` the first frame after a width change is dimmed on its
+  line 0 alone, from rows 0 to 2 of the old map, as the specification
+  states in Errors. Every other revision dims up to six pixel rows of that
+  frame with the old map's levels (``lsl_f7`` pixel row 0).
+* The block takes at most one map beat a cycle, and the old map still arrives
+  whole after a width change. The map is used from the third frame at the new
+  size only if the two frames after the change, blanking included, last more
+  cycles than the old map has beats. A change from 3840 to 64 or 256 pixels at
+  32 lines misses this (15,360 beats against about 11,280 cycles for two
+  64-pixel frames), the third frame is left undimmed, and a DMA that goes on
+  sending every map in turn stays a frame behind. In the bench, whose source
+  does so, no later frame was dimmed in runs of up to 14 frames, and a core
+  reset at the change did not help (run R33). This is an open limit of every
+  revision. The chip must keep to the condition or accept undimmed frames after
+  such a change, because what a DMA that drops the rest of the old map would
+  give has not been specified or simulated.
+
+A chip that takes ``lsl_fix`` in place of the base or the border change
+must also time the block's ports with the revision's models, balance its
+clock to their insertion and take the revision's netlist for its scan
+patterns, since the logic into the changed registers differs. Its abstract
+has not been placed in a trial top, nor its models compared with flat
+timing of the block inside a top, nor its GDS with the abstract.
 
 Trial top
 ---------

@@ -130,10 +130,10 @@ completes in that same cycle waits for the frame after.
 ====== ================= ==== ========= =======================================
 index  name              kind reset     fields
 ====== ================= ==== ========= =======================================
-0x00   ID                RO   4C534C01  identification; 4C534C02 in the
-                                        metal-only revision
-0x01   CONTROL           RW   0         [0] DIM_ENABLE; resets to 1 in the
-                                        metal-only revision
+0x00   ID                RO   4C534C01  identification; by revision below
+0x01   CONTROL           RW   0         [0] DIM_ENABLE, [1] BORDER_KEEP in
+                                        the border change and ``lsl_fix``;
+                                        reset by revision below
 0x02   EDGE_THRESHOLD    RW   32        [7:0] gradient threshold
 0x03   PERSIST_THRESHOLD RW   8         [3:0] count that makes a cell
                                         persistent
@@ -169,6 +169,32 @@ index  name              kind reset     fields
                                         entry
 ====== ================= ==== ========= =======================================
 
+Revisions
+~~~~~~~~~
+
+``ID`` and the reset value of ``DIM_ENABLE`` differ by revision.
+``BORDER_KEEP`` resets to 0 where it exists, and elsewhere it reads 0 and
+ignores writes, so software tells the border change from the base by writing
+the bit and reading it back. ``lsl_f7`` reads the base's ``ID`` and has no
+``BORDER_KEEP``, so software cannot tell it from the base. The base inside
+``lsl_top`` is the base.
+
+================ ========== ==================== ===============
+revision         ``ID``     ``DIM_ENABLE`` after ``BORDER_KEEP``
+                            a core reset
+================ ========== ==================== ===============
+base             4C534C01   0                    no
+border change    4C534C01   0                    yes
+``lsl_fast``     4C534C01   0                    no
+``lsl_lp``       4C534C01   0                    no
+``lsl_metal``    4C534C02   1                    no
+``lsl_compact``  4C534C01   0                    no
+``lsl_f7``       4C534C01   0                    no
+``lsl_fix``      4C534C03   1                    yes
+================ ========== ==================== ===============
+
+A register-port reset alone leaves ``CONTROL`` as it was in every revision.
+
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
@@ -186,3 +212,11 @@ Where requests meet
   root's entry for roots.
 * A write of ``OBJECT_SELECT`` or ``STATS_SELECT`` completes before any later
   access is served, so a following read returns the selected entry.
+* In the border change and ``lsl_fix``, a write of ``BORDER_KEEP`` and the
+  look-ahead of rows 0 to 2 of the next frame meet at that frame's start.
+  A row looked up before ``vi_fs`` takes the old value and one looked up
+  after it the new, and the order is free, because it depends on how long
+  the resolver runs and when the map arrives. Whether an object with the
+  border flag in those rows is dimmed in pixel rows 0 to 4 of the frame
+  after the write, or on its line 0 where that frame has a new width, is
+  therefore free (specification, Errors).

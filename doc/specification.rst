@@ -73,6 +73,20 @@ size that the next frame is compared with. Lines beyond the previous height
 are counted but not processed, and a ``vi_fs`` that arrives while the last
 row is still completing cuts the completion off.
 
+A frame with more lines than the one before is processed at the previous
+height. Its last cell row completes with the map like that of any frame,
+and the size change is seen at the first extra line. A frame with fewer
+lines is seen to be short only at the next ``vi_fs``, and until then the
+block takes it for a frame of the previous height: its last pixel rows are
+feathered with the old map's rows below its last line (after 32-line
+frames a 16-line frame dims lines 12 to 15 with map rows 8 and 9), and a
+register read in the blanking after it still gives ``MAP_VALID`` and
+``SIZE_CHANGE`` as before it. ``FRAME_SIZE`` is the size of the frame before
+the one in progress, loaded at each frame start, so it reads 0 until the
+second frame start after a core reset. In the base and every revision but
+``lsl_fix``, a taller frame also loses the map in the middle of its last
+row (Functional fixes).
+
 Edge unit
 ~~~~~~~~~
 
@@ -341,10 +355,12 @@ For the pixel in cell ``(p, c)`` the feathered level is::
 
 where a level outside the picture, or in a row whose slot was not complete
 when the pixel row's first line started, counts as 0. A slot is complete
-when all ``C`` cells of its row were written in order. A row completed at
-least 16 cycles before the first beat of line ``2p`` on ``vi_*`` counts, one
-completed after that beat does not, and in between the outcome is free. The
-second line of a pixel row uses the same rows as the first. All slots are
+when all ``C`` cells of its row were written in order. A row whose last
+word is written at least 7 cycles before the first beat of line ``2p`` on
+``vi_*`` counts, and one written later does not, because the blanking fetch
+needs those 7 cycles to see the slot complete and read its first two words.
+The second line of a pixel row uses the same rows as the first, except in
+``lsl_fix`` after a width change (see Errors). All slots are
 cleared at the end of a frame and at the start of a short frame. ``A`` is
 ``S/25`` rounded down for every ``S`` up to 375, so it never exceeds 15. Each 10-bit component is
 then scaled::
@@ -469,9 +485,58 @@ frame start that cuts off the last row's completion. It is set at the end of
 a frame's completion only if that frame had the same size as the one before
 it and wrote its whole map without a drop or an input error. So a damaged
 map is ignored for the whole of the next frame, and after a reset or a size
-change the map is used from the third frame on. A width change is seen at
-the end of the first line of the new frame, so that line can still be dimmed
-with the old map's levels.
+change the map is used from the third frame on, as long as the map stream
+has caught up by then (below).
+
+A width change is seen at the end of line 0 of the new frame. By then the
+look-ahead has written rows 0 to 2 of the old map, so line 0 is dimmed from
+them. In ``lsl_fix`` line 0 is the only line of that frame that is dimmed,
+and it is dimmed as follows. Cell column ``c`` of line 0 gets
+``A = (41*S) >> 10``, where ``S`` sums the old levels of rows 0 to 2 over
+the old columns ``c-2`` to ``c+2`` that lie inside the old width, including
+columns at or beyond the new width. Each old level is what an ordinary frame
+gives the old record, through the remap table and the object levels of the
+resolver run before the frame. The pixels are then scaled with the new
+frame's own ``DIM_ENABLE`` and ``STRENGTH``. Line 0 is dimmed only if the map
+and the remap table were valid at the frame start, and the rule holds when
+the vertical blanking before the frame covers the bound for the old width
+(Blanking), because a look-ahead row that is late leaves its row undimmed.
+For example, after 256-pixel frames a 64-pixel frame dims cells 30 and 31 of
+line 0 with the levels of old columns 32 and 33 as well. From line 1 on
+nothing is dimmed in that frame.
+
+The exception is a width change right after a ``CONTROL`` write. Rows 0 to 2
+are normally looked up before ``vi_fs``, with the copy of ``BORDER_KEEP``
+taken at the previous frame start, but a row looked up after ``vi_fs``,
+because the resolver ran long or the map came late, uses the new copy. If
+``CONTROL`` was written in the frame before the change, an object with the
+border flag in rows 0 to 2 is therefore dimmed on line 0 or not depending on
+how long the resolver ran and when the map arrived. Line 0 of such a frame
+has no one answer, and the testbench does not compare it.
+
+Every other revision keeps the released RTL here. It keeps rows 0 to 2 of
+the old map, and the first columns of row 3, through the frame after a
+width change and dims up to six pixel rows (lines 0 to 11) with the old
+levels, five at an old width of 3840 pixels (see Functional fixes).
+``lsl_f7`` clears its slots when it sees the change, so only its pixel row 0
+(lines 0 and 1) takes the old levels (see Seven-row derivative).
+
+The map of the frame before a width change still arrives whole on
+``s_axis``, and the block takes at most one beat a cycle. The third frame at
+the new size can only use its map if the old map and the first new frame's
+map have both been taken by the time its own look-ahead starts. Roughly, the
+two frames after the change, blanking included, must last more cycles than
+the old map has beats (``C*R/2`` with ``C`` and ``R`` of the frame before
+the change). A change from 3840 to 64 or 256 pixels at 32 lines misses
+this, since the old map is 15,360 beats and two 64-pixel frames of the
+bench last 11,280 cycles. The third frame then finds its completion records
+missing, which clears map-valid, and it is not dimmed. A source that goes on
+sending every map in turn stays one frame behind. In the bench, whose source
+does so, no later frame was dimmed in runs of up to 14 frames after such a
+change, and a core reset at the change did not help (run R33). Every
+revision behaves so, since none takes more than a beat a cycle. When the
+block would dim again with a source that drops the rest of the old map is
+not specified and was not simulated.
 
 Blanking
 ~~~~~~~~
@@ -479,13 +544,30 @@ Blanking
 Horizontal blanking (cycles with ``vi_valid`` low between two lines) must be
 at least::
 
-    HBLANK >= max(8, 4*N + 68 - C)
+    HBLANK >= max(11, 4*N + 68 - C)
 
-where ``N`` is the number of labels in use so far in the frame. The flatten
-of a row must end before the first cell of the next row. For the last row,
-which completes right after the frame's last line, that leaves one line and
-one blanking interval, and this case sets the bound. At full width (``C =
-1920``) 8 cycles suffice up to 465 labels, and 192 cover a full table.
+where ``N`` is the number of labels in use so far in the frame. Two things
+must fit into it. The flatten of a row must end before the first cell of
+the next row. For the last row, which completes right after the frame's last
+line, that leaves one line and one blanking interval, and this case sets the
+second term. Line ``2p`` also needs look-ahead row ``p+2``, which is written
+in the blanking just before that line. Its lookups share the remap table's
+read port with the completion pass, so they start only once the completion
+records of row ``p-2`` have been looked up at the end of line ``2p-2``, and
+the first eight completion records of row ``p-1`` take the port before the
+last lookups of row ``p+2``. The last word of row ``p+2`` is therefore
+written ``2*HBLANK - 15`` cycles before the first beat of line ``2p``, and
+the feather needs it 7 cycles before that beat (see Gain unit), which sets
+the first term. This assumes a source that offers the
+look-ahead beats as soon as the block takes them. At full width (``C =
+1920``) 11 cycles suffice up to 465 labels, and 192 cover a full table.
+
+Releases 1.0 to 1.7 gave 8 cycles as the first term, which left out the
+look-ahead row's fetch. Frames at 8 to 10 cycles lose row ``p+2`` at line
+``2p`` at 256 and at 3840 pixels (run R32). Every revision shares the
+schedule, so every revision needs 11 cycles. Meeting 8 would need a new
+schedule of the remap table's read port, which does not fit a change on the
+routed database (see Functional fixes).
 
 Vertical blanking (cycles from the end of the last line to the next
 ``vi_fs``) must cover the last row's completion, its flatten, the resolver
@@ -493,9 +575,12 @@ run and the look-ahead of rows 0 to 2::
 
     VBLANK >= 4*C + 9*N + 13*K + 9*ceil(N/4) + 400
 
-with ``N`` labels and ``K`` roots in the frame. At full size and with a full
-label table this is about 15,000 cycles, which a 2160-line frame's 45 blank
-lines (about 99,000 cycles) cover. Shorter blanking is safe: the resolver is
+with ``C`` cell columns, ``N`` labels and ``K`` roots of the frame that has
+just ended, since its map is the one whose rows 0 to 2 are looked ahead. The
+blanking before the first frame of a narrower size therefore needs the bound of
+the wider frame before it. At full size with a full label table (512 labels and
+512 roots) this is 20,496 cycles, which a 2160-line frame's 45 blank lines
+(about 99,000 cycles) cover. Shorter blanking is safe: the resolver is
 abandoned as described, and look-ahead rows that are late leave their rows
 undimmed.
 
@@ -521,13 +606,13 @@ A register-port reset (``reg_rst_n``) alone returns the register-port
 handshake to idle and drops ``reg_ack``; the video path runs on. A core
 access in flight completes in the core and its acknowledge is discarded.
 
-In the metal-only revision a core reset sets ``CONTROL`` to 1
-(``DIM_ENABLE``), so a bright static object is dimmed from the first frame
-after the reset with no register write, and a register-port reset alone
-leaves ``CONTROL`` as it was. The frame-start copy of ``DIM_ENABLE`` still
-resets to 0. After a core reset the block waits for the next frame start,
-which loads the copy from the register, and no level is non-zero before the
-resolver's first run, so a 1 in the copy could not be seen at any port.
+In the metal-only revision and in ``lsl_fix`` a core reset sets ``DIM_ENABLE``
+(``CONTROL[0]``) to 1, so a bright static object is dimmed from the first frame
+after the reset with no register write, and a register-port reset alone leaves
+``CONTROL`` as it was. The frame-start copy of ``DIM_ENABLE`` still resets to
+0. After a core reset the block waits for the next frame start, which loads the
+copy from the register, and no level is non-zero before the resolver's first
+run, so a 1 in the copy could not be seen at any port.
 
 The register-port crossing is specified in the interface specification.
 
@@ -707,8 +792,9 @@ Border change
 -------------
 
 Objects that touch the picture edge, such as tickers, must stay undimmed
-once the TV maker approves the tuning. The base revision ships without this
-and keeps room for it: bit 63 of the statistics entry and bit 25 of the
+once the TV maker approves the tuning. The base revision was built without
+this and keeps room for it, and the change ships in ``lsl_fix`` (see
+Functional fixes): bit 63 of the statistics entry and bit 25 of the
 object entry stay zero, and the edge unit already marks border cells. The
 change is applied as an ECO on the routed base and does the following:
 
@@ -1385,7 +1471,8 @@ run). With the clear, only pixel row 0 (lines 0 and 1) can still
 take the old levels, which the model does not give. The released
 base keeps the old behaviour. This and a second difference after a width
 change, found by probes of both the base and the derivative, are listed in
-the design review (X1 and X2).
+the design review (X1 and X2), and ``lsl_fix`` fixes both for the five-row
+block (see Functional fixes).
 
 Checks
 ~~~~~~
@@ -1482,6 +1569,284 @@ route at placement ends with 6 tracks over on 6 edges (the base: 1 on 1),
 and the routed layout has no violation. No padding or region was needed, so
 the derivative's layout settings are the base's. The labeler decision and
 the hold at the macro inputs stay within 2.2 ps and 0.4 ps of the base's.
+
+Functional fixes
+----------------
+
+``lsl_fix`` is the revision that ships. It is the border change's RTL with
+three functional fixes and the metal-only revision's start-up behaviour,
+taken in as a late functional change on the border change's routed
+database. Its outline, pins, macros and their places, clock tree and supply
+grid are the border change's. The base, the border change, ``lsl_fast``,
+``lsl_lp``, ``lsl_metal``, ``lsl_compact``, ``lsl_f7`` and the base inside
+``lsl_top`` keep the released RTL and the faults below:
+
+=============================== ============================ ============================
+revision                        after a width change         map stream after a width
+                                                             change
+=============================== ============================ ============================
+``lsl_fix``                     line 0 as stated in Errors,  every record that no frame
+                                nothing from line 1          can use is dropped
+``lsl_f7``                      pixel row 0 (lines 0 and 1)  taken at the video's pace,
+                                with the old levels          later frames left undimmed
+every other revision            up to six pixel rows (lines  taken at the video's pace,
+                                0 to 11) with the old levels later frames left undimmed
+=============================== ============================ ============================
+
+Every revision needs the horizontal blanking bound of 11 cycles (Blanking),
+and in every revision the map is used from the third frame after a width
+change only if the old map's stream has been taken by then (Errors).
+
+Registers
+~~~~~~~~~
+
+====== ========= ===================== ========== ==============================
+index  register  field                 reset      meaning
+====== ========= ===================== ========== ==============================
+0x00   ID        identification        4C534C03   ``lsl_fix``
+0x01   CONTROL   [0] ``DIM_ENABLE``    1          set by a core reset, as in
+                                                  ``lsl_metal``
+0x01   CONTROL   [1] ``BORDER_KEEP``   0          as in the border change
+====== ========= ===================== ========== ==============================
+
+A register-port reset alone leaves ``CONTROL`` as it was, and the
+frame-start copy of ``DIM_ENABLE`` still resets to 0, as in ``lsl_metal``
+(see Resets). The chip must write ``CONTROL`` as 3 to get the border
+behaviour. Every other register is the border change's. The interface
+specification (Registers) gives ``ID`` and the reset of ``DIM_ENABLE`` for
+every revision.
+
+Old levels after a width change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The frame timing sees a width change only at the end of line 0.
+``frame_same_size`` falls one cycle after the last beat of the line, and the
+map reader clears map-valid in the cycle after that. By then the look-ahead
+has written rows 0 to 2 of the old map before ``vi_fs``, and it started
+row 3 with the frame. Clearing map-valid zeroes only the levels delivered after
+it. The gain fill keeps the slots of rows 0 to 2 complete, and row 3
+completes with the old levels in its first columns, so the feather takes
+rows 0 to 3 into pixel rows 0 to 5 (lines 0 to 11). The released model dims
+nothing in that frame, and the specification said only that line 0 "can
+still be dimmed with the old map's levels", which no test can check. From
+line 1 on the RTL was at fault, and line 0 was underspecified.
+
+The set of each window row's ``have`` flag is now gated by
+``frame_same_size``, so the feather takes no window row once the flag is
+low. The flag falls at
+least three cycles before the first blanking read for line 1 can land, so
+line 1 and every later line of the frame find no row, and line 0 keeps the
+old levels exactly as Errors states. The change is one AND term on each of
+the five ``have`` flags and a wire from the frame timing, with no new flop. After a
+taller frame the flag is also low in the lines beyond the old height, where
+nothing is dimmed, and through the blanking after them, so line 0 of the
+next frame is not fetched. That frame has no valid map anyway. The model
+copy gives line 0 as stated.
+
+Map stream after a width change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The map reader took records that no frame can use at the pace of the video.
+While the map was not valid, each look-ahead record still went through a
+remap lookup and waited for the gain unit to accept its row, and each
+completion record waited in the vote queue for a completing cell of its row.
+The vote queue counts a row against the old map's width, so after a change
+from 256 to 64 pixels 32 cells complete in a row while the queue waits for
+128, and one old completion row is taken every four cell rows. A look-ahead
+pass also had no frame of its own. When a frame ended before its pass was
+taken, the rest of the pass waited for the next frame's row limit, which
+took the old rows as its own. The stream therefore stayed late. In the third
+frame, where the map is valid, the first completing cell found no record.
+That input underrun cleared map-valid, left the frame undimmed and restarted
+every count from 0, which is the cell of map row 0 that kept count 1. The
+next frame had no valid map, and the one after failed again. Where the
+height shrinks as well, the held look-ahead rows lie beyond the last row of
+every later frame, and the stream stopped for good (64 x 32 to 3840 x 16
+pixels). The RTL was at fault, because the specification says that records
+are consumed while the map is not valid and that a pass belongs to the frame
+whose permit took its row 0.
+
+The map reader now drops every record that no frame can use, a whole beat a
+cycle:
+
+* while the map is not valid, look-ahead beats are dropped without lookups
+  within the gain unit's row limit, as before, and after the end of a frame
+  whose map is not valid every row is dropped;
+* while the map is not valid, completion records are not looked up, and a
+  beat is dropped once the video has passed its row;
+* the rest of a look-ahead pass is dropped once its frame is over, as the
+  completion pass already was.
+
+No flop is added, and while the map is valid nothing changes, so the stream
+is taken no further ahead than before. A beat a cycle is still the limit,
+which is why the width-change condition in Errors stays for every revision.
+
+Horizontal blanking
+~~~~~~~~~~~~~~~~~~~
+
+At 256 pixels with 8 cycles of horizontal blanking, line 4 of every frame
+lost row 4 from its window. Row 0's completion records take the remap
+table's read port in every cycle of line 2, so row 4's lookups start in the
+first blanking cycle after that line, and eight completion records of row 1
+take the port during line 3. Row 4's last word was written in the last
+cycle before line 4, after the blanking fetch for line 4 had passed the
+slot by. In general the last word of row ``p+2`` is written
+``2*HBLANK - 15`` cycles before line ``2p`` and the fetch needs 7, so every
+width needs 11 cycles, whatever ``C`` and ``N``. The specification's bound
+was at fault, since it counted the flatten of a row and nothing of the
+feather's fetch.
+
+The feather and the gain fill could save at most three cycles (tried on a
+scratch copy, where 10 cycles then pass and 9 fail), and the rest lies in
+the remap port's schedule and the lookup latency. Meeting 8 needs a new
+schedule of that port, which defers the completion prefetch behind the
+look-ahead row without starving the completion pass, and that does not fit
+a change on the routed database. The RTL is therefore unchanged here, the
+bound becomes ``max(11, 4*N + 68 - C)`` for every revision (Blanking), and
+the model copy holds the case writer to it. The flatten term was not
+derived again. It assumes a full merge queue, and the ``phases`` link chain
+at 64 pixels, for which it gives 72 cycles, passes down to 11.
+
+Height changes
+~~~~~~~~~~~~~~
+
+A taller frame lost the map in the middle of its last row. The frame ends
+early once its line count reaches the previous height, and its last cell
+row then completes from the row memories at a cell a cycle. In a taller
+frame the next line is the first extra line, whose size change cleared
+map-valid while that row was still completing, so its later cells took
+count 0 and no vote (256 pixels, 16 to 32 lines: map-valid fell at column 13
+of row 7). A taller frame is processed at the previous height, so its last
+row belongs to the processed frame, and the RTL was at fault. A new flop in
+the map reader, ``last_row_pending``, is set at the frame end and cleared at
+the end of the completion or at a frame start, and a size change seen while
+it is set does not clear the map. Heights are even, so the second extra
+line comes after the completion and clears the map within the frame. That
+is one flop and two gates on the map-valid register.
+
+A shorter frame gives no sign of its end until the next ``vi_fs``, which then
+counts as a short frame, and until then the block takes it for a frame of
+the old height. The look-ahead keeps its lead, so after 32-line frames a
+16-line frame dims lines 12 to 15 with map rows 8 and 9, and ``MAP_VALID``,
+``SIZE_CHANGE`` and ``FRAME_SIZE`` change only at the next frame start. No
+design can do otherwise, so here the model and the specification were at
+fault: the model copy feathers such a frame with the old map's rows down to
+the old height, takes its size change at the next frame start and loads
+``FRAME_SIZE`` at each frame start (Frame geometry). Every revision behaves
+so.
+
+Start-up
+~~~~~~~~
+
+A core reset sets ``DIM_ENABLE`` to 1, and ``ID`` reads 0x4C534C03, with the
+same rules as in ``lsl_metal`` (see Resets). The behaviour is written into
+the revision's own RTL patch, because the metal-only revision's patch
+overlaps the border change's lines in the register file and cannot be
+applied after it.
+
+Sources
+~~~~~~~
+
+The released files and the border change's patches stay byte for byte.
+``make fix-rtl`` copies the RTL, bench, model and cases into
+``build/fix/src`` and applies ``eco/border.patch`` and ``eco/bench.patch``,
+then ``eco/fix.patch`` (RTL), ``eco/fix_model.patch`` (model and the size
+case writer) and ``eco/fix_bench.patch`` (the bench's ``ID`` check), with no
+offset or fuzz allowed. The model copy then writes every case of the border
+change again, the ``phases`` case and ``sizes`` into the copy's own cases.
+``make fix-case-diff`` names, frame by frame, every case whose inputs or
+expected output differ from the border change's, and run R33's record gives
+the reasons.
+
+Bench
+~~~~~
+
+The revision's bench is the border change's bench with its ``ID`` check
+moved to 0x4C534C03. It has twelve runs, the border change's eleven and
+``test=sizes``, 18.2 s together in the sign-off (run R33), within the 40 s that a
+configuration's runs may take. ``sizes`` is a run of groups, each starting
+at power-up or with a core reset, so that no group meets another's size. A fault group
+reaches one fault and fails on the border change's RTL. A bound group plays
+dimmed frames at exactly the horizontal blanking bound, with the ``phases``
+link chain moved to the last five cell rows, so the flatten of the second
+last row has one line and one blanking:
+
+============== ====== ======================================= ===================== ==========
+group          frames what                                    border change's RTL   ``lsl_fix``
+============== ====== ======================================= ===================== ==========
+startup        0-27   ``ID`` and ``CONTROL`` after power-up,  fails: ``ID``         passes
+                      dimming with no register write after    4C534C01,
+                      power-up and after a core reset alone,  ``CONTROL`` 0,
+                      a register-port reset alone             frames 11 and 25
+                                                              undimmed
+bound_64       28-32  64 x 32 pixels at the bound             passes                passes
+bound_256      33-37  256 x 32 pixels at the bound            passes                passes
+bound_3840     38-42  3840 x 16 pixels at the bound           passes                passes
+old_levels     43-50  line 0 after 256 to 64 pixels, and      fails in frames 46    passes
+                      after 64 to 256 pixels                  and 50 from line 1
+narrower_map   51-57  a 2048-pixel map read by 64-pixel       fails in frames 56    passes
+                      frames                                  and 57
+taller_map     58-64  a 64 x 32 map read by 3840 x 16 frames  fails in frames 63    passes
+                                                              and 64
+height_change  65-73  256 pixels, 16 to 18 lines and back,    fails alone in its    passes
+                      with ``STATE``, ``STATUS`` and          fourth frame, map
+                      ``FRAME_SIZE`` read after each change   row 7
+============== ====== ======================================= ===================== ==========
+
+``make fix-groups`` writes each fault group as a case of its own and runs it
+on both RTLs. It also runs ``old_bound``, the 256-pixel bound group at
+release 1.0's ``max(8, 4*N + 68 - C)``, which fails on both with line 4
+onwards of its chain's frame, because that figure left out the feather's
+fetch (run R33). ``sizes`` compares line 0 after a width change only where
+no ``CONTROL`` write fell in the frame before (Errors). The case writer
+leaves the pixels of such a frame uncompared, and ``sizes`` has none. The
+case writer takes a frame's default vertical blanking from the frame's own
+width, which is short of the bound before the first frame of a narrower
+size (Blanking), so ``old_levels`` gives that frame the old width's
+blanking itself. Coverage and mutants run on the revision as on the base:
+99.2% of lines, 98.2% of branches, 29 of 30 mutants and 20 of 20 control
+mutants caught (run R33). The one survivor is the base's
+``flatten_wmask[12]`` stuck at 1, which writes 0 over 0 (design review, H5).
+
+ECO
+~~~
+
+The change is made on the border change's routed database with the border
+change's method. The fan-in cones of the changed registers are copied in
+from a synthesis of the patched RTL, new gates take spare cells within
+25 um, and the changed nets are routed incrementally. Twelve spare gates
+there already carry border logic under their spare names, so the revision
+takes only the spares that the border change left free, and the cone copy
+reuses the border logic on spares instead of copying it again. The spare
+list of the start database (``make fix-spares``) gives every spare's state
+before the run. Its ``[frozen]`` table holds the ports, pins, pin order,
+outline and clock tree to the border change's final layout, and V7 to M9 as
+the grid's own layers, and at most 200 existing cells may move or be
+resized.
+
+The border change left 70 spares free (16 of 22 in the gain group, 15 in
+the register file's, 18 in the resolver's and 21 in the statistics
+unit's). The map reader's fix changes the next state of 408 registers,
+mostly the slots of its two record queues, and the cone copy takes 840
+cells from the synthesis of the patched RTL. Copies of start gates with
+the new inputs were tried first, as the border change does, and failed the
+sign-off's register comparison in the map reader's slots, because a start
+net that the copy took for its function had been rewired for another pin
+(run R33). Every changed register therefore gets a copied cone, and start
+gates keep their functions. New cells and buffers are then sized and added
+by a timing repair that may touch nothing of the start layout:
+
+=============================== ===================== ======================
+figure (sign-off, run R33)      border change         ``lsl_fix``
+=============================== ===================== ======================
+setup at SS, hold at FF         +42.3 ps, +8.7 ps     +55.6 ps, +8.2 ps
+cells added, removed            --                    1,176, 732
+existing cells moved, resized   --                    0, 0
+spares used                     --                    16 gates and one flop
+                                                      (``last_row_pending``)
+nets rerouted                   --                    3,228
+static drop, clock slew at TT   2.49%, 57.7 ps        2.49%, 57.7 ps
+=============================== ===================== ======================
 
 Trial top
 ---------

@@ -65,6 +65,11 @@ R29   lsl_f7 layout,  +26.3     0       +9.9     1        0       18,131 um2, 60
 R31   release 1.7     see R31   0       see R31  0        0       as R27, R29
       again, shell
       assertion
+R32   traces on the   --        --      --       --       --      no layout
+      base and the
+      border change
+R33   lsl_fix ECO,    +55.6     0       +8.2     --       0       17,902 um2, 59%
+      sign-off
 ===== =============== ========= ======= ======== ======== ======= ================
 
 Records
@@ -131,3 +136,9 @@ Records
   at placement, its layout on the base's settings and its first sign-off
   runs
 * R31: ``r31_release_1_7.rst``, the release 1.7 run, with ``lsl_f7``
+* R32: ``r32_traces.rst``, the released block's faults after width changes
+  and at the horizontal blanking bound, probed on the base and the border
+  change and traced to their registers and cycles
+* R33: ``r33_fix.rst``, ``lsl_fix``: the height changes, its bench and
+  groups, the changed cases, the three ECO attempts on the border change's
+  routed database and the sign-off

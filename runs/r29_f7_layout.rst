@@ -90,3 +90,36 @@ found unequal) passed. The routed layout has SLVT on 1,100 of 42,991 cells
 
 Not done here: the ``--record`` run that writes the derivative's row into
 ``runs/signoff.csv``, and the release run (R31).
+
+Worst setup paths by group
+--------------------------
+
+The derivative closed 19.5 ps below the base on the same floorplan, which
+the figures above do not explain. Both worst paths, read from the
+sign-off's SS setup reports of function mode (the derivative's from this
+run, the base's from the release 1.7 run R31), are the statistics banks'
+read-to-write path between two macros, through the count adder:
+
+============== ========================================== ===================================
+group          ``lsl_f7``                                 base
+============== ========================================== ===================================
+``clk``        ``u_stats3`` to ``u_stats0``, +26.3 ps;    ``u_stats1`` to ``u_stats0``,
+               then ``u_stats0`` to ``u_stats2`` +27.9,   +45.8 ps; then ``u_stats1`` to
+               +31.0 ps, ``u_stats1`` to ``u_stats0``     ``u_stats2`` +47.9 ps, the label
+               +33.0 ps                                   table to ``lab_label[6]`` +52.4 ps,
+                                                          ``s_axis_tvalid`` to the pin
+                                                          buffer +54.0 ps
+``reg_clk``    ``core_req`` to ``scan_out[15]``,          ``reg_rdata[25]`` to its port,
+               +1,743.8 ps                                +1,722.1 ps
+path delay     ``core_req`` to the request synchronizer,  the same path, +645.2 ps
+(crossings)    +654.3 ps
+============== ========================================== ===================================
+
+On the worst path of each, the data path from the launching bank's clock
+pin is 788.3 ps against 786.0 ps, so the logic gave 2.3 ps. The rest is the
+clock tree: the launch clock arrives 11.2 ps later (339.0 against 327.8
+ps), the capture clock 5.0 ps later, and the common-path pessimism removal
+gives 8.8 ps against 19.8 ps, because the derivative's launch and capture
+branches share only the root buffer where the base's share three levels.
+Neither the new divider nor the fourteen landing words is on a worst path
+of any group.
