@@ -70,6 +70,7 @@ R32   traces on the   --        --      --       --       --      no layout
       border change
 R33   lsl_fix ECO,    +55.6     0       +8.2     --       0       17,902 um2, 59%
       sign-off
+R34   release 1.8     see R34   0       see R34  0        0       as R31, R33
 ===== =============== ========= ======= ======== ======== ======= ================
 
 Records
@@ -142,3 +143,4 @@ Records
 * R33: ``r33_fix.rst``, ``lsl_fix``: the height changes, its bench and
   groups, the changed cases, the three ECO attempts on the border change's
   routed database and the sign-off
+* R34: ``r34_release_1_8.rst``, the release 1.8 run, with ``lsl_fix``
