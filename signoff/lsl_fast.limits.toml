@@ -10,6 +10,7 @@ ir_drop_pct = 3.0                   # static drop per rail
 top_layer = "M7"                    # signal and clock routing on M1 to M7
 
 [power]
+corner = "SS"                       # static drop at the targets' corner, SS 0.63 V 100 C
 macro_mw = { fakeram_256x128 = 4.0, fakeram_256x64 = 2.5, fakeregfile_128x64 = 3.0, fakeram7_64x28 = 1.0 }
 
 # Clocks: core 1.2 GHz and register port 250 MHz in function; scan shift 100 MHz

@@ -10,8 +10,10 @@ ir_drop_pct = 0.5                   # the top's share of the 3% per rail: its Pa
 [routing]
 top_layer = "M7"                    # signal and clock routing on M1 to M7
 
-# No [power] table: the memories lie inside the hardened block, which counts
-# with its own run's power, memories included
+# The memories lie inside the hardened block, which counts with its own run's
+# power, memories included, so the table holds only the corner
+[power]
+corner = "SS"                       # static drop at the targets' corner, SS 0.63 V 100 C
 
 # Clocks: core 1.0625 GHz and register port 250 MHz in function; scan shift 100 MHz
 [[timing.clock]]
