@@ -182,8 +182,9 @@ class Case:
         if hblank is None:
             # The last row starts right after the last line, so its flatten gets one blanking, not two.
             hblank = max(needed, 4 * used[-1] + 68 - columns) + 8
-        elif hblank < needed:
-            self.notes.append("frame %d: hblank %d below the %d the flatten needs" % (index, hblank, needed))
+        elif hblank < max(needed, model.HBLANK_MIN):
+            self.notes.append("frame %d: hblank %d below the %d that the flatten and feather need"
+                              % (index, hblank, max(needed, model.HBLANK_MIN)))
         labels = result.labels.next_label - 1
         roots = sum(1 for label in range(1, labels + 1) if result.labels.parent[label] == label)
         in_use = labels + 1

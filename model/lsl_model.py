@@ -53,6 +53,21 @@ STATS_COUNT_MAX = 2047
 OBJECTS = 64
 
 
+# Blanking
+
+# Line 2p needs look-ahead row p+2, whose lookups wait for the completion
+# records of row p-2 and lose eight cycles to those of row p-1 on the remap
+# port. Its last word is then written 2*HBLANK - 15 cycles before the line
+# and the feather's fetch needs 7, so the blanking needs 11 cycles even
+# where the flatten needs fewer.
+HBLANK_MIN = 11
+
+
+def hblank_bound(columns, labels):
+    """Shortest horizontal blanking (cycles) of a frame of `columns` cells with `labels` labels in use."""
+    return max(HBLANK_MIN, 4 * labels + 68 - columns)
+
+
 # Checksums shared with the testbench
 
 def weights(count):
@@ -326,6 +341,19 @@ def feather(levels):
     return (total * 41) >> 10
 
 
+def first_row_feather(old_levels, columns):
+    """Attenuation of pixel row 0 from the old map's rows 0 to 2 after a width change.
+
+    The window of cell c takes columns c-2 to c+2 of the old rows wherever
+    the old width has them, also beyond the new width.
+    """
+    old_columns = old_levels.shape[1]
+    padded = np.zeros(max(old_columns, columns) + 4, dtype=np.int64)
+    padded[2:2 + old_columns] = old_levels.sum(axis=0)
+    total = sum(padded[j:j + columns] for j in range(5))
+    return (total * 41) >> 10
+
+
 def scale(pixels, attenuation, strength):
     height, width = pixels.shape
     per_pixel = np.repeat(np.repeat(attenuation, 2, axis=0), 2, axis=1)[:height, :width]
@@ -364,6 +392,8 @@ class Lsl:
         self.object_exhaust = 0
         self.object_count = 0
         self.frame_size = 0
+        self.ended_size = None
+        self.shorter_unseen = False
         self.stats = {}
         self.resolved_last = False
 
@@ -414,9 +444,15 @@ class Lsl:
         brings them (rows x columns of 16-bit records, or None). stream_error
         is the status bit of an input error that the frame meets, if any. A
         frame with fewer lines than the one before is cut short by the next
-        vi_fs, and one with more is processed at the old height. cut_off
-        means that the next vi_fs comes before the last row has completed,
-        which also abandons the resolver run.
+        vi_fs, and one with more is processed at the old height. After a
+        width change only line 0 can be dimmed, from the old map's rows 0
+        to 2. cut_off means that the next vi_fs comes before the last row
+        has completed, which also abandons the resolver run.
+
+        Until that vi_fs the block takes a shorter frame for one of the old
+        height. Its last pixel rows are feathered with the old map's rows
+        below its last line, and SIZE_CHANGE, MAP_VALID and FRAME_SIZE show
+        the change only from the next frame start on.
         """
         height, width = pixels.shape
         cfg = dict(self.registers)
@@ -428,19 +464,32 @@ class Lsl:
             self.remap_valid = False
         self.resolved_last = False
 
+        # The frame start ends the frame before, so a shorter one is seen now.
+        if self.shorter_unseen:
+            self.status |= STATUS_SIZE_CHANGE
+            self.map_valid = False
+            self.shorter_unseen = False
+        if self.ended_size is not None:
+            self.frame_size = self.ended_size[0] | (self.ended_size[1] << 16)
+
         # size check
         measured = (width, height)
         known = self.previous_size is not None and not first_after_reset
         same_size = known and measured == self.previous_size
-        if known and width != self.previous_size[0]:
+        width_change = known and width != self.previous_size[0]
+        old_map_valid = self.map_valid
+        if width_change:
             self.map_valid = False
         short = not known or height < self.previous_size[1]
         processed = height if short else min(height, self.previous_size[1])
         rows = processed // 2
         map_valid = self.map_valid
 
-        # A height change is only seen once the processed lines are over.
-        if known and not same_size:
+        # A taller frame is seen at its first extra line, a shorter one only
+        # at the next frame start.
+        shorter = known and not width_change and height < self.previous_size[1]
+        window_rows = self.previous_size[1] // 2 if shorter else rows
+        if known and not same_size and not shorter:
             self.status |= STATUS_SIZE_CHANGE
             self.map_valid = False
 
@@ -456,24 +505,31 @@ class Lsl:
         # records of the previous frame
         old_count = np.zeros((rows, columns), dtype=np.int64)
         vote = np.full((rows, columns), -1, dtype=np.int64)
-        levels = np.zeros((rows, columns), dtype=np.int64)
+        levels = np.zeros((window_rows, columns), dtype=np.int64)
         if map_valid and map_in is not None:
-            given = np.asarray(map_in, dtype=np.int64)[:rows, :columns]
-            records = np.zeros((rows, columns), dtype=np.int64)
+            given = np.asarray(map_in, dtype=np.int64)[:window_rows, :columns]
+            records = np.zeros((window_rows, columns), dtype=np.int64)
             records[:given.shape[0], :given.shape[1]] = given
-            old_count = records & 0xF
+            old_count = records[:rows] & 0xF
             if self.remap_valid:
-                remap = np.array([-1 if target is None else target for target in self.remap])
-                object_level = np.array([item["level"] for item in self.objects] + [0])
-                vote = remap[(records >> 4) & 0x1FF]
-                levels = object_level[vote]
+                vote, levels = self.lookup(records, cfg)
+                vote = vote[:rows]
 
         # pixels; lines beyond the processed height pass unscaled
-        attenuation = feather(levels)
+        attenuation = feather(levels)[:rows]
+        # Rows 0 to 2 of the old map were looked up before the change was
+        # seen at the end of line 0, which keeps them. Line 1 and later are
+        # not dimmed.
+        first_line_only = width_change and old_map_valid and self.remap_valid and map_in is not None
+        if first_line_only:
+            _, old_levels = self.lookup(np.asarray(map_in, dtype=np.int64)[:3], cfg)
+            attenuation[0] = first_row_feather(old_levels, columns)
         if not cfg[0x01] & 1:
             attenuation[:] = 0
         out_pixels = pixels.copy()
         out_pixels[:processed] = scale(pixels[:processed], attenuation, cfg[0x07])
+        if first_line_only:
+            out_pixels[1:processed] = pixels[1:processed]
 
         # cells
         edge, cell_luma = edge_cells(pixels[:processed], cfg[0x02])
@@ -494,17 +550,20 @@ class Lsl:
         result.labels = labelled
         result.persistent = persistent
         result.count = count
-        result.levels = levels
+        result.levels = levels[:rows]
         result.attenuation = attenuation
         result.short = short
         result.processed_height = processed
         result.map_valid = map_valid
         result.resolved = False
 
-        self.frame_size = measured[0] | (measured[1] << 16)
+        self.ended_size = measured
         self.previous_size = measured
         if short:
-            self.map_valid = False
+            if shorter:
+                self.shorter_unseen = True
+            else:
+                self.map_valid = False
             return result
 
         self.map_valid = same_size and not input_error and not output_drop and not cut_off
@@ -539,6 +598,13 @@ class Lsl:
         result.resolved = True
         result.stats = self.stats
         return result
+
+    def lookup(self, records, cfg):
+        """Previous object and attenuation level of each record, through the remap table."""
+        remap = np.array([-1 if target is None else target for target in self.remap])
+        object_level = np.array([item["level"] for item in self.objects] + [0])
+        vote = remap[(records >> 4) & 0x1FF]
+        return vote, object_level[vote]
 
     def resolve(self, stats, labelled, cfg):
         parent = labelled.parent

@@ -369,6 +369,7 @@ module lsl #(
         .pix_col       (pix_col),
         .pix_line      (pix_line),
         .frame_start   (frame_start),
+        .frame_same_size(frame_same_size),
         .line_end      (line_end),
         .cur_line      (cur_line),
         .geom_cells    (geom_cells),

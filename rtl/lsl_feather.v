@@ -16,6 +16,7 @@ module lsl_feather #(
     input  wire         pix_ls,
     input  wire [10:0]  pix_col,
     input  wire         frame_start,
+    input  wire         frame_same_size,
     input  wire [11:0]  cur_line,
     input  wire [10:0]  geom_cells,
     input  wire [10:0]  geom_rows,
@@ -182,7 +183,9 @@ module lsl_feather #(
                     if (grant[k] & ~pix_valid & sent0) begin
                         sent1 <= 1'b1;
                     end
-                    if (land_have[k]) begin
+                    // No row is taken after a size change in this frame,
+                    // because its slot may still hold the old map's levels.
+                    if (land_have[k] & frame_same_size) begin
                         have <= 1'b1;
                     end
                 end

@@ -20,6 +20,7 @@ module lsl_gain #(
     input  wire [11:0] pix_line,
     /* verilator lint_on UNUSEDSIGNAL */
     input  wire        frame_start,
+    input  wire        frame_same_size,
     input  wire        line_end,
     input  wire [11:0] cur_line,
     input  wire [10:0] geom_cells,
@@ -110,6 +111,7 @@ module lsl_gain #(
         .pix_ls       (pix_ls),
         .pix_col      (pix_col),
         .frame_start  (frame_start),
+        .frame_same_size(frame_same_size),
         .cur_line     (cur_line),
         .geom_cells   (geom_cells),
         .geom_rows    (geom_rows),
