@@ -61,9 +61,10 @@ specification (Frame geometry, Blanking).
 
 Every input beat leaves on ``vo_*`` exactly 6 cycles later, with the same
 ``vo_valid``, ``vo_fs`` and ``vo_ls``. The block therefore never adds or
-drops a beat. While the core is in reset ``vo_valid`` is low and ``vo_rgb``
-is 0, and after it the output follows the input again from the next cycle
-on, with pixels unscaled until the map is valid.
+drops a beat. While the core is in reset, from the first ``clk`` edge after
+``rst_n`` falls, ``vo_valid`` is low and ``vo_rgb`` is 0, and after it the
+output follows the input again from the next cycle on, with pixels unscaled
+until the map is valid.
 
 Cell map streams
 ----------------
@@ -104,18 +105,26 @@ samples ``reg_req`` high (the sixth when a synchronizer resolves late), and
 falls on the edge after ``reg_req`` is sampled low. ``reg_rdata`` is 0 after a
 write, holds its value while ``reg_ack`` is low, and is 0 after a
 register-port reset. A read of ``OBJECT_DATA`` or ``STATS_*`` can take up to
-one line longer while the memory port is busy.
+one line longer while the memory port is busy, and a read of ``OBJECT_DATA``
+in the vertical blanking and line 0 after it up to ``4*C`` cycles longer
+(``lsl_f7``: ``5*C``), with ``C`` of the frame that has just ended. These
+waits are counted in ``clk`` cycles and rounded up to the next ``reg_clk``
+edge (specification, Memories).
 
 A core reset that is asserted before the third ``reg_clk`` edge after the
 sampling edge cancels the access's acknowledge, and the request, still
 held, is served again after the reset, so a write is never lost silently.
 A core reset asserted after the fourth edge lets the access complete:
 ``reg_ack`` rises and the reset then returns the registers to their reset
-values. Between the two edges either outcome is allowed. Once ``reg_ack``
-has risen it stays high until ``reg_req`` falls, even through a core reset,
-and the request is not passed to the core again. While the register-port
-reset is asserted ``reg_ack`` is low and requests are ignored; a write cut
-off by it may or may not take effect.
+values. Between the two edges either outcome is allowed. A read of
+``OBJECT_DATA`` or ``STATS_*`` that still waits for the memory port is served
+again after the reset, unless its acknowledge has reached the port. Once
+``reg_ack`` has risen it stays high until ``reg_req`` falls, even through a
+core reset, and the request is not passed to the core again. From the first
+``reg_clk`` edge after ``reg_rst_n`` falls until the register-port reset
+ends, ``reg_ack`` is low and requests are ignored. A write cut off by this
+reset may or may not take effect, and the next access can wait until a cut
+memory read has completed, within that read's bound.
 
 Registers
 ---------
@@ -150,15 +159,18 @@ index  name              kind reset     fields
 0x0A   FRAME_SIZE        RO   0         [11:0] width in pixels, [27:16]
                                         height in lines, of the last frame
 0x0B   FRAME_COUNT       RO   0         frame starts since reset
-0x0C   LABELS            RO   0         [9:0] labels used in the last
-                                        completed labelling
+0x0C   LABELS            RO   0         [9:0] labels handed out in the
+                                        last completed labelling (the
+                                        highest label)
 0x0D   QUEUE_OVERFLOWS   RO   0         [15:0] lost merge pairs, saturating
 0x0E   LABEL_EXHAUST     RO   0         [15:0] cells left unlabelled for want
                                         of a label, saturating
 0x0F   OBJECT_EXHAUST    RO   0         [15:0] roots left without an object,
-                                        saturating
+                                        saturating, also by the part of a
+                                        run done before it was abandoned
 0x10   OBJECT_COUNT      RO   0         [6:0] valid objects after the last
-                                        resolver run
+                                        resolver run (0 after an abandoned
+                                        run)
 0x11   OBJECT_SELECT     RW   0         [5:0] object for OBJECT_DATA
 0x12   OBJECT_DATA       RO   \-        [27:0] object table entry of
                                         OBJECT_SELECT; 0 if the object is
@@ -213,10 +225,10 @@ Where requests meet
 * A write of ``OBJECT_SELECT`` or ``STATS_SELECT`` completes before any later
   access is served, so a following read returns the selected entry.
 * In the border change and ``lsl_fix``, a write of ``BORDER_KEEP`` and the
-  look-ahead of rows 0 to 2 of the next frame meet at that frame's start.
-  A row looked up before ``vi_fs`` takes the old value and one looked up
-  after it the new, and the order is free, because it depends on how long
-  the resolver runs and when the map arrives. Whether an object with the
-  border flag in those rows is dimmed in pixel rows 0 to 4 of the frame
-  after the write, or on its line 0 where that frame has a new width, is
-  therefore free (specification, Errors).
+  look-ahead of rows 0 to 2 and the first eight records of row 3 of the next
+  frame meet at that frame's start. A record looked up before ``vi_fs`` takes
+  the old value and one looked up after it the new, and the order is free,
+  because it depends on how long the resolver runs and when the map arrives.
+  Whether an object with the border flag in those rows is dimmed in pixel
+  rows 0 to 5 of the frame after the write, or on its line 0 where that
+  frame has a new width, is therefore free (specification, Errors).

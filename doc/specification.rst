@@ -326,7 +326,8 @@ end of labelling, for ``N`` labels in use (label 0 included), ``Kn`` roots
 without an object, ``Ko`` roots with one and a wait ``W`` of 1 to 4 cycles
 for the statistics pipeline to drain: at most 6,918 cycles for a full table.
 
-A run is also abandoned by a short frame. A frame start that follows a frame
+A short frame has no run of its own. It keeps the objects and does not set
+``SHORT_VBLANK``. A frame start that follows a frame
 without a complete run clears the remap-valid flag, and an end of labelling
 in the cycle of a frame start counts as abandoned. Retiring an object only
 clears its bit in the valid vector, and the level uses the age after the
@@ -462,11 +463,14 @@ pass order      a beat's ``tdest``, ``tuser``  the beat and the stream up to the
                                                ``IN_ORDER``; map not valid
 output drop     the output FIFO is full        beat dropped, ``OUT_DROP``
 short vblank    resolver not done at ``vi_fs`` remap invalid for the frame,
-                                               objects forgotten,
-                                               ``SHORT_VBLANK``
+                (also where that ``vi_fs``     objects forgotten,
+                cuts off the last row's        ``SHORT_VBLANK``
+                completion)
 short frame     ``vi_fs`` before the line      the unfinished frame's labels,
                 count reaches the previous     statistics and map are dropped,
                 height                         no resolver run, ``SIZE_CHANGE``
+                                               (not after a core reset, while
+                                               no size is known)
 size change     a line or the frame differs    map not valid, ``SIZE_CHANGE``
                 from the previous size (only   
                 once a size is known)
@@ -663,6 +667,27 @@ the read output alone, as the project's macro models do. In the low-power
 revision no macro gets a clock edge in a cycle in which it is not selected,
 so every macro holds its output until its next access.
 
+The object table's one port serves the resolver first, then the map reader,
+and a register read of ``OBJECT_DATA`` takes the first cycle that neither
+uses. The resolver leaves free cycles between its accesses, and the map
+reader reads no object while the resolver runs. The map reader reads the
+table for every look-ahead record whose label has an object, at one record a
+cycle, and each completion lookup takes a cycle from the look-ahead. In a
+frame the completion records of row ``r`` come between look-ahead rows
+``r+3`` and ``r+4``, so the table is busy for at most ``C`` cycles in a row,
+less than a line. Rows 0 to 2 of the next frame follow one another in the
+vertical blanking with no completion row between. Eight records of row 3
+are then looked up and wait in the block until line 0 starts, and the rest
+of the row follows at once. If line 0 starts before the eighth of them is
+looked up, row 3 runs on without a stop and the table is busy for ``4*C``
+cycles in a row, with ``C`` of the frame that has just ended. A read of
+``OBJECT_DATA`` then waits that long beyond its usual acknowledge. Row 4
+cannot extend the run, because ``C0`` comes before it. ``lsl_f7`` looks up
+rows 0 to 3 in the vertical blanking and row 4 in line 0, so its bound is
+``5*C``. At the port the wait is rounded up to a ``reg_clk`` edge. At 64
+pixels (``C = 32``), for example, 128 cycles (120.5 ns) can show as 31
+``reg_clk`` periods, about 131 cycles.
+
 ``FEATHER_ROWS`` (3 or 5, default 5) is the released RTL's window height,
 with ``A = (S*69) >> 10`` for 3 rows. That formula is not ``S/15`` rounded
 down, and the two first differ at ``S = 104``. No model or bench run covers
@@ -750,7 +775,11 @@ the 15 um that a street needs.
 
 The macro band starts one M4 track (0.048 um) below the top of the core,
 because the macro pins are snapped to their tracks and would otherwise stick
-out of the core. ``u_objects`` is centred on S4, 2 um below the band. Rows are
+out of the core. ``u_objects`` is centred on S4, 10 um below the band, which
+is 8 um below the band's 2 um halo. The table is only 6 um tall and is
+crossed by one M6 strap of each net. Just under the halo both would lie
+beneath M8 straps of the other net, which leave no room for a stacked via to
+M9, while 8 um lower they pass between the M8 pairs and reach M9. Rows are
 cut 2 um around every macro.
 
 ========================= ======= ==========================================
