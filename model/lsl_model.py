@@ -68,6 +68,18 @@ def hblank_bound(columns, labels):
     return max(HBLANK_MIN, 4 * labels + 68 - columns)
 
 
+# The last row is replayed a cell a cycle after the last line, and its last
+# cell is in the labeler's last stage C + 13 cycles after the line's end. A
+# vi_fs reaches the frame logic a cycle after it arrives, so a blanking of
+# C + 12 cycles or fewer cuts the completion off.
+COMPLETION_TAIL = 13
+
+
+def cuts_completion(columns, vblank):
+    """Whether a vertical blanking of `vblank` cycles cuts off the last row's completion of `columns` cells."""
+    return vblank < columns + COMPLETION_TAIL
+
+
 # Checksums shared with the testbench
 
 def weights(count):

@@ -86,6 +86,7 @@ module lsl #(
     wire        short_frame;
     wire        size_change;
     wire        frame_same_size;
+    wire        cells_done;
     wire        completion_done;
 
     // completion records
@@ -241,7 +242,7 @@ module lsl #(
         .cell_border          (cell_border),
         .cell_vote_valid      (cell_vote_valid),
         .cell_vote_obj        (cell_vote_obj),
-        .completion_done      (completion_done)
+        .completion_done      (cells_done)
     );
 
     lsl_labeler u_labeler (
@@ -261,6 +262,7 @@ module lsl #(
         .cell_border    (cell_border),
         .cell_vote_valid(cell_vote_valid),
         .cell_vote_obj  (cell_vote_obj),
+        .cells_done     (cells_done),
         .lab_valid      (lab_valid),
         .lab_label      (lab_label),
         .lab_first      (lab_first),
@@ -274,6 +276,7 @@ module lsl #(
         .lab_vote_valid (lab_vote_valid),
         .lab_vote_obj   (lab_vote_obj),
         .label_done     (label_done),
+        .completion_done(completion_done),
         .labels_used    (labels_used),
         .queue_overflow (queue_overflow),
         .label_exhaust  (label_exhaust),

@@ -23,6 +23,7 @@ module lsl_labeler (
     input  wire        cell_border,
     input  wire        cell_vote_valid,
     input  wire [5:0]  cell_vote_obj,
+    input  wire        cells_done,
     output reg         lab_valid,
     output reg  [8:0]  lab_label,
     output reg         lab_first,
@@ -36,6 +37,7 @@ module lsl_labeler (
     output reg         lab_vote_valid,
     output reg  [5:0]  lab_vote_obj,
     output reg         label_done,
+    output wire        completion_done,
     output wire [9:0]  labels_used,
     output reg         queue_overflow,
     output reg         label_exhaust,
@@ -348,15 +350,22 @@ module lsl_labeler (
     );
 
     // end of the frame
+    // The edge unit's last cell of the frame sets last_row_seen as it
+    // enters. The row before has ended its flatten by then, so only the last
+    // row's flatten clears it. The completion ends when that cell is in s5,
+    // the last stage that a frame start clears, because a frame start in
+    // that cycle or earlier cuts off the map's last records.
     reg last_row_seen;
 
     always @(posedge clk) begin
         if (rst | frame_clear | flatten_done) begin
             last_row_seen <= 1'b0;
-        end else if (s5_valid & s5_last_col & s5_last_row) begin
+        end else if (cells_done) begin
             last_row_seen <= 1'b1;
         end
     end
+
+    assign completion_done = last_row_seen & s5_valid & s5_last_col;
 
     always @(posedge clk) begin
         if (rst | frame_clear) begin
