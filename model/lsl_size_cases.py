@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the size case tests/cases/sizes of lsl_fix from the lsl model."""
+"""Write the size case tests/cases/sizes from the lsl model."""
 
 import argparse
 import os
@@ -19,7 +19,7 @@ class SizeCase(Case):
     """The case with its frames in named groups, and with line 0 left out where it has no one answer."""
 
     def __init__(self, name="sizes"):
-        super().__init__(name, "start-up, frames at the horizontal blanking bound, width changes")
+        super().__init__(name, "frames at the horizontal blanking bound, width and height changes")
         self.groups = []
         self.control_written = False
         self.uncompared = []
@@ -37,8 +37,8 @@ class SizeCase(Case):
         # BORDER_KEEP, so after a CONTROL write in the frame before, line 0
         # of a new width has no one answer. The bench compares whole frames,
         # so such a frame is counted but not compared.
-        changed = (self.previous_geometry is not None and not self.first_after_reset
-                   and width != self.previous_geometry[0])
+        changed = (getattr(lsl_cases, "BORDER", False) and self.previous_geometry is not None
+                   and not self.first_after_reset and width != self.previous_geometry[0])
         if changed and self.control_written and options.get("vo_mode", VO_MODEL) == VO_MODEL:
             options["vo_mode"] = VO_MODEL_OR_INPUT
             self.uncompared.append(len(self.frames))
@@ -174,8 +174,7 @@ def bound(case, width, height, blanking=model.hblank_bound, name="bound"):
     case.expect_objects()
 
 
-# Fault groups, one for each fault that the revision fixes. Each starts
-# with a core reset and fails on the border change's RTL.
+# Fault groups, each starting with a core reset
 FIRMWARE = dict(dim_enable=1, persist_threshold=1, age_min=1, strength=15, min_cells=8)
 
 
@@ -185,9 +184,22 @@ def old_levels(case):
     case.core_reset()
     case.configure(**FIRMWARE)
 
+    # four dimmed frames with logos in the top rows, then another width
+    scene = background(192, 24) + logo(8, 0, 12) + logo(120, 0, 16, YELLOW)
+    for frame in range(4):
+        result = case.run_frame(192, 24, scene)
+    if not (result.map_valid and dimmed(result)):
+        case.notes.append("sizes: the fourth 192-pixel frame is not dimmed from a valid map")
+    other = case.run_frame(224, 24, background(224, 24) + logo(8, 0, 12) + logo(120, 0, 16, YELLOW))
+    if not (other.out_pixels[0] != other.pixels[0]).any():
+        case.notes.append("sizes: line 0 of the 224-pixel frame is not dimmed")
+    case.expect_state()
+
     # Rows 0 to 2 of the wide map hold levels, and the second logo spans
     # columns 26 to 33, across the right edge of the narrow frame. The
     # blanking covers the look-ahead of the old width.
+    case.core_reset()
+    case.configure(**FIRMWARE)
     wide_scene = background(256, 32) + logo(6, 0, 12) + logo(52, 0, 16) + logo(140, 4, 12, YELLOW)
     for frame in range(3):
         case.run_frame(256, 32, wide_scene)
@@ -226,9 +238,9 @@ def narrower_map(case):
     case.expect_objects()
 
 
-def taller_map(case):
+def wider_map(case):
     """A 16-row map read by 8-row frames, whose rows 11 to 15 lie beyond every later frame."""
-    case.begin("taller_map")
+    case.begin("wider_map")
     case.core_reset()
     case.configure(**FIRMWARE)
     for frame in range(3):
@@ -238,6 +250,42 @@ def taller_map(case):
         case.run_frame(3840, 16, scene)
     case.expect_state()
     case.expect_objects()
+
+
+def shorter_map(case, width=1024, height=216, shorter=72):
+    """A taller map of the same width read by shorter frames, the third of which must be dimmed."""
+    case.begin("shorter_map")
+    case.core_reset()
+    case.configure(**FIRMWARE)
+    for frame in range(3):
+        case.run_frame(width, height, background(width, height))
+    scene = background(width, shorter) + logo(6, 2, 14) + logo(width // 2, shorter - 16, 14, YELLOW)
+    for frame in range(4):
+        result = case.run_frame(width, shorter, scene)
+        if frame == 2 and not dimmed(result):
+            case.notes.append("sizes: the third %d-line frame is not dimmed" % shorter)
+    case.expect_state()
+    case.expect_objects()
+
+
+def taller_map(case):
+    """A taller frame completes its last processed row with the counts of the map."""
+    case.begin("taller_map")
+    width, height = 128, 20
+
+    def scene(lines):
+        return background(width, lines) + logo(6, height - 14, 14) + logo(80, height - 12, 14, YELLOW)
+
+    for extra in (2, 16):
+        case.core_reset()
+        case.configure(**FIRMWARE)
+        for frame in range(4):
+            case.run_frame(width, height, scene(height))
+        taller = case.run_frame(width, height + extra, scene(height + extra))
+        if not ((taller.out_map[-1] & 0xF) > 1).any():
+            case.notes.append("sizes: the last row of the %d-line frame has no old count" % (height + extra))
+        case.expect_state()
+        case.expect(0x08)
 
 
 def height_change(case):
@@ -279,13 +327,62 @@ def height_change(case):
     case.expect(0x0A)
 
 
-FAULT_GROUPS = [old_levels, narrower_map, taller_map, height_change]
+def stale_word(case):
+    """A wider frame's look-ahead rows are written to their last word, whatever the width before."""
+    case.begin("stale_word")
+    case.core_reset()
+    case.configure(**FIRMWARE)
+
+    # Dimmed frames at 208 pixels leave levels in gain row words 5 and 6,
+    # which a core reset keeps.
+    wide_scene = background(208, 22) + logo(186, 0, 20)
+    for frame in range(4):
+        result = case.run_frame(208, 22, wide_scene)
+    if not (result.attenuation[:3, 94:104] > 0).any():
+        case.notes.append("sizes: the 208-pixel frames before the reset are not dimmed at cell columns 94 to 103")
+
+    # The second 208-pixel frame has no valid map and must not be dimmed
+    # anywhere, its columns 94 to 103 of lines 0 to 9 included.
+    case.core_reset()
+    case.configure(**FIRMWARE)
+    narrow_scene = background(160, 22) + logo(8, 0, 14) + logo(120, 4, 14, YELLOW)
+    for frame in range(4):
+        case.run_frame(160, 22, narrow_scene)
+    for frame in range(2):
+        result = case.run_frame(208, 36, background(208, 36) + logo(8, 0, 14))
+    if result.map_valid or dimmed(result):
+        case.notes.append("sizes: the second 208-pixel frame has a valid map or is dimmed")
+    case.expect_state()
+    case.run_frame(208, 36, background(208, 36) + logo(8, 0, 14))
+    case.expect_state()
 
 
-def sizes():
-    lsl_cases.BORDER = True
+def reset_stream(case):
+    """A core reset while a 1024 x 72 map still arrives, then 256 x 16 frames that use their maps from the third on."""
+    case.begin("reset_stream")
+    case.core_reset()
+    case.configure(**FIRMWARE)
+    for frame in range(2):
+        case.run_frame(1024, 72, background(1024, 72))
+
+    # The old map has 4,608 beats and two new frames last about 11,000
+    # cycles, so the stream has caught up by the third frame.
+    case.core_reset()
+    case.configure(**FIRMWARE)
+    scene = background(256, 16) + logo(6, 2, 14) + logo(232, 0, 14, YELLOW)
+    for frame in range(5):
+        case.run_frame(256, 16, scene)
+    case.expect_state()
+    case.expect_objects()
+
+
+FAULT_GROUPS = [old_levels, taller_map, height_change, wider_map, narrower_map, stale_word, shorter_map, reset_stream]
+
+
+def sizes(startup_group=False):
     case = SizeCase()
-    startup(case)
+    if startup_group:
+        startup(case)
     for width, height in ((64, 32), (256, 32), (3840, 16)):
         bound(case, width, height)
     for group in FAULT_GROUPS:
@@ -294,7 +391,7 @@ def sizes():
 
 
 # The bound that release 1.0 gave, which leaves out the feather's fetch. Its
-# group must fail on the border change and on the fix alike.
+# group must fail on every RTL.
 def old_bound(case):
     """Frames at 256 pixels at the bound without the feather's fetch."""
     bound(case, 256, 32, lambda columns, labels: max(8, 4 * labels + 68 - columns), "old_bound")
@@ -302,7 +399,6 @@ def old_bound(case):
 
 def fault_group(name):
     """One fault group alone, as the case sizes_NAME, to see it fail on its own."""
-    lsl_cases.BORDER = True
     case = SizeCase("sizes_" + name)
     {group.__name__: group for group in FAULT_GROUPS + [old_bound]}[name](case)
     return case
@@ -313,8 +409,12 @@ def main():
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
     parser.add_argument("--group", choices=[group.__name__ for group in FAULT_GROUPS + [old_bound]],
                         help="write one fault group alone as the case sizes_GROUP")
+    parser.add_argument("--border", action="store_true", help="model the border change")
+    parser.add_argument("--startup", action="store_true",
+                        help="begin with the start-up group, for a revision with DIM_ENABLE set from reset")
     arguments = parser.parse_args()
-    case = fault_group(arguments.group) if arguments.group else sizes()
+    lsl_cases.BORDER = arguments.border
+    case = fault_group(arguments.group) if arguments.group else sizes(arguments.startup)
     case.write_files(arguments.out)
     print("%-10s %3d frames %6d ops ~%d cycles" % (case.name, len(case.frames), len(case.program), case.cycles))
     for line in case.group_lines():

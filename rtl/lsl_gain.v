@@ -86,6 +86,8 @@ module lsl_gain #(
         .geom_cells   (geom_cells),
         .geom_rows    (geom_rows),
         .geom_known   (geom_known),
+        .pix_valid    (pix_valid),
+        .pix_col      (pix_col),
         .la_valid     (la_valid),
         .la_row       (la_row),
         .la_col       (la_col),

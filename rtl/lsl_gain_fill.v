@@ -15,6 +15,8 @@ module lsl_gain_fill (
     input  wire [10:0] geom_cells,
     input  wire [10:0] geom_rows,
     input  wire        geom_known,
+    input  wire        pix_valid,
+    input  wire [10:0] pix_col,
     input  wire        la_valid,
     input  wire [10:0] la_row,
     input  wire [10:0] la_col,
@@ -30,6 +32,7 @@ module lsl_gain_fill (
     output reg  [7:0]  slot_complete
 );
 
+    reg  [10:0] line_last_col;
     reg  [10:0] last_cell;
     reg  [11:0] last_line;
     reg         fill_ok;
@@ -52,7 +55,17 @@ module lsl_gain_fill (
 
     // geometry limits
     always @(posedge clk) begin
-        last_cell <= geom_cells - 11'd1;
+        if (pix_valid) begin
+            line_last_col <= pix_col;
+        end
+    end
+
+    // Rows filled in vertical blanking come from the map of the frame that
+    // has just ended, whose width geom_cells takes only at the next frame
+    // start. They end at the width of its last line, because at the old width
+    // the last word of a wider row would stay unwritten in a complete slot.
+    always @(posedge clk) begin
+        last_cell <= between ? line_last_col : geom_cells - 11'd1;
         last_line <= {geom_rows - 11'd1, 1'b1};
     end
 
