@@ -18,7 +18,7 @@
          self.frames = []
          self.rects = []
          self.program = []
-@@ -681,6 +686,56 @@
+@@ -682,6 +687,56 @@
      return case
  
  
@@ -75,7 +75,7 @@
  CASES = [workload, wide, labels, gaps, logos, vblank, resets, persist, regport, streams, persist_full]
  
  
-@@ -688,9 +743,12 @@
+@@ -689,9 +744,12 @@
      parser = argparse.ArgumentParser(description=__doc__)
      parser.add_argument("names", nargs="*", help="cases to write (default all)")
      parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
@@ -101,7 +101,7 @@
  MAX_LABEL = 511
  QUEUE_DEPTH = 16
  STATS_COUNT_MAX = 2047
-@@ -273,12 +276,12 @@
+@@ -300,12 +303,12 @@
      return None
  
  
@@ -118,7 +118,7 @@
      if vote is not None:
          if votes == 0:
              candidate = vote
-@@ -287,12 +290,14 @@
+@@ -314,12 +317,14 @@
              votes += 1
          else:
              votes -= 1
@@ -135,7 +135,7 @@
      if root[3] == child[3]:
          candidate, votes = root[3], root[4] + child[4]
      elif root[4] > child[4]:
-@@ -301,19 +306,20 @@
+@@ -328,19 +333,20 @@
          candidate, votes = child[3], child[4] - root[4]
      else:
          candidate, votes = root[3], 0
@@ -160,7 +160,7 @@
  
  
  # Gain unit
-@@ -344,7 +350,10 @@
+@@ -384,7 +390,10 @@
  
  
  class Lsl:
@@ -172,7 +172,7 @@
          self.registers = dict(REGISTER_DEFAULTS)
          self.core_reset()
  
-@@ -368,15 +377,15 @@
+@@ -410,15 +419,15 @@
          self.resolved_last = False
  
      def write(self, address, value):
@@ -191,17 +191,7 @@
              return self.registers[address]
          if address == 0x08:
              return self.status
-@@ -465,6 +474,9 @@
-             if self.remap_valid:
-                 remap = np.array([-1 if target is None else target for target in self.remap])
-                 object_level = np.array([item["level"] for item in self.objects] + [0])
-+                if cfg[0x01] & 2:
-+                    kept = np.array([item.get("border", False) for item in self.objects] + [False])
-+                    object_level = np.where(kept, 0, object_level)
-                 vote = remap[(records >> 4) & 0x1FF]
-                 levels = object_level[vote]
- 
-@@ -519,9 +531,10 @@
+@@ -590,9 +599,10 @@
                      continue
                  entry = stats.get(label)
                  if entry is None:
@@ -214,7 +204,17 @@
          self.labels_used = labelled.next_label - 1
          result.raw_stats = {label: list(entry) for label, entry in stats.items()}
  
-@@ -581,7 +594,7 @@
+@@ -615,6 +625,9 @@
+         """Previous object and attenuation level of each record, through the remap table."""
+         remap = np.array([-1 if target is None else target for target in self.remap])
+         object_level = np.array([item["level"] for item in self.objects] + [0])
++        if cfg[0x01] & 2:
++            kept = np.array([item.get("border", False) for item in self.objects] + [False])
++            object_level = np.where(kept, 0, object_level)
+         vote = remap[(records >> 4) & 0x1FF]
+         return vote, object_level[vote]
+ 
+@@ -659,7 +672,7 @@
                  age = 1
              level = 0 if age < cfg[0x05] else min(brightness >> 4, cfg[0x06])
              self.objects[index] = dict(valid=True, age=age, brightness=brightness,

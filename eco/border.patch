@@ -1,6 +1,6 @@
 --- a/rtl/lsl.v
 +++ b/rtl/lsl.v
-@@ -175,6 +175,7 @@
+@@ -176,6 +176,7 @@
  
      // configuration and readback
      wire        cfg_dim_enable;
@@ -8,7 +8,7 @@
      wire [7:0]  cfg_edge_threshold;
      wire [3:0]  cfg_persist_threshold;
      wire [10:0] cfg_min_cells;
-@@ -409,6 +410,7 @@
+@@ -413,6 +414,7 @@
          .frame_same_size(frame_same_size),
          .completion_done(completion_done),
          .resolver_busy  (resolver_busy),
@@ -16,7 +16,7 @@
          .remap_valid    (remap_valid),
          .obj_valid_vec  (obj_valid_vec),
          .remap_ren      (remap_ren),
-@@ -466,6 +468,7 @@
+@@ -470,6 +472,7 @@
          .frame_start          (frame_start),
          .label_done           (label_done),
          .cfg_dim_enable       (cfg_dim_enable),
@@ -34,7 +34,7 @@
      input  wire        remap_valid,
      input  wire [63:0] obj_valid_vec,
      output wire        remap_ren,
-@@ -354,7 +355,9 @@
+@@ -379,7 +380,9 @@
          end
      end
  

@@ -2,8 +2,10 @@
 # model changes. Included from the Makefile after eco/fix.mk.
 
 # The copy's model writes every case of the border change again, the phases
-# case and the size case, into the copy's tests/cases.
-FIX_CASES = (cd model && python3 lsl_cases.py --border && python3 lsl_phase_cases.py && python3 lsl_size_cases.py)
+# case and the size case, into the copy's tests/cases. The size case begins
+# with its start-up group here, because DIM_ENABLE is set from reset.
+FIX_CASES = (cd model && python3 lsl_cases.py --border && python3 lsl_phase_cases.py \
+	&& python3 lsl_size_cases.py --border --startup)
 
 FIX_TESTS_DEFAULT := workload wide labels gaps logos vblank resets persist regport streams border sizes
 FIX_TESTS = $(if $(wildcard designs/lsl_fix.json),$(shell python3 -c 'import json; print(" ".join(a.split()[0].split("=", 1)[1] for a in json.load(open("designs/lsl_fix.json"))["bench"]["plusargs"]))'),$(FIX_TESTS_DEFAULT))
@@ -15,6 +17,7 @@ FIX_BENCH_RTL = $(if $(wildcard designs/lsl_fix.json),$(patsubst build/fix/src/%
 # printed a note fails here.
 fix-cases: $(FIX_SRC)/.patched
 	grep -E "^sizes " $(FIX_DIR)/cases.log
+	grep -E "^  group startup " $(FIX_DIR)/cases.log
 	! grep "note:" $(FIX_DIR)/cases.log
 
 # Every run of the revision, on its patched RTL, bench and cases

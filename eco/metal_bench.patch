@@ -1,6 +1,6 @@
 --- a/model/lsl_cases.py
 +++ b/model/lsl_cases.py
-@@ -681,7 +681,65 @@
+@@ -682,7 +682,65 @@
      return case
  
  
