@@ -78,11 +78,13 @@ set_max_delay $reg_clk_period -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]
 
 # Register-port crossing
-# clk and reg_clk have no fixed phase. Every signal between them passes a
-# synchronizer or is held data qualified by one, so the path is bounded to
-# one shift period instead of being timed against the nearest edges, and its
-# hold check is meaningless. In shift the core reset also reaches the
-# reg_clk flops through the synchronizer bypass, which this bound covers.
+# Both clocks are the same 10 ns test clock here, but the reg_clk tree is
+# about 110 ps shorter than the clk tree at FF. A capture that pulses both
+# clocks therefore races from u_reg_port.core_* into
+# u_regs.u_request_sync.stage1 and u_regs.access_*, and that hold is neither
+# timed nor repaired, so capture must pulse one clock at a time (integration
+# notes, Scan test). The setup bound of one shift period also covers the core
+# reset reaching the reg_clk flops through the synchronizer bypass.
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

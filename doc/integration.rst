@@ -814,6 +814,16 @@ and polarities are printed by the project's scan check. The flops that the
 border change adds join the existing chains, so its chain lengths differ
 from the base's.
 
+A capture must pulse ``clk`` and ``reg_clk`` one at a time. The test mode
+constraints cut hold between the two clocks, and the ``reg_clk`` tree
+reaches its flops about 110 ps before the ``clk`` tree at FF. With both
+clocks pulsed together, the ``reg_clk`` flops ``u_reg_port.core_req``,
+``core_we``, ``core_addr`` and ``core_wdata`` race into the ``clk`` flops
+``u_regs.u_request_sync.stage1``, ``u_regs.access_we``, ``access_addr`` and
+``access_wdata``, whose hold is missed by up to 76.7 ps at FF (21 flops, run
+R35). A pattern that pulses both clocks must mask the values that those 21
+flops capture.
+
 Supply
 ------
 

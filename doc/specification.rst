@@ -722,12 +722,19 @@ Both modes are constrained in ps and fF, one file each. In shift only
 times the shift paths, the capture paths and the ``scan_en`` tree to every
 scan flop and clock gate. The layout flow reads the function constraints
 with ``scan_en`` freed and given the whole period, so that the port gets its
-buffer and the tree gets its hold repair. The two clocks have
+buffer and the tree gets its hold repair. In function the two clocks have
 no fixed phase, so every path between them is bounded to one period of the
-faster clock of the mode (941 ps in function, 10 ns in shift) with
-``set_max_delay -ignore_clock_latency``, and its hold check is cut. This is
-safe because every such path ends in a synchronizer or carries held data that
-a synchronized level qualifies. ``rst_n`` and ``reg_rst_n`` are asynchronous
+faster clock (941 ps) with ``set_max_delay -ignore_clock_latency``, and its
+hold check is cut. This is safe because every such path ends in a
+synchronizer or carries held data that a synchronized level qualifies. In
+shift both are the same 10 ns test clock, and the paths between them are
+bounded to 10 ns in the same way. Their hold is cut there too and is not
+repaired, although the clocks are in phase: the ``reg_clk`` tree reaches its
+flops about 110 ps before the ``clk`` tree at FF, so the 21 paths from
+``u_reg_port.core_*`` into ``u_regs.access_*`` and
+``u_regs.u_request_sync.stage1`` would miss hold by up to 76.7 ps (run R35).
+A capture must therefore pulse one clock at a time (integration notes,
+Scan). ``rst_n`` and ``reg_rst_n`` are asynchronous
 inputs and carry no input delay. They are bounded to one period of their own
 clock in the same way, which also covers the test bypass in shift, where
 ``rst_n`` reaches the flops of both clocks. Every other port is timed from
