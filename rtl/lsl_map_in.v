@@ -180,26 +180,35 @@ module lsl_map_in (
 
     // The first record of a pass belongs to the frame of the look-ahead row 0
     // before it. It waits while that frame has not started and is dropped
-    // with the rest of its pass once a later frame has started.
+    // with the rest of its pass once a later frame has started, or when no
+    // row 0 has started a pass since the last first record. Once a record is
+    // dropped as stale the rest of its pass follows, because the frame
+    // parity alone would match again two frames on.
+    reg         completion_armed;
+    reg         completion_dropping;
     wire        completion_first = completion_beat[53] & (completion_lane == 2'd0);
     wire        completion_row_end = completion_beat[52] & (completion_lane == 2'd3);
     wire        pass_old = ~pass_next & ~pass_current;
-    wire        completion_stale = completion_fifo_valid & (completion_first ? pass_old : (stream_parity != frame_parity));
+    wire        completion_stale = completion_fifo_valid & (completion_first ? (pass_old | ~completion_armed)
+                                                                             : (completion_dropping | (stream_parity != frame_parity)));
     wire [10:0] completion_tag = completion_first ? 11'd0 : completion_row;
 
     // While the map is not valid, records are not looked up, and a beat is
-    // dropped whole once the cells have passed its row. A narrower frame
-    // after a width change would otherwise take the old map at the pace of
-    // its own cells, and the old map would still be arriving when a later
-    // frame needs its own.
+    // dropped whole once the cells have passed its row, or once the frame
+    // has ended for the last row. A narrower frame after a width change
+    // would otherwise take the old map at the pace of its own cells, and the
+    // old map would still be arriving when a later frame needs its own.
+    reg         ahead_between;
     wire        completion_ahead = completion_fifo_valid & ~completion_stale & ~(completion_first & pass_next);
-    wire        completion_skip = completion_ahead & ~map_valid & (completion_tag < cur_line[11:1]);
+    wire        completion_skip = completion_ahead & ~map_valid & ((completion_tag < cur_line[11:1]) | ahead_between);
     wire        completion_issue = completion_ahead & completion_room & map_valid;
     wire        completion_parity = completion_first ? frame_parity : stream_parity;
 
     // Records of a frame whose cells have all completed are dropped a beat
     // per cycle without a lookup, so that the next frame's pass catches up.
     assign completion_fifo_pop = completion_stale | completion_skip | (completion_issue & (completion_lane == 2'd3));
+
+    wire        completion_first_taken = completion_first & (completion_stale | completion_skip | completion_issue);
 
     always @(posedge clk) begin
         if (rst) begin
@@ -249,9 +258,13 @@ module lsl_map_in (
     // The rest of a look-ahead pass is dropped once its frame is over.
     // Otherwise the gain unit would take its rows as rows of the next frame
     // and hold the next pass back behind them, for good where they lie
-    // beyond the last row of the frames that follow.
-    wire        ahead_stale = ahead_fifo_valid & ~ahead_first & pass_old;
-    wire        ahead_allowed = ahead_fifo_valid & ~ahead_stale & (~ahead_first | ahead_permit);
+    // beyond the last row of the frames that follow. A row 0 that must not
+    // take a permit (head_void_due, below) is dropped with its pass.
+    reg         ahead_discard;
+    reg         head_void_due;
+    wire        ahead_void = ahead_fifo_valid & ahead_first & head_void_due;
+    wire        ahead_stale = ahead_fifo_valid & ~ahead_first & (pass_old | ahead_discard);
+    wire        ahead_allowed = ahead_fifo_valid & ~ahead_stale & ~ahead_void & (~ahead_first | ahead_permit);
     wire        ahead_issue = ahead_allowed & ahead_room & remap_valid & map_valid & ~completion_issue;
     wire [10:0] ahead_issue_row = ahead_first ? 11'd0 : ahead_row;
     wire [10:0] ahead_issue_col = ahead_first ? 11'd0 : ahead_col;
@@ -263,7 +276,6 @@ module lsl_map_in (
     // keep to the rows that the gain unit would accept, so the stream is not
     // taken further ahead than with lookups. After the end of a frame whose
     // map is not valid no later frame can use them, and every row is dropped.
-    reg         ahead_between;
     reg  [10:0] ahead_row_limit;
 
     always @(posedge clk) begin
@@ -288,14 +300,14 @@ module lsl_map_in (
     wire [2:0]  ahead_lanes_left = 3'd4 - {1'b0, ahead_lane};
     wire [10:0] ahead_beat_end = ahead_issue_col + {8'd0, ahead_lanes_left};
 
-    assign ahead_fifo_pop = ahead_stale | ahead_drop | (ahead_issue & (ahead_lane == 2'd3));
+    assign ahead_fifo_pop = ahead_stale | ahead_void | ahead_drop | (ahead_issue & (ahead_lane == 2'd3));
 
     always @(posedge clk) begin
         if (rst) begin
             ahead_lane <= 2'd0;
             ahead_row <= 11'd0;
             ahead_col <= 11'd0;
-        end else if (ahead_stale) begin
+        end else if (ahead_stale | ahead_void) begin
             ahead_lane <= 2'd0;
         end else if (ahead_drop) begin
             ahead_lane <= 2'd0;
@@ -484,6 +496,109 @@ module lsl_map_in (
         end else if (frame_start) begin
             pass_next <= 1'b0;
             pass_current <= pass_next;
+        end
+    end
+
+    // first records
+    always @(posedge clk) begin
+        if (rst) begin
+            completion_armed <= 1'b0;
+            completion_dropping <= 1'b0;
+        end else begin
+            if (ahead_start)
+                completion_armed <= 1'b1;
+            else if (completion_first_taken | order_error)
+                completion_armed <= 1'b0;
+
+            if (completion_first_taken)
+                completion_dropping <= completion_stale;
+            else if (completion_stale)
+                completion_dropping <= 1'b1;
+        end
+    end
+
+    // passes that take no permit
+    // Every row 0 in the look-ahead FIFO is still waiting for a permit, so
+    // an order error voids all of them, and so does the second frame start
+    // after a core reset for whatever the first frame's stream left there.
+    // Either would otherwise take a permit that belongs to the next pass.
+    reg [2:0] heads_waiting;
+    reg [2:0] heads_void;
+    reg [1:0] frames_after_reset;
+
+    wire       head_push = ahead_push & pin_beat[54];
+    wire       head_taken = ahead_start | ahead_void;
+    wire [2:0] heads_left = heads_waiting - {2'd0, head_taken};
+    wire       void_all = order_error | (frame_start & (frames_after_reset == 2'd1));
+
+    always @(posedge clk) begin
+        if (rst) begin
+            heads_waiting <= 3'd0;
+            frames_after_reset <= 2'd0;
+        end else begin
+            heads_waiting <= heads_left + {2'd0, head_push};
+            if (frame_start & (frames_after_reset != 2'd3))
+                frames_after_reset <= frames_after_reset + 1'b1;
+        end
+    end
+
+    // A frame that ends with its permit unused leaves the source a pass
+    // behind, so the next row 0 that arrives is that frame's and is dropped.
+    // After a core reset this is counted from the second frame if a row 0
+    // took the reset's permit before the first frame start, and otherwise
+    // from the third, because a row 0 taken later in the first frame may be
+    // the first frame's own map. Dropping one in blanking can leave the next
+    // frame without a pass while the source is in step, and so can an order
+    // error that takes a row 0 with it, so the next unused permit is then
+    // excused.
+    reg       reset_permit_early;
+    reg       lapse_counted;
+    reg [9:0] passes_owed;
+    reg       permit_excused;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            reset_permit_early <= 1'b0;
+            lapse_counted <= 1'b0;
+        end else if (frame_start) begin
+            if (frames_after_reset == 2'd0)
+                reset_permit_early <= ~ahead_permit;
+            if ((frames_after_reset == 2'd1) & reset_permit_early)
+                lapse_counted <= 1'b1;
+            if (frames_after_reset == 2'd2)
+                lapse_counted <= 1'b1;
+        end
+    end
+
+    wire       void_head = ahead_void & (heads_void != 3'd0);
+    wire       owed_head = ahead_void & (heads_void == 3'd0);
+    wire       permit_lapse = (frame_end | short_frame) & ahead_permit & lapse_counted;
+    wire       owed_up = permit_lapse & ~permit_excused & (passes_owed != 10'h3FF);
+    wire       head_lost = order_error & ((heads_left != 3'd0) | (pin_beat[54] & ~pin_beat[52]));
+    wire [2:0] heads_void_next = void_all ? heads_left : heads_void - {2'd0, void_head};
+    wire [9:0] passes_owed_next = passes_owed + {9'd0, owed_up} - {9'd0, owed_head};
+
+    always @(posedge clk) begin
+        if (rst) begin
+            heads_void <= 3'd0;
+            passes_owed <= 10'd0;
+            head_void_due <= 1'b0;
+            permit_excused <= 1'b0;
+            ahead_discard <= 1'b0;
+        end else begin
+            heads_void <= heads_void_next;
+            passes_owed <= passes_owed_next;
+            head_void_due <= (heads_void_next != 3'd0) | (passes_owed_next != 10'd0);
+
+            if (head_lost | (owed_head & ahead_between))
+                permit_excused <= 1'b1;
+            else if (ahead_start | permit_lapse)
+                permit_excused <= 1'b0;
+
+            if (ahead_void)
+                ahead_discard <= 1'b1;
+            else if (ahead_start)
+                ahead_discard <= 1'b0;
         end
     end
 
