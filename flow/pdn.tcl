@@ -7,15 +7,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid, supply pins on M9
 # Wires of 1.6 um on M8 and M9 need 1.0 um of spacing along a long run. M9
-# has half the pitch of M8, because the drop across the regfile columns came
-# from the M6 straps that carry their current sideways to the M9 straps.
+# has a quarter of the pitch of M8, because the drop at SS across the regfile
+# columns comes from the M6 straps that carry their current sideways to the
+# M9 straps and from the stacked vias between them.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 2.0
 
 # Joins only where the layers cross. M6 reaches M9 through stacked vias,
 # since M6 and M8 run the same way. The stack uses single cuts at a pitch of
