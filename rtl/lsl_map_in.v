@@ -545,12 +545,14 @@ module lsl_map_in (
     // A frame that ends with its permit unused leaves the source a pass
     // behind, so the next row 0 that arrives is that frame's and is dropped.
     // After a core reset this is counted from the second frame if a row 0
-    // took the reset's permit before the first frame start, and otherwise
-    // from the third, because a row 0 taken later in the first frame may be
-    // the first frame's own map. Dropping one in blanking can leave the next
-    // frame without a pass while the source is in step, and so can an order
-    // error that takes a row 0 with it, so the next unused permit is then
-    // excused.
+    // took the reset's permit before the first frame start, or if no row 0
+    // took it before the second frame start, and otherwise from the third.
+    // A row 0 taken later in the first frame may be the first frame's own
+    // map, but one that comes only after the second frame has ended is at
+    // best that map and is dropped. Dropping one in blanking can leave the
+    // next frame without a pass while the source is in step, and so can an
+    // order error that takes a row 0 with it, so the next unused permit is
+    // then excused.
     reg       reset_permit_early;
     reg       lapse_counted;
     reg [9:0] passes_owed;
@@ -563,7 +565,7 @@ module lsl_map_in (
         end else if (frame_start) begin
             if (frames_after_reset == 2'd0)
                 reset_permit_early <= ~ahead_permit;
-            if ((frames_after_reset == 2'd1) & reset_permit_early)
+            if ((frames_after_reset == 2'd1) & (reset_permit_early | (ahead_permit & ~ahead_start)))
                 lapse_counted <= 1'b1;
             if (frames_after_reset == 2'd2)
                 lapse_counted <= 1'b1;
