@@ -39,7 +39,7 @@ include tools/top_ci.mk
 
 .PHONY: power-breakdown handoff synth floorplan place cts grt route final gds signoff signoff-scripts ci-flow check-constraints check-floorplan equivalence early picture ci \
 	ci-parts ci-bench ci-bench-grade ci-bench-lp ci-bench-metal ci-bench-compact ci-bench-top ci-bench-f7 ci-base ci-grade ci-lp ci-compact ci-top ci-f7 \
-	slice-mutant ci-bench-fix ci-fix-groups
+	slice-mutant ci-bench-fix
 
 synth: $(SYNTH_DIR)/lsl.v
 
@@ -115,7 +115,7 @@ picture: $(FINAL)/lsl.def
 # full-frame bench case. The border change is then built on the routed base
 # and signed off, with its own checks and its equivalence job, whose fault
 # run must be found unequal. The rebuilt base and border netlists are held
-# to those of release 1.0. Then the 1.2 GHz grade and the low-power
+# to those of release 1.9. Then the 1.2 GHz grade and the low-power
 # revision are laid out and signed off, each with its own checks. Last, the
 # rebuilt base's layout is held to the release's digests, and the metal
 # revision is made on it, signed off with its own checks and equivalence,
@@ -124,9 +124,8 @@ picture: $(FINAL)/lsl.def
 # and its regions, drop and spares are measured. The seven-row derivative is
 # laid out from its patched sources on the base's floorplan and signed off,
 # with its own checks and the equivalence of its routed netlist, whose fault
-# run must be found unequal. The functional fixes are made as an ECO on the
-# border change's routed database and signed off with the same checks, and
-# each fault group of their size case must fail on the border change's RTL.
+# run must be found unequal. lsl_fix is made as an ECO on the border
+# change's routed database and signed off with the same checks.
 # Then every configuration's
 # hand-off views are written from its sign-off's parasitics, and the trial
 # top is laid out on the base's views and signed off, with its own checks,
@@ -169,7 +168,7 @@ signoff: gds
 	$(call verdict,border own checks,$(MAKE) --no-print-directory eco-own-checks)
 	$(call verdict,border equivalence,$(MAKE) --no-print-directory eco-equivalence)
 	$(call verdict,border equivalence fault run,$(MAKE) --no-print-directory eco-equivalence-fault)
-	$(call verdict,release 1.0 netlists unchanged,$(MAKE) --no-print-directory released-netlists)
+	$(call verdict,release 1.9 netlists unchanged,$(MAKE) --no-print-directory released-netlists)
 	$(call verdict,grade layout,$(MAKE) --no-print-directory fast-gds)
 	$(call verdict,grade sign-off,signoff run signoff/lsl_fast.toml $(SIGNOFF_FLAGS) --out build/signoff-fast,SIGNOFF PASS)
 	$(call verdict,grade own checks,$(MAKE) --no-print-directory fast-own-checks)
@@ -188,7 +187,7 @@ signoff: gds
 	$(call verdict,metal equivalence fault run,$(MAKE) --no-print-directory metal-equivalence-fault)
 	$(call verdict,metal mask list,$(MAKE) --no-print-directory metal metal-mask-list,PASS mask list)
 	$(call verdict,metal timing against the base,$(MAKE) --no-print-directory metal-timing)
-	$(call verdict,compact netlist is release 1.0's,$(MAKE) --no-print-directory compact-netlist)
+	$(call verdict,compact netlist is release 1.9's,$(MAKE) --no-print-directory compact-netlist)
 	$(call verdict,compact layout,$(MAKE) --no-print-directory compact-gds)
 	$(call verdict,compact sign-off,signoff run signoff/lsl_compact.toml $(SIGNOFF_FLAGS) --out build/signoff-compact,SIGNOFF PASS)
 	$(call verdict,compact own checks,$(MAKE) --no-print-directory compact-own-checks)
@@ -205,7 +204,6 @@ signoff: gds
 	$(call verdict,fixes floorplan and constraints,$(MAKE) --no-print-directory fix-check-floorplan fix-check-constraints)
 	$(call verdict,fixes equivalence,$(MAKE) --no-print-directory fix-equivalence)
 	$(call verdict,fixes equivalence fault run,$(MAKE) --no-print-directory fix-equivalence-fault)
-	$(call verdict,fixes groups on the border change,$(MAKE) --no-print-directory fix-groups)
 	$(call verdict,fixes cases written again,$(MAKE) --no-print-directory fix-case-diff)
 	$(call verdict,hand-off views from sign-off parasitics,$(MAKE) --no-print-directory handoff)
 	$(call verdict,fixes hand-off views,$(MAKE) --no-print-directory fix-handoff)
@@ -261,7 +259,7 @@ ci:
 # most cores.
 ci-parts: ci-bench ci-base ci-compact ci-grade ci-lp ci-top \
 	ci-bench-grade ci-bench-lp ci-bench-metal ci-bench-compact ci-bench-top ci-bench-f7 ci-f7 slice-mutant \
-	ci-bench-fix ci-fix-groups
+	ci-bench-fix
 
 # Benches
 BENCH_NICE := nice -n 10
@@ -290,9 +288,6 @@ ci-bench-fix: $(FIX_SRC)/.patched
 	$(BENCH_NICE) signoff run signoff/lsl_fix.toml -j 2 --only lock,design,bench --out build/signoff-fix-bench
 
 # The fixes' fault groups fail on the border change's RTL and pass on lsl_fix
-ci-fix-groups: ci-bench-fix
-	$(BENCH_NICE) $(MAKE) --no-print-directory fix-groups
-
 # The shell's assertion against the mutant that survives the sign-off's
 # mutant runs, which simulate the RTL without assertions
 slice-mutant:

@@ -87,7 +87,8 @@
       "+test=persist",
       "+test=regport",
       "+test=streams",
-      "+test=phases"
+      "+test=phases",
+      "+test=recovery"
     ]
   },
   "spec": "doc/specification.rst",

@@ -87,7 +87,8 @@
       "+test=persist +cases=build/eco/src/tests/cases",
       "+test=regport +cases=build/eco/src/tests/cases",
       "+test=streams +cases=build/eco/src/tests/cases",
-      "+test=border +cases=build/eco/src/tests/cases"
+      "+test=border +cases=build/eco/src/tests/cases",
+      "+test=recovery +cases=build/eco/src/tests/cases"
     ]
   },
   "spec": "doc/specification.rst",

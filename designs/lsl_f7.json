@@ -87,7 +87,8 @@
       "+test=../../build/f7/src/tests/cases/persist",
       "+test=../../build/f7/src/tests/cases/regport",
       "+test=../../build/f7/src/tests/cases/streams",
-      "+test=../../build/f7/src/tests/cases/phases"
+      "+test=../../build/f7/src/tests/cases/phases",
+      "+test=../../build/f7/src/tests/cases/recovery"
     ]
   },
   "spec": "doc/specification.rst",

@@ -88,7 +88,7 @@
       "+test=regport +cases=build/fix/src/tests/cases",
       "+test=streams +cases=build/fix/src/tests/cases",
       "+test=border +cases=build/fix/src/tests/cases",
-      "+test=sizes +cases=build/fix/src/tests/cases"
+      "+test=recovery +cases=build/fix/src/tests/cases"
     ]
   },
   "spec": "doc/specification.rst",

@@ -88,7 +88,8 @@
       "+test=persist",
       "+test=regport",
       "+test=streams",
-      "+test=phases"
+      "+test=phases",
+      "+test=recovery"
     ]
   },
   "spec": "doc/specification.rst",

@@ -34,7 +34,7 @@
      input  wire        remap_valid,
      input  wire [63:0] obj_valid_vec,
      output wire        remap_ren,
-@@ -379,7 +380,9 @@
+@@ -391,7 +392,9 @@
          end
      end
  

@@ -27,7 +27,8 @@ $(ECO_SRC)/.patched: eco/border.patch eco/bench.patch $(RTL_FILES) $(wildcard tb
 	cd $(ECO_SRC) && patch -p1 --fuzz=0 --no-backup-if-mismatch < $(CURDIR)/eco/bench.patch >> $(ECO_DIR)/patch.log
 	cat $(ECO_DIR)/patch.log
 	! grep -E "offset|fuzz" $(ECO_DIR)/patch.log
-	cd $(ECO_SRC)/model && python3 lsl_cases.py --border > $(ECO_DIR)/cases.log
+	cd $(ECO_SRC)/model && python3 lsl_cases.py --border > $(ECO_DIR)/cases.log \
+		&& python3 lsl_recovery_cases.py --border >> $(ECO_DIR)/cases.log
 	touch $@
 
 # Every base run and the border run, on the patched RTL

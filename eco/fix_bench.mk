@@ -2,12 +2,12 @@
 # model changes. Included from the Makefile after eco/fix.mk.
 
 # The copy's model writes every case of the border change again, the phases
-# case and the size case, into the copy's tests/cases. The size case begins
-# with its start-up group here, because DIM_ENABLE is set from reset.
+# case and the recovery case, into the copy's tests/cases. The recovery case
+# begins with its start-up group here, because DIM_ENABLE is set from reset.
 FIX_CASES = (cd model && python3 lsl_cases.py --border && python3 lsl_phase_cases.py \
-	&& python3 lsl_size_cases.py --border --startup)
+	&& python3 lsl_recovery_cases.py --border --startup)
 
-FIX_TESTS_DEFAULT := workload wide labels gaps logos vblank resets persist regport streams border sizes
+FIX_TESTS_DEFAULT := workload wide labels gaps logos vblank resets persist regport streams border recovery
 FIX_TESTS = $(if $(wildcard designs/lsl_fix.json),$(shell python3 -c 'import json; print(" ".join(a.split()[0].split("=", 1)[1] for a in json.load(open("designs/lsl_fix.json"))["bench"]["plusargs"]))'),$(FIX_TESTS_DEFAULT))
 FIX_BENCH_RTL = $(if $(wildcard designs/lsl_fix.json),$(patsubst build/fix/src/%,%,$(FIX_RTL)),$(RTL_FILES))
 
@@ -16,7 +16,7 @@ FIX_BENCH_RTL = $(if $(wildcard designs/lsl_fix.json),$(patsubst build/fix/src/%
 # The copy is made and its cases written by fix-rtl. A model guard that
 # printed a note fails here.
 fix-cases: $(FIX_SRC)/.patched
-	grep -E "^sizes " $(FIX_DIR)/cases.log
+	grep -E "^recovery " $(FIX_DIR)/cases.log
 	grep -E "^  group startup " $(FIX_DIR)/cases.log
 	! grep "note:" $(FIX_DIR)/cases.log
 
@@ -35,7 +35,9 @@ fix-case-diff: fix-cases $(ECO_SRC)/.patched
 # Each fault group of the size case alone, on the border change's RTL and
 # on the revision's: a group must fail on the first with a pixel or map
 # error and pass on the second. The group at the blanking bound that
-# release 1.0 gave must fail on both.
+# release 1.0 gave must fail on both. This holds only for the sources of
+# commit 5bdcbc0, in which the border change lacked the fixes, so neither
+# the sign-off nor CI runs it.
 FIX_GROUPS := old_levels narrower_map taller_map height_change
 FIX_GROUP_DIR := $(FIX_DIR)/groups
 

@@ -44,7 +44,8 @@ $(F7_SRC)/.patched: $(F7_PATCHES) $(wildcard rtl/*.v tb/*.sv tb/macros/*.v model
 	done
 	cat $(F7_DIR)/patch.log
 	! grep -E "offset|fuzz" $(F7_DIR)/patch.log
-	cd $(F7_SRC)/model && python3 lsl_model.py --self-test > $(F7_DIR)/model.log && python3 lsl_cases.py > $(F7_DIR)/cases.log && python3 lsl_phase_cases.py >> $(F7_DIR)/cases.log
+	cd $(F7_SRC)/model && python3 lsl_model.py --self-test > $(F7_DIR)/model.log && python3 lsl_cases.py > $(F7_DIR)/cases.log && python3 lsl_phase_cases.py >> $(F7_DIR)/cases.log \
+		&& python3 lsl_recovery_cases.py >> $(F7_DIR)/cases.log
 	head -1 $(F7_DIR)/model.log
 	cat $(F7_DIR)/cases.log
 	! grep -q "note:" $(F7_DIR)/cases.log

@@ -45,8 +45,10 @@ def sweep(case, width, height):
     return result
 
 
-def cutoff():
-    case = Case("cutoff", "vertical blanking across the end of the last row's completion, at 80 and 256 pixels")
+def completion_cut(case):
+    """Every blanking of the sweep at 80 and 256 pixels, with the frames allowed at once."""
+    if hasattr(case, "begin"):
+        case.begin("completion_cut")
     case.configure(dim_enable=1, persist_threshold=1, age_min=1, strength=15, min_cells=4)
     allow = len(case.program)
     case.op(OP_ALLOW)
@@ -59,6 +61,11 @@ def cutoff():
     case.expect_counters()
     if not (last.out_pixels != last.pixels).any():
         case.notes.append("cutoff: the last frame is not dimmed")
+
+
+def cutoff():
+    case = Case("cutoff", "vertical blanking across the end of the last row's completion, at 80 and 256 pixels")
+    completion_cut(case)
     return case
 
 

@@ -379,12 +379,17 @@ def reset_stream(case):
 FAULT_GROUPS = [old_levels, taller_map, height_change, wider_map, narrower_map, stale_word, shorter_map, reset_stream]
 
 
+def bound_groups(case):
+    """Frames at the horizontal blanking bound at 64, 256 and 3840 pixels."""
+    for width, height in ((64, 32), (256, 32), (3840, 16)):
+        bound(case, width, height)
+
+
 def sizes(startup_group=False):
     case = SizeCase()
     if startup_group:
         startup(case)
-    for width, height in ((64, 32), (256, 32), (3840, 16)):
-        bound(case, width, height)
+    bound_groups(case)
     for group in FAULT_GROUPS:
         group(case)
     return case
