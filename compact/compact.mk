@@ -1,4 +1,4 @@
-# Compact derivative lsl_compact: release 1.0's netlist laid out by the base's
+# Compact derivative lsl_compact: the released netlist laid out by the base's
 # flow rules in a smaller outline, in a build folder of its own. Included
 # from the Makefile after the flow, simulator, border, grade and low-power
 # includes.
@@ -8,7 +8,7 @@ COMPACT_FINAL := build/compact/final
 
 # The base's rules with the derivative's folder and settings. Synthesis is
 # the base's own (build/flow/synth), so the derivative's netlist is release
-# 1.0's.
+# 1.9's.
 COMPACT_FLOW = $(MAKE) --no-print-directory \
 	FLOW_BUILD=$(COMPACT_DIR)/flow \
 	SYNTH_DIR=$(CURDIR)/build/flow/synth \
@@ -70,10 +70,10 @@ compact-picture: compact-final
 		openroad -threads 4 -exit -no_splash scripts/layout_picture.tcl > $(COMPACT_DIR)/picture/picture.log 2>&1 \
 		|| (tail -20 $(COMPACT_DIR)/picture/picture.log; exit 1)
 
-# The derivative's synthesis is the base's, whose netlist must be release 1.0's
+# The derivative's synthesis is the base's, whose netlist must be release 1.9's
 compact-netlist: build/flow/synth/lsl.v
 	grep -qx 'synth = "build/flow/synth/lsl.v"' signoff/lsl_compact.toml
-	grep ' build/flow/synth/lsl.v$$' runs/release_1.0.sha256 | sha256sum -c
+	grep ' build/flow/synth/lsl.v$$' runs/release_1.9.sha256 | sha256sum -c
 
 # Floorplan check of the routed layout, with fill and decap left out
 compact-check-final: compact-final

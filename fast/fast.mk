@@ -40,6 +40,6 @@ fast-own-checks: fast-gds
 	OWN_DIR=$(FAST_DIR)/own FREEZE_BASE=build/flow/final/lsl.def FREEZE_DEF=$(FAST_FINAL)/lsl.def \
 		bash scripts/run_own_checks.sh $(FAST_FINAL)/lsl.v
 
-# The rebuilt base and border netlists against those of release 1.0
+# The rebuilt base and border netlists against those of release 1.9
 released-netlists: $(SYNTH_DIR)/lsl.v $(ECO_DIR)/synth/lsl.v
-	sha256sum -c runs/release_1.0.sha256
+	sha256sum -c runs/release_1.9.sha256
