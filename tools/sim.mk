@@ -13,7 +13,7 @@ POPPY_SEED ?= 1
 .PHONY: bench-cases bench-build bench bench-poppy duty
 
 bench-cases:
-	cd model && python3 lsl_cases.py && python3 lsl_phase_cases.py
+	cd model && python3 lsl_cases.py && python3 lsl_phase_cases.py && python3 lsl_recovery_cases.py
 
 $(BENCH_DIR)/obj/Vlsl_tb: $(BENCH_RTL) $(BENCH_FILES)
 	mkdir -p $(BENCH_DIR)/obj
