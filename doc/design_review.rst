@@ -26,6 +26,8 @@ with no part in it (W1 to W4), and building the derivative found X1, X2 and
 X4 (run R28's probe X3 is X2 at full width). A reading of release 1.7 added
 Y1 to Y4, the plan of release 1.8 was read by a reader with no part in it
 (Y5 to Y9), and tracing the faults for ``lsl_fix`` found Z1 to Z3.
+Simulations of the RTL at its ports after size changes, core resets and
+broken passes, and a trial layout of the mended base at SS, added Q1 to Q8.
 Each row
 gives the failing case, its severity, what the design does about it, and the bench run or flow step
 that covers it. Bench runs are named by their plusargs.
@@ -874,83 +876,79 @@ that covers it. Bench runs are named by their plusargs.
      - the integration notes (Supply); no run, the figures of run R23
    * - X1
      - After a width change, rows of the old map taken before the change
-       is seen keep their levels, so the released RTL dims later lines of
-       that frame with the old map's levels while the model dims none. Seen
-       on the base with the streams case extended by 128 x 32 frames with a
-       logo at the top followed by 64 x 32 frames (frame 25, lines 0 to 11
-       dimmed where the model dims none), and on the derivative in the
-       released resets case (frame 9). In ``test=sizes`` the group
-       ``old_levels`` (256 to 64 and 64 to 256 pixels) fails on the border
-       change's RTL in frames 46 and 50 from line 1.
+       is seen keep their levels, so the released RTL dimmed later lines
+       of that frame with the old map's levels while the model dims none.
+       Seen on the base with the streams case extended by 128 x 32 frames
+       with a logo at the top followed by 64 x 32 frames (frame 25, lines
+       0 to 11 dimmed where the model dims none), and on the derivative
+       in the released resets case (frame 9).
      - moderate
-     - Traced (run R32). The width is seen only at the end of line 0, when
-       ``frame_same_size`` falls. The look-ahead has then written rows 0 to
-       2 of the old map before ``vi_fs`` and started row 3, and clearing
-       map-valid zeroes only the levels that follow. The slots stay
-       complete, so the feather takes old levels into pixel rows 0 to 5.
-       Fixed in ``lsl_fix``, where a window row's ``have`` is set only while
-       ``frame_same_size`` is high (one AND term on each of five flags, no
-       flop), so nothing is dimmed from line 1. Line 0 keeps rows 0 to 2,
-       which the specification now states exactly (Errors) and the model
-       copy gives. The derivative clears its slots, so only its pixel row 0
-       takes the old levels. The base and the other revisions keep the
-       fault (README, Open).
-     - ``test=sizes`` group ``old_levels`` and ``make fix-groups`` (fails on
-       the border change's RTL, passes on ``lsl_fix``), run R33; the width
-       change probes of run R32
+     - Traced (run R32). The width is seen only at the end of line 0,
+       when ``frame_same_size`` falls. The look-ahead has then written
+       rows 0 to 2 of the old map before ``vi_fs`` and started row 3, and
+       clearing map-valid zeroes only the levels that follow. The slots
+       stay complete, so the feather took old levels into pixel rows 0 to
+       5. A window row's ``have`` is now set only while
+       ``frame_same_size`` is high (one AND term on each flag, no flop),
+       in the released RTL and so in every revision, and nothing is
+       dimmed from line 1. Line 0 keeps rows 0 to 2 (``lsl_f7``: rows 0
+       to 3, with no slot clear of its own), which the specification
+       states exactly (Errors) and the model gives.
+     - ``test=recovery`` group ``old_levels`` (33 errors on the released
+       RTL), run R35; the width change probes of run R32
    * - X2
      - After a width change to 64 pixels without a core reset, from the
-       third frame on, the cell diagonally above and left of a logo (row 0,
-       cell 2 in the probe) keeps count 1 where the model counts up, and
-       later frames are left undimmed where the model dims them. After a core
-       reset the same frames pass. Full-width frames after a width change
-       from 64 pixels also showed differences in map row 0. Seen in both
-       the base and the derivative. In ``test=sizes`` the groups
-       ``narrower_map`` (a 2048-pixel map read by 64-pixel frames) and
-       ``taller_map`` (a 64 x 32 map read by 3840 x 16 frames) fail on the
-       border change's RTL in their third and fourth new frames.
+       third frame on, the cell diagonally above and left of a logo (row
+       0, cell 2 in the probe) keeps count 1 where the model counts up,
+       and later frames are left undimmed where the model dims them.
+       After a core reset the same frames pass. Full-width frames after a
+       width change from 64 pixels also showed differences in map row 0.
+       Seen in both the base and the derivative, and after a shorter
+       frame of the same width (1024 x 216 to 1024 x 72: the third new
+       frame underruns and no later frame has a valid map).
      - serious
-     - Traced (run R32). While the map was not valid, the map reader still
-       looked up every record and took completion records at the pace of
-       the new frame's cells, counted against the old width, and the rest
-       of a look-ahead pass whose frame had ended waited for the next
-       frame. The stream stayed late, the third frame's first completing
-       cell found no record, and that input underrun cleared map-valid and
-       restarted the counts, which is the count of 1. Where the height
-       shrinks too, the held rows lie beyond every later frame and the
-       stream stops. Fixed in ``lsl_fix``, where records that no frame can
-       use are dropped a beat a cycle while the map is not valid, and the rest
-       of a look-ahead pass is dropped once its frame is over (specification,
-       Functional fixes). A beat a cycle stays the limit (Z2). The base and
-       the other revisions keep the fault (README, Open).
-     - ``test=sizes`` groups ``narrower_map`` and ``taller_map`` and ``make
-       fix-groups`` (fail on the border change's RTL, pass on ``lsl_fix``),
-       run R33; the probes of run R32, with run R28's X2 and X3
+     - Traced (run R32). While the map was not valid, the map reader
+       still looked up every record and took completion records at the
+       pace of the new frame's cells, counted against the old width, and
+       the rest of a look-ahead pass whose frame had ended waited for the
+       next frame. The stream stayed late, the third frame's first
+       completing cell found no record, and that input underrun cleared
+       map-valid and restarted the counts, which is the count of 1. Where
+       the height shrinks too, the held rows lie beyond every later frame
+       and the stream stops. Records that no frame can use are now
+       discarded a beat a cycle while the map is not valid, and the rest
+       of a look-ahead pass once its frame is over, in every revision
+       (specification, Map streams). A beat a cycle stays the limit, and
+       the specification states when the map is used again (Errors, Z2
+       and Q3).
+     - ``test=recovery`` groups ``wider_map``, ``narrower_map`` and
+       ``shorter`` (35, 68 and 185 errors on the released RTL), run R35;
+       the probes of run R32, with run R28's X2 and X3
    * - X4
-     - At 256 pixels with 8 to 10 cycles of horizontal blanking, inside the
-       specification's bound ``max(8, 4*N + 68 - C)``, 22 pixel lines of
-       each frame differ from the model on the derivative and 24 on the
-       released base, and 11 or 12 cycles pass. Display statements show
-       window row ``p+3`` with its second read still in flight at line
-       starts, so row ``p+3`` seems to complete late at that width. At 3840
-       pixels 8 and 10 cycles fail too (8 lines a frame).
+     - At 256 pixels with 8 to 10 cycles of horizontal blanking, inside
+       the specification's bound ``max(8, 4*N + 68 - C)``, 22 pixel lines
+       of each frame differ from the model on the derivative and 24 on
+       the released base, and 11 or 12 cycles pass. Display statements
+       show window row ``p+3`` with its second read still in flight at
+       line starts, so row ``p+3`` seems to complete late at that width.
+       At 3840 pixels 8 and 10 cycles fail too (8 lines a frame).
      - moderate
      - Traced (run R32). Line ``2p`` needs look-ahead row ``p+2``, whose
-       lookups start only when row ``p-2``'s completion records have passed
-       the remap port and lose eight cycles to those of row ``p-1``. Its
-       last word is then written ``2*HBLANK - 15`` cycles before the line,
-       and the feather's fetch needs 7, so every width from 64 to 3840
-       pixels needs 11 cycles (10 fails). The feather and fill can save at
-       most three cycles, and meeting 8 needs a new schedule of the remap
-       port, which does not fit a change on the routed database. The
-       specification's bound becomes ``max(11, 4*N + 68 - C)`` for every
-       revision, the model checks it, and the integration notes give it to
-       the chip with the reason.
-     - ``test=sizes`` groups ``bound_64``, ``bound_256`` and ``bound_3840``
-       (frames at exactly the bound with the ``phases`` link chain, passing
-       on the border change's RTL and on ``lsl_fix``) and ``old_bound``
-       (release 1.0's figure, failing on both, ``make fix-groups``), run
-       R33; ``probe_h8`` and the bound probes of run R32
+       lookups start only when row ``p-2``'s completion records have
+       passed the remap port and lose eight cycles to those of row
+       ``p-1``. Its last word is then written ``2*HBLANK - 15`` cycles
+       before the line, and the feather's fetch needs 7, so every width
+       from 64 to 3840 pixels needs 11 cycles (10 fails). The feather and
+       fill can save at most three cycles, and meeting 8 needs a new
+       schedule of the remap port. The specification's bound is
+       ``max(11, 4*N + 68 - C)`` for every revision, the model checks it,
+       and the integration notes give it to the chip.
+     - ``test=recovery`` groups ``bound_64``, ``bound_256`` and
+       ``bound_3840`` (frames at exactly the bound with the ``phases``
+       link chain), run R35; ``old_bound`` (release 1.0's figure, failing
+       on the border change's RTL and on ``lsl_fix``'s,
+       ``make fix-groups`` at commit 5bdcbc0), run R33; ``probe_h8`` and
+       the bound probes of run R32
    * - Y1
      - The shipping block differs from its model inside the specification
        after width changes and at the minimum horizontal blanking (X1, X2,
@@ -958,12 +956,15 @@ that covers it. Bench runs are named by their plusargs.
        size at every input or mode switch without a reset, and small
        pictures come with short blanking.
      - serious
-     - Each fault traced to its cause in run R32 and fixed there or in the
-       specification (X1, X2, X4). The fixes are taken into ``lsl_fix``, a
-       late change on the border change's routed database, which is now the
-       revision that ships. Line 0 after a width change is stated exactly.
-     - ``test=sizes`` (seen to fail on the border change's RTL), run R33;
-       the release run R34
+     - Each fault traced to its cause in run R32 and fixed there or in
+       the specification (X1, X2, X4). The fixes are in the released RTL,
+       so every revision carries them, and line 0 after a width change is
+       stated exactly. ``lsl_fix`` is the border change with the
+       metal-only revision's start-up, a late change on the border
+       change's routed database, and is the revision that ships.
+     - ``test=recovery`` in every configuration's bench but
+       ``lsl_metal``'s (seen to fail on the released RTL), run R35; the
+       release run R36
    * - Y2
      - ``lsl_f7`` closes at +26.3 ps against the base's +45.8 ps on the same
        floorplan, and its record named only the worst placed path with
@@ -1005,16 +1006,15 @@ that covers it. Bench runs are named by their plusargs.
        nets driven by spare cells, so border logic on spares would be copied
        again.
      - serious
-     - ``lsl_fix`` has a spare list of its own (``make fix-spares``), which
-       gives every spare of the border change's database as used or free
-       before the run. Its cone copy treats border logic on spares as logic
-       of the start, reusing those nets, and takes only free spares for new
-       gates. The border change's scripts and result are unchanged.
-       Before the run 70 spares were free (gain 16, register file 15,
-       resolver 18, statistics 21 of 22 each); the ECO used 16 gates and
-       one flop of them.
-     - the spare list and the ECO record, run R33; the equivalence job of
-       ``lsl_fix``'s final netlist and its fault run
+     - ``lsl_fix`` has a spare list of its own (``make fix-spares``),
+       which gives every spare of the border change's database as used or
+       free before the run. Its cone copy treats border logic on spares
+       as logic of the start, reusing those nets, and takes only free
+       spares for new gates. The border change's scripts and result are
+       unchanged. The free and used spares are in the specification's ECO
+       table.
+     - the spare list and the ECO record, runs R33 and R36; the
+       equivalence job of ``lsl_fix``'s final netlist and its fault run
    * - Y6
      - Every ``sizes`` group was to fail on the border change, which cannot
        hold for a fault settled by a corrected bound. The border change
@@ -1022,12 +1022,14 @@ that covers it. Bench runs are named by their plusargs.
        and at 8 to 10 fail on both, and the 64-pixel bound already passes in
        the base's ``phases`` run.
      - serious
-     - ``sizes`` holds fault groups (``old_levels``, ``narrower_map``,
-       ``taller_map``), which fail on the border change's RTL and pass on
-       ``lsl_fix``, and bound groups at 64, 256 and 3840 pixels with the
-       ``phases`` link chain, which pass on both. The old figure is shown by
-       its own group, ``old_bound``, failing on both.
-     - ``test=sizes`` and ``make fix-groups``, run R33
+     - The fault groups, now in ``test=recovery``, were each seen to fail
+       on the released RTL or before their fix, and the bound groups at
+       64, 256 and 3840 pixels with the ``phases`` link chain pass. Since
+       the fixes are in the released RTL, the border change runs the same
+       groups. The old figure is shown by its own group, ``old_bound``,
+       failing on both RTLs of commit 5bdcbc0.
+     - ``test=recovery``, run R35; ``make fix-groups`` at commit 5bdcbc0,
+       run R33
    * - Y7
      - ``lsl_fix`` on the border change would reset ``DIM_ENABLE`` to 0 with
        an ``ID`` later than ``lsl_metal``'s 0x4C534C02, so a driver that
@@ -1040,9 +1042,9 @@ that covers it. Bench runs are named by their plusargs.
        with ``ID`` 0x4C534C03. The interface document gives ``ID`` and the
        reset of ``DIM_ENABLE`` for every revision, and the integration notes
        and README say the same.
-     - ``test=sizes`` group ``startup``, which fails on the border change's
-       RTL (``ID`` 4C534C01, ``CONTROL`` 0, and frames 11 and 25 undimmed)
-       and passes on ``lsl_fix``, run R33
+     - the start-up group, first in ``lsl_fix``'s ``test=recovery``,
+       which fails on the border change's RTL (``ID`` 4C534C01,
+       ``CONTROL`` 0, and frames 11 and 25 undimmed), runs R33 and R36
    * - Y8
      - Rows 0 to 2 of a frame are looked up before ``vi_fs`` with the copy
        of ``BORDER_KEEP`` taken at the frame start before. If the firmware
@@ -1055,18 +1057,20 @@ that covers it. Bench runs are named by their plusargs.
      - minor
      - The specification names the exception (Errors), and the interface
        document lists it where requests meet. The case writer leaves the
-       pixels of such a frame uncompared, and ``sizes`` has none.
-     - ``test=sizes``; the probe ``w256_64_keep``, run R33
+       pixels of such a frame uncompared, which in ``lsl_fix``'s
+       ``test=recovery`` is the first frame after the start-up group.
+     - ``test=recovery``; the probe ``w256_64_keep``, run R33
    * - Y9
      - "A survivor gets a better test" cannot hold for a mutant that no
        input inside the specification reaches, such as H5 (``flatten_wmask[12]``
        stuck at 1) or the derivative's survivor of the blanking fetch.
      - minor
      - Each survivor of ``lsl_fix``'s mutant runs gets a better test or,
-       where no input inside the specification reaches it, a written reason
-       here. In run R33 29 of 30 mutants and 20 of 20 control mutants
-       were caught, and the one survivor is H5, whose reason stands.
-     - the mutant runs of ``lsl_fix``, run R33
+       where no input inside the specification reaches it, a written
+       reason here. In run R33 29 of 30 mutants and 20 of 20 control
+       mutants were caught, and the one survivor was H5, whose reason
+       stands.
+     - the mutant runs of ``lsl_fix``, runs R33 and R36
    * - Z1
      - The vertical blanking bound's ``C``, ``N`` and ``K`` are those of the
        frame that has just ended, whose map is looked ahead, but the case
@@ -1079,26 +1083,28 @@ that covers it. Bench runs are named by their plusargs.
        (Blanking), and the integration notes tell the chip. The case
        writer's default is unchanged, so ``old_levels`` gives the first
        narrower frame the old width's blanking itself.
-     - ``test=sizes`` group ``old_levels``; the probes ``w3840_64_short``
-       and ``w3840_64``, runs R32 and R33
+     - ``test=recovery`` group ``old_levels``; the probes
+       ``w3840_64_short`` and ``w3840_64``, runs R32 and R33
    * - Z2
      - After a change from 3840 to 64 or 256 pixels at 32 lines, with or
        without a core reset, the old map (15,360 beats) outlasts the two
-       64-pixel frames of the bench (11,280 cycles), since the block takes
-       at most a beat a cycle. The third frame finds its completion records
-       missing and is left undimmed, and the bench's source, which sends
-       every map in turn, stays a frame behind. No later frame was dimmed
-       in 14 frames on ``lsl_fix``.
+       64-pixel frames of the bench (11,280 cycles), since the block
+       takes at most a beat a cycle. The third frame finds its completion
+       records missing and is left undimmed, and the bench's source,
+       which sends every map in turn, stays a frame behind. No later
+       frame was dimmed in 14 frames on ``lsl_fix`` of release 1.8.
      - moderate
-     - None in the RTL, because no block that takes a beat a cycle can use
-       the map in the third frame there, and every revision shares it. The
-       specification states the condition (Errors) and the integration
-       notes give it to the chip's DMA. What a source that drops the rest
-       of the old map would give is not specified or simulated. Listed in
-       the README's Open list.
-     - the probes ``w3840_64``, ``w3840_256`` (with and without a core
-       reset) and ``long3840_64``, run R33; no bench case, since
-       ``narrower_map`` (8,192 beats) meets the condition
+     - A beat a cycle stays the limit, so no block can use the map in the
+       third frame there. The block now discards one pass for each frame
+       that ended without its own, so a late source catches up (Q3), and
+       the specification states exactly from which frame the map is used
+       again (Errors: from the seventh new frame at 64 pixels and the
+       fifth at 256 with the bench's timing). The integration notes give
+       it to the chip's DMA.
+     - ``test=recovery`` groups ``stale_64`` and ``stale_256`` (518
+       errors on the released RTL), run R35; the probes ``w3840_64``,
+       ``w3840_256`` (with and without a core reset) and ``long3840_64``,
+       run R33
    * - Z3
      - Height changes without a core reset, found by run R32's probes with
        logos. A taller frame lost the map in the middle of its last row,
@@ -1111,12 +1117,141 @@ that covers it. Bench runs are named by their plusargs.
        the next ``vi_fs``, dims lines 12 to 15 with old map rows and reads
        ``STATE`` 3.
      - moderate
-     - The taller frame is fixed in the map reader: a flop
-       ``last_row_pending`` holds the map through the last row's
-       completion. The shorter frame is the model's and the
-       specification's fault: the model copy takes the old height until the
-       next frame start, and Frame geometry states it. Every other revision
-       keeps the taller frame's fault.
-     - ``test=sizes`` group ``height_change`` (fails on the border change's
-       RTL, passes on ``lsl_fix``; with the old model its shorter frames
-       fail on every RTL), ``make fix-groups``, runs R32 and R33
+     - The taller frame is fixed in the map reader of the released RTL,
+       so in every revision: a flop ``last_row_pending`` holds the map
+       through the last row's completion. The shorter frame is the
+       model's and the specification's fault: the model takes the old
+       height until the next frame start, and Frame geometry states it.
+     - ``test=recovery`` groups ``taller_map`` and ``height_change`` (2
+       and 1 errors on the released RTL), run R35; runs R32 and R33
+   * - Q1
+     - After a core reset, five beats taken in frame 0's first cycles
+       with (``tuser``, ``tdest``, ``tlast``) = (1,0,0), (0,0,1),
+       (0,0,1), (1,0,1), (1,1,0). The fourth restarts the order check as
+       a one-beat LA0 and waits in the look-ahead FIFO, where it takes
+       frame 1's permit. Frame 0's pass then belongs to frame 2, and
+       every later frame uses the map of the frame before last with
+       ``MAP_VALID`` set and no error bit (row 2 beat 5 counts 2/2/1/1
+       where frame 1's map gives 2/2/2/1). The order check dropped the
+       broken stream but not a row 0 already waiting for a permit.
+     - serious
+     - A row 0 that waits for a permit is discarded with its pass by an
+       order error, and whatever the first frame's stream leaves waiting
+       is discarded at the second frame start, so neither takes a permit
+       (specification, Map streams).
+     - ``test=recovery`` groups ``startup`` and ``startup_broken`` (204
+       errors before the fix), run R35
+   * - Q2
+     - In ``lsl_fix`` of release 1.8, the last completion row of a pass
+       without a valid map was held until the map turned valid, because
+       its records were dropped only once the video had passed their row.
+       With 3840 x 16 frames at exactly the blanking bounds after a core
+       reset, frame 1 takes frame 0's pass, whose last row is taken about
+       3,830 cycles after frame 1's last line, and lines 0 and 1 of frame
+       2 come out one attenuation step too light. An order error in that
+       row, with 80 to 160 x 12 to 20 frames, was held against the next
+       frame: ``STATUS`` read 0x02, ``MAP_VALID`` 0, and frame 6 went
+       undimmed with its counts from 0.
+     - moderate
+     - Completion records of a pass without a valid map are also
+       discarded once the frame has ended, so the last row's records go a
+       beat a cycle as it completes (specification, Map streams), in
+       every revision.
+     - ``test=recovery`` groups ``last_row`` and ``order_hold`` (2 and 43
+       errors before the fix), run R35
+   * - Q3
+     - A late source shifted its passes, and older maps were used as
+       valid. After three 768 x 134 frames, 768 x 18 frames (or 256 x 38,
+       then 112 x 10) with blanking an eighth above the bounds and a
+       source that sends every map in turn: the third new frame
+       underruns, and from the fifth each frame takes the map of the
+       frame before last with ``MAP_VALID`` set and no error bit (8 of 10
+       frames, all 10 at 112 x 10). After 3840 x 32 frames with logos, 64
+       and 256 x 32 frames use older maps as their own. A pass whose row
+       0 came after a frame's resolver run took the next frame's permit
+       whatever map the source was sending.
+     - serious
+     - Each frame that ends with its permit unused is counted, and as
+       many late passes are discarded a beat a cycle, so a late source
+       catches up instead of shifting its passes. No older map is used
+       with ``MAP_VALID`` set, and the specification gives the frame from
+       which the map is used again after a size change (Map streams,
+       Errors).
+     - ``test=recovery`` groups ``late_768``, ``late_112`` (188 errors on
+       the released RTL), ``stale_64`` and ``stale_256`` (518), run R35
+   * - Q4
+     - 80 x 12 frames with ample blanking, then one vertical blanking of
+       48 to 53 cycles: that frame's map output has 58 of 60 beats
+       without ``OUT_DROP``, ``MAP_VALID`` stays set, and the next frame
+       uses whatever the map buffer held for its last records (256 x 16:
+       138 to 141 cycles, 255 of 256 beats). The map was marked whole at
+       the end of the completion in the edge unit, while the last cells
+       were still in the labeler's pipeline, which the frame start
+       empties.
+     - moderate
+     - The last row's completion ends when its last cell is in the
+       labeler's last stage, so a frame start that cuts any record off
+       clears map-valid. The specification derives ``VBLANK >= C + 13``
+       for the whole map (Blanking).
+     - ``test=recovery`` group ``completion_cut`` (blanking from
+       ``C + 4`` to ``C + 18`` at 80 and 256 pixels, 36 errors before the
+       fix, and failing with the end moved a stage either way), run R35
+   * - Q5
+     - Four 160 x 22 frames with logos, then two 208-pixel frames: the
+       second 208-pixel frame has ``MAP_VALID`` 0, yet lines 0 to 9 are
+       dimmed at cell columns 94 to 103 with ``A`` up to 4. Rows 0 to 2
+       looked up in the blanking after the first wider frame ended at the
+       old width, the last word of a row that ends inside a word was
+       never written, and the feather read what an earlier wider frame or
+       power-up had left there.
+     - moderate
+     - The gain fill ends a row written in the vertical blanking at the
+       last column of the line just read, which is the width of the frame
+       whose map holds the row (specification, Gain unit).
+     - ``test=recovery`` group ``stale_word`` (21 errors on the released
+       RTL), run R35
+   * - Q6
+     - A core reset while a 1024 x 72 map still arrives, then 256 x 16
+       frames: the second frame's unused permit was not counted, so the
+       first frame's map, arriving in the second frame's blanking, was
+       taken as the second frame's, and the third frame used a map one
+       frame old
+       (``map: frame 4 row 0 cell 115: label 2 count 1, expected label 2 count 2``).
+     - moderate
+     - After a core reset the second frame's unused permit is counted
+       also when no row 0 took the reset's permit by its start, so a map
+       that arrives only after the second frame has ended is discarded,
+       and the third frame uses the second frame's map once the stream
+       has caught up (specification, Map streams).
+     - ``test=recovery`` group ``reset_stream`` (42 errors before the
+       fix), run R35. ``lsl_f7`` fails it at frame 116 (left undimmed),
+       which is open.
+   * - Q7
+     - Static drop judged at SS, 0.63 V, 100 C, as the targets are: a
+       trial layout of the mended base with M9 straps every 10.8 um reads
+       3.06% on VSS at the register file columns in the macro band (19.3
+       mV at the union-find table), where the current runs along M6 to
+       the nearest M9 strap and up its stacked vias.
+     - moderate
+     - M9 straps every 5.4 um instead of 10.8 um halve that distance and
+       double the stacks, and signals do not use M9: 2.18% at worst (VDD)
+       in the trial. The specification's grid table gives the pitch.
+     - the trial layout's ``ir`` check, run R35; the release run R36
+   * - Q8
+     - In test mode ``clk`` and ``reg_clk`` are the same in-phase 10 ns
+       clock, but the shift constraints cut hold between them as in
+       function mode. The ``reg_clk`` tree reaches its flops
+       about 110 ps before the ``clk`` tree at FF, so a capture that
+       pulses both races on the register-port crossing: 21 flops from
+       ``u_reg_port.core_*`` into ``u_regs.access_*`` and
+       ``u_regs.u_request_sync.stage1`` miss hold by up to 76.7 ps, and
+       no mode times it.
+     - moderate
+     - None in the layout, which does not repair it. It is a listed miss:
+       capture must pulse one clock at a time, a pattern that pulses both
+       masks those 21 flops (integration notes, Scan), and the
+       constraint's comment and the specification (Clocks and test) give
+       the true reason.
+     - hold timed with the cut removed on the trial layout's FF
+       parasitics (-76.7 ps, 21 endpoints), run R35; listed in the
+       README's Open list

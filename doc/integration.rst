@@ -10,12 +10,13 @@ the function in the Derby-LSL specification.
 Revisions
 ---------
 
-The revision that ships is ``lsl_fix``, the border change with three
-functional fixes and the metal-only revision's start-up behaviour, made on
-the border change's routed database (see Functional fixes). The hand-off
-also holds the base, the border revision, a faster speed grade, a low-power
-revision, a metal-only revision, a compact derivative and a seven-row
-derivative, which keep the released RTL's faults. All but the compact
+The revision that ships is ``lsl_fix``, the border change with the
+metal-only revision's start-up behaviour, made on the border change's
+routed database (see Functional fixes). The hand-off also holds the base,
+the border revision, a faster speed grade, a low-power revision, a
+metal-only revision, a compact derivative and a seven-row derivative. All
+of them handle size changes and the map stream in the same way
+(specification, Map streams and Errors). All but the compact
 derivative share the outline, the pins and the macros' places, so the chip
 can be laid out once and take any of them. The compact derivative has a
 smaller outline with the same pins in the same order on each edge (see
@@ -31,12 +32,12 @@ Low-power revision and Seven-row derivative). The interface document
 ========= ========================== ==============================================
 revision  folder                     contents
 ========= ========================== ==============================================
-fix       ``build/handoff/fix``      ``lsl_fix``: the border change with the
-                                     functional fixes and dimming on from a core
-                                     reset, as an ECO on its routed database.
-                                     This is the revision that ships.
-base      ``build/handoff/base``     the signed-off block as frozen at RTL freeze,
-                                     for chips already laid out with it
+fix       ``build/handoff/fix``      ``lsl_fix``: the border change with dimming
+                                     on from a core reset and ``ID`` 0x4C534C03,
+                                     as an ECO on its routed database. This is
+                                     the revision that ships.
+base      ``build/handoff/base``     the signed-off base block, for chips
+                                     already laid out with it
 border    ``build/handoff/border``   the base with the border change applied as an
                                      ECO on its routed database
 fast      ``build/handoff/fast``     the 1.2 GHz speed grade ``lsl_fast``: the base's
@@ -50,8 +51,8 @@ metal     ``build/handoff/metal``    the metal-only revision ``lsl_metal``: the 
                                      changed in M1 to M4 alone with its spare cells,
                                      for wafers held before metal; with the mask
                                      list ``mask_list.txt``
-compact   ``build/handoff/compact``  the compact derivative ``lsl_compact``: release
-                                     1.0's netlist laid out again in a die of
+compact   ``build/handoff/compact``  the compact derivative ``lsl_compact``: the
+                                     base's netlist laid out again in a die of
                                      223.02 x 119.07 um, without the border change
 f7        ``build/handoff/f7``       the seven-row derivative ``lsl_f7``: the base
                                      with a 7 x 5 feather window and the map four
@@ -428,7 +429,7 @@ abstract.
 Compact derivative
 ------------------
 
-The compact derivative ``lsl_compact`` is release 1.0's netlist laid out
+The compact derivative ``lsl_compact`` is the base's netlist laid out
 again in a die of 223.02 x 119.07 um (26,555 um2) instead of 223.02 x
 140.13 um, for a chip whose floorplan gives the block a smaller slot. Its
 function, registers, reset values, ``ID`` (0x4C534C01), ports, clocks,
@@ -534,34 +535,31 @@ so the chip's grid over it should be no weaker than over the base.
 Functional fixes
 ----------------
 
-``lsl_fix`` is the revision that ships. It is the border change with three
-functional fixes and the metal-only revision's start-up behaviour, made as a
-late change on the border change's routed database (see the Functional
-fixes section of the specification). Its outline, pins, pin order, macro
-places, clock tree and supply grid are the border change's, held by its
-sign-off against the border change's final layout, so a chip laid out for
-the base or the border change takes it in the same slot. Its views are in
-``build/handoff/fix``, written like every configuration's from its own
-sign-off's parasitics (``make fix-handoff``). Its port figures are within
-1.2 ps of the border change's (``scripts/model_figures.py`` on the models of
-run R33 and on the border change's of run R31):
+``lsl_fix`` is the revision that ships. It is the border change with the
+metal-only revision's start-up behaviour, made as a late change on the
+border change's routed database (see the Functional fixes section of the
+specification). Its outline, pins, pin order, macro places, clock tree and
+supply grid are the border change's, held by its sign-off against the
+border change's final layout, so a chip laid out for the base or the border
+change takes it in the same slot. Its views are in ``build/handoff/fix``,
+written like every configuration's from its own sign-off's parasitics
+(``make fix-handoff``). Its port figures against the border change's
+(``scripts/model_figures.py`` on the models of run R36):
 
 =================================== ===================== =====================
 figure (ps), SS                     border change         ``lsl_fix``
 =================================== ===================== =====================
-``clk`` insertion, early to late    251 to 316            252 to 317
-minimum period of ``clk``           899.1                 878.3
-``clk`` to ``vo_valid``             438 to 469            439 to 470
-``clk`` to ``s_axis_tready``        452 to 505            452 to 506
-setup, hold at ``vi_valid``         49.7, 170.9           50.9, 171.1
-setup, hold at ``s_axis_tvalid``    51.1, 165.5           50.2, 166.6
-largest hold (``scan_in[8]``)       212.6                 213.6
+``clk`` insertion, early to late    TBD                   TBD
+minimum period of ``clk``           TBD                   TBD
+``clk`` to ``vo_valid``             TBD                   TBD
+``clk`` to ``s_axis_tready``        TBD                   TBD
+setup, hold at ``vi_valid``         TBD                   TBD
+setup, hold at ``s_axis_tvalid``    TBD                   TBD
+largest hold                        TBD                   TBD
 =================================== ===================== =====================
 
-At FF the port figures differ by at most 0.9 ps (``clk`` insertion 140 to
-179 ps), and the minimum period of ``clk`` is 634.1 ps against 647.5 ps. The sign-off gives +55.6 ps of setup at SS, +8.2 ps of hold at FF and
-2.49% of static drop per rail, as the border change's layout, whose grid it
-keeps.
+The sign-off gives TBD ps of setup at SS, TBD ps of hold at FF and TBD% of
+static drop per rail at SS (run R36), on the border change's grid.
 
 Software sees two differences from the border change:
 
@@ -579,40 +577,33 @@ reset alone leaves ``CONTROL`` as it was. ``BORDER_KEEP`` still resets to
 picture edge undimmed, as with the border change. A write of 0 turns
 dimming off.
 
-The chip's video timing and DMA must take four points into account. The
-first two are rules for every revision, and the last two say what the block
-does after a width change.
+The chip's video timing and DMA must take four points into account. They
+hold for every revision.
 
 * Horizontal blanking must be at least ``max(11, 4*N + 68 - C)`` cycles, with
-  ``N`` labels in use and ``C`` cell columns (specification, Blanking).
-  Releases 1.0 to 1.7 gave 8 as the first term, which left out the fetch of the
-  look-ahead row that each pixel row needs last, written in the blanking just
-  before its line. With 8 to 10 cycles that row comes too late, and logos are
-  feathered over fewer rows than specified (24 of 32 lines of a 256-pixel frame
-  differ, run R32). Every revision shares that schedule, and ``lsl_fix``
-  changes the figure, not the logic. Broadcast timings give far more blanking.
-  The limit matters for small pictures such as picture in picture and menus,
-  whose timing generator must give at least 11 cycles (22 pixel periods at two
-  pixels a cycle).
+  ``N`` labels in use and ``C`` cell columns (specification, Blanking). The
+  first term covers the fetch of the look-ahead row that each pixel row needs
+  last, written in the blanking just before its line. With fewer cycles that
+  row comes too late, and logos are feathered over fewer rows than specified.
+  Broadcast timings give far more blanking. The limit matters for small
+  pictures such as picture in picture and menus, whose timing generator must
+  give at least 11 cycles (22 pixel periods at two pixels a cycle).
 * The vertical blanking bound counts the frame that has just ended, whose
   map is looked ahead. Before the first frame of a narrower size it is
   therefore the wider frame's bound (specification, Blanking).
-* In ``lsl_fix`` the first frame after a width change is dimmed on its
-  line 0 alone, from rows 0 to 2 of the old map, as the specification
-  states in Errors. Every other revision dims up to six pixel rows of that
-  frame with the old map's levels (``lsl_f7`` pixel row 0).
-* The block takes at most one map beat a cycle, and the old map still arrives
-  whole after a width change. The map is used from the third frame at the new
-  size only if the two frames after the change, blanking included, last more
-  cycles than the old map has beats. A change from 3840 to 64 or 256 pixels at
-  32 lines misses this (15,360 beats against about 11,280 cycles for two
-  64-pixel frames), the third frame is left undimmed, and a DMA that goes on
-  sending every map in turn stays a frame behind. In the bench, whose source
-  does so, no later frame was dimmed in runs of up to 14 frames, and a core
-  reset at the change did not help (run R33). This is an open limit of every
-  revision. The chip must keep to the condition or accept undimmed frames after
-  such a change, because what a DMA that drops the rest of the old map would
-  give has not been specified or simulated.
+* The first frame after a width change is dimmed on its line 0 alone, from
+  rows 0 to 2 of the old map (``lsl_f7``: rows 0 to 3), as the specification
+  states in Errors.
+* The DMA must send every frame's map in turn. The block takes at most one
+  map beat a cycle, and the old map still arrives whole after a size change,
+  so the map is used again from the third frame at the new size only when
+  the old map has been taken in time, and otherwise some frames later. The
+  specification (Errors) gives the exact condition. With the bench's timing,
+  for example, 64 x 32 frames after 3840 x 32 ones use the map from the
+  seventh on. A frame that
+  ends without its pass leaves the DMA a map behind, and the block then
+  discards one pass at a beat a cycle, so a late DMA catches up and no older
+  map is ever used as valid.
 
 A chip that takes ``lsl_fix`` in place of the base or the border change
 must also time the block's ports with the revision's models, balance its

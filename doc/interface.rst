@@ -71,7 +71,9 @@ Cell map streams
 
 Both streams are AXI4-Stream. A beat moves when ``tvalid`` and ``tready``
 are both high. The record layout, the two input passes, their order and the
-error handling are in the specification (Map streams, Errors).
+error handling are in the specification (Map streams, Errors). The source
+must send every frame's map in turn. For each frame that ends without its
+pass the block discards the next pass whole, so a late source catches up.
 
 ``m_axis`` carries the records of completed cells of the current frame in
 raster order. ``m_axis_tvalid`` stays high until the beat is taken, and the

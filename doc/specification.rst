@@ -74,18 +74,18 @@ are counted but not processed, and a ``vi_fs`` that arrives while the last
 row is still completing cuts the completion off.
 
 A frame with more lines than the one before is processed at the previous
-height. Its last cell row completes with the map like that of any frame,
-and the size change is seen at the first extra line. A frame with fewer
-lines is seen to be short only at the next ``vi_fs``, and until then the
+height. Its last cell row completes with the map like that of any frame.
+The size change is seen at the first extra line but does not clear
+map-valid while that row is still completing. Heights are even, so a second
+extra line follows the completion and clears it. A frame with fewer lines
+is seen to be short only at the next ``vi_fs``, and until then the
 block takes it for a frame of the previous height: its last pixel rows are
 feathered with the old map's rows below its last line (after 32-line
 frames a 16-line frame dims lines 12 to 15 with map rows 8 and 9), and a
 register read in the blanking after it still gives ``MAP_VALID`` and
 ``SIZE_CHANGE`` as before it. ``FRAME_SIZE`` is the size of the frame before
 the one in progress, loaded at each frame start, so it reads 0 until the
-second frame start after a core reset. In the base and every revision but
-``lsl_fix``, a taller frame also loses the map in the middle of its last
-row (Functional fixes).
+second frame start after a core reset.
 
 Edge unit
 ~~~~~~~~~
@@ -356,12 +356,14 @@ For the pixel in cell ``(p, c)`` the feathered level is::
 
 where a level outside the picture, or in a row whose slot was not complete
 when the pixel row's first line started, counts as 0. A slot is complete
-when all ``C`` cells of its row were written in order. A row whose last
+when all cells of its row were written in order, as many as the frame whose
+map holds the row has columns (for the rows written in vertical blanking,
+the frame that has just ended). A row whose last
 word is written at least 7 cycles before the first beat of line ``2p`` on
 ``vi_*`` counts, and one written later does not, because the blanking fetch
 needs those 7 cycles to see the slot complete and read its first two words.
-The second line of a pixel row uses the same rows as the first, except in
-``lsl_fix`` after a width change (see Errors). All slots are
+The second line of a pixel row uses the same rows as the first, except
+after a width change (see Errors). All slots are
 cleared at the end of a frame and at the start of a short frame. ``A`` is
 ``S/25`` rounded down for every ``S`` up to 375, so it never exceeds 15. Each 10-bit component is
 then scaled::
@@ -383,7 +385,8 @@ A cell's record is 16 bits: ``[3:0]`` persistence count, ``[12:4]`` label,
 ``[15:13]`` zero. Four records make a 64-bit beat, the lowest column in bits
 15:0. A cell row is ``C/4`` beats, with ``tlast`` on its last beat.
 
-The map writer sends every completed cell's new record: its count and this
+The map writer sends every completed cell's new record, unless a frame
+start cuts off the last row's completion (Errors): its count and this
 frame's label (0 for a cell that is not labelled). ``m_axis_tuser`` marks
 the first beat of row 0. A four-beat FIFO absorbs back-pressure; a beat that
 finds it full is dropped, ``OUT_DROP`` is set, and the frame's map is
@@ -433,17 +436,35 @@ ended, or until the next frame start. While the remap table is not valid,
 look-ahead beats are consumed without lookups and their rows are never
 written, so the gain unit gives them level 0.
 
+Records that no frame can use are discarded at a beat a cycle. While the
+map is not valid, look-ahead beats are discarded without lookups within the
+gain unit's row limit, and after the end of a frame whose map is not valid
+every row is discarded. Completion records are not looked up either, and
+a beat is discarded once the video has passed its row or the frame has
+ended, so the last row's records go at a beat a cycle as it completes.
+Whether the map is valid or not, the rest of a look-ahead pass is discarded
+once its frame is over.
+
 A pass belongs to the frame whose permit took its row 0: a row 0 taken
 after the resolver run, in blanking, belongs to the frame that starts next,
 and one taken after a frame start belongs to that frame. A permit that no
-row 0 used is withdrawn at the frame end. A source that is later than the
-blanking rules allow can therefore shift its passes by one frame without an
-error.
+row 0 used is withdrawn at the frame end. The source must send every
+frame's map in turn, so a frame that ends with its permit unused leaves the
+source one map behind. For each such frame the next row 0 to arrive takes
+no permit, and its pass is discarded at a beat a cycle, so a late source
+catches up instead of shifting its passes. A frame is not counted when an
+order error took its row 0, or when a pass was discarded in the vertical
+blanking before it. A row 0 that still waits for a permit when an order
+error breaks its pass is discarded with the pass and takes no permit.
 
-After a core reset the stream is followed from the first frame start, and
-beats before it are discarded without an error. The stream of that first
-frame may carry anything or nothing, and the pass of the frame after it is
-lost, which is harmless because the map is not valid in either frame.
+After a core reset one permit is given for the first frame, and the order
+check follows the stream from its next ``tuser`` beat with tdest 0. The
+stream of that first frame may carry anything or nothing. Whatever row 0 it
+leaves waiting is discarded at the second frame start, and the second
+frame's pass may be lost, which is harmless because the map is not valid in
+either frame. A map that arrives only after the second frame has ended is
+taken as the first frame's and discarded with its pass, so the third frame
+uses the second frame's map once the stream has caught up.
 
 Errors
 ~~~~~~
@@ -483,7 +504,8 @@ The *map-valid* flag says whether the map arriving on ``s_axis`` can be
 used. While it is clear, records are consumed but give level 0, count 0 and
 no vote, and missing records or order errors are neither reported nor held
 against the frame, because the frame does not depend on them. It is
-cleared by a core reset, by a size change (at the moment it is seen), by an
+cleared by a core reset, by a size change (at the moment it is seen, but
+not during a taller frame's last-row completion, see Frame geometry), by an
 input stream error while it is set, by a dropped output beat, and by a
 frame start that cuts off the last row's completion. It is set at the end of
 a frame's completion only if that frame had the same size as the one before
@@ -494,8 +516,8 @@ has caught up by then (below).
 
 A width change is seen at the end of line 0 of the new frame. By then the
 look-ahead has written rows 0 to 2 of the old map, so line 0 is dimmed from
-them. In ``lsl_fix`` line 0 is the only line of that frame that is dimmed,
-and it is dimmed as follows. Cell column ``c`` of line 0 gets
+them. Line 0 is the only line of that frame that is dimmed, and it is
+dimmed as follows. Cell column ``c`` of line 0 gets
 ``A = (41*S) >> 10``, where ``S`` sums the old levels of rows 0 to 2 over
 the old columns ``c-2`` to ``c+2`` that lie inside the old width, including
 columns at or beyond the new width. Each old level is what an ordinary frame
@@ -518,29 +540,38 @@ border flag in rows 0 to 2 is therefore dimmed on line 0 or not depending on
 how long the resolver ran and when the map arrived. Line 0 of such a frame
 has no one answer, and the testbench does not compare it.
 
-Every other revision keeps the released RTL here. It keeps rows 0 to 2 of
-the old map, and the first columns of row 3, through the frame after a
-width change and dims up to six pixel rows (lines 0 to 11) with the old
-levels, five at an old width of 3840 pixels (see Functional fixes).
-``lsl_f7`` clears its slots when it sees the change, so only its pixel row 0
-(lines 0 and 1) takes the old levels (see Seven-row derivative).
+After a size change the old map still arrives whole on ``s_axis``, and the
+block takes at most one beat a cycle. Let ``B`` be the old map's beats
+(``C*R/2`` of the frame before the change) and ``b`` the beats of a new
+frame's map. Counting from the start of the second new frame, let ``P_k``
+be the period of new frame ``k`` (its lines and the blanking after them)
+and ``T_k`` the cycles of its lines. New frame ``j`` (``j >= 3``) has caught
+up when::
 
-The map of the frame before a width change still arrives whole on
-``s_axis``, and the block takes at most one beat a cycle. The third frame at
-the new size can only use its map if the old map and the first new frame's
-map have both been taken by the time its own look-ahead starts. Roughly, the
-two frames after the change, blanking included, must last more cycles than
-the old map has beats (``C*R/2`` with ``C`` and ``R`` of the frame before
-the change). A change from 3840 to 64 or 256 pixels at 32 lines misses
-this, since the old map is 15,360 beats and two 64-pixel frames of the
-bench last 11,280 cycles. The third frame then finds its completion records
-missing, which clears map-valid, and it is not dimmed. A source that goes on
-sending every map in turn stays one frame behind. In the bench, whose source
-does so, no later frame was dimmed in runs of up to 14 frames after such a
-change, and a core reset at the change did not help (run R33). Every
-revision behaves so, since none takes more than a beat a cycle. When the
-block would dim again with a source that drops the rest of the old map is
-not specified and was not simulated.
+    B + (j-2)*b <= P_2 + ... + P_(j-2) + T_(j-1)
+
+The old map is the first new frame's pass, and it is taken a beat a cycle
+from the second new frame's start at the latest. Each new frame that ends
+before its own pass starts adds one map that is discarded at ``b`` cycles,
+and the map of frame ``j-1`` cannot be sent before that frame's last line.
+The second new frame never has a valid map, and a later frame that has a
+valid map but has not caught up underruns, which leaves the next frame
+without a valid map. So the map is used again from frame ``j`` when ``j``
+is odd and from frame ``j+1`` when ``j`` is even, and every later frame
+then uses the map of the frame before it. No older map is ever used with
+``MAP_VALID`` set. This assumes a source that sends every map in turn as
+soon as the block takes its beats, and blanking within the bounds. With the
+bench's timing (case ``recovery``):
+
+======================= ============= ======================
+change                  caught up (j) map used from new frame
+======================= ============= ======================
+3840 x 32 to 64 x 32    6             7
+3840 x 32 to 256 x 32   5             5
+768 x 134 to 768 x 18   4             5
+256 x 38 to 112 x 10    4             5
+1024 x 216 to 1024 x 72 3             3
+======================= ============= ======================
 
 Blanking
 ~~~~~~~~
@@ -566,12 +597,8 @@ the first term. This assumes a source that offers the
 look-ahead beats as soon as the block takes them. At full width (``C =
 1920``) 11 cycles suffice up to 465 labels, and 192 cover a full table.
 
-Releases 1.0 to 1.7 gave 8 cycles as the first term, which left out the
-look-ahead row's fetch. Frames at 8 to 10 cycles lose row ``p+2`` at line
-``2p`` at 256 and at 3840 pixels (run R32). Every revision shares the
-schedule, so every revision needs 11 cycles. Meeting 8 would need a new
-schedule of the remap table's read port, which does not fit a change on the
-routed database (see Functional fixes).
+The second term assumes a full merge queue. The ``phases`` link chain at 64
+pixels, for which it gives 72 cycles, passes down to 11.
 
 Vertical blanking (cycles from the end of the last line to the next
 ``vi_fs``) must cover the last row's completion, its flatten, the resolver
@@ -587,6 +614,22 @@ the wider frame before it. At full size with a full label table (512 labels and
 (about 99,000 cycles) cover. Shorter blanking is safe: the resolver is
 abandoned as described, and look-ahead rows that are late leave their rows
 undimmed.
+
+Below ``C + 13`` cycles the next ``vi_fs`` also cuts off the last row's
+completion, which clears map-valid (Errors)::
+
+    VBLANK >= C + 13
+
+Counting the first cycle after the last line as cycle 0, the last row is
+replayed from the luma rows at one cell a cycle from cycle 1, so its last
+cell enters the edge unit at cycle ``C``. It leaves the edge unit at cycle
+``C + 8`` and is in the labeler's last stage at cycle ``C + 13``. A frame
+start clears every stage up to that one, and a ``vi_fs`` in cycle
+``VBLANK`` takes effect a cycle later through the input register. At 80
+pixels (``C = 40``) a blanking of 52 cycles therefore loses the last
+records, and one of 53 cycles keeps the whole map. Between this bound and
+the one above, every record leaves the block and the map stays valid, while
+the resolver run is abandoned.
 
 Resets
 ~~~~~~
@@ -1222,7 +1265,7 @@ typical-only views.
 Compact derivative
 ------------------
 
-The compact derivative ``lsl_compact`` is release 1.0's netlist in a smaller
+The compact derivative ``lsl_compact`` is the base's netlist in a smaller
 die, for a chip whose floorplan has a smaller slot for the block. RTL,
 netlist, function, registers, ports, clocks, modes and constraints are the
 base's, and so are the pin edges and the order of the pins along each edge.
@@ -1495,29 +1538,22 @@ look-ahead rows that come late leave their rows undimmed.
 Size change
 ~~~~~~~~~~~
 
-The derivative also clears all slots, and the row being filled, when it
-sees a size change. A width change is seen at the end of line 0 of the new
-frame. By then rows 0 to 4 may already hold levels from the old map.
-Without the clear they would stay complete and dim the later lines of that
-frame, while the model dims none of them because the map
-is not valid. The released resets case failed so at its frame 9 on the
-derivative before the clear was added, with lines 2 onwards dimmed by row
-4's old levels (seen while the derivative was built, not in a recorded
-run). With the clear, only pixel row 0 (lines 0 and 1) can still
-take the old levels, which the model does not give. The released
-base keeps the old behaviour. This and a second difference after a width
-change, found by probes of both the base and the derivative, are listed in
-the design review (X1 and X2), and ``lsl_fix`` fixes both for the five-row
-block (see Functional fixes).
+The derivative keeps the base's rule that no window row is taken once a
+size change is seen, and clears no slot of its own. By the end of line 0 of
+a new width the look-ahead has written rows 0 to 3 of the old map, so
+line 0 is the only line of that frame that is dimmed, and it is feathered
+from those four rows with the derivative's divider: cell column ``c`` gets
+``A = (S*469) >> 14``, where ``S`` sums the old levels of rows 0 to 3 over
+the old columns ``c-2`` to ``c+2`` that lie inside the old width. Every
+other rule of Errors is the base's.
 
 Checks
 ~~~~~~
 
 The derivative's bench is the locked bench patched for the four-row lead and
 nothing else, run with the cases that the patched model writes into its own
-folder. It has the base's eleven runs, and through ``make f7-bench`` on
-those cases they pass in 16.5 s together (run R28), within the 40 s that a
-configuration's runs may take:
+folder. It has the base's twelve runs, which took TBD s together in its
+sign-off (run R36), within the 40 s that a configuration's runs may take:
 
 =========================== ===================================================
 run                         what it checks for the derivative
@@ -1531,8 +1567,10 @@ every run                   the output against the model at seven rows, with
                             3840 x 32 pixels, the last after exactly the bound
                             (10,115 cycles for its labels), which must be
                             dimmed as the model dims it
-``test=resets``             resets and size changes, with the slots cleared at
-                            the size change
+``test=resets``             resets and size changes, with line 0 after a width
+                            change feathered from the old rows 0 to 3
+``test=recovery``           the base's groups (Functional fixes, Bench) at seven
+                            rows and in the derivative's stream order
 model self-test             the divider for every ``S`` up to 525, and the bound
                             at full width with a full label table against 45
                             blank lines at the minimum horizontal blanking
@@ -1544,7 +1582,7 @@ the vblank case, with 32 lines and few labels). The full-width check of the
 bound is therefore that case's last frame together with the model's
 arithmetic for a full label table, and no run has a full-size frame. The
 vblank case leaves the size change's frame out of its blanking rule,
-because that frame's first pixel row can still take the old map's levels.
+because that frame's line 0 takes the old map's levels.
 
 The sign-off runs every bench from the project's root, and the locked bench
 reads ``tests/cases/NAME`` from where it runs, so the derivative's
@@ -1609,29 +1647,13 @@ the hold at the macro inputs stay within 2.2 ps and 0.4 ps of the base's.
 Functional fixes
 ----------------
 
-``lsl_fix`` is the revision that ships. It is the border change's RTL with
-three functional fixes and the metal-only revision's start-up behaviour,
-taken in as a late functional change on the border change's routed
-database. Its outline, pins, macros and their places, clock tree and supply
-grid are the border change's. The base, the border change, ``lsl_fast``,
-``lsl_lp``, ``lsl_metal``, ``lsl_compact``, ``lsl_f7`` and the base inside
-``lsl_top`` keep the released RTL and the faults below:
-
-=============================== ============================ ============================
-revision                        after a width change         map stream after a width
-                                                             change
-=============================== ============================ ============================
-``lsl_fix``                     line 0 as stated in Errors,  every record that no frame
-                                nothing from line 1          can use is dropped
-``lsl_f7``                      pixel row 0 (lines 0 and 1)  taken at the video's pace,
-                                with the old levels          later frames left undimmed
-every other revision            up to six pixel rows (lines  taken at the video's pace,
-                                0 to 11) with the old levels later frames left undimmed
-=============================== ============================ ============================
-
-Every revision needs the horizontal blanking bound of 11 cycles (Blanking),
-and in every revision the map is used from the third frame after a width
-change only if the old map's stream has been taken by then (Errors).
+``lsl_fix`` is the revision that ships. It is the border change with the
+metal-only revision's start-up behaviour: a core reset sets ``DIM_ENABLE``
+to 1, and ``ID`` reads 0x4C534C03. It is made as a late change on the
+border change's routed database, so its outline, pins, macros and their
+places, clock tree and supply grid are the border change's. Everything
+else is the border change's too, including the rules for size changes and
+the map stream, which hold for every revision.
 
 Registers
 ~~~~~~~~~
@@ -1652,236 +1674,119 @@ behaviour. Every other register is the border change's. The interface
 specification (Registers) gives ``ID`` and the reset of ``DIM_ENABLE`` for
 every revision.
 
-Old levels after a width change
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The frame timing sees a width change only at the end of line 0.
-``frame_same_size`` falls one cycle after the last beat of the line, and the
-map reader clears map-valid in the cycle after that. By then the look-ahead
-has written rows 0 to 2 of the old map before ``vi_fs``, and it started
-row 3 with the frame. Clearing map-valid zeroes only the levels delivered after
-it. The gain fill keeps the slots of rows 0 to 2 complete, and row 3
-completes with the old levels in its first columns, so the feather takes
-rows 0 to 3 into pixel rows 0 to 5 (lines 0 to 11). The released model dims
-nothing in that frame, and the specification said only that line 0 "can
-still be dimmed with the old map's levels", which no test can check. From
-line 1 on the RTL was at fault, and line 0 was underspecified.
-
-The set of each window row's ``have`` flag is now gated by
-``frame_same_size``, so the feather takes no window row once the flag is
-low. The flag falls at
-least three cycles before the first blanking read for line 1 can land, so
-line 1 and every later line of the frame find no row, and line 0 keeps the
-old levels exactly as Errors states. The change is one AND term on each of
-the five ``have`` flags and a wire from the frame timing, with no new flop. After a
-taller frame the flag is also low in the lines beyond the old height, where
-nothing is dimmed, and through the blanking after them, so line 0 of the
-next frame is not fetched. That frame has no valid map anyway. The model
-copy gives line 0 as stated.
-
-Map stream after a width change
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The map reader took records that no frame can use at the pace of the video.
-While the map was not valid, each look-ahead record still went through a
-remap lookup and waited for the gain unit to accept its row, and each
-completion record waited in the vote queue for a completing cell of its row.
-The vote queue counts a row against the old map's width, so after a change
-from 256 to 64 pixels 32 cells complete in a row while the queue waits for
-128, and one old completion row is taken every four cell rows. A look-ahead
-pass also had no frame of its own. When a frame ended before its pass was
-taken, the rest of the pass waited for the next frame's row limit, which
-took the old rows as its own. The stream therefore stayed late. In the third
-frame, where the map is valid, the first completing cell found no record.
-That input underrun cleared map-valid, left the frame undimmed and restarted
-every count from 0, which is the cell of map row 0 that kept count 1. The
-next frame had no valid map, and the one after failed again. Where the
-height shrinks as well, the held look-ahead rows lie beyond the last row of
-every later frame, and the stream stopped for good (64 x 32 to 3840 x 16
-pixels). The RTL was at fault, because the specification says that records
-are consumed while the map is not valid and that a pass belongs to the frame
-whose permit took its row 0.
-
-The map reader now drops every record that no frame can use, a whole beat a
-cycle:
-
-* while the map is not valid, look-ahead beats are dropped without lookups
-  within the gain unit's row limit, as before, and after the end of a frame
-  whose map is not valid every row is dropped;
-* while the map is not valid, completion records are not looked up, and a
-  beat is dropped once the video has passed its row;
-* the rest of a look-ahead pass is dropped once its frame is over, as the
-  completion pass already was.
-
-No flop is added, and while the map is valid nothing changes, so the stream
-is taken no further ahead than before. A beat a cycle is still the limit,
-which is why the width-change condition in Errors stays for every revision.
-
-Horizontal blanking
-~~~~~~~~~~~~~~~~~~~
-
-At 256 pixels with 8 cycles of horizontal blanking, line 4 of every frame
-lost row 4 from its window. Row 0's completion records take the remap
-table's read port in every cycle of line 2, so row 4's lookups start in the
-first blanking cycle after that line, and eight completion records of row 1
-take the port during line 3. Row 4's last word was written in the last
-cycle before line 4, after the blanking fetch for line 4 had passed the
-slot by. In general the last word of row ``p+2`` is written
-``2*HBLANK - 15`` cycles before line ``2p`` and the fetch needs 7, so every
-width needs 11 cycles, whatever ``C`` and ``N``. The specification's bound
-was at fault, since it counted the flatten of a row and nothing of the
-feather's fetch.
-
-The feather and the gain fill could save at most three cycles (tried on a
-scratch copy, where 10 cycles then pass and 9 fail), and the rest lies in
-the remap port's schedule and the lookup latency. Meeting 8 needs a new
-schedule of that port, which defers the completion prefetch behind the
-look-ahead row without starving the completion pass, and that does not fit
-a change on the routed database. The RTL is therefore unchanged here, the
-bound becomes ``max(11, 4*N + 68 - C)`` for every revision (Blanking), and
-the model copy holds the case writer to it. The flatten term was not
-derived again. It assumes a full merge queue, and the ``phases`` link chain
-at 64 pixels, for which it gives 72 cycles, passes down to 11.
-
-Height changes
-~~~~~~~~~~~~~~
-
-A taller frame lost the map in the middle of its last row. The frame ends
-early once its line count reaches the previous height, and its last cell
-row then completes from the row memories at a cell a cycle. In a taller
-frame the next line is the first extra line, whose size change cleared
-map-valid while that row was still completing, so its later cells took
-count 0 and no vote (256 pixels, 16 to 32 lines: map-valid fell at column 13
-of row 7). A taller frame is processed at the previous height, so its last
-row belongs to the processed frame, and the RTL was at fault. A new flop in
-the map reader, ``last_row_pending``, is set at the frame end and cleared at
-the end of the completion or at a frame start, and a size change seen while
-it is set does not clear the map. Heights are even, so the second extra
-line comes after the completion and clears the map within the frame. That
-is one flop and two gates on the map-valid register.
-
-A shorter frame gives no sign of its end until the next ``vi_fs``, which then
-counts as a short frame, and until then the block takes it for a frame of
-the old height. The look-ahead keeps its lead, so after 32-line frames a
-16-line frame dims lines 12 to 15 with map rows 8 and 9, and ``MAP_VALID``,
-``SIZE_CHANGE`` and ``FRAME_SIZE`` change only at the next frame start. No
-design can do otherwise, so here the model and the specification were at
-fault: the model copy feathers such a frame with the old map's rows down to
-the old height, takes its size change at the next frame start and loads
-``FRAME_SIZE`` at each frame start (Frame geometry). Every revision behaves
-so.
-
-Start-up
-~~~~~~~~
-
-A core reset sets ``DIM_ENABLE`` to 1, and ``ID`` reads 0x4C534C03, with the
-same rules as in ``lsl_metal`` (see Resets). The behaviour is written into
-the revision's own RTL patch, because the metal-only revision's patch
-overlaps the border change's lines in the register file and cannot be
-applied after it.
-
 Sources
 ~~~~~~~
 
 The released files and the border change's patches stay byte for byte.
 ``make fix-rtl`` copies the RTL, bench, model and cases into
 ``build/fix/src`` and applies ``eco/border.patch`` and ``eco/bench.patch``,
-then ``eco/fix.patch`` (RTL), ``eco/fix_model.patch`` (model and the size
-case writer) and ``eco/fix_bench.patch`` (the bench's ``ID`` check), with no
-offset or fuzz allowed. The model copy then writes every case of the border
-change again, the ``phases`` case and ``sizes`` into the copy's own cases.
-``make fix-case-diff`` names, frame by frame, every case whose inputs or
-expected output differ from the border change's, and run R33's record gives
-the reasons.
+then ``eco/fix.patch`` (the start-up and ``ID`` in the register file),
+``eco/fix_model.patch`` (the model's ``CONTROL`` reset and ``ID``) and
+``eco/fix_bench.patch`` (the bench's ``ID`` check), with no offset or fuzz
+allowed. The start-up is a patch of its own because ``eco/metal.patch``
+overlaps the border change's lines in the register file and cannot be
+applied after it. The model copy then writes every case of the border
+change again, the ``phases`` case and ``recovery`` into the copy's own
+cases, and ``make fix-case-diff`` names, frame by frame, every case whose
+inputs or expected output differ from the border change's.
 
 Bench
 ~~~~~
 
 The revision's bench is the border change's bench with its ``ID`` check
 moved to 0x4C534C03. It has twelve runs, the border change's eleven and
-``test=sizes``, 18.2 s together in the sign-off (run R33), within the 40 s that a
-configuration's runs may take. ``sizes`` is a run of groups, each starting
-at power-up or with a core reset, so that no group meets another's size. A fault group
-reaches one fault and fails on the border change's RTL. A bound group plays
-dimmed frames at exactly the horizontal blanking bound, with the ``phases``
-link chain moved to the last five cell rows, so the flatten of the second
-last row has one line and one blanking:
+``test=recovery``, TBD s together in the sign-off (run R36), within the
+40 s that a configuration's runs may take.
 
-============== ====== ======================================= ===================== ==========
-group          frames what                                    border change's RTL   ``lsl_fix``
-============== ====== ======================================= ===================== ==========
-startup        0-27   ``ID`` and ``CONTROL`` after power-up,  fails: ``ID``         passes
-                      dimming with no register write after    4C534C01,
-                      power-up and after a core reset alone,  ``CONTROL`` 0,
-                      a register-port reset alone             frames 11 and 25
-                                                              undimmed
-bound_64       28-32  64 x 32 pixels at the bound             passes                passes
-bound_256      33-37  256 x 32 pixels at the bound            passes                passes
-bound_3840     38-42  3840 x 16 pixels at the bound           passes                passes
-old_levels     43-50  line 0 after 256 to 64 pixels, and      fails in frames 46    passes
-                      after 64 to 256 pixels                  and 50 from line 1
-narrower_map   51-57  a 2048-pixel map read by 64-pixel       fails in frames 56    passes
-                      frames                                  and 57
-taller_map     58-64  a 64 x 32 map read by 3840 x 16 frames  fails in frames 63    passes
-                                                              and 64
-height_change  65-73  256 pixels, 16 to 18 lines and back,    fails alone in its    passes
-                      with ``STATE``, ``STATUS`` and          fourth frame, map
-                      ``FRAME_SIZE`` read after each change   row 7
-============== ====== ======================================= ===================== ==========
+``recovery`` holds the size-change, cut-completion and pass-permit groups
+in one run of 219 frames (about 15.5 s). It is in the bench of every
+configuration but ``lsl_metal``, whose bench already has the sign-off's
+twelve runs, and the trial top. Each configuration's model copy writes its
+own, and ``lsl_fix``'s begins with a start-up group of 28 frames, which
+moves every group below by 28. The cut completions run from power-up, and
+every later group begins with a core reset, so that no group meets
+another's size. Each group can be written alone with its writer's
+``--group``, and each but the bound groups was seen to fail before its fix
+(run R35):
 
-``make fix-groups`` writes each fault group as a case of its own and runs it
-on both RTLs. It also runs ``old_bound``, the 256-pixel bound group at
-release 1.0's ``max(8, 4*N + 68 - C)``, which fails on both with line 4
-onwards of its chain's frame, because that figure left out the feather's
-fetch (run R33). ``sizes`` compares line 0 after a width change only where
-no ``CONTROL`` write fell in the frame before (Errors). The case writer
-leaves the pixels of such a frame uncompared, and ``sizes`` has none. The
-case writer takes a frame's default vertical blanking from the frame's own
-width, which is short of the bound before the first frame of a narrower
-size (Blanking), so ``old_levels`` gives that frame the old width's
-blanking itself. Coverage and mutants run on the revision as on the base:
-99.2% of lines, 98.2% of branches, 29 of 30 mutants and 20 of 20 control
-mutants caught (run R33). The one survivor is the base's
-``flatten_wmask[12]`` stuck at 1, which writes 0 over 0 (design review, H5).
+=================== ======= ===============================================
+group               frames  what
+=================== ======= ===============================================
+``startup``         --      ``lsl_fix`` only, its frames 0 to 27: ``ID`` and
+                            ``CONTROL`` after power-up, dimming with no
+                            register write after power-up and after a core
+                            reset alone, a register-port reset alone
+``completion_cut``  0-39    vertical blanking swept from ``C + 4`` to
+                            ``C + 18`` at 80 x 12 and 256 x 16 pixels
+``bound_64``,       40-54   frames at exactly the horizontal blanking bound
+``bound_256``,              at 64, 256 and 3840 pixels, with the ``phases``
+``bound_3840``              link chain in the last five cell rows
+``old_levels``      55-67   line 0 after 256 to 64 and 64 to 256 pixels,
+                            nothing dimmed from line 1
+``taller_map``      68-77   128 x 20 frames, then 22 and 36 lines: the last
+                            processed row completes with the map
+``height_change``   78-86   256 pixels, 16 to 18 lines and back, with
+                            ``STATE``, ``STATUS`` and ``FRAME_SIZE`` read
+                            after each change
+``wider_map``       87-93   a 64 x 32 map read by 3840 x 16 frames
+``narrower_map``    94-100  a 2048-pixel map read by 64-pixel frames
+``stale_word``      101-111 160 x 22 frames, then 208-pixel frames: no level
+                            of an earlier wider frame in a frame without a
+                            valid map
+``reset_stream``    112-118 a core reset while a 1024 x 72 map arrives, then
+                            256 x 16 frames
+``startup``,        119-136 junk in the first frame after a core reset, and a
+``startup_broken``          first pass broken by an order error while its
+                            row 0 waits for a permit
+``order_hold``      137-146 an order error in the last completion row of a
+                            pass that no frame uses
+``last_row``        147-153 3840 x 16 frames at exactly the blanking bounds,
+                            whose second frame after a reset takes the first
+                            frame's pass
+``late_768``,       154-179 768 x 134 to 768 x 18 and 256 x 38 to 112 x 10
+``late_112``                pixels, blanking an eighth above the bounds
+``stale_64``,       180-209 3840 x 32 pixels with logos, then 64 and 256
+``stale_256``               pixels wide
+``shorter``         210-218 1024 x 216 to 1024 x 72 pixels
+=================== ======= ===============================================
+
+``recovery`` compares line 0 after a width change only where no
+``CONTROL`` write fell in the frame before (Errors). The case writer leaves
+the pixels of such a frame uncompared, which in ``lsl_fix``'s copy is the
+first frame after its start-up group. The case writer takes a frame's
+default vertical blanking from the frame's own width, which is short of
+the bound before the first frame of a narrower size (Blanking), so ``old_levels`` gives that frame the old
+width's blanking itself. Coverage and mutants run on the revision as on the
+base.
 
 ECO
 ~~~
 
 The change is made on the border change's routed database with the border
 change's method. The fan-in cones of the changed registers are copied in
-from a synthesis of the patched RTL, new gates take spare cells within
-25 um, and the changed nets are routed incrementally. Twelve spare gates
-there already carry border logic under their spare names, so the revision
-takes only the spares that the border change left free, and the cone copy
-reuses the border logic on spares instead of copying it again. The spare
-list of the start database (``make fix-spares``) gives every spare's state
-before the run. Its ``[frozen]`` table holds the ports, pins, pin order,
+from a synthesis of the patched RTL, and new gates take spare cells within
+25 um. Spare gates that already carry border logic are left alone, so the
+revision takes only the spares that the border change left free, and the
+cone copy reuses the border logic on spares instead of copying it again
+(``make fix-spares`` lists every spare's state before the run). Every
+changed register gets a copied cone, and start gates keep their functions.
+New cells and buffers are sized and added by a timing repair that may touch
+nothing of the start layout, and the changed nets are routed
+incrementally. The ``[frozen]`` table holds the ports, pins, pin order,
 outline and clock tree to the border change's final layout, and V7 to M9 as
 the grid's own layers, and at most 200 existing cells may move or be
-resized.
-
-The border change left 70 spares free (16 of 22 in the gain group, 15 in
-the register file's, 18 in the resolver's and 21 in the statistics
-unit's). The map reader's fix changes the next state of 408 registers,
-mostly the slots of its two record queues, and the cone copy takes 840
-cells from the synthesis of the patched RTL. Copies of start gates with
-the new inputs were tried first, as the border change does, and failed the
-sign-off's register comparison in the map reader's slots, because a start
-net that the copy took for its function had been rewired for another pin
-(run R33). Every changed register therefore gets a copied cone, and start
-gates keep their functions. New cells and buffers are then sized and added
-by a timing repair that may touch nothing of the start layout:
+resized:
 
 =============================== ===================== ======================
-figure (sign-off, run R33)      border change         ``lsl_fix``
+figure (sign-off, run R36)      border change         ``lsl_fix``
 =============================== ===================== ======================
-setup at SS, hold at FF         +42.3 ps, +8.7 ps     +55.6 ps, +8.2 ps
-cells added, removed            --                    1,176, 732
-existing cells moved, resized   --                    0, 0
-spares used                     --                    16 gates and one flop
-                                                      (``last_row_pending``)
-nets rerouted                   --                    3,228
-static drop, clock slew at TT   2.49%, 57.7 ps        2.49%, 57.7 ps
+setup at SS, hold at FF         TBD                   TBD
+cells added, removed            --                    TBD
+existing cells moved, resized   --                    TBD
+spares used                     --                    TBD
+nets rerouted                   --                    TBD
+static drop at SS, clock slew   TBD                   TBD
+at TT
 =============================== ===================== ======================
 
 Trial top
