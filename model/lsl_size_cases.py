@@ -357,16 +357,16 @@ def stale_word(case):
     case.expect_state()
 
 
-def reset_stream(case):
-    """A core reset while a 1024 x 72 map still arrives, then 256 x 16 frames that use their maps from the third on."""
-    case.begin("reset_stream")
+def reset_stream(case, height=72, name="reset_stream"):
+    """A core reset while a 1024-pixel map still arrives, then 256 x 16 frames that use their maps from the third on."""
+    case.begin(name)
     case.core_reset()
     case.configure(**FIRMWARE)
     for frame in range(2):
-        case.run_frame(1024, 72, background(1024, 72))
+        case.run_frame(1024, height, background(1024, height))
 
-    # The old map has 4,608 beats and two new frames last about 11,000
-    # cycles, so the stream has caught up by the third frame.
+    # The old map has at most 4,608 beats and two new frames last about
+    # 11,000 cycles, so the stream has caught up by the third frame.
     case.core_reset()
     case.configure(**FIRMWARE)
     scene = background(256, 16) + logo(6, 2, 14) + logo(232, 0, 14, YELLOW)
@@ -376,7 +376,12 @@ def reset_stream(case):
     case.expect_objects()
 
 
-FAULT_GROUPS = [old_levels, taller_map, height_change, wider_map, narrower_map, stale_word, shorter_map, reset_stream]
+def reset_stream_ended(case):
+    """As reset_stream, with an old map that ends early enough for the first new map to start within the second new frame."""
+    reset_stream(case, 70, "reset_stream_ended")
+
+
+FAULT_GROUPS = [old_levels, taller_map, height_change, wider_map, narrower_map, stale_word, shorter_map, reset_stream, reset_stream_ended]
 
 
 def bound_groups(case):

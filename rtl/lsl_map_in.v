@@ -258,12 +258,15 @@ module lsl_map_in (
     // The rest of a look-ahead pass is dropped once its frame is over.
     // Otherwise the gain unit would take its rows as rows of the next frame
     // and hold the next pass back behind them, for good where they lie
-    // beyond the last row of the frames that follow. A row 0 that must not
+    // beyond the last row of the frames that follow. The pass of the frame
+    // in progress is dropped from that frame's end, not from the next
+    // frame start, because a map that turns valid in the blanking would
+    // have its later rows looked up and held there. A row 0 that must not
     // take a permit (head_void_due, below) is dropped with its pass.
     reg         ahead_discard;
     reg         head_void_due;
     wire        ahead_void = ahead_fifo_valid & ahead_first & head_void_due;
-    wire        ahead_stale = ahead_fifo_valid & ~ahead_first & (pass_old | ahead_discard);
+    wire        ahead_stale = ahead_fifo_valid & ~ahead_first & (pass_old | ahead_discard | (pass_current & ahead_between));
     wire        ahead_allowed = ahead_fifo_valid & ~ahead_stale & ~ahead_void & (~ahead_first | ahead_permit);
     wire        ahead_issue = ahead_allowed & ahead_room & remap_valid & map_valid & ~completion_issue;
     wire [10:0] ahead_issue_row = ahead_first ? 11'd0 : ahead_row;
