@@ -1224,8 +1224,20 @@ that covers it. Bench runs are named by their plusargs.
        and the third frame uses the second frame's map once the stream
        has caught up (specification, Map streams).
      - ``test=recovery`` group ``reset_stream`` (42 errors before the
-       fix), run R35. ``lsl_f7`` fails it at frame 116 (left undimmed),
-       which is open.
+       fix), run R35
+   * - Q9
+     - As Q6 with 1024 x 70 frames before the reset (``lsl_f7`` also with
+       1024 x 72): the first frame's map arrived within the second frame
+       and took its permit, the map turned valid at that frame's
+       completion, and the pass's later look-ahead rows were then looked
+       up and held in the blanking until the next frame start, so the
+       third frame's own map came late and the frame went undimmed
+       (``pixels: frame 4 line 0 ... equal to the input``).
+     - moderate
+     - The rest of a look-ahead pass is discarded from the end of its
+       frame, not from the next frame start (specification, Map streams).
+     - ``test=recovery`` groups ``reset_stream_ended`` (38 errors before
+       the fix) and ``reset_stream`` on ``lsl_f7`` (38), run R35
    * - Q7
      - Static drop judged at SS, 0.63 V, 100 C, as the targets are: a
        trial layout of the mended base with M9 straps every 10.8 um reads

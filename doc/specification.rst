@@ -443,7 +443,8 @@ every row is discarded. Completion records are not looked up either, and
 a beat is discarded once the video has passed its row or the frame has
 ended, so the last row's records go at a beat a cycle as it completes.
 Whether the map is valid or not, the rest of a look-ahead pass is discarded
-once its frame is over.
+from the end of its frame, so that a map that turns valid in the blanking
+does not hold the next frame's pass behind old rows.
 
 A pass belongs to the frame whose permit took its row 0: a row 0 taken
 after the resolver run, in blanking, belongs to the frame that starts next,
@@ -1699,7 +1700,7 @@ moved to 0x4C534C03. It has twelve runs, the border change's eleven and
 40 s that a configuration's runs may take.
 
 ``recovery`` holds the size-change, cut-completion and pass-permit groups
-in one run of 219 frames (about 15.5 s). It is in the bench of every
+in one run of 226 frames (about 16.6 s). It is in the bench of every
 configuration but ``lsl_metal``, whose bench already has the sign-off's
 twelve runs, and the trial top. Each configuration's model copy writes its
 own, and ``lsl_fix``'s begins with a start-up group of 28 frames, which
@@ -1709,46 +1710,48 @@ another's size. Each group can be written alone with its writer's
 ``--group``, and each but the bound groups was seen to fail before its fix
 (run R35):
 
-=================== ======= ===============================================
-group               frames  what
-=================== ======= ===============================================
-``startup``         --      ``lsl_fix`` only, its frames 0 to 27: ``ID`` and
-                            ``CONTROL`` after power-up, dimming with no
-                            register write after power-up and after a core
-                            reset alone, a register-port reset alone
-``completion_cut``  0-39    vertical blanking swept from ``C + 4`` to
-                            ``C + 18`` at 80 x 12 and 256 x 16 pixels
-``bound_64``,       40-54   frames at exactly the horizontal blanking bound
-``bound_256``,              at 64, 256 and 3840 pixels, with the ``phases``
-``bound_3840``              link chain in the last five cell rows
-``old_levels``      55-67   line 0 after 256 to 64 and 64 to 256 pixels,
-                            nothing dimmed from line 1
-``taller_map``      68-77   128 x 20 frames, then 22 and 36 lines: the last
-                            processed row completes with the map
-``height_change``   78-86   256 pixels, 16 to 18 lines and back, with
-                            ``STATE``, ``STATUS`` and ``FRAME_SIZE`` read
-                            after each change
-``wider_map``       87-93   a 64 x 32 map read by 3840 x 16 frames
-``narrower_map``    94-100  a 2048-pixel map read by 64-pixel frames
-``stale_word``      101-111 160 x 22 frames, then 208-pixel frames: no level
-                            of an earlier wider frame in a frame without a
-                            valid map
-``reset_stream``    112-118 a core reset while a 1024 x 72 map arrives, then
-                            256 x 16 frames
-``startup``,        119-136 junk in the first frame after a core reset, and a
-``startup_broken``          first pass broken by an order error while its
-                            row 0 waits for a permit
-``order_hold``      137-146 an order error in the last completion row of a
-                            pass that no frame uses
-``last_row``        147-153 3840 x 16 frames at exactly the blanking bounds,
-                            whose second frame after a reset takes the first
-                            frame's pass
-``late_768``,       154-179 768 x 134 to 768 x 18 and 256 x 38 to 112 x 10
-``late_112``                pixels, blanking an eighth above the bounds
-``stale_64``,       180-209 3840 x 32 pixels with logos, then 64 and 256
-``stale_256``               pixels wide
-``shorter``         210-218 1024 x 216 to 1024 x 72 pixels
-=================== ======= ===============================================
+====================== ======= ===============================================
+group                  frames  what
+====================== ======= ===============================================
+``startup``            --      ``lsl_fix`` only, its frames 0 to 27: ``ID`` and
+                               ``CONTROL`` after power-up, dimming with no
+                               register write after power-up and after a core
+                               reset alone, a register-port reset alone
+``completion_cut``     0-39    vertical blanking swept from ``C + 4`` to
+                               ``C + 18`` at 80 x 12 and 256 x 16 pixels
+``bound_64``,          40-54   frames at exactly the horizontal blanking bound
+``bound_256``,                 at 64, 256 and 3840 pixels, with the ``phases``
+``bound_3840``                 link chain in the last five cell rows
+``old_levels``         55-67   line 0 after 256 to 64 and 64 to 256 pixels,
+                               nothing dimmed from line 1
+``taller_map``         68-77   128 x 20 frames, then 22 and 36 lines: the last
+                               processed row completes with the map
+``height_change``      78-86   256 pixels, 16 to 18 lines and back, with
+                               ``STATE``, ``STATUS`` and ``FRAME_SIZE`` read
+                               after each change
+``wider_map``          87-93   a 64 x 32 map read by 3840 x 16 frames
+``narrower_map``       94-100  a 2048-pixel map read by 64-pixel frames
+``stale_word``         101-111 160 x 22 frames, then 208-pixel frames: no level
+                               of an earlier wider frame in a frame without a
+                               valid map
+``reset_stream``       112-118 a core reset while a 1024 x 72 map arrives, then
+                               256 x 16 frames
+``reset_stream_ended`` 119-125 the same with 1024 x 70 frames, whose map ends
+                               within the second frame after the reset
+``startup``,           126-143 junk in the first frame after a core reset, and a
+``startup_broken``             first pass broken by an order error while its
+                               row 0 waits for a permit
+``order_hold``         144-153 an order error in the last completion row of a
+                               pass that no frame uses
+``last_row``           154-160 3840 x 16 frames at exactly the blanking bounds,
+                               whose second frame after a reset takes the first
+                               frame's pass
+``late_768``,          161-186 768 x 134 to 768 x 18 and 256 x 38 to 112 x 10
+``late_112``                   pixels, blanking an eighth above the bounds
+``stale_64``,          187-216 3840 x 32 pixels with logos, then 64 and 256
+``stale_256``                  pixels wide
+``shorter``            217-225 1024 x 216 to 1024 x 72 pixels
+====================== ======= ===============================================
 
 ``recovery`` compares line 0 after a width change only where no
 ``CONTROL`` write fell in the frame before (Errors). The case writer leaves

@@ -5,7 +5,7 @@ Run R35 took the faults that the block showed at its ports after size
 changes, core resets, broken passes and a frame start just after the last
 row's completion into the released RTL, so that every configuration
 carries the mends, and laid the mended base out once to judge power and
-static drop at SS. It ran on commits e557d71 to caef605 with ``signoff``
+static drop at SS. It ran on commits e557d71 to 2c5d5aa with ``signoff``
 1.6d, beside other work on the machine's 15 cores.
 
 Faults and mends
@@ -42,26 +42,31 @@ One bench run, ``recovery``, holds every group of the three case writers.
 Each group was first run alone, written with its writer's ``--group``, on
 the RTL before its mend:
 
-============== ======================== ================ ================ =========
-group          fault                    released RTL     before the mend  after
-                                        (5bdcbc0)        (e557d71)
-============== ======================== ================ ================ =========
-old_levels     X1, lines 1 to 11        FAIL, 33 errors  PASS (merged)    PASS
-taller_map     Z3                       FAIL, 2          PASS (merged)    PASS
-height_change  Z3 with register reads   FAIL, 1          PASS (merged)    PASS
-wider_map      X2                       FAIL, 35         PASS (merged)    PASS
-narrower_map   X2                       FAIL, 68         PASS (merged)    PASS
-shorter        X2 after a shorter frame FAIL, 185        PASS (merged)    PASS
-stale_word     stale gain-row word      FAIL, 21         PASS (see below) PASS
-startup        junk after a reset       FAIL, 204        FAIL, 204        PASS
-last_row       last completion row      PASS             FAIL, 2          PASS
-order_hold     order error in it        PASS             FAIL, 43         PASS
-late_768, 112  late source              FAIL, 188        FAIL, 186        PASS
-stale_64, 256  older maps used          FAIL, 518        FAIL, 497        PASS
-completion_cut cut completion           not run          FAIL, 36         PASS
-reset_stream   reset during an old map  FAIL, 42         FAIL, 42         PASS
-============== ======================== ================ ================ =========
+=================== ======================== ================ ================ =========
+group               fault                    released RTL     before its mend  after
+                                             (5bdcbc0)        (e557d71 or
+                                                              later)
+=================== ======================== ================ ================ =========
+old_levels          X1, lines 1 to 11        FAIL, 33 errors  PASS (merged)    PASS
+taller_map          Z3                       FAIL, 2          PASS (merged)    PASS
+height_change       Z3 with register reads   FAIL, 1          PASS (merged)    PASS
+wider_map           X2                       FAIL, 35         PASS (merged)    PASS
+narrower_map        X2                       FAIL, 68         PASS (merged)    PASS
+shorter             X2 after a shorter frame FAIL, 185        PASS (merged)    PASS
+stale_word          stale gain-row word      FAIL, 21         PASS (see below) PASS
+startup             junk after a reset       FAIL, 204        FAIL, 204        PASS
+last_row            last completion row      PASS             FAIL, 2          PASS
+order_hold          order error in it        PASS             FAIL, 43         PASS
+late_768, 112       late source              FAIL, 188        FAIL, 186        PASS
+stale_64, 256       older maps used          FAIL, 518        FAIL, 497        PASS
+completion_cut      cut completion           not run          FAIL, 36         PASS
+reset_stream        reset during an old map  FAIL, 42         FAIL, 42         PASS
+reset_stream_ended  the same, old map ending not run          FAIL, 38         PASS
+                    in the second frame
+=================== ======================== ================ ================ =========
 
+``reset_stream`` was run before its mend on 01f6ca0 and
+``reset_stream_ended`` on 293ea84, the commits before their mends.
 ``stale_word`` passes before its own mend on e557d71, because the merged
 map-reader fix already stops the look-ahead while the map is not valid. On
 the released RTL with only the gain fill's mend its ten frame-9 errors go
@@ -76,9 +81,22 @@ fix, so the released RTL passes them. First errors before the mends::
 
 The completion bound was checked by moving the end of the completion one
 stage either way (to ``lab_valid`` or to s4): the cut groups fail both
-times (20 and 21 errors). ``recovery`` runs 219 frames in 15.5 s, and the
-base's twelve runs take 29 s. It fails on ``lsl_f7`` in ``reset_stream``
-alone (frame 116 left undimmed), which is traced separately.
+times (20 and 21 errors). ``recovery`` runs 226 frames in 16.6 s, and the
+base's twelve runs take 30 s.
+
+``lsl_f7`` first failed ``reset_stream`` alone (frame 116 left undimmed).
+Its old map ends earlier, so the first frame's map arrived within the
+second frame and took its permit. That frame's completion then made the
+map valid, and the pass's later look-ahead rows were looked up and held in
+the blanking until the next frame start, so the third frame's own map came
+late. The base shows the same with 1024 x 70 frames before the reset
+(``reset_stream_ended``, and also 1088 x 64, 960 x 74 and 896 x 80 in
+probes), 38 errors each. The rest of a look-ahead pass is now dropped from
+the end of its frame, and both groups pass on every configuration. One
+probe with 1088 x 82 frames before the reset gives 2 pixel errors in the
+third frame with the mend or without. Its old map of about 11,150 beats
+outlasts the two frames' 11,000 cycles, so the stream has not caught up and
+the case's expectation does not hold there. It is not in the bench.
 
 Trial layout at SS
 ------------------
