@@ -159,30 +159,20 @@ def main():
     dim = netlist.find(r"u_regs\.dim_enable\$\S*")
     old_next = netlist.cells[dim][1]["D"]
 
-    # Core reset: the synchronizer's inverted output ANDed with the inverted
-    # test bypass, then a tree of buffers and inverters
+    # Core reset: high while the synchronizer's inverted output is high and
+    # the test bypass is low. The timing repair may have split or inverted
+    # the gates that make it, so every net of that function is a candidate.
     stage2 = netlist.find(r"u_core_reset\.stage2\$_DFF_PN0_")
     stage2_qn = netlist.cells[stage2][1]["QN"]
-    roots = [netlist.cells[name][1]["Y"] for name, pin in netlist.loads[stage2_qn]
-             if netlist.cells[name][0].startswith("AND2")]
-    if len(roots) != 1:
-        sys.exit(f"FAIL plan: {len(roots)} AND gates read the core reset synchronizer")
-    reset_nets = {roots[0]: 1}
-    frontier = [roots[0]]
-    while frontier:
-        net = frontier.pop()
-        for name, pin in netlist.loads.get(net, []):
-            cell = netlist.cells[name][0]
-            output = netlist.cells[name][1].get("Y")
-            if output is None or output in reset_nets:
-                continue
-            if cell.startswith(("BUF", "HB")):
-                reset_nets[output] = reset_nets[net]
-                frontier.append(output)
-            elif cell.startswith("INV"):
-                reset_nets[output] = 1 - reset_nets[net]
-                frontier.append(output)
-    reset_high = [net for net, polarity in reset_nets.items() if polarity == 1]
+    bypass = "u_core_reset.reset_bypass"
+    if bypass not in netlist.driver:
+        sys.exit(f"FAIL plan: no net {bypass} in the netlist")
+    reset_memo = {}
+    # Assignments count the synchronizer's QN in bit 0 and the bypass in bit 1
+    reset_high = [net for net in netlist.driver if netlist.loads.get(net)
+                  and truth_table(netlist, net, [stage2_qn, bypass], reset_memo) == (0, 1, 0, 0)]
+    if not reset_high:
+        sys.exit("FAIL plan: no net carries the core reset")
 
     nor_gate = spare("NOR2x1", dim, "DIM_ENABLE reset term")
     inverter = spare("INVx1", dim, "DIM_ENABLE reset term")

@@ -76,12 +76,17 @@ def trim(elements, tech, remaining_boxes, lost_boxes):
     stack = [node for node in incident if on_pin(node, lost_boxes) and node not in terminal]
     removed_edges = set()
     removed_nodes = set()
+
+    # Wire on a frozen mask stays, so the branch stops where it reaches one
+    def frozen(edge):
+        return any(layer not in NEW_LAYERS for layer in elements[split[edge][0]].layers(tech))
+
     while stack:
         node = stack.pop()
         if node in removed_nodes or node in terminal:
             continue
         live = incident[node] - removed_edges
-        if len(live) > 1:
+        if len(live) > 1 or any(frozen(edge) for edge in live):
             continue
         removed_nodes.add(node)
         for edge in live:
@@ -247,7 +252,7 @@ def scratch(args):
             report.append(f"{name}: loses {', '.join(pin_key(pin) for pin in lost[name])}; "
                           f"{len(dead)} of {len(dead) + len(elements)} shapes served only those pins, on "
                           f"{' '.join(sorted({layer for element in dead for layer in element.layers(tech)}))}")
-        if len(old_pins) <= 1 and elements:
+        if len(old_pins) <= 1 and elements and all(set(element.layers(tech)) <= NEW_LAYERS for element in elements):
             report.append(f"{name}: {len(elements)} shapes left on its one remaining pin go too")
             elements = []
         kept[name] = elements
