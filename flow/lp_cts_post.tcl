@@ -63,63 +63,86 @@ foreach entry $::macro_gates {
     dict lappend groups [$parent_driver getName] [list $gate_name [$leaf_buffer getName]]
 }
 
-# A buffer of its own for the gates of each net
+# A buffer of its own for each gate
 # A gate's clock input loads 5.9 fF, as much as nine leaf buffers, and four
 # gates joined straight to one net made its leaves up to 17 ps late even
 # after its driver was made the largest buffer, because the net then also
-# reached out to the macro edge. So the gates of each net get a copy of the
-# net's driver, fed from the same net above and placed among them, and the
-# leaves keep the tree that the builder balanced.
+# reached out to the macro edge. So each gate gets a copy of the net's
+# driver, fed from the same net above and placed at the gate, and the
+# leaves keep the tree that the builder balanced. A copy shared by the
+# gates of several wrappers could not match every wrapper's flops.
 set copies {}
 dict for {driver_name members} $groups {
     set driver [$block findInst $driver_name]
     set above [[$driver findITerm A] getNet]
-    set copy [odb::dbInst_create $block [$driver getMaster] ${driver_name}_macro]
-    set net [odb::dbNet_create $block [[[$driver findITerm Y] getNet] getName]_macro]
-    $net setSigType CLOCK
-    [$copy findITerm A] connect $above
-    [$copy findITerm Y] connect $net
-    set sum_x 0
-    set sum_y 0
     foreach member $members {
         set gate [$block findInst [lindex $member 0]]
+        set copy [odb::dbInst_create $block [$driver getMaster] [lindex $member 0]_driver]
+        set net [odb::dbNet_create $block [lindex $member 0]_clock]
+        $net setSigType CLOCK
+        [$copy findITerm A] connect $above
+        [$copy findITerm Y] connect $net
         [$gate findITerm CLK] connect $net
         lassign [$gate getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        lappend copies [list $copy [lindex $member 1] [list [lindex $member 0]]]
     }
-    $copy setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
-    $copy setPlacementStatus PLACED
-    lappend copies [list $copy [lindex $members 0 1] [lmap member $members {lindex $member 0}]]
 }
 global_connect
 puts "Macro clock gates joined above register leaves: [llength $::macro_gates], through [llength $copies] buffers"
 
-# Each copy is sized so that its gates are clocked as close as can be to
-# the leaf buffer beside them.
+# Each copy is sized so that the macro pins behind its gates are clocked as
+# close as can be to the mean of their wrappers' flops, which the macro clock
+# report holds within 15 ps. Matching the gates' own clock inputs to a leaf
+# buffer's input left a shared copy with a slow slew, and its gates late.
+proc wrapper_mean {block wrapper} {
+    set arrivals {}
+    foreach flop [$block getInsts] {
+        set master [$flop getMaster]
+        if {[string first $wrapper [$flop getName]] != 0 || [$master isBlock] || ![$master isSequential]
+            || [string match ICG* [$master getName]]} {
+            continue
+        }
+        foreach iterm [$flop getITerms] {
+            if {[$iterm isClocked]} {
+                lappend arrivals [get_property [get_pins [$flop getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+            }
+        }
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+set gate_pins [dict create]
+foreach entry $::macro_gates {
+    lassign $entry gate_name macro_name pin
+    dict set gate_pins $gate_name [list $macro_name/$pin [string range $macro_name 0 [string last . $macro_name]]]
+}
 estimate_parasitics -placement
 set sizes {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R
     BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 foreach entry $copies {
     lassign $entry copy leaf_buffer gates
-    set reference [get_property [get_pins $leaf_buffer/A] arrival_max_rise]
+    set means {}
+    foreach gate $gates {
+        lappend means [wrapper_mean $block [lindex [dict get $gate_pins $gate] 1]]
+    }
     set best_size {}
     set best_error {}
     foreach size $sizes {
         $copy swapMaster [[ord::get_db] findMaster $size]
-        set latest 0.0
-        foreach gate $gates {
-            set latest [expr {max($latest, [get_property [get_pins $gate/CLK] arrival_max_rise])}]
+        set mismatch 0.0
+        foreach gate $gates mean $means {
+            set arrival [get_property [get_pins [lindex [dict get $gate_pins $gate] 0]] arrival_max_rise]
+            set mismatch [expr {max($mismatch, abs($arrival - $mean))}]
         }
-        set mismatch [expr {abs($latest - $reference)}]
         if {$best_size eq "" || $mismatch < $best_error} {
             set best_size $size
             set best_error $mismatch
         }
     }
     $copy swapMaster [[ord::get_db] findMaster $best_size]
-    puts [format "Gate buffer %s %s for %d gates, %.1f ps from leaf %s" \
-        [$copy getName] $best_size [llength $gates] $best_error $leaf_buffer]
+    puts [format "Gate buffer %s %s for %d gates, macro pins within %.1f ps of their wrappers' flops" \
+        [$copy getName] $best_size [llength $gates] $best_error]
 }
 
 # Gated branches without a buffer
