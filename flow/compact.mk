@@ -20,3 +20,9 @@ export LSL_UTILIZATION = 60 75
 # base's 8.0 um its VSS reached M9 only through the unstacked strap at its
 # top edge, and dropped 8.43% (run R17)
 export LSL_OBJECTS_DROP = 8.54
+
+# Hold repair margin: extracted hold at FF came out up to 17 ps below the
+# flow's estimate at the scan_in[12] chain head in this outline, where the
+# scan_in wires run side by side (run R36), so the derivative repairs hold
+# with 10 ps more margin than the base
+export HOLD_SLACK_MARGIN = 25
