@@ -42,8 +42,7 @@ reason = "scan flops are swapped in after the floorplan and chained by location 
 start = "build/eco/final/lsl.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
-except = ["spare_*", "u_map_in.last_row_pending*"]
-reason = "the fixes are a late change on the border change's routed layout, whose ports, pins, outline and clock tree the chip already has; the one new flop (u_map_in.last_row_pending) takes a spare flop's cell and clock leaf, so the spare's name leaves the tree where the new flop joins it; M8, M9 and the vias up from M7 carry only the supply grid"
+reason = "the start-up and ID change is a late change on the border change's routed layout, whose ports, pins, outline and clock tree the chip already has; M8, M9 and the vias up from M7 carry only the supply grid"
 
 # Existing cells that the change may move or resize
 [[goal]]
