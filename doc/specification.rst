@@ -1965,7 +1965,8 @@ south  register port, clock       300     44.0 um2  183.6 um  0.48 um 3.24 um
 
 The north side is set by its area, rounded up to 28 rows. The west and east
 sides are deeper than their cells need, because the ring is fed from M9
-straps that stand in line with the block's own, every 5.4 um, and each
+straps that stand in line with every other pair of the block's own, every
+10.8 um, and each
 side needs one pair of its own: with only the M5 pair at the core's edge, a
 video stage would be fed over about 75 um of M5. The pair before the
 block's first lies 8.52 um west of the block, and the pair after its last
@@ -1978,8 +1979,9 @@ M7 is closed over the block, 0.2 um inside its outline so that the pins at
 its edges stay open, and no top signal crosses it.
 
 The top's grid has M1 and M2 rails in the ring, M5 straps every 5.4 um and
-M6 straps every 5.4 um, as in the block, and M9 straps every 5.4 um in line
-with the block's straps. M6 reaches M9 through stacked vias with single
+M6 straps every 5.4 um, as in the block, and M9 straps every 10.8 um in line
+with every other pair of the block's straps, since the Pad straps above them
+need 2.0 um of spacing. M6 reaches M9 through stacked vias with single
 cuts at a pitch of 0.114 um. The ring's M9 straps in line with the block
 are carried into the block's own M9 straps, which they overlap by 1 um.
 Over the block lie only these M9 joins, the Pad straps and their V9 arrays

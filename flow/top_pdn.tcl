@@ -12,14 +12,16 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_llx [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 
-# The block's straps, from its abstract: pairs of 1.6 um wires every 5.4 um
+# The block's straps, from its abstract: pairs of 1.6 um wires every 5.4 um.
+# The ring's stand every 10.8 um, in line with every other pair of the
+# block, because the Pad straps over them need 2.0 um of spacing.
 proc strap_centres {inst net} {
     lmap strap [block_straps $inst $net] {expr {([lindex $strap 0] + [lindex $strap 2]) / 2}}
 }
 set lsl [find_block_instance]
 set vss_centres [strap_centres $lsl VSS]
 set vdd_centres [strap_centres $lsl VDD]
-set m9_pitch 5.4
+set m9_pitch 10.8
 set m9_offset [expr {fmod([lindex $vss_centres 0] / double($dbu) - $core_llx, $m9_pitch)}]
 puts [format "Block straps: %d VSS and %d VDD on M9, top mesh offset %.3f um" \
     [llength $vss_centres] [llength $vdd_centres] $m9_offset]
