@@ -5,12 +5,15 @@ source [file join [file dirname [info script]] top_block.tcl]
 
 # The generator stops each M9 strap of the ring at its last M6 join, short
 # of the block. The block's own straps start 1.071 um inside its outline, so
-# each ring strap in line with one is carried on to overlap it by 1 um.
+# each ring strap in line with one is carried on to overlap it by 1 um. The
+# ring's straps stand in line with every other pair of the block's, so a
+# block strap meets either both ring straps or none.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set lsl [find_block_instance]
 set overlap [expr {round(1.0 * $dbu)}]
 set joined 0
+set between 0
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
     set ring_straps {}
@@ -39,13 +42,20 @@ foreach net_name {VDD VSS} {
                 incr ends
             }
         }
+        if {$ends == 0} {
+            incr between
+            continue
+        }
         if {$ends != 2} {
             error "block strap of $net_name at x [expr {$x_min / double($dbu)}] um meets $ends ring straps, not 2"
         }
         incr joined
     }
 }
-puts "Block straps joined to the ring at both ends: $joined"
+if {$joined == 0 || $joined < $between} {
+    error "only $joined block straps meet the ring, and $between do not"
+}
+puts "Block straps joined to the ring at both ends: $joined, between them: $between"
 
 source [file join [file dirname [info script]] top_pad.tcl]
 
