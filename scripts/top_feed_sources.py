@@ -104,11 +104,18 @@ def main():
         straps = strap_boxes(text, net)
         arrays, (origin_x, origin_y) = top_arrays(top_text, net)
         points, largest_gap = [], 0
-        for left, low, right, high in straps:
+        # The top's straps stand over every other pair of the block's, so a
+        # strap without arrays must lie between two that have them
+        unfed = []
+        for index, (left, low, right, high) in enumerate(straps):
             on_strap = sorted(y - origin_y for x, y in arrays
                               if left <= x - origin_x <= right and low <= y - origin_y <= high)
             if not on_strap:
-                sys.exit(f"FAIL no V9 array over the {net} strap at x {left / units:g} um")
+                if index in (0, len(straps) - 1) or unfed and unfed[-1] == index - 1:
+                    sys.exit(f"FAIL no V9 array over the {net} strap at x {left / units:g} um, "
+                             "nor over the one beside it")
+                unfed.append(index)
+                continue
             gaps = [b - a for a, b in zip([low] + on_strap, on_strap + [high])]
             largest_gap = max(largest_gap, max(gaps))
             x = (left + right) / 2 / units
@@ -116,7 +123,8 @@ def main():
         if largest_gap > 5 * units:
             sys.exit(f"FAIL {net}: feed points up to {largest_gap / units:g} um apart, more than 5 um")
         lines.append(f"sources.{net} = [\n    " + ",\n    ".join(points) + ",\n]\n")
-        print(f"{net}: {len(straps)} straps, {len(points)} feed points, at most {largest_gap / units:g} um apart")
+        print(f"{net}: {len(straps)} straps, {len(straps) - len(unfed)} fed, {len(points)} feed points, "
+              f"at most {largest_gap / units:g} um apart")
     out_path.write_text("".join(lines))
 
 
