@@ -81,12 +81,19 @@ def trim(elements, tech, remaining_boxes, lost_boxes):
     def frozen(edge):
         return any(layer not in NEW_LAYERS for layer in elements[split[edge][0]].layers(tech))
 
+    # The last wire below a frozen mask stays too, so that its landing keeps
+    # the minimum area of its layer
+    def beside_frozen(edge, node):
+        index, first, second = split[edge]
+        other = second if first == node else first
+        return any(frozen(next_edge) for next_edge in incident[other] - removed_edges)
+
     while stack:
         node = stack.pop()
         if node in removed_nodes or node in terminal:
             continue
         live = incident[node] - removed_edges
-        if len(live) > 1 or any(frozen(edge) for edge in live):
+        if len(live) > 1 or any(frozen(edge) or beside_frozen(edge, node) for edge in live):
             continue
         removed_nodes.add(node)
         for edge in live:

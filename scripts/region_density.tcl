@@ -157,8 +157,10 @@ if {[info exists ::env(DROP)] && $::env(DROP) ne ""} {
             exit 1
         }
         set worst {street 0.0 pocket 0.0 south 0.0 macros 0.0}
+        # VDD of the drop analysis, which judges the SS corner at 0.63 V
+        set supply 0.63
         foreach {inst x y volts} $points {
-            set drop [expr {$net eq "VSS" ? $volts : 0.7 - $volts}]
+            set drop [expr {$net eq "VSS" ? $volts : $supply - $volts}]
             set found [$block findInst [string map {\\ ""} $inst]]
             if {$found ne "NULL" && [[$found getMaster] isBlock]} {
                 set region macros
