@@ -1256,14 +1256,16 @@ that covers it. Bench runs are named by their plusargs.
        about 110 ps before the ``clk`` tree at FF, so a capture that
        pulses both races on the register-port crossing: 21 flops from
        ``u_reg_port.core_*`` into ``u_regs.access_*`` and
-       ``u_regs.u_request_sync.stage1`` miss hold by up to 76.7 ps, and
-       no mode times it.
+       ``u_regs.u_request_sync.stage1`` miss hold by up to 94.6 ps in the
+       release 1.9 base, and no mode times it. The cut also hides about
+       16 ps of hold from ``scan_en`` into the ``reg_clk`` flops' ``SE``.
      - moderate
      - None in the layout, which does not repair it. It is a listed miss:
        capture must pulse one clock at a time, a pattern that pulses both
        masks those 21 flops (integration notes, Scan), and the
        constraint's comment and the specification (Clocks and test) give
        the true reason.
-     - hold timed with the cut removed on the trial layout's FF
-       parasitics (-76.7 ps, 21 endpoints), run R35; listed in the
-       README's Open list
+     - hold timed with the cut removed on the FF parasitics of the trial
+       layout (-76.7 ps, 21 endpoints, run R35) and of the release 1.9
+       base (-94.6 ps, 21 endpoints, run R36); listed in the README's Open
+       list

@@ -120,8 +120,8 @@ capacitance over the whole block than the sign-off's, but 5 to 8% less on
 the clock trunks and 12.5% less on ``scan_in[12]``. The models written from
 the sign-off's parasitics differ from release 1.4's by up to 2.4 ps on clock
 insertion, -7.6 to +9.0 ps on clock-to-output and up to 13.7 ps on setup and
-hold (``scan_in[12]`` and ``scan_in[13]``) at SS (run R20). The port
-figures in the table below are those of release 1.4's models.
+hold (``scan_in[12]`` and ``scan_in[13]``) at SS (run R20). The figures
+in the tables below are those of the models of run R36 (release 1.9).
 
 The timing models describe function mode only. ``scan_en`` and
 ``test_mode`` are held at 0 there and have no arcs, and shift timing at the
@@ -140,14 +140,8 @@ derate, so every slack that runs through a macro is an estimate.
 What the views show
 -------------------
 
-Each revision's abstract and its three timing models were read once, from the
-views that ``make handoff`` wrote of the layouts built at commit cdc3250. The
-base layout of that commit is the one of release run R07 (equal DEF and
-netlist), and its views were equal byte for byte. The border layout was
-built again after a correction of the ECO's patch (see the border change
-document), so the border figures below come from the earlier border layout.
-R07's border abstract has the same 378 pins, unchanged, and its models were
-not compared again.
+Each revision's abstract and its three timing models were read from the
+views that ``make handoff`` wrote of the layouts of run R36.
 Timing figures are interpolated from the models' tables at 40 ps transition
 on clocks and inputs and 10 fF on outputs.
 
@@ -167,10 +161,10 @@ south       113   M5    0.024 x 0.084       ``scan_in`` at 26.54 to 90.48,
                                             184.56 to 210.14
 =========== ===== ===== =================== =================================
 
-``VDD`` and ``VSS`` are 21 straps each on M9, 1.6 um wide. The abstract
+``VDD`` and ``VSS`` are 41 straps each on M9, 1.6 um wide. The abstract
 marks ``clk`` and ``reg_clk`` as clock pins (``USE CLOCK``). It leaves out
 the obstructions that stand for a single pin's own wire and short ones
-within the end-of-line keep-out beyond a pin (80 shapes in the base), since
+within the end-of-line keep-out beyond a pin (89 shapes in the base), since
 a top's wire that lands on the pin otherwise finds that metal in its
 keep-out (run R21). The other obstructions cover M1 to M9 and also the cells' threshold implant layers
 (RVT, LVT and SLVT, N and P), which a top-level router does not use:
@@ -179,37 +173,34 @@ keep-out (run R21). The other obstructions cover M1 to M9 and also the cells' th
 layer share of die   layer share of die
 ===== ============== ===== ==============
 M1    91%            M6    44%
-M2    93%            M7    16%
+M2    93%            M7    15%
 M3    73%            M8    21%
-M4    75%            M9    39%
-M5    63%
+M4    76%            M9    97%
+M5    62%
 ===== ============== ===== ==============
 
 The base's timing models, as ``make handoff`` wrote them from the
-sign-off's parasitics in run R22 (read by ``scripts/model_figures.py`` at
+sign-off's parasitics in run R36 (read by ``scripts/model_figures.py`` at
 40 ps of transition and 10 fF of load), give:
 
 =================================== ============= ============= =============
 figure (ps)                         SS            TT            FF
 =================================== ============= ============= =============
-``clk`` insertion, early to late    251 to 316    181 to 227    139 to 178
-``reg_clk`` insertion               110 to 132    81 to 93      62 to 71
-minimum period of ``clk``           895.7         734.8         647.1
-``clk`` to ``vo_valid``             438 to 469    312 to 331    238 to 251
-``clk`` to ``m_axis_tdata[0]``      403 to 434    287 to 306    220 to 232
-``clk`` to ``s_axis_tready``        450 to 503    320 to 362    244 to 279
-``reg_clk`` to ``reg_ack``          275 to 297    192 to 203    143 to 149
-setup, hold at ``vi_valid``         49.7, 170.6   25.9, 128.8   20.0, 102.0
-setup, hold at ``s_axis_tvalid``    51.3, 165.2   31.4, 123.0   24.1, 98.7
-setup, hold at ``reg_req``          18.8, 37.8    9.9, 31.3     5.6, 24.2
-largest hold (``scan_in[8]``)       212.3         155.4         124.0
+``clk`` insertion, early to late    266 to 328    194 to 246    149 to 198
+``reg_clk`` insertion               86 to 102     67 to 76      53 to 61
+minimum period of ``clk``           914.3         743.4         660.5
+``clk`` to ``vo_valid``             448 to 478    314 to 332    236 to 247
+``clk`` to ``m_axis_tdata[0]``      444 to 480    311 to 332    234 to 247
+``clk`` to ``s_axis_tready``        464 to 536    341 to 374    268 to 281
+``reg_clk`` to ``reg_ack``          248 to 270    175 to 187    131 to 139
+setup, hold at ``vi_valid``         -32.6, 217.5  -27.7, 153.8  -19.1, 115.4
+setup, hold at ``s_axis_tvalid``    50.8, 204.3   32.5, 143.5   23.2, 108.8
+setup, hold at ``reg_req``          38.1, 11.7    21.6, 16.2    13.5, 14.8
+largest hold (``scan_in[12]``)      255.8         178.7         138.4
 =================================== ============= ============= =============
 
-Release 1.4's models, from the router's own extraction, gave the same
-figures within 3 ps except at ``vi_valid`` (setup 56.9 ps and hold
-164.2 ps at SS, 4 to 7 ps apart at every corner) and the earliest ``clk``
-to ``s_axis_tready`` at SS (455 ps); their largest hold was at
-``scan_in[9]``.
+At FF the largest hold is at ``scan_in[11]``, 1.0 ps above
+``scan_in[12]``.
 
 The hold times at the inputs are large because the block's own clock
 insertion sits inside the model. A top whose flops are clocked in step with
@@ -217,12 +208,12 @@ the block's registers, not with its ``clk`` pin, meets them with ordinary
 margins.
 
 The two revisions' abstracts agree: the same size, and all 378 pins with the
-same names, layers and shapes. Their obstructions differ by less than half a
-percent of the die on M2 to M7, where the border change added cells and
-wires. Their timing models differ by at most 1.7 ps on any of the 676 arcs
-that were compared at each corner, and most of all on ``s_axis_tready`` and
-``m_axis_tvalid``, whose reset leg (below) starts 1.5 ps later in the
-border revision. The minimum period of ``clk`` at SS is 899.8 ps there.
+same names, layers and shapes. Their obstructions differ by less than
+0.7% of the die on M2 to M7, where the border change added cells and
+wires. Their timing models differ by at most 2.8 ps on any of the 685 arcs
+at any corner, most of all at ``scan_out[5]`` (2.8 ps later at SS) and
+``scan_out[0]`` (1.5 ps earlier). The minimum period of ``clk`` at SS is
+914.4 ps there.
 
 The base's views have been used in a trial top (see Trial top). The border
 revision's have not, and its GDS has not been compared with the abstract.
@@ -233,8 +224,8 @@ Speed grade
 The grade runs ``clk`` at 1.2 GHz. Its RTL, registers, ports and function
 are the base's, and it is laid out again with the base's floorplan, pin and
 grid scripts, so the chip gets the same abstract and new timing views. The
-grade's abstract and models were read once, from the views that
-``make handoff`` wrote of run R09's layouts. The grade's abstract equals
+grade's abstract and models were read from the views that
+``make handoff`` wrote of run R36's layouts. The grade's abstract equals
 the base's in size (223.02 x 140.13 um) and in all 378 pins, with the same
 names, directions, layers and shapes. Its models give (same conditions as
 the table above):
@@ -242,34 +233,37 @@ the table above):
 =================================== ============= ============= =============
 figure (ps)                         SS            TT            FF
 =================================== ============= ============= =============
-``clk`` insertion, early to late    225 to 290    163 to 213    126 to 170
-``reg_clk`` insertion               77 to 91      59 to 68      47 to 54
-minimum period of ``clk``           799.9         661.2         590.8
-``clk`` to ``vo_valid``             399 to 429    282 to 299    214 to 224
-``clk`` to ``m_axis_tdata[0]``      403 to 435    287 to 306    220 to 232
-``clk`` to ``s_axis_tready``        419 to 469    297 to 332    226 to 254
-``reg_clk`` to ``reg_ack``          245 to 266    171 to 183    127 to 134
-setup, hold at ``vi_valid``         44.8, 189.7   27.9, 133.1   25.6, 98.6
-setup, hold at ``s_axis_tvalid``    51.1, 164.0   24.8, 116.8   15.6, 88.6
-setup, hold at ``reg_req``          49.8, 1.9     30.7, 8.5     19.3, 8.9
-largest hold (``scan_in[5]``)       218.1         150.9         114.9
+``clk`` insertion, early to late    254 to 315    184 to 228    141 to 178
+``reg_clk`` insertion               82 to 98      62 to 72      49 to 57
+minimum period of ``clk``           808.9         669.9         598.9
+``clk`` to ``vo_valid``             440 to 469    310 to 327    234 to 245
+``clk`` to ``m_axis_tdata[0]``      426 to 460    301 to 320    228 to 240
+``clk`` to ``s_axis_tready``        439 to 495    318 to 345    242 to 259
+``reg_clk`` to ``reg_ack``          256 to 277    179 to 190    132 to 139
+setup, hold at ``vi_valid``         3.6, 219.0    2.1, 151.4    8.5, 109.9
+setup, hold at ``s_axis_tvalid``    8.8, 225.5    0.6, 157.7    -0.3, 118.3
+setup, hold at ``reg_req``          45.1, 6.6     26.9, 12.1    16.7, 11.5
+largest hold (``scan_in[9]``)       241.0         170.8         131.9
 =================================== ============= ============= =============
+
+At FF the largest hold is at ``scan_in[10]``, 0.1 ps above ``scan_in[9]``.
 
 A chip that takes the grade in place of the base must therefore:
 
 * run ``clk`` at 833.33 ps, with the port budgets as shares of that period
   (the grade's block keeps 500.0 ps of it for video inputs and 375.0 ps for
   the streams);
-* balance its clock to the grade's insertion, which is about 25 ps shorter
-  than the base's at SS (mean arrival 260.8 ps in the grade's sign-off,
-  286.6 ps in the base's), and time the block's ports with the grade's
+* balance its clock to the grade's insertion, which is about 13 ps shorter
+  than the base's at SS (mean arrival 297.3 ps in the grade's sign-off,
+  310.2 ps in the base's), and time the block's ports with the grade's
   models;
 * take the grade's netlist for its scan patterns. The chains have the base's
   lengths and polarities, but the order of the flops differs.
 
-The supply pins are the same M9 straps. The grade draws more current, and
-its own static drop is 2.80% (19.6 mV, run R09) against 2.49% in the base,
-both within the block's 3%. The grade's abstract has not been placed in a
+The supply pins are the same M9 straps. The grade draws more current
+(133.9 mW against 124.4 mW at the workload run), and its own static drop is
+2.36% on ``VDD`` and 2.30% on ``VSS`` (14.9 and 14.5 mV, run R36) against
+2.18% and 2.12% in the base, all within the block's 3%. The grade's abstract has not been placed in a
 trial top either.
 
 Low-power revision
@@ -280,65 +274,60 @@ behind a clock gate of its own inside the memory wrapper. Its function,
 registers, ports, pins, outline, macro places and 1.0625 GHz clock are the
 base's, and it is laid out again by the base's flow. A macro is clocked
 only in the cycles in which it is selected. At the bench's workload run
-the block draws about half the base's power, 65.7 mW against 126.9 mW
-(run R11), of which the macro clock pins take 2.0 mW instead of 62.8 mW.
+the block draws about half the base's power, 63.5 mW against 124.4 mW
+(run R36), of which the macro clock pins take 2.0 mW instead of 62.8 mW.
 Both figures are estimates, because the macros' power rests on typical-only
 views. The revision does not carry the border change, so like the base it
 has no ``BORDER_KEEP``. The gates are described in the
 Derby-LSL specification (Low-power revision).
 
-The revision's abstract and its three timing models were read once, from
-views written by ``make handoff``'s steps (one session a corner) of the
-layout that run R11 signed off. The views that ``make handoff`` wrote to
-``build/handoff/lp`` in the release run R12 are the same, byte for byte. The abstract equals the base's in size (223.02 x 140.13 um) and in
-all 378 pins, with the same names, directions, layers and shapes in the
-same order. Its obstructions differ from the base's by less than half a
-percent of the die on M2 to M7 and not at all on M1, M8 and M9. The same
-reading of the base's models gives the base's table above again, and the
-two tables compare like for like. The revision's models give (same
-conditions as the table above):
+The revision's abstract and its three timing models were read from views
+written by the hand-off's own steps (``flow/handoff.tcl``, one session a
+corner) from the layout and the parasitics that run R36 signed off. The
+abstract equals the base's in size (223.02 x 140.13 um) and in all 378
+pins, with the same names, directions, layers and shapes in the same order.
+Its obstructions cover within 1.3% of the die of the base's share on M2 to
+M7 and the same share on M1, M8 and M9. The same reading of the base's
+models gives the base's table above again, and the two tables compare like
+for like. The revision's models give (same conditions as the table above):
 
 =================================== ============= ============= =============
 figure (ps)                         SS            TT            FF
 =================================== ============= ============= =============
-``clk`` insertion, early to late    225 to 279    163 to 201    126 to 158
-``reg_clk`` insertion               77 to 92      59 to 68      46 to 54
-minimum period of ``clk``           900.5         733.2         646.1
-``clk`` to ``vo_valid``             404 to 435    283 to 302    213 to 225
-``clk`` to ``m_axis_tdata[0]``      415 to 450    290 to 310    218 to 230
-``clk`` to ``s_axis_tready``        411 to 480    305 to 340    242 to 260
-``reg_clk`` to ``reg_ack``          243 to 265    170 to 181    126 to 133
-setup, hold at ``vi_valid``         80.4, 161.8   48.5, 111.2   40.2, 82.5
-setup, hold at ``s_axis_tvalid``    88.2, 143.0   52.1, 104.7   38.4, 83.2
-setup, hold at ``reg_req``          35.4, 14.1    21.2, 16.4    12.7, 14.6
-largest hold (``scan_in[14]``)      173.8         126.6         101.3
+``clk`` insertion, early to late    254 to 326    186 to 241    145 to 192
+``reg_clk`` insertion               110 to 131    82 to 93      64 to 71
+minimum period of ``clk``           898.1         735.8         648.6
+``clk`` to ``vo_valid``             445 to 476    316 to 335    240 to 253
+``clk`` to ``m_axis_tdata[0]``      403 to 432    293 to 310    228 to 239
+``clk`` to ``s_axis_tready``        432 to 484    317 to 347    249 to 269
+``reg_clk`` to ``reg_ack``          269 to 291    189 to 201    141 to 148
+setup, hold at ``vi_valid``         13.2, 190.0   0.7, 138.3    1.2, 107.5
+setup, hold at ``s_axis_tvalid``    55.7, 169.2   21.1, 130.9   10.2, 108.4
+setup, hold at ``reg_req``          19.7, 35.4    9.8, 31.4     4.0, 25.6
+largest hold (``scan_in[10]``)      229.2         167.3         133.7
 =================================== ============= ============= =============
 
-At TT the largest hold is at ``scan_in[6]``, 0.8 ps above ``scan_in[14]``.
-
-The revision's clock tree was built again with the rest of the layout, and
-it is shorter than the base's for both clocks. The insertion of ``clk`` is
-25 to 35 ps shorter at SS and 12 to 18 ps shorter at FF. That of
-``reg_clk``, which clocks no macro, is 32 to 40 ps shorter at SS. The
-change therefore comes from the new tree as a whole and not from the macro
-gates. The ``clk`` pin loads 10.4 fF at SS, against 8.4 fF in the base.
-With the earlier clock the inputs need more setup and less hold.
-``s_axis_tvalid`` needs 88.2 ps of setup at SS instead of 51.1 ps, and the
-largest hold falls from 212.0 to 173.8 ps. The stream data inputs move
-most. Their setup was negative in the base and is now up to 52.2 ps at SS,
-124 ps more on one bit. Most outputs come earlier (``vo_valid`` and
-``reg_ack`` by about 32 ps at SS), but ``m_axis_tdata[0]`` comes 12 to
-17 ps later. The minimum period of ``clk`` at SS is 900.5 ps, against
-896.1 ps in the base.
+The revision's clock tree was built again with the rest of the layout. The
+insertion of ``clk`` is 2 to 12 ps shorter than the base's at SS and 4 to
+6 ps shorter at FF, while that of ``reg_clk``, which clocks no macro, is
+24 to 29 ps longer at SS. The ``clk`` pin loads 11.8 fF at SS, against
+11.5 fF in the base. ``s_axis_tvalid`` needs 55.7 ps of setup at SS
+instead of 50.8 ps, and the largest hold falls from 255.8 to 229.2 ps. The
+stream data inputs move most. Their setup was negative in the base and is
+now up to 9.7 ps at SS, 96.6 ps more on one bit. Outputs move both ways:
+``m_axis_tdata[0]`` comes 41 to 48 ps earlier at SS and ``vo_rgb[51]`` up
+to 109 ps earlier, while ``reg_ack`` comes about 21 ps later. The minimum
+period of ``clk`` at SS is 898.1 ps, against 914.3 ps in the base.
 
 A chip that takes the revision in place of the base must therefore:
 
 * time the block's ports with the revision's models. They have the base's
-  685 arcs, but the values differ by up to 124 ps at SS, and a top that was
+  685 arcs, but the values differ by up to 109 ps at SS, and a top that was
   timed with the base's models must be timed again;
-* balance its clock to the revision's insertion, which is 25 to 35 ps
-  shorter than the base's at SS, and drive the larger load on the ``clk``
-  pin. The port budgets are the base's shares of the period, counted from
+* balance its clock to the revision's insertion, which is 2 to 12 ps
+  shorter than the base's at SS for ``clk`` and 24 to 29 ps longer for
+  ``reg_clk``, and drive the larger load on the ``clk`` pin. The port
+  budgets are the base's shares of the period, counted from
   the mean clock arrival at the block's own registers;
 * take the revision's netlist for its scan patterns. Every chain has the
   base's length and the base's polarity from ``scan_in`` to ``scan_out``,
@@ -347,8 +336,9 @@ A chip that takes the revision in place of the base must therefore:
 
 In shift mode ``scan_en`` opens every macro clock gate, so the macros see
 the test clock as in the base. The supply pins are the same M9 straps. The
-revision draws less current, and its own static drop is 1.01% (7.1 mV,
-run R11) against 2.49% in the base.
+revision draws less current, and its own static drop is 0.89% on ``VDD``
+and 0.88% on ``VSS`` (5.6 and 5.5 mV, run R36) against 2.18% and 2.12% in
+the base.
 
 The revision's abstract has not been placed in a trial top, nor its
 models compared with flat timing of the block inside a top, nor its GDS
@@ -381,30 +371,23 @@ layer and every layer from V4 up are unchanged. That list comes from a
 layer-by-layer comparison of the two GDS files (``make metal-mask-list``),
 which fails if a base layer or anything from V4 up differs.
 
-The revision's abstract was read once, from the views that ``make handoff``
-wrote of run R15's layouts, and the base's from the same run. The abstract
-has the base's size and all 378 pins with the base's names, directions,
-layers and shapes; only the order in the file differs (the supply pins come
-first). Its obstructions differ only on M3 and M4, where the new wires run.
-Its timing models, written like every configuration's from its DEF (see
-Views), give the base's figures within 0.8 ps, most on the hold of
-``scan_in[9]``, whose first flop sits next to the registers that the change
-feeds (``make handoff`` of run R18, read by ``scripts/model_figures.py``):
+The revision's timing models, written like every configuration's from its
+DEF (see Views) and read by ``scripts/model_figures.py``, give (run R36):
 
 =================================== ============= ============= =============
 figure (ps)                         SS            TT            FF
 =================================== ============= ============= =============
-``clk`` insertion, early to late    250 to 314    180 to 225    138 to 176
-``reg_clk`` insertion               110 to 131    80 to 93      62 to 71
-minimum period of ``clk``           896.1         734.5         646.3
-``clk`` to ``vo_valid``             436 to 467    310 to 330    237 to 250
-``clk`` to ``m_axis_tdata[0]``      403 to 434    287 to 305    219 to 231
-``clk`` to ``s_axis_tready``        455 to 505    323 to 362    246 to 279
-``reg_clk`` to ``reg_ack``          275 to 297    192 to 203    143 to 149
-setup, hold at ``vi_valid``         56.9, 164.2   31.4, 123.7   24.5, 97.8
-setup, hold at ``s_axis_tvalid``    51.1, 163.8   31.8, 121.9   24.4, 97.6
-setup, hold at ``reg_req``          19.1, 37.5    10.0, 31.1    5.8, 24.1
-largest hold (``scan_in[9]``)       212.6         155.5         123.9
+``clk`` insertion, early to late    TBD           TBD           TBD
+``reg_clk`` insertion               TBD           TBD           TBD
+minimum period of ``clk``           TBD           TBD           TBD
+``clk`` to ``vo_valid``             TBD           TBD           TBD
+``clk`` to ``m_axis_tdata[0]``      TBD           TBD           TBD
+``clk`` to ``s_axis_tready``        TBD           TBD           TBD
+``reg_clk`` to ``reg_ack``          TBD           TBD           TBD
+setup, hold at ``vi_valid``         TBD           TBD           TBD
+setup, hold at ``s_axis_tvalid``    TBD           TBD           TBD
+setup, hold at ``reg_req``          TBD           TBD           TBD
+largest hold                        TBD           TBD           TBD
 =================================== ============= ============= =============
 
 Release 1.3's models of the revision came from a DEF read without the
@@ -421,7 +404,7 @@ A chip that takes the revision in place of the base must therefore:
   moved, but the logic into three registers changed, so the patterns'
   captured values must be simulated again.
 
-The supply pins, the grid and the static drop (2.49%) are the base's. The
+The supply pins and the grid are the base's, and the static drop is TBD. The
 revision's abstract has not been placed in a trial top, nor its models
 compared with flat timing of the block inside a top, nor its GDS with the
 abstract.
@@ -454,30 +437,32 @@ south       113   M5    as the base                the same positions
 =========== ===== ===== ========================== ==========================
 
 ``VDD`` and ``VSS`` stay on M9 with the base's widths and pitch, over the
-shorter height. The static drop is 2.55% (base 2.49%).
+shorter height. The static drop is 2.25% on ``VDD`` and 2.19% on ``VSS``
+(base 2.18% and 2.12%).
 
-The timing models are new (run R18, same conditions as the base's table):
+The timing models are new (run R36, same conditions as the base's table):
 
 =================================== ============= ============= =============
 figure (ps)                         SS            TT            FF
 =================================== ============= ============= =============
-``clk`` insertion, early to late    240 to 298    177 to 219    134 to 174
-``reg_clk`` insertion               89 to 105     67 to 77      53 to 60
-minimum period of ``clk``           918.5         744.2         655.4
-``clk`` to ``vo_valid``             404 to 431    290 to 307    222 to 234
-``clk`` to ``m_axis_tdata[0]``      386 to 415    279 to 296    215 to 226
-``clk`` to ``s_axis_tready``        391 to 474    285 to 341    222 to 264
-``reg_clk`` to ``reg_ack``          256 to 280    179 to 191    134 to 141
-setup, hold at ``vi_valid``         79.3, 179.6   43.7, 128.3   33.0, 97.3
-setup, hold at ``s_axis_tvalid``    73.2, 186.2   43.9, 133.6   29.8, 105.2
-setup, hold at ``reg_req``          37.9, 15.9    22.0, 17.8    13.4, 15.7
-largest hold (``scan_in[10]``)      205.2         150.4         120.3
+``clk`` insertion, early to late    266 to 328    191 to 237    146 to 184
+``reg_clk`` insertion               77 to 90      59 to 67      47 to 53
+minimum period of ``clk``           904.9         741.7         656.6
+``clk`` to ``vo_valid``             441 to 471    311 to 329    236 to 248
+``clk`` to ``m_axis_tdata[0]``      425 to 459    299 to 319    226 to 238
+``clk`` to ``s_axis_tready``        448 to 483    319 to 348    243 to 270
+``reg_clk`` to ``reg_ack``          242 to 264    170 to 182    127 to 134
+setup, hold at ``vi_valid``         -4.5, 205.3   -11.8, 147.6  -10.1, 113.0
+setup, hold at ``s_axis_tvalid``    39.1, 172.6   19.1, 122.6   11.3, 99.7
+setup, hold at ``reg_req``          72.0, -19.1   43.4, -5.1    28.3, -0.3
+largest hold (``scan_in[12]``)      228.0         165.1         130.5
 =================================== ============= ============= =============
 
-The tree is shorter than the base's (up to 16 ps less ``clk`` insertion at
-SS), and the outputs leave earlier. The inputs' setup and hold times differ
-from the base's as well (up to 28 ps more setup at ``vi_valid`` at SS), so
-the top's budgets must be taken from these models, not the base's.
+The ``clk`` insertion at SS is the base's, while ``reg_clk`` reaches its
+flops 9 to 12 ps earlier, and the outputs leave earlier (``m_axis_tdata[0]``
+by about 20 ps at SS). The inputs' setup and hold times differ from the
+base's as well (28 ps more setup at ``vi_valid`` at SS), so the top's
+budgets must be taken from these models, not the base's.
 
 A chip that takes the derivative in place of the base must:
 
@@ -528,9 +513,11 @@ the registers are the base's.
 
 The derivative's hand-off views (``make handoff``, folder
 ``build/handoff/f7``) are written as the base's, from its own sign-off's
-parasitics. Its margins are thinner than the base's: 59.88 ps of clock slew
-at TT against 60 ps and 2.82% of static drop on VSS against 3% (run R29),
-so the chip's grid over it should be no weaker than over the base.
+parasitics. Its margins are thinner than the base's: 58.44 ps of clock slew
+at TT against 60 ps (the base: 55.61 ps) and 0.4 ps of hold at FF (the
+base: 7.1 ps, run R36). Its static drop, 2.18% on ``VDD`` and 2.12% on
+``VSS``, is the base's, and the chip's grid over it should be no weaker
+than over the base.
 
 Functional fixes
 ----------------
@@ -549,17 +536,19 @@ written like every configuration's from its own sign-off's parasitics
 =================================== ===================== =====================
 figure (ps), SS                     border change         ``lsl_fix``
 =================================== ===================== =====================
-``clk`` insertion, early to late    TBD                   TBD
-minimum period of ``clk``           TBD                   TBD
-``clk`` to ``vo_valid``             TBD                   TBD
-``clk`` to ``s_axis_tready``        TBD                   TBD
-setup, hold at ``vi_valid``         TBD                   TBD
-setup, hold at ``s_axis_tvalid``    TBD                   TBD
-largest hold                        TBD                   TBD
+``clk`` insertion, early to late    266 to 328            266 to 328
+minimum period of ``clk``           914.4                 914.5
+``clk`` to ``vo_valid``             448 to 479            448 to 479
+``clk`` to ``s_axis_tready``        464 to 536            486 to 536
+setup, hold at ``vi_valid``         -32.7, 217.8          -32.6, 217.6
+setup, hold at ``s_axis_tvalid``    50.6, 204.4           32.0, 195.6
+largest hold                        255.9                 256.0
+                                    (``scan_in[12]``)
 =================================== ===================== =====================
 
-The sign-off gives TBD ps of setup at SS, TBD ps of hold at FF and TBD% of
-static drop per rail at SS (run R36), on the border change's grid.
+The sign-off gives +31.0 ps of setup at SS, +7.1 ps of hold at FF and
+2.18% (VDD) and 2.12% (VSS) of static drop at SS (run R36), on the border
+change's grid.
 
 Software sees two differences from the border change:
 
@@ -618,8 +607,10 @@ Trial top
 ``lsl_top`` takes the base as a chip would, through ``build/handoff/base``:
 the abstract, the GDS and the three timing models, with a shell of
 registers around it (see the Trial top section of the specification). It is
-signed off as a level of its own, fed from above through Pad (runs R23
-and R25). What it showed about each view:
+signed off as a level of its own, fed from above through Pad. The figures
+below are those of release 1.6 (runs R21 to R25), whose block had 21 M9
+straps a net, and its drop figures are at TT (0.7 V). The trial top has not
+been signed off with the views of run R36. What it showed about each view:
 
 ================================ ==============================================
 view                             what the trial top showed
@@ -741,16 +732,15 @@ Every output but two comes straight from a flop. ``s_axis_tready`` and
 ``m_axis_tvalid`` pass one gate after their flops that forces them low while
 the core is in reset, because no port may accept or offer a transfer while
 the logic behind it is in reset. The gate's other input is the core reset
-from its synchronizer, so the worst path to each of these pins starts there
+from its synchronizer, so a path to each of these pins starts there
 and runs through the reset's buffers. In ``test_mode`` the synchronizer is
 bypassed, and the two pins then follow ``rst_n`` through logic alone.
 
-The ports were measured on the routed base of commit cdc3250 (the layout of
-run R07) at SS, in a
-timing session of the router with that database, its SPEF, ``lsl_func.sdc``
-and the SS libraries only, the clock tree marked as built, and
-``report_checks -to [get_ports {s_axis_tready m_axis_tvalid}]``, or
-``-from`` for an input. The mean clock arrival was 284.4 ps. The two gated
+The ports were measured on the routed base of run R36 at SS, in a
+timing session of the router with that database, its sign-off's SPEF,
+``lsl_func.sdc`` and the SS libraries only, the clock tree marked as built,
+and ``report_checks -to [get_ports {s_axis_tready m_axis_tvalid}]``, or
+``-from`` for an input. The mean clock arrival was 310.1 ps. The two gated
 outputs gave:
 
 =================== ========== ========== ============= ============ ======
@@ -758,29 +748,32 @@ port                gate       gate delay worst path    pin arrival  slack
                                (ps)       starts at     after mean   (ps)
                                                         arrival (ps)
 =================== ========== ========== ============= ============ ======
-``s_axis_tready``   OA21x2     38.4       core reset    261.7 (62%)  +119.2
-``m_axis_tvalid``   AOI21x1    18.6       core reset    217.1 (51%)  +163.8
+``s_axis_tready``   OA21x2     38.7       its own flop  275.5 (65%)  +112.8
+``m_axis_tvalid``   OA21x2     46.4       core reset    243.0 (57%)  +138.5
 =================== ========== ========== ============= ============ ======
 
-The gate itself therefore takes 9% and 4% of the 423.5 ps. From their own
-flops (``u_map_in.u_pin_buffer.not_full`` and ``u_map_out.out_valid``) the
-two pins have +152.7 ps and +222.4 ps of slack. The same session on the
-earlier border layout gave +117.5 ps and +162.2 ps for the worst paths.
+The gate itself therefore takes 9% and 11% of the 423.5 ps. The worst path
+to ``s_axis_tready`` starts at ``u_map_in.u_pin_buffer.not_full``, and from
+the core reset the pin has +142.4 ps. From its own flop
+(``u_map_out.out_valid``) ``m_axis_tvalid`` has +139.8 ps. The same session
+on the border layout of run R36 gave +112.7 ps and +138.1 ps for the worst
+paths.
 
 Data inputs (``vi_rgb``, ``s_axis_tdata``, ``tlast``, ``tuser``, ``tdest``
 and the register port) reach their first flop through buffers and at most
 the flop's load-enable gate. The handshake and framing inputs pass some
 logic first, because they steer the pin FIFOs and the frame counters in the
-cycle in which they arrive:
+cycle in which they arrive (gates counted on the worst path, without
+buffers and inverters):
 
 =================== ============== ===========
 input               gates to flop  slack (ps)
 =================== ============== ===========
-``s_axis_tvalid``   6              +55.1
-``m_axis_tready``   4              +63.6
-``vi_valid``        3              +171.3
-``vi_ls``           3              +259.8
-``vi_fs``           2              +263.2
+``s_axis_tvalid``   3              +37.9
+``m_axis_tready``   6              +41.9
+``vi_ls``           3              +241.9
+``vi_valid``        3              +243.6
+``vi_fs``           2              +259.1
 =================== ============== ===========
 
 Clocks and resets
@@ -811,15 +804,18 @@ reaches its flops about 110 ps before the ``clk`` tree at FF. With both
 clocks pulsed together, the ``reg_clk`` flops ``u_reg_port.core_req``,
 ``core_we``, ``core_addr`` and ``core_wdata`` race into the ``clk`` flops
 ``u_regs.u_request_sync.stage1``, ``u_regs.access_we``, ``access_addr`` and
-``access_wdata``, whose hold is missed by up to 76.7 ps at FF (21 flops, run
-R35). A pattern that pulses both clocks must mask the values that those 21
+``access_wdata``, whose hold is missed by up to 94.6 ps at FF (21 flops, run
+R36). A pattern that pulses both clocks must mask the values that those 21
 flops capture.
 
 Supply
 ------
 
 VDD and VSS pins are the M9 straps of the block's top mesh. The block's own
-sign-off feeds them along their whole length, and its 2.49% is measured so.
+sign-off feeds them along their whole length and gives static drop and
+power at SS (0.63 V, 100 C). Every drop and power figure of these notes is
+at SS unless it names another corner. The base drops 2.18% on ``VDD`` and 2.12% on ``VSS``
+(13.7 and 13.4 mV) at the workload run's 124.4 mW (run R36).
 In a top the 3% per rail is shared, 2.5% for the block fed from above along
 its straps and 0.5% for the top's grid (Trial top, above).
 
@@ -830,8 +826,8 @@ of 8.6 mA midway between two bumps within the top's 0.5%. It is much denser
 than a flip-chip bump map usually is, and it is not a figure of the block.
 The analysis of both levels together, the block's layout with the top's Pad
 straps and V9 over it and fed at the bumps, draws the current where the
-cells stand. On VSS, in percent of 0.7 V (run R23, and run R25 again at
-12.96 um):
+cells stand. On VSS, in percent of 0.7 V at TT (release 1.6, run R23, and
+run R25 again at 12.96 um):
 
 =========== ========================= ==========================
 bump pitch  top's sign-off            both levels together
@@ -877,4 +873,4 @@ Third, nothing but signals uses M7. The supply grid goes from M6 to M8 and
 M9 through stacked vias, and M7 is left whole for the long wires over the
 macros, which is where the look-ahead and completion passes cross from the
 stream pins to the street logic. The abstract shows the result: the block's
-own wires cover 16% of M7, against 63% to 93% of M1 to M5.
+own wires cover 15% of M7, against 62% to 93% of M1 to M5 (run R36).

@@ -776,7 +776,7 @@ bounded to 10 ns in the same way. Their hold is cut there too and is not
 repaired, although the clocks are in phase: the ``reg_clk`` tree reaches its
 flops about 110 ps before the ``clk`` tree at FF, so the 21 paths from
 ``u_reg_port.core_*`` into ``u_regs.access_*`` and
-``u_regs.u_request_sync.stage1`` would miss hold by up to 76.7 ps (run R35).
+``u_regs.u_request_sync.stage1`` would miss hold by up to 94.6 ps (run R36).
 A capture must therefore pulse one clock at a time (integration notes,
 Scan). ``rst_n`` and ``reg_rst_n`` are asynchronous
 inputs and carry no input delay. They are bounded to one period of their own
@@ -929,8 +929,8 @@ ID bits 0, 1   two XOR2x2 (regs)       read data of the bit and index 0, into th
                                        register's input gate
 ============== ======================= ================================================
 
-All five come from the register file's group of spares, 11.7 to 20.7 um
-from the logic that they join. ``eco/metal_plan.py`` finds every net by
+All five come from the register file's group of spares, TBD um from the
+logic that they join (run R36). ``eco/metal_plan.py`` finds every net by
 its function in the base's routed netlist rather than by its name: the
 reset from the synchronizer through its buffer tree, the decode by its
 truth table over the address and write registers. The change adds no flop,
@@ -987,15 +987,16 @@ called for (runs R05 and R06). Any later RTL change needs a reason from a
 report, a review or a failing test, and the border change is carried as an
 ECO (``eco/``), not as a change of the frozen RTL.
 
-Outline: the frozen RTL's standard cells take 5,812 um2 after placement
-with scan, and the 16 macros 11,605 um2. At 56% starting utilization and
-about 1.6:1 this gives a die of 223.02 x 140.13 um (31,252 um2), with a core
-of 220.86 x 137.97 um (30,472 um2). The placed block measures 57.2%
-utilization and the routed block 59.0% (run R07).
+Outline: at the freeze of release 1.0 (run R07) the RTL's standard cells
+took 5,812 um2 after placement with scan, and the 16 macros 11,605 um2. At
+56% starting utilization and about 1.6:1 this gave a die of 223.02 x
+140.13 um (31,252 um2), with a core of 220.86 x 137.97 um (30,472 um2),
+which every later release keeps. The placed block now measures 57.6%
+utilization and the routed block 59.3% (run R36).
 
-Size: synthesis of the frozen RTL gives 32,264 cells, 8,836 of them
-registers, and the placed block holds 40,817 cells without taps and fill
-(run R07). The requirements' 50,000 standard cells was an estimate made
+Size: synthesis of release 1.9's RTL gives 32,580 cells, 8,867 of them
+registers, and the routed block holds 41,565 cells without taps and fill
+(run R36). The requirements' 50,000 standard cells was an estimate made
 before the RTL existed. ``FEATHER_ROWS`` is 5, the plan's window, which
 keeps six live slots of the eight. Seven rows also fit the four gain row
 memories, with every slot live, but they need the look-ahead one row earlier
@@ -1020,8 +1021,8 @@ What the period changes
 
 The layout is built again, so the cells, the scan order and the clock tree
 differ from the base's, and the grade has timing views of its own. Its clock
-insertion is shorter (260.8 ps at the slow corner in run R08, against
-286.6 ps in the base), so a chip that takes the grade runs ``clk`` at
+insertion is shorter (a mean of 297.3 ps at the slow corner in run R36,
+against 310.2 ps in the base), so a chip that takes the grade runs ``clk`` at
 1.2 GHz, balances its clock to the grade's insertion and times the ports
 with the grade's views. Test patterns come from the grade's own netlist.
 
@@ -1088,7 +1089,7 @@ grade, at both periods.
 Why the pipelines stay
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Timed with the grade's constraints, the release layout (run R07) fails 392
+Timed with the grade's constraints, the release 1.0 layout (run R07) fails 392
 setup endpoints at the slow corner, 389 of them in five families of paths
 between registers and at the ports. The plan was to change a pipeline in
 each of the five. First the
@@ -1113,7 +1114,7 @@ resolver                            1            0            +43.9 ps
 The counts come from the project's family report (``make families``) on
 the flow's own extraction, with the grade's constraints and a bound of 0,
 and R08's worst is +23.5 ps there, on the output stream. R08's whole
-sign-off gives +26.5 ps of setup slack at the slow corner, set by
+sign-off gave +26.5 ps of setup slack at the slow corner, set by
 ``m_axis_tready`` into the map writer, and +7.1 ps of hold at the fast
 corner. No pipeline change
 would raise that figure, since none of them touches the stream ports, and
@@ -1122,7 +1123,10 @@ the released RTL, and the changes stay unbuilt: a register on the
 statistics bank read data with a bypass of two, less logic after the
 union-find read in the decision, a single-cycle compare in the flatten's
 union step, the gain factor formed a cycle earlier with the multiply split
-over two stages, and a third Sobel stage.
+over two stages, and a third Sobel stage. On the layout of run R36 the
+grade signs off with +26.8 ps of setup slack at the slow corner, set by the
+statistics read-modify-write (the read data of ``u_stats0`` into the write
+data of ``u_stats3``), and +4.4 ps of hold at the fast corner.
 
 Low-power revision
 ------------------
@@ -1138,8 +1142,9 @@ border change and the grade are built from unchanged sources.
 Power
 ~~~~~
 
-Release 1.0 draws 126.9 mW at the workload run (run R10, the sign-off's
-power report of the rebuilt release layout, which equals release 1.0's). The
+Release 1.0 draws 126.9 mW at the workload run at TT (run R10, the
+sign-off's power report of the rebuilt release layout, which equals release
+1.0's). The
 macros take 113.9 mW of it, and most of that is spent whether or not a
 macro is used:
 
@@ -1230,16 +1235,18 @@ takes each gate's clock input off the clock net before the tree is built
 and puts the gate 3.5 um outside the macro edge, level with its clock pin.
 After the tree it clocks the gate from the net that drives the leaf buffer
 of the nearest flop of its own wrapper, so that the gate stands in for a
-leaf buffer. The gates on one such net get a buffer of their own, a copy of
-the net's driver fed from the same net above and sized so that the gates
-are clocked with the leaf buffers beside them. The tree that the builder
-balanced for the registers then keeps its loads. On the routed layout of
-run R11 every macro clock pin is clocked within -7 to +10 ps of the mean of
-its wrapper's flops at every corner (the base: -2 to +20 ps), with at most
-28 ps of slew at TT (the base: 49 ps).
+leaf buffer. Each gate gets a buffer of its own, a copy of the net's
+driver fed from the same net above, placed at the gate and sized so that
+its macro pin is clocked as close as can be to the mean of its wrapper's
+flops. A copy shared by the gates of several wrappers could not match every
+wrapper's flops. The tree that the builder balanced for the registers then
+keeps its loads. On the routed layout of run R36 every macro clock pin is
+clocked within -5.5 to +13.0 ps of the mean of its wrapper's flops at every
+corner (the base: +0.3 to +23.0 ps), with at most 27.3 ps of slew at TT
+(the base: 48.2 ps).
 
 The wrappers' pin registers stay on the free clock. Together with the
-gates they draw 2.8 mW in run R11, and gating them would need instantiated
+gates they draw 2.3 mW in run R36, and gating them would need instantiated
 gates in the same clock plan for at most about 2 mW, which the goal does not
 ask for.
 
@@ -1247,21 +1254,23 @@ Figures
 ~~~~~~~
 
 ============================ ============ ============
-figure                       base (R10)   lsl_lp (R11)
+figure                       base (R36)   lsl_lp (R36)
 ============================ ============ ============
-power at the workload run    126.9 mW     65.7 mW
+power at the workload run    124.4 mW     63.5 mW
 macros                       113.9 mW     53.0 mW
 macro clock pins             62.8 mW      2.0 mW
-standard cells               13.0 mW      12.7 mW
-clock tree                   4.2 mW       3.9 mW
-static IR drop               2.49%        1.01%
-clock slew at TT             57.7 ps      29.3 ps
+standard cells               10.5 mW      10.5 mW
+clock tree                   3.3 mW       3.1 mW
+static drop, ``VDD``         2.18%        0.89%
+static drop, ``VSS``         2.12%        0.88%
+clock slew at TT             55.6 ps      29.0 ps
 macro clock pins gated       0 of 22      22 of 22
-register bits gated          29.8%        29.8%
+register bits gated          29.7%        29.7%
 ============================ ============ ============
 
-All figures are estimates, because the macros' power and timing rest on
-typical-only views.
+Power and static drop are given at SS (0.63 V, 100 C), here and in the
+sections below. All figures are estimates, because the macros' power and
+timing rest on typical-only views.
 
 Compact derivative
 ------------------
@@ -1285,7 +1294,7 @@ The band also sets most of the height: the deepest columns (S5) end 84.14 um
 below the core's top, and their halo 86.14 um below.
 
 The base's rows outside the macros and their 2 um halos, measured on its
-placed layout, are:
+placed layout of release 1.3 (run R16), when the outline was derived, are:
 
 =============================== ========== ============ ========
 region                          rows       cells placed density
@@ -1328,45 +1337,53 @@ the clock.
 in the shorter core the M6 strap pair that reaches M9 through stacked vias
 ran 0.16 um below the table, and the table's VSS reached M9 only through the
 strap at its top edge, which lies next to an M8 strap and has no stack. The
-first sign-off of the derivative read 8.43% of static drop at the table.
+first sign-off of the derivative read 8.43% of static drop at the table
+(run R17).
 Two rows lower, the stacked pair crosses its bottom edge as in the base, and
-the worst drop is 2.55%. The setting is ``LSL_OBJECTS_DROP``.
+the worst drop is 2.25% (run R36). The setting is ``LSL_OBJECTS_DROP``.
 
 The placement density target stays at 0.60. The first placement's density
-map showed the streets near that target and the south band below it, and
+map (run R17) showed the streets near that target and the south band below it, and
 its trial global route overflowed on 2 gcell edges, which the router
 cleared; a higher target would pack the pixel path tighter where the
 congestion map already runs hottest. The macro pin edges showed no
 congestion of their own, so no cells are padded there.
 
+Hold is repaired with a margin of 25 ps, 10 ps more than in the base. In
+this outline the ``scan_in`` wires run side by side, and extracted hold at
+FF came out up to 17 ps below the flow's estimate at the ``scan_in[12]``
+chain head (run R36). The setting is ``HOLD_SLACK_MARGIN``.
+
 Figures
 ~~~~~~~
 
 =========================== ====================== ======================
-figure                      base (R16)             lsl_compact (R17)
+figure                      base (R36)             lsl_compact (R36)
 =========================== ====================== ======================
 die                         223.02 x 140.13 um,    223.02 x 119.07 um,
                             31,252 um2             26,555 um2
-utilization placed, routed  57.2%, 59.0%           67.4%, 69.8%
-rows, streets               44.2%, 53.0%           50.3%, 60.3%
-rows, pockets               38.3%, 42.1%           35.1%, 36.9%
-rows, south band            30.5%, 31.5%           46.9%, 48.7%
-setup at SS                 +45.8 ps               +27.4 ps
-hold at FF                  +8.8 ps                +10.7 ps
-labeler decision at SS      +52.4 ps (R07)         +82.0 ps
-hold at macro inputs, FF    not recorded           +12.5 ps
-clock skew, port skew       28.1 ps, 17.1 ps       25.5 ps, 17.2 ps
-clock slew at TT            57.7 ps                59.99 ps
-static drop                 2.49%                  2.55%
-power at the workload run   126.9 mW               127.0 mW
+utilization placed, routed  57.6%, 59.3%           67.9%, 71.0%
+rows, streets               43.0%, 52.4%           49.1%, 62.2%
+rows, pockets               42.9%, 45.6%           38.9%, 42.4%
+rows, south band            31.2%, 32.3%           47.9%, 51.5%
+setup at SS                 +31.0 ps               +39.4 ps
+hold at FF                  +7.1 ps                +9.0 ps
+labeler decision at SS      +37.2 ps               +48.0 ps
+hold at macro inputs, FF    +16.8 ps               +20.4 ps
+clock skew, port skew       31.6 ps, 20.6 ps       37.5 ps, 26.0 ps
+clock slew at TT            55.6 ps                57.6 ps
+static drop, VDD and VSS    2.18%, 2.12%           2.25%, 2.19%
+power at the workload run   124.4 mW               124.5 mW
 =========================== ====================== ======================
 
 The row densities are placed, then routed (with the tree, repair and tap
-cells, without fill). The worst drop by region is 17.9 mV in the streets,
-17.3 mV at the macros, 6.8 mV in the south band and 3.9 mV in the pockets,
-all on VSS; the grid needs no added strap. The clock slew leaves 0.01 ps to
-its limit, at a leaf of the map reader's pin buffer. All figures are
-estimates, for the same reason as the base's.
+cells, without fill). The labeler decision and the hold at the macro inputs
+are the router's extraction (``scripts/macro_clock_report.tcl`` on each
+routed database). The worst drop by region is 14.2 mV in the streets and
+13.6 mV at the macros, both on ``VDD``, 5.3 mV in the south band on ``VSS``
+and 2.0 mV in the pockets. The grid needs no added strap. The clock slew
+leaves 2.4 ps to its limit, at a pin register of ``u_luma_row0``'s
+wrapper. All figures are estimates, for the same reason as the base's.
 
 Seven-row derivative
 --------------------
@@ -1553,8 +1570,9 @@ Checks
 
 The derivative's bench is the locked bench patched for the four-row lead and
 nothing else, run with the cases that the patched model writes into its own
-folder. It has the base's twelve runs, which took TBD s together in its
-sign-off (run R36), within the 40 s that a configuration's runs may take:
+folder. It has the base's twelve runs, which took 41.3 s together in its
+sign-off (run R36), 1.3 s over the 40 s that a configuration's runs may
+take:
 
 =========================== ===================================================
 run                         what it checks for the derivative
@@ -1591,59 +1609,62 @@ configuration names each run by its path into the derivative's cases
 (``+test=../../build/f7/src/tests/cases/workload`` and so on). A first
 sign-off run without that compared the derivative with the base's cases and
 failed eight of the eleven runs (run R28). The derivative's coverage and
-mutant figures are those of its sign-off (run R29).
+mutant figures are those of its sign-off (run R36).
 
 Size and layout
 ~~~~~~~~~~~~~~~
 
-The derivative's first synthesis gives 33,775 cells against the base's
-32,264 (the sign-off's count), 1,511 more, which is the derivative's planned
-size. The feather's registers grow from 867 to 1,148, mostly the four extra
-landing words. The synthesized netlist is flat, so the other 1,230 new
-cells were not counted by unit. They belong to the feather's column sums,
+The derivative's synthesis gives 33,736 cells against the base's 32,580
+(the sign-offs' counts, run R36), 1,156 more, which is the derivative's
+planned size. The feather's registers grow from 867 to 1,148, mostly the
+four extra landing words. The synthesized netlist is flat, so the other 875
+new cells were not counted by unit. They belong to the feather's column sums,
 read arbitration and divider, since the rest of the change alters
 constants and one clear term.
 
 The derivative keeps the base's outline, pins, floorplan, macro places,
 power grid and tree plan (``flow/f7.mk`` includes the base's settings and
-changes only the netlist). Placement takes its 36,515 standard cells (the
-base's 34,922, both without taps, fill and macros):
+changes only the netlist). Placement takes its 36,524 standard cells (the
+base's 35,374, both without taps, fill and macros):
 
 ========================== ================ ================
 figure                     base             ``lsl_f7``
 ========================== ================ ================
-cells at first synthesis   32,264           33,775
-cells placed               34,922           36,515
-cells routed               40,817           42,991
-utilization placed         57.2%            57.9%
-utilization routed         59.0%            59.9%
-trial route at placement   1 track over     6 tracks over
-placed setup slack, ideal  +24.5 ps         +11.4 ps
-routed setup slack (SS)    +45.8 ps         +26.3 ps
-routed hold slack (FF)     +8.8 ps          +9.9 ps
-labeler decision (SS)      +47.9 ps         +45.7 ps
-macro input hold (FF)      +14.4 ps         +14.8 ps
-power (estimate)           126.9 mW         127.4 mW
+cells at synthesis         32,580           33,736
+cells placed               35,374           36,524
+cells routed               41,565           43,391
+utilization placed         57.6%            58.2%
+utilization routed         59.3%            60.1%
+trial route at placement   5 tracks over    none over
+placed setup slack, ideal  +16.2 ps         +5.9 ps
+routed setup slack (SS)    +31.0 ps         +49.1 ps
+routed hold slack (FF)     +7.1 ps          +0.4 ps
+labeler decision (SS)      +37.2 ps         +61.5 ps
+macro input hold (FF)      +16.8 ps         +14.5 ps
+power (estimate)           124.4 mW         124.8 mW
 ========================== ================ ================
 
-The base's sign-off figures are from run R27 and the derivative's from run
-R29. The placed figures of both, and the labeler decision and macro input
-hold of both (with the router's extraction, ``scripts/macro_clock_report.tcl``
-on the routed databases), are from run R29.
+Every figure is from the layouts of run R36: the routed ones from each
+sign-off, the placed ones from ``flow/report_place.tcl`` on each placed
+database, and the labeler decision and macro input hold from
+``scripts/macro_clock_report.tcl`` on the routed databases with the
+router's extraction.
 Starting utilization rises with the cells in the same outline, from 56%
 for the base's first synthesis to about 57% for the derivative's (the
-synthesized areas, 16,194.7 and 16,388.3 um2 with macros, differ by 1.2%).
+synthesized areas in run R36, 16,228.4 and 16,408.1 um2 with macros, differ
+by 1.1%).
 
 The landing words and column sums sit at S5's mouth, between the four gain
 row memories, where the streets already bind. The first placement's
-density map shows S5 itself no denser than in the base, its upper half
+density map (run R29) shows S5 itself no denser than in the base, its upper half
 still sparse, while the new cells spread into the south band below S5 and
 S4, and the congestion map shows the same vertical bands out of S5's mouth
-as the base with slightly more demand at the mouth. The trial global
-route at placement ends with 6 tracks over on 6 edges (the base: 1 on 1),
-and the routed layout has no violation. No padding or region was needed, so
-the derivative's layout settings are the base's. The labeler decision and
-the hold at the macro inputs stay within 2.2 ps and 0.4 ps of the base's.
+as the base with slightly more demand at the mouth. In run R36 the trial
+global route at placement ends with no track over (the base: 5 tracks on 5
+edges), and the routed layout has no violation. No padding or region was
+needed, so the derivative's layout settings are the base's. The labeler
+decision has 24.3 ps more slack than the base's, and the hold at the macro
+inputs 2.3 ps less.
 
 Functional fixes
 ----------------
@@ -1696,8 +1717,10 @@ Bench
 
 The revision's bench is the border change's bench with its ``ID`` check
 moved to 0x4C534C03. It has twelve runs, the border change's eleven and
-``test=recovery``, TBD s together in the sign-off (run R36), within the
-40 s that a configuration's runs may take.
+``test=recovery``. They took 49.9 s together in the sign-off of run R36,
+beside other runs on the machine (the base's twelve took 30.1 s there), so
+they are over the 40 s that keep the gate-level and mutant runs short,
+which the sign-off notes without failing.
 
 ``recovery`` holds the size-change, cut-completion and pass-permit groups
 in one run of 226 frames (about 16.6 s). It is in the bench of every
@@ -1783,13 +1806,13 @@ resized:
 =============================== ===================== ======================
 figure (sign-off, run R36)      border change         ``lsl_fix``
 =============================== ===================== ======================
-setup at SS, hold at FF         TBD                   TBD
-cells added, removed            --                    TBD
-existing cells moved, resized   --                    TBD
-spares used                     --                    TBD
-nets rerouted                   --                    TBD
-static drop at SS, clock slew   TBD                   TBD
-at TT
+setup at SS, hold at FF         +31.0 ps, +7.1 ps     +31.0 ps, +7.1 ps
+cells added, removed            --                    645, 197
+existing cells moved, resized   --                    0, 0
+spares used                     --                    1
+nets rerouted                   --                    1,340
+static drop at SS, VDD, VSS     2.18%, 2.12%          2.18%, 2.12%
+clock slew at TT                55.62 ps              55.62 ps
 =============================== ===================== ======================
 
 Trial top

@@ -71,6 +71,9 @@ R32   traces on the   --        --      --       --       --      no layout
 R33   lsl_fix ECO,    +55.6     0       +8.2     --       0       17,902 um2, 59%
       sign-off
 R34   release 1.8     see R34   0       see R34  0        0       as R31, R33
+R35   mends, trial    +31.4     0       +1.5     0        0       as R36
+      layout at SS
+R36   release 1.9     see R36   0       see R36  0        0       see R36
 ===== =============== ========= ======= ======== ======== ======= ================
 
 Records
@@ -144,3 +147,8 @@ Records
   groups, the changed cases, the three ECO attempts on the border change's
   routed database and the sign-off
 * R34: ``r34_release_1_8.rst``, the release 1.8 run, with ``lsl_fix``
+* R35: ``r35_recovery.rst``, the map stream, map-valid and size-change mends
+  in the released RTL, each test group before and after, the trial layout at
+  SS and the M9 pitch, test-mode hold between the clocks
+* R36: ``r36_release_1_9.rst``, the release 1.9 run: every configuration
+  laid out again, the failures of the first pass and the second pass
