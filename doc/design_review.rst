@@ -1225,19 +1225,6 @@ that covers it. Bench runs are named by their plusargs.
        has caught up (specification, Map streams).
      - ``test=recovery`` group ``reset_stream`` (42 errors before the
        fix), run R35
-   * - Q9
-     - As Q6 with 1024 x 70 frames before the reset (``lsl_f7`` also with
-       1024 x 72): the first frame's map arrived within the second frame
-       and took its permit, the map turned valid at that frame's
-       completion, and the pass's later look-ahead rows were then looked
-       up and held in the blanking until the next frame start, so the
-       third frame's own map came late and the frame went undimmed
-       (``pixels: frame 4 line 0 ... equal to the input``).
-     - moderate
-     - The rest of a look-ahead pass is discarded from the end of its
-       frame, not from the next frame start (specification, Map streams).
-     - ``test=recovery`` groups ``reset_stream_ended`` (38 errors before
-       the fix) and ``reset_stream`` on ``lsl_f7`` (38), run R35
    * - Q7
      - Static drop judged at SS, 0.63 V, 100 C, as the targets are: a
        trial layout of the mended base with M9 straps every 10.8 um reads
@@ -1269,3 +1256,25 @@ that covers it. Bench runs are named by their plusargs.
        layout (-76.7 ps, 21 endpoints, run R35) and of the release 1.9
        base (-94.6 ps, 21 endpoints, run R36); listed in the README's Open
        list
+   * - Q9
+     - As Q6 with 1024 x 70 frames before the reset (``lsl_f7`` also with
+       1024 x 72): the first frame's map arrived within the second frame
+       and took its permit, the map turned valid at that frame's
+       completion, and the pass's later look-ahead rows were then looked
+       up and held in the blanking until the next frame start, so the
+       third frame's own map came late and the frame went undimmed
+       (``pixels: frame 4 line 0 ... equal to the input``).
+     - moderate
+     - The rest of a look-ahead pass is discarded from the end of its
+       frame, not from the next frame start (specification, Map streams).
+     - ``test=recovery`` groups ``reset_stream_ended`` (38 errors before
+       the fix) and ``reset_stream`` on ``lsl_f7`` (38), run R35
+   * - Q10
+     - The trial top's ring keeps its M9 straps every 10.8 um (Pad straps
+       need 2.0 um of spacing), so it feeds every other pair of the
+       block's straps: at SS the block fed from the top drops 2.56% on VSS
+       against its 2.5% share, and the sum with the top's 0.47% is 3.04%.
+     - moderate
+     - None yet. Both levels in one analysis read 2.71%, within 3%. The
+       sum is a listed miss in ``tb/pending``.
+     - the drop sum of run R36

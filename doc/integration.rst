@@ -661,13 +661,15 @@ shift mode                       The models have no shift arcs. Flat, every path
                                  reset and scan pins has non-negative slack, the
                                  worst hold being +25.3 ps at FF (``scan_in[8]``,
                                  run R22).
-supply                           Fed from above: a Pad strap over each M9 strap,
-                                 joined to it by V9 arrays every 1.08 um, with
-                                 bumps every 12.96 um along each Pad strap. The
-                                 block then drops 2.34% on VDD and 2.49% on VSS
-                                 (its share is 2.5%), the top 0.34% and 0.39%
-                                 (0.5%), and both levels in one analysis 2.57%
-                                 and 2.69% (runs R23 and R25). Fed at the ends
+supply                           Fed from above: a Pad strap over every other
+                                 pair of the block's M9 straps, joined to it by
+                                 V9 arrays every 1.08 um, with bumps every
+                                 12.96 um along each Pad strap. At SS the block
+                                 then drops 2.52% on VDD and 2.56% on VSS, over
+                                 its share of 2.5%, the top 0.41% and 0.47%
+                                 (0.5%), and both levels in one analysis 2.75%
+                                 and 2.71% (run R36). The sum on VSS, 3.04%, is
+                                 a listed miss. Fed at the ends
                                  of its M9 straps only, the block alone drops
                                  7.85% on VDD and 8.06% on VSS (run R21).
 supply, the block's current      A top's drop analysis draws the block's

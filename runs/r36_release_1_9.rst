@@ -48,3 +48,54 @@ wrappers left 23.3 ps; one copy per gate gave -4.5 to +13.0 ps at SS and
 passed at every corner, with slack and electrical checks passing. The
 compact derivative's margin was tried the same way: +9.0 ps of hold and
 +39.4 ps of setup at SS.
+
+Second pass
+-----------
+
+The second pass ran on commits 8ac8516 to 1de244b, with the layouts and the
+checks that are not whole sign-offs beside the sign-offs. The low-power
+revision and the compact derivative had already been laid out again by
+their new scripts inside the first pass's hand-off step. The trial top's
+feed-point script had to allow a block strap without V9 arrays between two
+that have them (commit ee0fa12, seen to fail when the arrays of one column
+were moved off the block), and the committed feed points then came out
+unchanged, since the ring's straps stand where they stood before.
+
+============================================ =========================================
+step                                         verdict
+============================================ =========================================
+low-power sign-off                           SIGNOFF PASS, 30 checks
+low-power macro clocks                       PASS at SS, TT and FF
+compact sign-off                             SIGNOFF PASS, 30 checks
+lsl_fix sign-off                             SIGNOFF PASS, 30 checks
+trial top sign-off                           SIGNOFF PASS, 30 checks
+top floorplan, constraints, Pad rules        PASS
+top feed points, block fed from the top,     PASS (the drop runs read their figures)
+both levels, twice the bump pitch
+top and block drop sum                       OPEN (listed): VSS 2.563% + 0.473% =
+                                             3.036% against 3%
+top flat timing against the models           OPEN (listed, the reset pins, T10)
+metal-only sign-off                          METAL_VERDICT
+hand-off views                               HANDOFF_VERDICT
+============================================ =========================================
+
+At SS the base fed from the top's V9 arrays drops 2.52% on VDD and 2.56% on
+VSS, over its 2.5% share, because the top now feeds every other pair of the
+block's M9 straps. The top's own drop is 0.41% and 0.47% against its 0.5%,
+so the sum on VSS is 3.04%. Both levels in one analysis read 2.75% and
+2.71%, within 3%. The sum stays a listed miss; no denser feed was tried.
+
+The metal-only revision's first sign-off in this pass failed routing (a
+minimum-area marker on M4 at the kept landing under the ID net's V4) and its
+faults check (a cell name that the new base no longer has). The wire below a
+frozen mask now stays with it, and the fault moves a cell that the base has
+(commit 2a20f44).
+
+Figures
+-------
+
+The README's table holds every configuration's figures from this run.
+Timing and power at SS, with the macros' typical-only views, are
+estimates:
+
+FIGURES_TABLE
