@@ -75,7 +75,9 @@ both levels, twice the bump pitch
 top and block drop sum                       OPEN (listed): VSS 2.563% + 0.473% =
                                              3.036% against 3%
 top flat timing against the models           OPEN (listed, the reset pins, T10)
-metal-only sign-off                          METAL_VERDICT
+metal-only sign-off                          SIGNOFF PASS, 30 checks; own checks,
+                                             equivalence, mask list (V1 to V3, M2 to
+                                             M4) and timing against the base PASS
 hand-off views                               HANDOFF_VERDICT
 ============================================ =========================================
 
@@ -95,7 +97,24 @@ Figures
 -------
 
 The README's table holds every configuration's figures from this run.
-Timing and power at SS, with the macros' typical-only views, are
-estimates:
+Timing and power with the macros' typical-only views are estimates. Against
+release 1.8 (run R34, power and drop then at TT, 0.7 V):
 
-FIGURES_TABLE
+=============================== ====================== ======================
+figure                          release 1.8 (R34)      release 1.9 (R36)
+=============================== ====================== ======================
+base setup at SS, hold at FF    +45.8 ps, +8.8 ps      +31.0 ps, +7.1 ps
+base cells synthesized, placed  32,264, 40,817         32,580, 41,565
+base power                      126.9 mW (TT)          124.4 mW (SS)
+base static drop                2.49% (TT)             2.18% (SS)
+grade drop, clock slew          2.80%, 59.3 ps         2.36%, 59.8 ps
+lsl_lp power                    65.7 mW (TT)           63.5 mW (SS)
+lsl_f7 drop, hold at FF         2.82%, +9.9 ps         2.18%, +0.4 ps
+lsl_fix cells added, removed    1,176, 732             645, 197
+top and block drop sum          pass (TT)              3.04% on VSS (SS),
+                                                       listed
+=============================== ====================== ======================
+
+Not run: the release run from a fresh clone and an empty build folder,
+which would take the whole run again. The two passes ran in the project's
+own build folder.
