@@ -404,7 +404,8 @@ A chip that takes the revision in place of the base must therefore:
   moved, but the logic into three registers changed, so the patterns'
   captured values must be simulated again.
 
-The supply pins and the grid are the base's, and the static drop is TBD. The
+The supply pins and the grid are the base's, and the static drop at SS is
+2.18% on VDD and 2.12% on VSS (run R36). The
 revision's abstract has not been placed in a trial top, nor its models
 compared with flat timing of the block inside a top, nor its GDS with the
 abstract.

@@ -929,11 +929,14 @@ ID bits 0, 1   two XOR2x2 (regs)       read data of the bit and index 0, into th
                                        register's input gate
 ============== ======================= ================================================
 
-All five come from the register file's group of spares, TBD um from the
-logic that they join (run R36). ``eco/metal_plan.py`` finds every net by
-its function in the base's routed netlist rather than by its name: the
-reset from the synchronizer through its buffer tree, the decode by its
-truth table over the address and write registers. The change adds no flop,
+All five come from the register file's group of spares, 8.9 to 22.0 um
+from the logic that they join (run R36). ``eco/metal_plan.py`` finds every
+net by its function in the base's routed netlist rather than by its name:
+the core reset by its truth table over the synchronizer and the test
+bypass, since the timing repair may split or invert its gates, and the
+decode by its truth table over the address and write registers. A wire
+that loses a pin keeps its shapes from V4 up and the wire just below them,
+so that no mask above M4 changes. The change adds no flop,
 so the scan chains are the base's.
 
 Wiring
