@@ -377,17 +377,17 @@ DEF (see Views) and read by ``scripts/model_figures.py``, give (run R36):
 =================================== ============= ============= =============
 figure (ps)                         SS            TT            FF
 =================================== ============= ============= =============
-``clk`` insertion, early to late    TBD           TBD           TBD
-``reg_clk`` insertion               TBD           TBD           TBD
-minimum period of ``clk``           TBD           TBD           TBD
-``clk`` to ``vo_valid``             TBD           TBD           TBD
-``clk`` to ``m_axis_tdata[0]``      TBD           TBD           TBD
-``clk`` to ``s_axis_tready``        TBD           TBD           TBD
-``reg_clk`` to ``reg_ack``          TBD           TBD           TBD
-setup, hold at ``vi_valid``         TBD           TBD           TBD
-setup, hold at ``s_axis_tvalid``    TBD           TBD           TBD
-setup, hold at ``reg_req``          TBD           TBD           TBD
-largest hold                        TBD           TBD           TBD
+``clk`` insertion, early to late    266 to 328    194 to 246    149 to 198
+``reg_clk`` insertion               86 to 102     67 to 76      53 to 61
+minimum period of ``clk``           914.3         743.4         660.5
+``clk`` to ``vo_valid``             448 to 478    314 to 332    236 to 247
+``clk`` to ``m_axis_tdata[0]``      444 to 480    311 to 332    234 to 247
+``clk`` to ``s_axis_tready``        464 to 536    341 to 374    268 to 281
+``reg_clk`` to ``reg_ack``          248 to 270    175 to 187    131 to 139
+setup, hold at ``vi_valid``         -32.6, 217.5  -27.7, 153.8  -19.1, 115.4
+setup, hold at ``s_axis_tvalid``    50.8, 204.3   32.5, 143.5   23.2, 108.8
+setup, hold at ``reg_req``          38.1, 11.7    21.6, 16.2    13.5, 14.8
+largest hold                        255.8         178.7         138.4
 =================================== ============= ============= =============
 
 Release 1.3's models of the revision came from a DEF read without the

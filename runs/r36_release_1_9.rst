@@ -78,7 +78,7 @@ top flat timing against the models           OPEN (listed, the reset pins, T10)
 metal-only sign-off                          SIGNOFF PASS, 30 checks; own checks,
                                              equivalence, mask list (V1 to V3, M2 to
                                              M4) and timing against the base PASS
-hand-off views                               HANDOFF_VERDICT
+hand-off views                               PASS, every configuration
 ============================================ =========================================
 
 At SS the base fed from the top's V9 arrays drops 2.52% on VDD and 2.56% on
