@@ -34,7 +34,7 @@
      input  wire        remap_valid,
      input  wire [63:0] obj_valid_vec,
      output wire        remap_ren,
-@@ -394,7 +395,9 @@
+@@ -397,7 +398,9 @@
          end
      end
  

@@ -100,6 +100,7 @@ module lsl_map_in (
     wire ahead_push;
     wire completion_push;
     wire order_error;
+    wire head_error;
 
     lsl_map_order u_order (
         .clk            (clk),
@@ -110,12 +111,14 @@ module lsl_map_in (
         .beat_dest      (pin_beat[52]),
         .ahead_room     (ahead_fifo_room),
         .completion_room(completion_fifo_room),
+        .frame_start    (frame_start),
         .geom_known     (geom_known),
         .geom_rows      (geom_rows),
         .beat_take      (pin_take),
         .ahead_push     (ahead_push),
         .completion_push(completion_push),
-        .order_error    (order_error)
+        .order_error    (order_error),
+        .head_error     (head_error)
     );
 
     // pass FIFOs
@@ -554,8 +557,9 @@ module lsl_map_in (
     // map, but one that comes only after the second frame has ended is at
     // best that map and is dropped. Dropping one in blanking can leave the
     // next frame without a pass while the source is in step, and so can an
-    // order error that takes a row 0 with it, so the next unused permit is
-    // then excused.
+    // order error that takes a row 0 with it (one still waiting for its
+    // permit, or a beat rejected where a pass begins), so the next unused
+    // permit is then excused.
     reg       reset_permit_early;
     reg       lapse_counted;
     reg [9:0] passes_owed;
@@ -579,7 +583,7 @@ module lsl_map_in (
     wire       owed_head = ahead_void & (heads_void == 3'd0);
     wire       permit_lapse = (frame_end | short_frame) & ahead_permit & lapse_counted;
     wire       owed_up = permit_lapse & ~permit_excused & (passes_owed != 10'h3FF);
-    wire       head_lost = order_error & ((heads_left != 3'd0) | (pin_beat[54] & ~pin_beat[52]));
+    wire       head_lost = order_error & ((heads_left != 3'd0) | head_error);
     wire [2:0] heads_void_next = void_all ? heads_left : heads_void - {2'd0, void_head};
     wire [9:0] passes_owed_next = passes_owed + {9'd0, owed_up} - {9'd0, owed_head};
 
