@@ -68,7 +68,8 @@
       "tb/macros/fakeram_256x64.v",
       "tb/macros/fakeram7_64x28.v",
       "tb/macros/fakeregfile_128x64.v",
-      "tb/lsl_tb.sv"
+      "tb/lsl_tb.sv",
+      "tb/lsl_stream_faults.sv"
     ],
     "inc": [],
     "data": [

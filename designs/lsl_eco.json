@@ -68,7 +68,8 @@
       "build/eco/src/tb/macros/fakeram_256x64.v",
       "build/eco/src/tb/macros/fakeram7_64x28.v",
       "build/eco/src/tb/macros/fakeregfile_128x64.v",
-      "build/eco/src/tb/lsl_tb.sv"
+      "build/eco/src/tb/lsl_tb.sv",
+      "build/eco/src/tb/lsl_stream_faults.sv"
     ],
     "inc": [],
     "data": [

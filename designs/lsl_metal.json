@@ -68,7 +68,8 @@
       "build/metal/src/tb/macros/fakeram_256x64.v",
       "build/metal/src/tb/macros/fakeram7_64x28.v",
       "build/metal/src/tb/macros/fakeregfile_128x64.v",
-      "build/metal/src/tb/lsl_tb.sv"
+      "build/metal/src/tb/lsl_tb.sv",
+      "build/metal/src/tb/lsl_stream_faults.sv"
     ],
     "inc": [],
     "data": [

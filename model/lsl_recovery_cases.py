@@ -23,6 +23,7 @@ class RecoveryCase(lsl_stream_cases.StreamCase, lsl_size_cases.SizeCase):
         self.firsts = []
         self.control_written = False
         self.uncompared = []
+        self.faults = []
 
     group_lines = lsl_size_cases.SizeCase.group_lines
 

@@ -31,6 +31,24 @@ class StreamCase(Case):
         super().__init__(name, "pass permits, the last completion row and a source that falls behind")
         self.groups = []
         self.firsts = []
+        self.faults = []
+
+    # kinds of the bench's stream faults (tb/lsl_stream_faults.sv)
+    FIRST_WITHOUT_TUSER = 0
+    FIRST_WITH_TDEST_1 = 1
+
+    def stream_fault(self, frame, kind):
+        """Break the first beat of the given frame's stream (the pass made from the map of the frame before)."""
+        self.faults.append((frame, kind))
+
+    def write_files(self, folder):
+        super().write_files(folder)
+        if self.faults:
+            with open(os.path.join(folder, self.name, "faults.hex"), "w") as handle:
+                handle.write(lsl_cases.HEADER)
+                handle.write("%08x\n" % len(self.faults))
+                for frame, kind in self.faults:
+                    handle.write("%08x\n%08x\n" % (frame, kind))
 
     def begin(self, name):
         self.groups.append((name, len(self.frames)))
@@ -213,11 +231,13 @@ def caught_up(old, new, periods, lines):
     return None
 
 
-def new_frames(case, old, new, frames, blanking, old_scene, caught, first):
+def new_frames(case, old, new, frames, blanking, old_scene, caught, first, status_reads=False):
     """Three old frames, then new ones: background until the frame before the first that must use its map.
 
     A new frame from the third on whose pass has not caught up finds its
-    records missing, which matters only where its map is valid.
+    records missing, which matters only where its map is valid. With
+    status_reads, STATUS is read after every new frame from the second on
+    until it is cleared, so an error of the old map's last rows is seen.
     """
     case.core_reset()
     case.configure(**FIRMWARE)
@@ -241,17 +261,19 @@ def new_frames(case, old, new, frames, blanking, old_scene, caught, first):
         if caught is not None and 3 <= number < caught:
             timing.update(model_map=missing, stream_error=model.STATUS_IN_UNDERRUN)
         case.run_frame(*new, rects, **timing)
+        if status_reads and number >= 2 and (first is None or number < first - 1):
+            case.expect(0x08)
         if first is not None and number >= first - 1:
             case.expect_state()
     case.expect(0x08)
     case.expect_objects()
 
 
-def behind(case, name, old, new, frames, blanking=None, old_scene=None):
+def behind(case, name, old, new, frames, blanking=None, old_scene=None, status_reads=False):
     """A size change with the first frame that must use its map found from the frames' own timing."""
     case.begin(name)
     trial = copy.deepcopy(case)
-    new_frames(trial, old, new, frames, blanking, old_scene, None, None)
+    new_frames(trial, old, new, frames, blanking, old_scene, None, None, status_reads)
     timings = trial.frames[-frames:]
     columns = new[0] // 2
     lines = [new[1] * (columns + timing[2]) for timing in timings]
@@ -263,7 +285,7 @@ def behind(case, name, old, new, frames, blanking=None, old_scene=None):
     else:
         first = j if j % 2 else j + 1
         case.firsts.append("%s: caught up at new frame %d, maps used from new frame %d" % (name, j, first))
-    new_frames(case, old, new, frames, blanking, old_scene, j, first)
+    new_frames(case, old, new, frames, blanking, old_scene, j, first, status_reads)
 
 
 def eighth_above(case, size, rects):
@@ -295,7 +317,63 @@ def shorter(case):
     behind(case, "shorter", (1024, 216), (1024, 72), 6)
 
 
-GROUPS = [startup, order_hold, last_row, late_source, stale_maps, shorter]
+# Item: an order error that takes a pass's row 0 leaves its frame without a
+# pass, and that frame must not be counted as one that left the source
+# behind. The pass made from the fourth frame's map begins with a beat
+# without tuser, in the fourth frame's blanking while the map is valid:
+# reported, the fifth frame has no valid map and no pass, and the sixth
+# frame takes the fifth frame's pass and is dimmed from it. The pass made
+# from the sixth frame's map then begins with a beat with tdest 1, and the
+# eighth frame takes the seventh frame's pass.
+
+def head_lost(case):
+    """Passes whose first beat breaks the order, the map valid when it arrives."""
+    case.begin("head_lost")
+    case.core_reset()
+    case.configure(**FIRMWARE)
+    width, height = 192, 26
+    faults = {5: StreamCase.FIRST_WITHOUT_TUSER, 7: StreamCase.FIRST_WITH_TDEST_1}
+    for number in range(1, 9):
+        rects = moving_scene(width, height, number)
+        options = eighth_above(case, (width, height), rects)
+        if number + 1 in faults:
+            options.update(stream_error=model.STATUS_IN_ORDER)
+        if number in faults:
+            case.stream_fault(len(case.frames), faults[number])
+        case.run_frame(width, height, rects, **options)
+        case.expect_state()
+        case.expect(0x08)
+    case.expect_objects()
+
+
+# Item: a pass is judged by the height of the frame whose map it is. After
+# a size change the old map still arrives whole, and its last rows come
+# when the geometry in force is that of a new frame: a completion row where
+# a look-ahead row of the new height would be due after a shorter old
+# frame, and a look-ahead row beyond the new height after a taller one.
+# Either is seen only if it comes after the second new frame's completion
+# has set map-valid and before the third new frame underruns, and where
+# that falls depends on the stream order, so the base's order (three rows
+# ahead) takes a shorter old frame and the seven-row derivative's (four
+# rows ahead) a taller one.
+
+def low_logos(width, height):
+    return background(width, height) + logo(40, 2, 12) + logo(1900, 2, 12, YELLOW) + logo(3700, 2, 12)
+
+
+def old_height(case):
+    """Full-width frames, then small frames of another height, STATUS read after each new frame."""
+    if getattr(model, "LOOKAHEAD_LEAD", 3) == 3:
+        behind(case, "old_shorter", (3840, 16), (96, 24), 7, eighth_above, old_scene=low_logos, status_reads=True)
+    else:
+        behind(case, "old_taller", (3840, 32), (128, 16), 12, eighth_above, old_scene=wide_logos,
+               status_reads=True)
+
+
+# head_lost follows old_height, whose last frames' maps are small, since
+# the map of the frame before a core reset still arrives in the first
+# frame's stream and a large one would hold back the source.
+GROUPS = [startup, order_hold, last_row, late_source, stale_maps, shorter, old_height, head_lost]
 
 
 def permits(groups=GROUPS, name="permits"):
