@@ -62,14 +62,15 @@
     }
   ],
   "bench": {
-    "top": "lsl_tb",
+    "top": "lsl_bench",
     "files": [
       "tb/macros/fakeram_256x128.v",
       "tb/macros/fakeram_256x64.v",
       "tb/macros/fakeram7_64x28.v",
       "tb/macros/fakeregfile_128x64.v",
       "tb/lsl_tb.sv",
-      "tb/lsl_stream_faults.sv"
+      "tb/lsl_stream_faults.sv",
+      "tb/lsl_bench.sv"
     ],
     "inc": [],
     "data": [

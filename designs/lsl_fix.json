@@ -62,14 +62,15 @@
     }
   ],
   "bench": {
-    "top": "lsl_tb",
+    "top": "lsl_bench",
     "files": [
       "build/fix/src/tb/macros/fakeram_256x128.v",
       "build/fix/src/tb/macros/fakeram_256x64.v",
       "build/fix/src/tb/macros/fakeram7_64x28.v",
       "build/fix/src/tb/macros/fakeregfile_128x64.v",
       "build/fix/src/tb/lsl_tb.sv",
-      "build/fix/src/tb/lsl_stream_faults.sv"
+      "build/fix/src/tb/lsl_stream_faults.sv",
+      "build/fix/src/tb/lsl_bench.sv"
     ],
     "inc": [],
     "data": [

@@ -34,7 +34,7 @@ $(ECO_SRC)/.patched: eco/border.patch eco/bench.patch $(RTL_FILES) $(wildcard tb
 # Every base run and the border run, on the patched RTL
 eco-bench: $(ECO_SRC)/.patched
 	mkdir -p $(ECO_DIR)/bench
-	$(MAKE) --no-print-directory -C $(ECO_SRC) -f $(CURDIR)/tools/sim.mk bench \
+	$(MAKE) --no-print-directory -C $(ECO_SRC) -f $(CURDIR)/tools/sim.mk bench BENCH_TOP=$(BENCH_TOP) \
 		BENCH_DIR=$(ECO_DIR)/bench BENCH_TESTS="$(ECO_TESTS)" BENCH_RTL="$(RTL_FILES)" BENCH_FILES="$(BENCH_FILES)"
 
 # Netlists as JSON, with the cells as black boxes

@@ -23,7 +23,7 @@ fix-cases: $(FIX_SRC)/.patched
 # Every run of the revision, on its patched RTL, bench and cases
 fix-bench: fix-cases
 	mkdir -p $(FIX_DIR)/bench
-	$(MAKE) --no-print-directory -C $(FIX_SRC) -f $(CURDIR)/tools/sim.mk bench \
+	$(MAKE) --no-print-directory -C $(FIX_SRC) -f $(CURDIR)/tools/sim.mk bench BENCH_TOP=$(BENCH_TOP) \
 		BENCH_DIR=$(FIX_DIR)/bench BENCH_TESTS="$(FIX_TESTS)" BENCH_RTL="$(FIX_BENCH_RTL)" BENCH_FILES="$(BENCH_FILES)"
 
 # The border change's cases against the same cases written by the
@@ -46,12 +46,12 @@ fix-groups: fix-bench $(ECO_SRC)/.patched
 	cd $(FIX_SRC)/model && for group in $(FIX_GROUPS) old_bound; do \
 		python3 lsl_size_cases.py --group $$group --out $(FIX_GROUP_DIR)/cases || exit 1; \
 	done > $(FIX_GROUP_DIR)/cases.log
-	$(MAKE) --no-print-directory -C $(FIX_SRC) -f $(CURDIR)/tools/sim.mk bench-build \
+	$(MAKE) --no-print-directory -C $(FIX_SRC) -f $(CURDIR)/tools/sim.mk bench-build BENCH_TOP=$(BENCH_TOP) \
 		BENCH_DIR=$(FIX_GROUP_DIR)/border BENCH_RTL="$(addprefix $(ECO_SRC)/,$(RTL_FILES))" BENCH_FILES="$(BENCH_FILES)" \
 		> $(FIX_GROUP_DIR)/border_build.log 2>&1 || (tail -20 $(FIX_GROUP_DIR)/border_build.log; exit 1)
 	@status=0; for group in $(FIX_GROUPS) old_bound; do \
 		for design in border fix; do \
-			if [ $$design = border ]; then binary=$(FIX_GROUP_DIR)/border/obj/Vlsl_tb; else binary=$(FIX_DIR)/bench/obj/Vlsl_tb; fi; \
+			if [ $$design = border ]; then binary=$(FIX_GROUP_DIR)/border/obj/V$(BENCH_TOP); else binary=$(FIX_DIR)/bench/obj/V$(BENCH_TOP); fi; \
 			log=$(FIX_GROUP_DIR)/$$group.$$design.log; \
 			(cd $(FIX_SRC) && $$binary +test=sizes_$$group +cases=$(FIX_GROUP_DIR)/cases +period_ns=$(CLK_PERIOD_NS)) > $$log 2>&1; \
 			verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \

@@ -29,7 +29,7 @@ $(METAL_SRC)/.patched: eco/metal.patch eco/metal_bench.patch $(RTL_FILES) $(wild
 # Every base run and the start-up run, on the patched RTL
 metal-bench: $(METAL_SRC)/.patched
 	mkdir -p $(METAL_DIR)/bench
-	$(MAKE) --no-print-directory -C $(METAL_SRC) -f $(CURDIR)/tools/sim.mk bench \
+	$(MAKE) --no-print-directory -C $(METAL_SRC) -f $(CURDIR)/tools/sim.mk bench BENCH_TOP=$(BENCH_TOP) \
 		BENCH_DIR=$(METAL_DIR)/bench BENCH_TESTS="$(METAL_TESTS)" BENCH_RTL="$(RTL_FILES)" BENCH_FILES="$(BENCH_FILES)"
 
 include tools/metal.mk

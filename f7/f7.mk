@@ -63,7 +63,7 @@ f7-%: $(F7_SRC)/.patched
 # Every bench run of the derivative, on its patched RTL, bench and cases
 f7-bench: $(F7_SRC)/.patched
 	mkdir -p $(F7_DIR)/bench
-	$(MAKE) --no-print-directory -C $(F7_SRC) -f $(CURDIR)/tools/sim.mk bench \
+	$(MAKE) --no-print-directory -C $(F7_SRC) -f $(CURDIR)/tools/sim.mk bench BENCH_TOP=$(BENCH_TOP) \
 		BENCH_DIR=$(F7_DIR)/bench BENCH_TESTS="$(F7_TESTS)" BENCH_RTL="$(RTL_FILES)" \
 		BENCH_FILES="$(patsubst build/f7/src/%,%,$(F7_BENCH_FILES))"
 

@@ -1,8 +1,9 @@
 // Map stream faults that the testbench's own source does not make
 //
-// Bound into lsl_tb. A bench run whose case folder holds faults.hex (the
-// case writers write it) gets the faults that it lists; a run without the
-// file gets none. The file holds the number of faults, then two words per
+// It stands beside the testbench under the bench's top, lsl_bench, and
+// drives the testbench's stream signals. A bench run whose case folder
+// holds faults.hex (the case writers write it) gets the faults that it
+// lists; a run without the file gets none. The file holds the number of faults, then two words per
 // fault: the frame whose stream it changes, and its kind:
 //
 //   0  the first beat of the pass (LA0's first) without tuser
@@ -59,32 +60,32 @@ module lsl_stream_faults;
 
     // The frame before has written its whole map.
     function automatic bit map_complete(int frame);
-        return frame <= 0 || lsl_tb.map_rows[frame - 1] >= int'(lsl_tb.frame_words[16 * (frame - 1) + 10]);
+        return frame <= 0 || lsl_bench.tb.map_rows[frame - 1] >= int'(lsl_bench.tb.frame_words[16 * (frame - 1) + 10]);
     endfunction
 
     // After the source has shown its beat on the falling edge
-    always @(negedge lsl_tb.clk) begin
+    always @(negedge lsl_bench.tb.clk) begin
         #0.1;
-        if (next_fault < fault_count && !breaking && lsl_tb.source_active && lsl_tb.source_shown
-                && lsl_tb.source_frame == fault_frame(next_fault) && lsl_tb.source_step == 0
-                && lsl_tb.source_beat == 0) begin
-            if (!map_complete(lsl_tb.source_frame)) begin
+        if (next_fault < fault_count && !breaking && lsl_bench.tb.source_active && lsl_bench.tb.source_shown
+                && lsl_bench.tb.source_frame == fault_frame(next_fault) && lsl_bench.tb.source_step == 0
+                && lsl_bench.tb.source_beat == 0) begin
+            if (!map_complete(lsl_bench.tb.source_frame)) begin
                 if (!holding) begin
                     holding = 1'b1;
-                    force lsl_tb.s_axis_tvalid = 1'b0;
+                    force lsl_bench.tb.s_axis_tvalid = 1'b0;
                 end
             end else begin
                 if (holding) begin
                     holding = 1'b0;
-                    force lsl_tb.s_axis_tvalid = 1'b1;
+                    force lsl_bench.tb.s_axis_tvalid = 1'b1;
                 end
                 breaking = 1'b1;
                 if (fault_kind(next_fault) == 1) begin
-                    force lsl_tb.s_axis_tdest = 1'b1;
+                    force lsl_bench.tb.s_axis_tdest = 1'b1;
                 end else begin
-                    force lsl_tb.s_axis_tuser = 1'b0;
+                    force lsl_bench.tb.s_axis_tuser = 1'b0;
                 end
-                $display("[%0t] lsl_stream_faults: frame %0d, first beat %s", $time, lsl_tb.source_frame,
+                $display("[%0t] lsl_stream_faults: frame %0d, first beat %s", $time, lsl_bench.tb.source_frame,
                          fault_kind(next_fault) == 1 ? "with tdest 1" : "without tuser");
             end
         end
@@ -92,17 +93,15 @@ module lsl_stream_faults;
 
     // The block takes the beat on this rising edge: the source shows its
     // next beat on the falling edge, with its own sideband.
-    always @(posedge lsl_tb.clk) begin
+    always @(posedge lsl_bench.tb.clk) begin
         #0.1;
-        if (breaking && lsl_tb.source_taken) begin
-            release lsl_tb.s_axis_tvalid;
-            release lsl_tb.s_axis_tdest;
-            release lsl_tb.s_axis_tuser;
+        if (breaking && lsl_bench.tb.source_taken) begin
+            release lsl_bench.tb.s_axis_tvalid;
+            release lsl_bench.tb.s_axis_tdest;
+            release lsl_bench.tb.s_axis_tuser;
             breaking = 1'b0;
             next_fault++;
         end
     end
 
 endmodule
-
-bind lsl_tb lsl_stream_faults u_stream_faults ();
