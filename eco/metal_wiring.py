@@ -5,7 +5,7 @@ import json
 import re
 import sys
 
-from metal_def import Cells, Def, Tech, boxes_touch, net_text, parse_wiring
+from metal_def import Cells, Def, Element, Tech, boxes_touch, net_text, parse_wiring
 
 NEW_LAYERS = {"M1", "M2", "M3", "M4", "V1", "V2", "V3"}
 
@@ -101,6 +101,22 @@ def trim(elements, tech, remaining_boxes, lost_boxes):
             index, first, second = split[edge]
             stack.append(second if first == node else first)
 
+    # A kept wire end that loses its via keeps the via's metal on that
+    # layer, so that the landing keeps the shape, and the minimum area,
+    # that it has in the base
+    landings = []
+    for edge in sorted(removed_edges):
+        index, first, second = split[edge]
+        if elements[index].kind != "via":
+            continue
+        for node in (first, second):
+            layer, point = node
+            if node in removed_nodes or layer not in NEW_LAYERS or not incident[node] - removed_edges:
+                continue
+            for box in elements[index].boxes(tech).get(layer, []):
+                x, y = point
+                landings.append(Element("patch", layer, [point], rect=[box[0] - x, box[1] - y, box[2] - x, box[3] - y]))
+
     dead = set()
     for edge, (index, first, second) in enumerate(split):
         if edge in removed_edges:
@@ -111,7 +127,7 @@ def trim(elements, tech, remaining_boxes, lost_boxes):
     for index, node in patches:
         if node in removed_nodes or (node in incident and incident[node] <= removed_edges):
             dead.add(index)
-    return [element for index, element in enumerate(elements) if index not in dead], \
+    return [element for index, element in enumerate(elements) if index not in dead] + landings, \
         [element for index, element in enumerate(elements) if index in dead]
 
 

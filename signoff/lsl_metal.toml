@@ -131,7 +131,7 @@ needs = ["build/metal/final/lsl.v", "build/metal/final/lsl.def", "build/flow/fin
 # A rebuilt base with one cell moved is not the released base
 [[fault]]
 name = "base_cell_moved"
-build = "$PYTHON_EXE tests/faults/move_cell.py _34558_ --by 0.054 0 --def build/flow/final/lsl.def --gds build/flow/final/lsl.gds"
+build = "$PYTHON_EXE tests/faults/move_cell.py spare_regs_NOR2x1_0 --by 0.054 0 --def build/flow/final/lsl.def --gds build/flow/final/lsl.gds"
 command = "make base-digest"
 says = "FAIL layout digest:"
 needs = ["build/flow/final/lsl.def", "build/flow/final/lsl.gds"]
