@@ -14,6 +14,7 @@ COMPACT_FLOW = $(MAKE) --no-print-directory \
 	SYNTH_DIR=$(CURDIR)/build/flow/synth \
 	FLOW_CONFIG=flow/compact.mk \
 	FLOW_EXTRA_SCRIPTS="flow/compact.mk" \
+	CTS_SCRIPTS="flow/cts_pre.tcl flow/cts_post.tcl flow/compact_cts_post.tcl" \
 	FINAL=$(COMPACT_FINAL) \
 	EQ_BUILD=$(COMPACT_DIR)/equiv \
 	SIGNOFF_CONFIG=signoff/lsl_compact.toml \

@@ -26,3 +26,7 @@ export LSL_OBJECTS_DROP = 8.54
 # scan_in wires run side by side (run R36), so the derivative repairs hold
 # with 10 ps more margin than the base
 export HOLD_SLACK_MARGIN = 25
+
+# The base's clock tree hooks, and a stronger driver for the leaves that
+# carry both clock pins of a register file (flow/compact_cts_post.tcl)
+export POST_CTS_TCL = $(FLOW_DIR)/compact_cts_post.tcl
