@@ -19,7 +19,9 @@ LP_SCRIPTS := $(wildcard flow/lp_*.tcl)
 TOP_SCRIPTS := $(wildcard flow/top_*.tcl flow/top.mk) flow/early_views.tcl
 # Layout hooks of the seven-row derivative, named f7_*, are inputs of its layout only
 F7_SCRIPTS := $(wildcard flow/f7_*.tcl)
-FLOW_SCRIPTS := $(filter-out $(LATE_SCRIPTS) $(REPORT_SCRIPTS) $(GRADE_SCRIPTS) $(LP_SCRIPTS) $(TOP_SCRIPTS) $(F7_SCRIPTS),$(wildcard flow/*.tcl flow/config.mk)) $(FLOW_EXTRA_SCRIPTS)
+# Tree hooks of the compact derivative, named compact_*, are inputs of its tree only
+COMPACT_SCRIPTS := $(wildcard flow/compact_*.tcl)
+FLOW_SCRIPTS := $(filter-out $(LATE_SCRIPTS) $(REPORT_SCRIPTS) $(GRADE_SCRIPTS) $(LP_SCRIPTS) $(TOP_SCRIPTS) $(F7_SCRIPTS) $(COMPACT_SCRIPTS),$(wildcard flow/*.tcl flow/config.mk)) $(FLOW_EXTRA_SCRIPTS)
 PLACED = $(RESULTS)/3_place.def
 
 include tools/flow.mk
