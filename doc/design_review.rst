@@ -28,6 +28,7 @@ Y1 to Y4, the plan of release 1.8 was read by a reader with no part in it
 (Y5 to Y9), and tracing the faults for ``lsl_fix`` found Z1 to Z3.
 Simulations of the RTL at its ports after size changes, core resets and
 broken passes, and a trial layout of the mended base at SS, added Q1 to Q8.
+Simulations of the release 1.9 RTL at its ports added Q11 and Q12.
 Each row
 gives the failing case, its severity, what the design does about it, and the bench run or flow step
 that covers it. Bench runs are named by their plusargs.
@@ -1278,3 +1279,34 @@ that covers it. Bench runs are named by their plusargs.
      - None yet. Both levels in one analysis read 2.71%, within 3%. The
        sum is a listed miss in ``tb/pending``.
      - the drop sum of run R36
+   * - Q11
+     - After a core reset, 192 x 26 frames with a source that sends each
+       map once it is whole: the pass made from the fourth frame's map
+       begins with a beat without ``tuser`` while the map is valid.
+       ``IN_ORDER`` and the fifth frame without a map are as specified,
+       but the fifth frame was counted as one that left the source
+       behind, so the pass made from its map was discarded, the sixth
+       frame got no records (old count 0 from row 0 on, ``IN_UNDERRUN``)
+       and the seventh had no valid map. A first beat with tdest 1 did
+       the same.
+     - moderate
+     - A beat rejected where a pass begins takes that pass's row 0, and
+       the next unused permit is excused for it (specification, Map
+       streams).
+     - ``test=recovery`` group ``head_lost`` (faults from
+       ``tb/lsl_stream_faults.sv``), run R37
+   * - Q12
+     - Three 3840 x 16 frames, then 96 x 24 frames with blanking an eighth
+       above the bounds and a source that sends every map in turn: the
+       old map's last completion rows arrived after the second new
+       frame's completion had set map-valid, and the order check, which
+       counted every pass's rows against the height of the frame before
+       the one in progress, set ``IN_ORDER`` on a map that kept its own
+       order. ``lsl_f7`` did the same after 3840 x 32 frames followed by
+       128 x 16, on a look-ahead row beyond the new height.
+     - moderate
+     - Each pass is held to the height of the frame whose map it is
+       (specification, Map streams).
+     - ``test=recovery`` group ``old_shorter`` (``lsl_f7``:
+       ``old_taller``) with ``STATUS`` read after every new frame, run
+       R37

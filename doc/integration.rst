@@ -121,7 +121,9 @@ the clock trunks and 12.5% less on ``scan_in[12]``. The models written from
 the sign-off's parasitics differ from release 1.4's by up to 2.4 ps on clock
 insertion, -7.6 to +9.0 ps on clock-to-output and up to 13.7 ps on setup and
 hold (``scan_in[12]`` and ``scan_in[13]``) at SS (run R20). The figures
-in the tables below are those of the models of run R36 (release 1.9).
+in the tables below are those of the models of run R37 (release 1.10);
+figures in the text that name run R36 or earlier were read on those runs'
+layouts and not read again.
 
 The timing models describe function mode only. ``scan_en`` and
 ``test_mode`` are held at 0 there and have no arcs, and shift timing at the
@@ -141,7 +143,7 @@ What the views show
 -------------------
 
 Each revision's abstract and its three timing models were read from the
-views that ``make handoff`` wrote of the layouts of run R36.
+views that ``make handoff`` wrote of the layouts of run R37.
 Timing figures are interpolated from the models' tables at 40 ps transition
 on clocks and inputs and 10 fF on outputs.
 
@@ -180,27 +182,25 @@ M5    62%
 ===== ============== ===== ==============
 
 The base's timing models, as ``make handoff`` wrote them from the
-sign-off's parasitics in run R36 (read by ``scripts/model_figures.py`` at
+sign-off's parasitics in run R37 (read by ``scripts/model_figures.py`` at
 40 ps of transition and 10 fF of load), give:
 
-=================================== ============= ============= =============
-figure (ps)                         SS            TT            FF
-=================================== ============= ============= =============
-``clk`` insertion, early to late    266 to 328    194 to 246    149 to 198
-``reg_clk`` insertion               86 to 102     67 to 76      53 to 61
-minimum period of ``clk``           914.3         743.4         660.5
-``clk`` to ``vo_valid``             448 to 478    314 to 332    236 to 247
-``clk`` to ``m_axis_tdata[0]``      444 to 480    311 to 332    234 to 247
-``clk`` to ``s_axis_tready``        464 to 536    341 to 374    268 to 281
-``reg_clk`` to ``reg_ack``          248 to 270    175 to 187    131 to 139
-setup, hold at ``vi_valid``         -32.6, 217.5  -27.7, 153.8  -19.1, 115.4
-setup, hold at ``s_axis_tvalid``    50.8, 204.3   32.5, 143.5   23.2, 108.8
-setup, hold at ``reg_req``          38.1, 11.7    21.6, 16.2    13.5, 14.8
-largest hold (``scan_in[12]``)      255.8         178.7         138.4
-=================================== ============= ============= =============
-
-At FF the largest hold is at ``scan_in[11]``, 1.0 ps above
-``scan_in[12]``.
+=================================== ==================== ==================== ====================
+figure (ps)                         SS                   TT                   FF
+=================================== ==================== ==================== ====================
+``clk`` insertion, early to late    234 to 293           169 to 212           131 to 168
+``reg_clk`` insertion               78 to 92             60 to 68             47 to 54
+minimum period of ``clk``           901.9                739.5                658.8
+``clk`` to ``vo_valid``             423 to 453           298 to 316           226 to 237
+``clk`` to ``m_axis_tdata[0]``      391 to 420           278 to 295           211 to 221
+``clk`` to ``s_axis_tready``        423 to 473           302 to 339           232 to 263
+``reg_clk`` to ``reg_ack``          244 to 267           171 to 183           128 to 135
+setup, hold at ``vi_valid``         -1.4, 203.1          -0.2, 142.9          6.3, 107.9
+setup, hold at ``s_axis_tvalid``    88.8, 173.5          53.1, 119.5          38.2, 89.4
+setup, hold at ``reg_req``          45.5, 4.4            27.8, 9.9            18.7, 9.3
+largest hold                        203.1                142.9                109.8
+                                    (``vi_valid``)       (``vi_valid``)       (``scan_in[6]``)
+=================================== ==================== ==================== ====================
 
 The hold times at the inputs are large because the block's own clock
 insertion sits inside the model. A top whose flops are clocked in step with
@@ -208,11 +208,12 @@ the block's registers, not with its ``clk`` pin, meets them with ordinary
 margins.
 
 The two revisions' abstracts agree: the same size, and all 378 pins with the
-same names, layers and shapes. Their obstructions differ by less than
+same names, layers and shapes. On the views of run R36 their obstructions
+differed by less than
 0.7% of the die on M2 to M7, where the border change added cells and
-wires. Their timing models differ by at most 2.8 ps on any of the 685 arcs
+wires, and their timing models by at most 2.8 ps on any of the 685 arcs
 at any corner, most of all at ``scan_out[5]`` (2.8 ps later at SS) and
-``scan_out[0]`` (1.5 ps earlier). The minimum period of ``clk`` at SS is
+``scan_out[0]`` (1.5 ps earlier). The minimum period of ``clk`` at SS was
 914.4 ps there.
 
 The base's views have been used in a trial top (see Trial top). The border
@@ -225,28 +226,27 @@ The grade runs ``clk`` at 1.2 GHz. Its RTL, registers, ports and function
 are the base's, and it is laid out again with the base's floorplan, pin and
 grid scripts, so the chip gets the same abstract and new timing views. The
 grade's abstract and models were read from the views that
-``make handoff`` wrote of run R36's layouts. The grade's abstract equals
+``make handoff`` wrote of run R37's layouts. The grade's abstract equals
 the base's in size (223.02 x 140.13 um) and in all 378 pins, with the same
 names, directions, layers and shapes. Its models give (same conditions as
 the table above):
 
-=================================== ============= ============= =============
-figure (ps)                         SS            TT            FF
-=================================== ============= ============= =============
-``clk`` insertion, early to late    254 to 315    184 to 228    141 to 178
-``reg_clk`` insertion               82 to 98      62 to 72      49 to 57
-minimum period of ``clk``           808.9         669.9         598.9
-``clk`` to ``vo_valid``             440 to 469    310 to 327    234 to 245
-``clk`` to ``m_axis_tdata[0]``      426 to 460    301 to 320    228 to 240
-``clk`` to ``s_axis_tready``        439 to 495    318 to 345    242 to 259
-``reg_clk`` to ``reg_ack``          256 to 277    179 to 190    132 to 139
-setup, hold at ``vi_valid``         3.6, 219.0    2.1, 151.4    8.5, 109.9
-setup, hold at ``s_axis_tvalid``    8.8, 225.5    0.6, 157.7    -0.3, 118.3
-setup, hold at ``reg_req``          45.1, 6.6     26.9, 12.1    16.7, 11.5
-largest hold (``scan_in[9]``)       241.0         170.8         131.9
-=================================== ============= ============= =============
-
-At FF the largest hold is at ``scan_in[10]``, 0.1 ps above ``scan_in[9]``.
+=================================== ==================== ==================== ====================
+figure (ps)                         SS                   TT                   FF
+=================================== ==================== ==================== ====================
+``clk`` insertion, early to late    253 to 321           185 to 236           144 to 189
+``reg_clk`` insertion               78 to 93             60 to 70             48 to 56
+minimum period of ``clk``           806.1                673.2                603.6
+``clk`` to ``vo_valid``             466 to 497           329 to 348           248 to 261
+``clk`` to ``m_axis_tdata[0]``      423 to 461           305 to 326           234 to 249
+``clk`` to ``s_axis_tready``        472 to 507           340 to 364           260 to 284
+``reg_clk`` to ``reg_ack``          238 to 260           167 to 179           125 to 132
+setup, hold at ``vi_valid``         27.6, 195.2          16.7, 140.2          17.1, 106.8
+setup, hold at ``s_axis_tvalid``    29.0, 204.6          11.7, 145.4          8.1, 110.0
+setup, hold at ``reg_req``          47.4, 4.4            28.8, 10.7           17.7, 11.0
+largest hold                        204.6                147.7                118.0
+                                    (``s_axis_tvalid``)  (``vi_fs``)          (``scan_in[9]``)
+=================================== ==================== ==================== ====================
 
 A chip that takes the grade in place of the base must therefore:
 
@@ -261,8 +261,8 @@ A chip that takes the grade in place of the base must therefore:
   lengths and polarities, but the order of the flops differs.
 
 The supply pins are the same M9 straps. The grade draws more current
-(133.9 mW against 124.4 mW at the workload run), and its own static drop is
-2.36% on ``VDD`` and 2.30% on ``VSS`` (14.9 and 14.5 mV, run R36) against
+(134.6 mW against 124.5 mW at the workload run), and its own static drop is
+2.36% on ``VDD`` and 2.30% on ``VSS`` (14.9 and 14.5 mV, run R37) against
 2.18% and 2.12% in the base, all within the block's 3%. The grade's abstract has not been placed in a
 trial top either.
 
@@ -274,8 +274,9 @@ behind a clock gate of its own inside the memory wrapper. Its function,
 registers, ports, pins, outline, macro places and 1.0625 GHz clock are the
 base's, and it is laid out again by the base's flow. A macro is clocked
 only in the cycles in which it is selected. At the bench's workload run
-the block draws about half the base's power, 63.5 mW against 124.4 mW
-(run R36), of which the macro clock pins take 2.0 mW instead of 62.8 mW.
+the block draws about half the base's power, 63.4 mW against 124.5 mW
+(run R37); in run R36 (63.5 mW) the macro clock pins took 2.0 mW instead
+of 62.8 mW.
 Both figures are estimates, because the macros' power rests on typical-only
 views. The revision does not carry the border change, so like the base it
 has no ``BORDER_KEEP``. The gates are described in the
@@ -283,7 +284,7 @@ Derby-LSL specification (Low-power revision).
 
 The revision's abstract and its three timing models were read from views
 written by the hand-off's own steps (``flow/handoff.tcl``, one session a
-corner) from the layout and the parasitics that run R36 signed off. The
+corner) from the layout and the parasitics that run R37 signed off. The
 abstract equals the base's in size (223.02 x 140.13 um) and in all 378
 pins, with the same names, directions, layers and shapes in the same order.
 Its obstructions cover within 1.3% of the die of the base's share on M2 to
@@ -291,21 +292,22 @@ M7 and the same share on M1, M8 and M9. The same reading of the base's
 models gives the base's table above again, and the two tables compare like
 for like. The revision's models give (same conditions as the table above):
 
-=================================== ============= ============= =============
-figure (ps)                         SS            TT            FF
-=================================== ============= ============= =============
-``clk`` insertion, early to late    254 to 326    186 to 241    145 to 192
-``reg_clk`` insertion               110 to 131    82 to 93      64 to 71
-minimum period of ``clk``           898.1         735.8         648.6
-``clk`` to ``vo_valid``             445 to 476    316 to 335    240 to 253
-``clk`` to ``m_axis_tdata[0]``      403 to 432    293 to 310    228 to 239
-``clk`` to ``s_axis_tready``        432 to 484    317 to 347    249 to 269
-``reg_clk`` to ``reg_ack``          269 to 291    189 to 201    141 to 148
-setup, hold at ``vi_valid``         13.2, 190.0   0.7, 138.3    1.2, 107.5
-setup, hold at ``s_axis_tvalid``    55.7, 169.2   21.1, 130.9   10.2, 108.4
-setup, hold at ``reg_req``          19.7, 35.4    9.8, 31.4     4.0, 25.6
-largest hold (``scan_in[10]``)      229.2         167.3         133.7
-=================================== ============= ============= =============
+=================================== ==================== ==================== ====================
+figure (ps)                         SS                   TT                   FF
+=================================== ==================== ==================== ====================
+``clk`` insertion, early to late    238 to 298           174 to 219           133 to 174
+``reg_clk`` insertion               84 to 101            64 to 75             51 to 60
+minimum period of ``clk``           908.9                744.4                661.8
+``clk`` to ``vo_valid``             419 to 449           294 to 311           221 to 232
+``clk`` to ``m_axis_tdata[0]``      416 to 449           294 to 313           223 to 235
+``clk`` to ``s_axis_tready``        433 to 476           313 to 337           240 to 263
+``reg_clk`` to ``reg_ack``          251 to 273           177 to 189           133 to 140
+setup, hold at ``vi_valid``         38.6, 190.8          22.9, 132.0          21.0, 98.5
+setup, hold at ``s_axis_tvalid``    83.5, 128.7          48.8, 99.4           35.0, 85.6
+setup, hold at ``reg_req``          40.3, 11.2           23.6, 15.1           14.5, 13.7
+largest hold                        209.3                147.3                114.1
+                                    (``scan_in[6]``)     (``scan_in[6]``)     (``scan_in[6]``)
+=================================== ==================== ==================== ====================
 
 The revision's clock tree was built again with the rest of the layout. The
 insertion of ``clk`` is 2 to 12 ps shorter than the base's at SS and 4 to
@@ -336,8 +338,8 @@ A chip that takes the revision in place of the base must therefore:
 
 In shift mode ``scan_en`` opens every macro clock gate, so the macros see
 the test clock as in the base. The supply pins are the same M9 straps. The
-revision draws less current, and its own static drop is 0.89% on ``VDD``
-and 0.88% on ``VSS`` (5.6 and 5.5 mV, run R36) against 2.18% and 2.12% in
+revision draws less current, and its own static drop is 0.80% on ``VDD``
+and 0.85% on ``VSS`` (5.0 and 5.4 mV, run R37) against 2.18% and 2.12% in
 the base.
 
 The revision's abstract has not been placed in a trial top, nor its
@@ -372,23 +374,24 @@ layer-by-layer comparison of the two GDS files (``make metal-mask-list``),
 which fails if a base layer or anything from V4 up differs.
 
 The revision's timing models, written like every configuration's from its
-DEF (see Views) and read by ``scripts/model_figures.py``, give (run R36):
+DEF (see Views) and read by ``scripts/model_figures.py``, give (run R37):
 
-=================================== ============= ============= =============
-figure (ps)                         SS            TT            FF
-=================================== ============= ============= =============
-``clk`` insertion, early to late    266 to 328    194 to 246    149 to 198
-``reg_clk`` insertion               86 to 102     67 to 76      53 to 61
-minimum period of ``clk``           914.3         743.4         660.5
-``clk`` to ``vo_valid``             448 to 478    314 to 332    236 to 247
-``clk`` to ``m_axis_tdata[0]``      444 to 480    311 to 332    234 to 247
-``clk`` to ``s_axis_tready``        464 to 536    341 to 374    268 to 281
-``reg_clk`` to ``reg_ack``          248 to 270    175 to 187    131 to 139
-setup, hold at ``vi_valid``         -32.6, 217.5  -27.7, 153.8  -19.1, 115.4
-setup, hold at ``s_axis_tvalid``    50.8, 204.3   32.5, 143.5   23.2, 108.8
-setup, hold at ``reg_req``          38.1, 11.7    21.6, 16.2    13.5, 14.8
-largest hold                        255.8         178.7         138.4
-=================================== ============= ============= =============
+=================================== ==================== ==================== ====================
+figure (ps)                         SS                   TT                   FF
+=================================== ==================== ==================== ====================
+``clk`` insertion, early to late    234 to 293           169 to 212           131 to 168
+``reg_clk`` insertion               78 to 92             60 to 68             47 to 54
+minimum period of ``clk``           901.9                739.5                658.8
+``clk`` to ``vo_valid``             423 to 453           298 to 316           226 to 237
+``clk`` to ``m_axis_tdata[0]``      391 to 420           278 to 295           211 to 221
+``clk`` to ``s_axis_tready``        423 to 473           302 to 339           232 to 263
+``reg_clk`` to ``reg_ack``          244 to 267           171 to 183           128 to 135
+setup, hold at ``vi_valid``         -1.4, 203.1          -0.2, 142.9          6.3, 107.9
+setup, hold at ``s_axis_tvalid``    88.8, 173.5          53.1, 119.5          38.2, 89.4
+setup, hold at ``reg_req``          45.5, 4.4            27.8, 9.9            18.7, 9.3
+largest hold                        203.1                142.9                109.8
+                                    (``vi_valid``)       (``vi_valid``)       (``scan_in[6]``)
+=================================== ==================== ==================== ====================
 
 Release 1.3's models of the revision came from a DEF read without the
 layer resistances and gave up to 8 ps more on the clock insertion and the
@@ -405,7 +408,7 @@ A chip that takes the revision in place of the base must therefore:
   captured values must be simulated again.
 
 The supply pins and the grid are the base's, and the static drop at SS is
-2.18% on VDD and 2.12% on VSS (run R36). The
+2.18% on VDD and 2.12% on VSS (run R37). The
 revision's abstract has not been placed in a trial top, nor its models
 compared with flat timing of the block inside a top, nor its GDS with the
 abstract.
@@ -441,23 +444,24 @@ south       113   M5    as the base                the same positions
 shorter height. The static drop is 2.25% on ``VDD`` and 2.19% on ``VSS``
 (base 2.18% and 2.12%).
 
-The timing models are new (run R36, same conditions as the base's table):
+The timing models are new (run R37, same conditions as the base's table):
 
-=================================== ============= ============= =============
-figure (ps)                         SS            TT            FF
-=================================== ============= ============= =============
-``clk`` insertion, early to late    266 to 328    191 to 237    146 to 184
-``reg_clk`` insertion               77 to 90      59 to 67      47 to 53
-minimum period of ``clk``           904.9         741.7         656.6
-``clk`` to ``vo_valid``             441 to 471    311 to 329    236 to 248
-``clk`` to ``m_axis_tdata[0]``      425 to 459    299 to 319    226 to 238
-``clk`` to ``s_axis_tready``        448 to 483    319 to 348    243 to 270
-``reg_clk`` to ``reg_ack``          242 to 264    170 to 182    127 to 134
-setup, hold at ``vi_valid``         -4.5, 205.3   -11.8, 147.6  -10.1, 113.0
-setup, hold at ``s_axis_tvalid``    39.1, 172.6   19.1, 122.6   11.3, 99.7
-setup, hold at ``reg_req``          72.0, -19.1   43.4, -5.1    28.3, -0.3
-largest hold (``scan_in[12]``)      228.0         165.1         130.5
-=================================== ============= ============= =============
+=================================== ==================== ==================== ====================
+figure (ps)                         SS                   TT                   FF
+=================================== ==================== ==================== ====================
+``clk`` insertion, early to late    266 to 333           194 to 239           148 to 185
+``reg_clk`` insertion               89 to 105            67 to 77             53 to 61
+minimum period of ``clk``           911.5                738.8                652.1
+``clk`` to ``vo_valid``             436 to 464           308 to 325           234 to 245
+``clk`` to ``m_axis_tdata[0]``      437 to 471           309 to 328           235 to 246
+``clk`` to ``s_axis_tready``        470 to 514           340 to 371           263 to 286
+``reg_clk`` to ``reg_ack``          253 to 276           176 to 189           131 to 139
+setup, hold at ``vi_valid``         66.6, 148.9          47.6, 104.7          43.2, 79.6
+setup, hold at ``s_axis_tvalid``    21.5, 196.0          5.3, 141.1           2.2, 108.1
+setup, hold at ``reg_req``          58.4, -3.7           33.6, 5.4            21.2, 7.5
+largest hold                        215.0                153.4                120.7
+                                    (``scan_in[6]``)     (``scan_in[6]``)     (``scan_in[10]``)
+=================================== ==================== ==================== ====================
 
 The ``clk`` insertion at SS is the base's, while ``reg_clk`` reaches its
 flops 9 to 12 ps earlier, and the outputs leave earlier (``m_axis_tdata[0]``
@@ -514,11 +518,11 @@ the registers are the base's.
 
 The derivative's hand-off views (``make handoff``, folder
 ``build/handoff/f7``) are written as the base's, from its own sign-off's
-parasitics. Its margins are thinner than the base's: 58.44 ps of clock slew
-at TT against 60 ps (the base: 55.61 ps) and 0.4 ps of hold at FF (the
-base: 7.1 ps, run R36). Its static drop, 2.18% on ``VDD`` and 2.12% on
-``VSS``, is the base's, and the chip's grid over it should be no weaker
-than over the base.
+parasitics. Its margins are thinner than the base's: 57.5 ps of clock slew
+at TT against 60 ps (the base: 57.3 ps) and 2.1 ps of hold at FF (the
+base: 8.3 ps, run R37). Its static drop, 2.18% on ``VDD`` and 2.41% on
+``VSS`` (the base: 2.18% and 2.12%), is within the block's 3%, and the
+chip's grid over it should be no weaker than over the base.
 
 Functional fixes
 ----------------
@@ -532,23 +536,23 @@ border change's final layout, so a chip laid out for the base or the border
 change takes it in the same slot. Its views are in ``build/handoff/fix``,
 written like every configuration's from its own sign-off's parasitics
 (``make fix-handoff``). Its port figures against the border change's
-(``scripts/model_figures.py`` on the models of run R36):
+(``scripts/model_figures.py`` on the models of run R37):
 
 =================================== ===================== =====================
 figure (ps), SS                     border change         ``lsl_fix``
 =================================== ===================== =====================
-``clk`` insertion, early to late    266 to 328            266 to 328
-minimum period of ``clk``           914.4                 914.5
-``clk`` to ``vo_valid``             448 to 479            448 to 479
-``clk`` to ``s_axis_tready``        464 to 536            486 to 536
-setup, hold at ``vi_valid``         -32.7, 217.8          -32.6, 217.6
-setup, hold at ``s_axis_tvalid``    50.6, 204.4           32.0, 195.6
-largest hold                        255.9                 256.0
-                                    (``scan_in[12]``)
+``clk`` insertion, early to late    234 to 293            234 to 293
+minimum period of ``clk``           902.0                 920.9
+``clk`` to ``vo_valid``             423 to 453            423 to 454
+``clk`` to ``s_axis_tready``        426 to 475            426 to 475
+setup, hold at ``vi_valid``         -1.7, 203.2           -1.3, 203.2
+setup, hold at ``s_axis_tvalid``    88.6, 173.6           88.6, 173.7
+largest hold                        203.2                 203.2
+                                    (``vi_valid``)        (``vi_valid``)
 =================================== ===================== =====================
 
-The sign-off gives +31.0 ps of setup at SS, +7.1 ps of hold at FF and
-2.18% (VDD) and 2.12% (VSS) of static drop at SS (run R36), on the border
+The sign-off gives +22.4 ps of setup at SS, +8.7 ps of hold at FF and
+2.18% (VDD) and 2.12% (VSS) of static drop at SS (run R37), on the border
 change's grid.
 
 Software sees two differences from the border change:
@@ -593,7 +597,9 @@ hold for every revision.
   seventh on. A frame that
   ends without its pass leaves the DMA a map behind, and the block then
   discards one pass at a beat a cycle, so a late DMA catches up and no older
-  map is ever used as valid.
+  map is ever used as valid. A late map is held to the order of its own
+  frame's height, so a DMA that keeps each map in that order sets no
+  ``IN_ORDER`` after a size change (specification, Map streams).
 
 A chip that takes ``lsl_fix`` in place of the base or the border change
 must also time the block's ports with the revision's models, balance its
@@ -611,7 +617,7 @@ registers around it (see the Trial top section of the specification). It is
 signed off as a level of its own, fed from above through Pad. The figures
 below are those of release 1.6 (runs R21 to R25), whose block had 21 M9
 straps a net, and its drop figures are at TT (0.7 V). The trial top has not
-been signed off with the views of run R36. What it showed about each view:
+been signed off with the views of run R37. What it showed about each view:
 
 ================================ ==============================================
 view                             what the trial top showed
@@ -642,8 +648,8 @@ block's inputs                   the worst by 37.7 ps at FF (``scan_in[15]``).
                                  derates on both sides.
 timing models against flat       Within 3.1 ps on every path but the resets
                                  (run R24). At ``rst_n`` and ``reg_rst_n`` the
-                                 models are 169 and 128 ps more optimistic on
-                                 setup at SS, because the block's reset bound,
+                                 models are 95 and 93 ps more optimistic on
+                                 setup at SS (run R37), because the block's reset bound,
                                  a maximum delay that ignores clock latency,
                                  becomes a setup arc in the model that counts
                                  the block's inner clock latency.
@@ -668,8 +674,8 @@ supply                           Fed from above: a Pad strap over every other
                                  12.96 um along each Pad strap. At SS the block
                                  then drops 2.52% on VDD and 2.56% on VSS, over
                                  its share of 2.5%, the top 0.41% and 0.47%
-                                 (0.5%), and both levels in one analysis 2.75%
-                                 and 2.71% (run R36). The sum on VSS, 3.04%, is
+                                 (0.5%), and both levels in one analysis 2.74%
+                                 and 2.72% (run R37). The sum on VSS, 3.04%, is
                                  a listed miss. Fed at the ends
                                  of its M9 straps only, the block alone drops
                                  7.85% on VDD and 8.06% on VSS (run R21).
@@ -818,7 +824,7 @@ VDD and VSS pins are the M9 straps of the block's top mesh. The block's own
 sign-off feeds them along their whole length and gives static drop and
 power at SS (0.63 V, 100 C). Every drop and power figure of these notes is
 at SS unless it names another corner. The base drops 2.18% on ``VDD`` and 2.12% on ``VSS``
-(13.7 and 13.4 mV) at the workload run's 124.4 mW (run R36).
+(13.7 and 13.4 mV) at the workload run's 124.5 mW (run R37).
 In a top the 3% per rail is shared, 2.5% for the block fed from above along
 its straps and 0.5% for the top's grid (Trial top, above).
 

@@ -455,8 +455,26 @@ source one map behind. For each such frame the next row 0 to arrive takes
 no permit, and its pass is discarded at a beat a cycle, so a late source
 catches up instead of shifting its passes. A frame is not counted when an
 order error took its row 0, or when a pass was discarded in the vertical
-blanking before it. A row 0 that still waits for a permit when an order
-error breaks its pass is discarded with the pass and takes no permit.
+blanking before it. An order error takes a row 0 when it breaks a pass
+whose row 0 still waits for a permit, which is then discarded with the
+pass and takes no permit, and when the rejected beat is one where a pass
+begins: a first beat without ``tuser`` or with tdest 1, or a ``tuser`` beat
+with tdest 0 that breaks the pass before it.
+
+The order check counts the rows of each pass against the height of the
+frame whose map it is, so a source that keeps every map in the order of
+its own frame breaks no order, however late a map ends. A pass begins at
+its first beat, also where that beat breaks the order. Because the source
+sends every frame's map in turn, a pass that begins while frames wait
+whose maps have not begun is the map of the oldest of them and is held to
+that frame's height. Otherwise it is the map of the frame in progress or
+of the one just ended: it is held to the geometry in force until the next
+frame start, as a pass in step always is, and to that frame's own height
+from then on. Frames are counted from the second frame start after a core
+reset, since the first frame's stream may carry anything. The waiting
+frames are kept as at most two runs of equal height of up to 1,023 frames
+each; a frame that finds no room makes the last run's height unknown, and
+a pass of unknown height is held to the order without a row count.
 
 After a core reset one permit is given for the first frame, and the order
 check follows the stream from its next ``tuser`` beat with tdest 0. The
@@ -572,6 +590,7 @@ change                  caught up (j) map used from new frame
 768 x 134 to 768 x 18   4             5
 256 x 38 to 112 x 10    4             5
 1024 x 216 to 1024 x 72 3             3
+3840 x 16 to 96 x 24    6             7
 ======================= ============= ======================
 
 Blanking
@@ -952,7 +971,12 @@ the router can neither move nor rip, and only the new branches are routed:
 * A net that loses a pin loses only the branch that served it, found by
   walking the wire back from the lost pin to the rest of its tree. The old
   next state and the two read data nets lose their only load, so their
-  wiring goes and they are routed again to their new gate.
+  wiring goes and they are routed again to their new gate. Wire on a
+  frozen mask stays, and so does the last wire below it, so that its via
+  keeps a landing; where a kept wire end loses its via, the via's metal on
+  that layer stays as a patch, so the landing keeps the base's shape and
+  the minimum area of its layer (on the base of run R37, the M4 landing
+  under the second read data net's V4 missed it without).
 * A net that gains a pin keeps all its shapes. After its wiring near the new
   pin has been read by layer, a tap is chosen on its own wire: the point of
   an M2 to M4 segment nearest the new pin. The scratch layout opens a gap in
@@ -1324,6 +1348,13 @@ along the bottom edge, and they move up among the other cells.
 The derivative's flow settings (``flow/compact.mk``) give the outline. The
 base's floorplan, pin, grid, spare and tree scripts run unchanged, because
 they place everything from the core's edges and find the macros by name.
+After the base's tree steps the derivative's own hook
+(``flow/compact_cts_post.tcl``) makes BUFx24 of each leaf driver that
+carries both clock pins of a register file (six leaves). With BUFx16f, as
+in the base, the worst of them read 60.5 ps of clock slew at TT in the
+compact outline, against 60 ps, while no leaf with one macro pin passed
+38 ps (run R37); with BUFx24 the worst clock slew is 52.7 ps. The same
+leaves are the base's worst, at up to 57.3 ps.
 
 Places
 ~~~~~~
@@ -1726,15 +1757,24 @@ they are over the 40 s that keep the gate-level and mutant runs short,
 which the sign-off notes without failing.
 
 ``recovery`` holds the size-change, cut-completion and pass-permit groups
-in one run of 226 frames (about 16.6 s). It is in the bench of every
+in one run of 244 frames (about 23 s). It is in the bench of every
 configuration but ``lsl_metal``, whose bench already has the sign-off's
 twelve runs, and the trial top. Each configuration's model copy writes its
 own, and ``lsl_fix``'s begins with a start-up group of 28 frames, which
-moves every group below by 28. The cut completions run from power-up, and
+moves every group below by 28 (its bench copy holds up to 512 frames, the
+locked bench 256). The cut completions run from power-up, and
 every later group begins with a core reset, so that no group meets
 another's size. Each group can be written alone with its writer's
 ``--group``, and each but the bound groups was seen to fail before its fix
-(run R35):
+(runs R35 and R37).
+
+The bench's own source makes no first beat of a pass without ``tuser`` or
+with tdest 1. The bench files of every configuration therefore include
+``tb/lsl_stream_faults.sv``, a module bound into the bench that reads the
+case's ``faults.hex``, if there is one, and forces the sideband of each
+listed frame's first stream beat, after holding that beat back until the
+map output of the frame before is complete. ``head_lost`` is the only
+group that lists faults.
 
 ====================== ======= ===============================================
 group                  frames  what
@@ -1777,6 +1817,20 @@ group                  frames  what
 ``stale_64``,          187-216 3840 x 32 pixels with logos, then 64 and 256
 ``stale_256``                  pixels wide
 ``shorter``            217-225 1024 x 216 to 1024 x 72 pixels
+``old_shorter``        226-235 3840 x 16 to 96 x 24 pixels, blanking an eighth
+                               above the bounds and ``STATUS`` read after every
+                               new frame: the old map's last completion rows
+                               arrive after the second new frame's completion
+                               (``lsl_f7``: ``old_taller``, 3840 x 32 to
+                               128 x 16, 15 frames, where the old map's
+                               look-ahead rows beyond the new height arrive
+                               then)
+``head_lost``          236-243 192 x 26 frames with logos; the pass made from
+                               the fourth frame's map begins without
+                               ``tuser`` and the one from the sixth frame's
+                               map with tdest 1, each in the blanking with the
+                               map valid, and the next frame is dimmed from
+                               the following pass
 ====================== ======= ===============================================
 
 ``recovery`` compares line 0 after a width change only where no
@@ -1807,15 +1861,17 @@ the grid's own layers, and at most 200 existing cells may move or be
 resized:
 
 =============================== ===================== ======================
-figure (sign-off, run R36)      border change         ``lsl_fix``
+figure (sign-off, run R37)      border change         ``lsl_fix``
 =============================== ===================== ======================
-setup at SS, hold at FF         +31.0 ps, +7.1 ps     +31.0 ps, +7.1 ps
-cells added, removed            --                    645, 197
+setup at SS, hold at FF         +37.1 ps, +8.5 ps     +22.4 ps, +8.7 ps
+cells added, removed            --                    345 (250 of the
+                                                      patch, 38 buffers, 57
+                                                      of the repair), 102
 existing cells moved, resized   --                    0, 0
 spares used                     --                    1
-nets rerouted                   --                    1,340
+nets rerouted                   --                    690
 static drop at SS, VDD, VSS     2.18%, 2.12%          2.18%, 2.12%
-clock slew at TT                55.62 ps              55.62 ps
+clock slew at TT                57.28 ps              57.27 ps
 =============================== ===================== ======================
 
 Trial top

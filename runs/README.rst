@@ -74,6 +74,7 @@ R34   release 1.8     see R34   0       see R34  0        0       as R31, R33
 R35   mends, trial    +31.4     0       +1.5     0        0       as R36
       layout at SS
 R36   release 1.9     see R36   0       see R36  0        0       see R36
+R37   release 1.10    see R37   0       see R37  0        0       see R37
 ===== =============== ========= ======= ======== ======== ======= ================
 
 Records
@@ -152,3 +153,6 @@ Records
   SS and the M9 pitch, test-mode hold between the clocks
 * R36: ``r36_release_1_9.rst``, the release 1.9 run: every configuration
   laid out again, the failures of the first pass and the second pass
+* R37: ``r37_release_1_10.rst``, the release 1.10 run: the new bench
+  groups on the old and new RTL, every configuration laid out again, and
+  the metal and compact fixes on the way
