@@ -555,11 +555,12 @@ module lsl_map_in (
     // took it before the second frame start, and otherwise from the third.
     // A row 0 taken later in the first frame may be the first frame's own
     // map, but one that comes only after the second frame has ended is at
-    // best that map and is dropped. Dropping one in blanking can leave the
-    // next frame without a pass while the source is in step, and so can an
-    // order error that takes a row 0 with it (one still waiting for its
-    // permit, or a beat rejected where a pass begins), so the next unused
-    // permit is then excused.
+    // best that map and is dropped. Every frame that ends without its pass
+    // while the source is behind is counted, also while an owed pass is
+    // still being dropped. An order error that takes a row 0 with it (one
+    // still waiting for its permit, or a beat rejected where a pass begins)
+    // can leave the next frame without a pass while the source is in step,
+    // so the next unused permit is then excused.
     reg       reset_permit_early;
     reg       lapse_counted;
     reg [9:0] passes_owed;
@@ -599,7 +600,7 @@ module lsl_map_in (
             passes_owed <= passes_owed_next;
             head_void_due <= (heads_void_next != 3'd0) | (passes_owed_next != 10'd0);
 
-            if (head_lost | (owed_head & ahead_between))
+            if (head_lost)
                 permit_excused <= 1'b1;
             else if (ahead_start | permit_lapse)
                 permit_excused <= 1'b0;

@@ -81,12 +81,10 @@ module lsl_map_order (
     // frame start loads that frame's height. The waiting frames are kept as
     // runs of equal height, two at most; a frame that does not fit, or a
     // run that is full, turns the last run's height unknown, and passes of
-    // an unknown height are not held to a row count. Frames are counted
-    // from the second frame start after a reset, since the first frame's
-    // stream may carry anything.
+    // an unknown height are not held to a row count. The first frame after
+    // a reset counts too, so a late map of that frame is held to its height.
     wire pass_begin = restart | head_error;
 
-    reg        seen_start;
     reg        frame_claimed;
     reg        ended_claimed;
     reg        load_due;
@@ -154,7 +152,6 @@ module lsl_map_order (
 
     always @(posedge clk) begin
         if (rst) begin
-            seen_start <= 1'b0;
             frame_claimed <= 1'b1;
             ended_claimed <= 1'b1;
             load_due <= 1'b0;
@@ -171,9 +168,8 @@ module lsl_map_order (
         end else begin
             load_due <= frame_start;
             if (frame_start) begin
-                seen_start <= 1'b1;
                 ended_claimed <= frame_claimed | claim;
-                frame_claimed <= ~seen_start;
+                frame_claimed <= 1'b0;
             end else if (claim) begin
                 frame_claimed <= 1'b1;
             end
