@@ -36,10 +36,15 @@ class StreamCase(Case):
     # kinds of the bench's stream faults (tb/lsl_stream_faults.sv)
     FIRST_WITHOUT_TUSER = 0
     FIRST_WITH_TDEST_1 = 1
+    OFFERED_LATE = 2
 
-    def stream_fault(self, frame, kind):
-        """Break the first beat of the given frame's stream (the pass made from the map of the frame before)."""
-        self.faults.append((frame, kind))
+    def stream_fault(self, frame, kind, cycles=0):
+        """Change the given frame's stream (the pass made from the map of the frame before).
+
+        Kinds 0 and 1 break its first beat; kind 2 holds its first beat back
+        until the given count of cycles after the frame's own start.
+        """
+        self.faults.append((frame, kind, cycles))
 
     def write_files(self, folder):
         super().write_files(folder)
@@ -47,8 +52,8 @@ class StreamCase(Case):
             with open(os.path.join(folder, self.name, "faults.hex"), "w") as handle:
                 handle.write(lsl_cases.HEADER)
                 handle.write("%08x\n" % len(self.faults))
-                for frame, kind in self.faults:
-                    handle.write("%08x\n%08x\n" % (frame, kind))
+                for frame, kind, cycles in self.faults:
+                    handle.write("%08x\n%08x\n%08x\n" % (frame, kind, cycles))
 
     def begin(self, name):
         self.groups.append((name, len(self.frames)))
@@ -221,37 +226,62 @@ def order_hold(case):
 # start. From frame j+1 on (from j when j is odd) every frame uses the map
 # of the frame before it.
 
-def caught_up(old, new, periods, lines):
-    """First new frame (1-based) whose pass can arrive in time, from the condition above."""
+def caught_up(old, new, periods, lines, start=0, margins=None):
+    """First new frame (1-based) whose pass can arrive in time, from the condition above.
+
+    start moves the old map's first beat from the second new frame's start
+    (a late source). margins, if given, gets the condition's slack in cycles
+    for the frame found and for the one before it.
+    """
     old_beats = old[0] * old[1] // 8
     new_beats = new[0] * new[1] // 8
+    slack = [sum(periods[1:j - 2]) + lines[j - 2] - (start + old_beats + new_beats * (j - 2))
+             for j in range(3, len(lines) + 1)]
     for j in range(3, len(lines) + 1):
-        if old_beats + new_beats * (j - 2) <= sum(periods[1:j - 2]) + lines[j - 2]:
+        if slack[j - 3] >= 0:
+            if margins is not None:
+                margins.extend([slack[j - 3]] + ([-slack[j - 4]] if j > 3 else []))
             return j
     return None
 
 
-def new_frames(case, old, new, frames, blanking, old_scene, caught, first, status_reads=False):
-    """Three old frames, then new ones: background until the frame before the first that must use its map.
+def paced_frame(case, *arguments, **options):
+    """Play one frame and let the next start after its own vertical blanking, not waiting for the resolver."""
+    result = case.frame(*arguments, **options)
+    case.op(OP_ALLOW, result.index + 1)
+    case.op(OP_WAIT_END, result.index)
+    return result
+
+
+def new_frames(case, old, new, frames, blanking, old_scene, caught, first, status_reads=False, old_frames=3,
+               late=None, logos_from=None):
+    """Old frames (three unless given), then new ones: background until the frame before the first that must use its map.
 
     A new frame from the third on whose pass has not caught up finds its
     records missing, which matters only where its map is valid. With
     status_reads, STATUS is read after every new frame from the second on
     until it is cleared, so an error of the old map's last rows is seen.
+    With late, the old map (the first new frame's pass) is offered that
+    many cycles after the first new frame starts, STATUS is read before it
+    is cleared, and the new frames before
+    the first that is read back start after their own vertical blanking, so
+    that the stream's timing follows the frames' words.
     """
     case.core_reset()
     case.configure(**FIRMWARE)
     old_rects = old_scene(*old) if old_scene else background(*old)
-    for frame in range(3):
+    for frame in range(old_frames):
         timing = blanking(case, old, old_rects) if blanking else {}
         case.run_frame(*old, old_rects, **timing)
     step = 0
     missing = np.zeros((new[1] // 2, new[0] // 2), dtype=np.int64)
     for number in range(1, frames + 1):
-        logos = first is not None and number >= first - 1
+        logos = (first is not None and number >= first - 1) or (logos_from is not None and number >= logos_from)
         rects = moving_scene(*new, step) if logos else background(*new)
         step += int(logos)
         if first is not None and number == first - 1:
+            if late is not None:
+                case.expect(0x08)
             case.status_clear()
         timing = blanking(case, new, rects) if blanking else {}
 
@@ -260,7 +290,12 @@ def new_frames(case, old, new, frames, blanking, old_scene, caught, first, statu
             timing["vblank"] = math.ceil(case.bounds[-1] * 9 / 8)
         if caught is not None and 3 <= number < caught:
             timing.update(model_map=missing, stream_error=model.STATUS_IN_UNDERRUN)
-        case.run_frame(*new, rects, **timing)
+        if number == 1 and late is not None:
+            case.stream_fault(len(case.frames), StreamCase.OFFERED_LATE, late)
+        if late is not None and (first is None or number < first - 1):
+            paced_frame(case, *new, rects, **timing)
+        else:
+            case.run_frame(*new, rects, **timing)
         if status_reads and number >= 2 and (first is None or number < first - 1):
             case.expect(0x08)
         if first is not None and number >= first - 1:
@@ -269,23 +304,44 @@ def new_frames(case, old, new, frames, blanking, old_scene, caught, first, statu
     case.expect_objects()
 
 
-def behind(case, name, old, new, frames, blanking=None, old_scene=None, status_reads=False):
-    """A size change with the first frame that must use its map found from the frames' own timing."""
+# Cycles by which the first frame to use its map must be clear of the
+# condition's edge, for the stream's own delays (order check, input buffer).
+CAUGHT_MARGIN = 64
+
+
+def behind(case, name, old, new, frames, blanking=None, old_scene=None, status_reads=False, old_frames=3,
+           late=None, logos_from=None):
+    """A size change with the first frame that must use its map found from the frames' own timing.
+
+    A late old map is offered after the first new frame's last line, so it
+    is the pass of a frame that ended without one and is discarded at a beat
+    a cycle from its first beat, which the condition takes as its start.
+    """
     case.begin(name)
     trial = copy.deepcopy(case)
-    new_frames(trial, old, new, frames, blanking, old_scene, None, None, status_reads)
+    new_frames(trial, old, new, frames, blanking, old_scene, None, None, status_reads, old_frames, late, logos_from)
     timings = trial.frames[-frames:]
     columns = new[0] // 2
     lines = [new[1] * (columns + timing[2]) for timing in timings]
     periods = [lines[k] + timings[k + 1][3] for k in range(frames - 1)]
-    j = caught_up(old, new, periods, lines)
+    start = 0
+    margins = []
+    if late is not None:
+        start = late - periods[0]
+        if late <= lines[0] + CAUGHT_MARGIN:
+            case.notes.append("%s: the old map is offered %d cycles after the first new frame starts, "
+                              "before its last line ends (%d)" % (name, late, lines[0]))
+    j = caught_up(old, new, periods, lines, start, margins)
+    if late is not None and margins and min(margins) < CAUGHT_MARGIN:
+        case.notes.append("%s: the first frame in time is within %d cycles of the condition's edge"
+                          % (name, min(margins)))
     if j is None or j + 1 > frames:
         first = None
         case.notes.append("%s: the stream does not catch up within %d frames" % (name, frames))
     else:
         first = j if j % 2 else j + 1
         case.firsts.append("%s: caught up at new frame %d, maps used from new frame %d" % (name, j, first))
-    new_frames(case, old, new, frames, blanking, old_scene, j, first, status_reads)
+    new_frames(case, old, new, frames, blanking, old_scene, j, first, status_reads, old_frames, late, logos_from)
 
 
 def eighth_above(case, size, rects):
@@ -370,10 +426,92 @@ def old_height(case):
                status_reads=True)
 
 
+# Item: a late old map discarded in the vertical blanking, and the first
+# frame after a core reset among the frames that wait for their maps. After
+# a core reset, one full-width frame of another height is followed by small
+# frames, and its map is offered in the third frame's vertical blanking,
+# once the second and third frames have ended without their passes. The
+# old map is then the pass of a frame that left the source behind and is
+# discarded at a beat a cycle, a discard that outlasts the frame after it.
+# Every frame that ends without its pass while the source is behind is
+# counted, so the stream catches up (the condition above, from the old
+# map's first beat) and every later frame uses the map of the frame before
+# it. The old map is the first frame's, held to that frame's height, so it
+# breaks no order. The offer is placed so that its look-ahead row at the
+# small frames' height (the first that a pass of their height lacks) comes
+# in a later frame's vertical blanking, where the map is valid and an order
+# error would be reported.
+
+def near_bounds(case, size, rects):
+    """Horizontal blanking 4 cycles above its bound, vertical an eighth above its bound plus 50 cycles."""
+    width, height = size
+    hblank = model.hblank_bound(width // 2, case.labels_of(width, height, rects)) + 4
+    vblank = math.ceil(case.bounds[-1] * 9 / 8) + 50 if case.bounds and not case.first_after_reset else None
+    return dict(hblank=hblank, vblank=vblank)
+
+
+def corner_logos(width, height):
+    return background(width, height) + logo(40, 4, 16) + logo(width - 120, 4, 16, YELLOW)
+
+
+LATE_FIRST_OLD = (2560, 32)
+LATE_FIRST_NEW = (128, 16)
+LATE_FIRST_FRAMES = 10
+# cycles kept clear of a frame's first and last line
+LATE_FIRST_MARGIN = 100
+
+
+def late_offer(timings, old, new):
+    """Cycles from the first new frame's start to the old map's offer, or None.
+
+    timings are the new frames' words; a frame's lines end when its last
+    line's beats are out, and the next frame starts its vertical blanking
+    later. The offer falls in the second new frame's vertical blanking, and
+    the old map's look-ahead row at the new height, at a beat a cycle from
+    the offer, in a later frame's vertical blanking.
+    """
+    columns = new[0] // 2
+    starts, ends = [0], []
+    for number, timing in enumerate(timings):
+        ends.append(starts[-1] + new[1] * columns + (new[1] - 1) * timing[2])
+        if number + 1 < len(timings):
+            starts.append(ends[-1] + timings[number + 1][3])
+    beats_per_row = old[0] // 8
+    rows = new[1] // 2
+    ahead = getattr(model, "LOOKAHEAD_LEAD", 3)
+    lead = (ahead + 2 * (rows - ahead)) * beats_per_row
+    offers = [offer for offer in range(ends[1] + LATE_FIRST_MARGIN, starts[2] - LATE_FIRST_MARGIN)
+              if any(ends[k] + LATE_FIRST_MARGIN <= offer + lead <= starts[k + 1] - LATE_FIRST_MARGIN
+                     for k in range(2, len(starts) - 1))]
+    if not offers:
+        return None
+    # the middle of the first run of offers
+    run = [offers[0]]
+    for offer in offers[1:]:
+        if offer != run[-1] + 1:
+            break
+        run.append(offer)
+    return run[len(run) // 2]
+
+
+def late_first(case, logos_from=1):
+    """A core reset, a 2560 x 32 frame, then 128 x 16 frames; the first frame's map offered late."""
+    trial = copy.deepcopy(case)
+    new_frames(trial, LATE_FIRST_OLD, LATE_FIRST_NEW, LATE_FIRST_FRAMES, near_bounds, corner_logos, None, None,
+               old_frames=1, late=0, logos_from=logos_from)
+    late = late_offer(trial.frames[-LATE_FIRST_FRAMES:], LATE_FIRST_OLD, LATE_FIRST_NEW)
+    if late is None:
+        case.notes.append("late_first: no offer puts the old map's first beat and its row at the new height "
+                          "in vertical blankings")
+        return
+    behind(case, "late_first", LATE_FIRST_OLD, LATE_FIRST_NEW, LATE_FIRST_FRAMES, near_bounds,
+           old_scene=corner_logos, old_frames=1, late=late, logos_from=logos_from)
+
+
 # head_lost follows old_height, whose last frames' maps are small, since
 # the map of the frame before a core reset still arrives in the first
 # frame's stream and a large one would hold back the source.
-GROUPS = [startup, order_hold, last_row, late_source, stale_maps, shorter, old_height, head_lost]
+GROUPS = [startup, order_hold, last_row, late_source, stale_maps, shorter, old_height, head_lost, late_first]
 
 
 def permits(groups=GROUPS, name="permits"):
