@@ -588,8 +588,12 @@ hold for every revision.
 * The first frame after a width change is dimmed on its line 0 alone, from
   rows 0 to 2 of the old map (``lsl_f7``: rows 0 to 3), as the specification
   states in Errors.
-* The DMA must send every frame's map in turn. The block takes at most one
-  map beat a cycle, and the old map still arrives whole after a size change,
+* The DMA must send every frame's map in turn, in the stream order of the
+  specification (Map streams). ``R`` is the frame's own height, ``H/2``, also
+  where the block wrote fewer rows (a taller frame, a short frame's last
+  row): the source sends those rows too, with any records. The block takes
+  at most one map beat a cycle, and the old map still arrives whole after a
+  size change,
   so the map is used again from the third frame at the new size only when
   the old map has been taken in time, and otherwise some frames later. The
   specification (Errors) gives the exact condition. With the bench's timing,

@@ -409,7 +409,10 @@ The stream order for a frame of ``R`` cell rows is::
 
     LA0 LA1 LA2 | LA3 C0 LA4 C1 ... LA(R-1) C(R-4) | C(R-3) C(R-2) C(R-1)
 
-with ``tuser`` on the first beat of ``LA0`` and of ``C0``. Each pass has its
+with ``tuser`` on the first beat of ``LA0`` and of ``C0``. ``R`` is the
+frame's own height, ``H/2``, also where the block wrote fewer rows (a taller
+frame, a short frame's last row): the source sends those rows too, with any
+records. Each pass has its
 own four-beat FIFO, and a beat is accepted when the FIFO of its ``tdest``
 has room, so the stream waits while the head beat's pass is full. A
 look-ahead row ``k`` is written into its slot only while the pixel row ``p``
