@@ -428,7 +428,7 @@ def old_height(case):
 
 # Item: a late old map discarded in the vertical blanking, and the first
 # frame after a core reset among the frames that wait for their maps. After
-# a core reset, one full-width frame of another height is followed by small
+# a core reset, one wide frame of another height is followed by small
 # frames, and its map is offered in the third frame's vertical blanking,
 # once the second and third frames have ended without their passes. The
 # old map is then the pass of a frame that left the source behind and is
@@ -454,11 +454,18 @@ def corner_logos(width, height):
     return background(width, height) + logo(40, 4, 16) + logo(width - 120, 4, 16, YELLOW)
 
 
-LATE_FIRST_OLD = (2560, 32)
 LATE_FIRST_NEW = (128, 16)
 LATE_FIRST_FRAMES = 10
+# widths of the old frame, tried in turn: the first that gives an offer and
+# catches up within the group's frames, clear of the condition's edge, is
+# taken (its look-ahead row at the new height depends on the stream order
+# and the blanking bounds, so configurations may take different widths)
+LATE_FIRST_WIDTHS = (2560, 2688, 2816, 2432, 2304, 2944, 3072)
+LATE_FIRST_HEIGHT = 32
 # cycles kept clear of a frame's first and last line
 LATE_FIRST_MARGIN = 100
+# cycles by which the catch-up condition must hold or fail
+LATE_FIRST_SLACK = 256
 
 
 def late_offer(timings, old, new):
@@ -495,17 +502,27 @@ def late_offer(timings, old, new):
 
 
 def late_first(case, logos_from=1):
-    """A core reset, a 2560 x 32 frame, then 128 x 16 frames; the first frame's map offered late."""
-    trial = copy.deepcopy(case)
-    new_frames(trial, LATE_FIRST_OLD, LATE_FIRST_NEW, LATE_FIRST_FRAMES, near_bounds, corner_logos, None, None,
-               old_frames=1, late=0, logos_from=logos_from)
-    late = late_offer(trial.frames[-LATE_FIRST_FRAMES:], LATE_FIRST_OLD, LATE_FIRST_NEW)
-    if late is None:
-        case.notes.append("late_first: no offer puts the old map's first beat and its row at the new height "
-                          "in vertical blankings")
+    """A core reset, a wide frame of 32 lines, then 128 x 16 frames; the first frame's map offered late."""
+    for width in LATE_FIRST_WIDTHS:
+        old = (width, LATE_FIRST_HEIGHT)
+        trial = copy.deepcopy(case)
+        new_frames(trial, old, LATE_FIRST_NEW, LATE_FIRST_FRAMES, near_bounds, corner_logos, None, None,
+                   old_frames=1, late=0, logos_from=logos_from)
+        timings = trial.frames[-LATE_FIRST_FRAMES:]
+        late = late_offer(timings, old, LATE_FIRST_NEW)
+        if late is None:
+            continue
+        lines = [LATE_FIRST_NEW[1] * (LATE_FIRST_NEW[0] // 2 + timing[2]) for timing in timings]
+        periods = [lines[k] + timings[k + 1][3] for k in range(len(timings) - 1)]
+        margins = []
+        j = caught_up(old, LATE_FIRST_NEW, periods, lines, late - periods[0], margins)
+        if j is None or max(j + 1, j if j % 2 else j + 1) > LATE_FIRST_FRAMES or min(margins) < LATE_FIRST_SLACK:
+            continue
+        behind(case, "late_first", old, LATE_FIRST_NEW, LATE_FIRST_FRAMES, near_bounds, old_scene=corner_logos,
+               old_frames=1, late=late, logos_from=logos_from)
         return
-    behind(case, "late_first", LATE_FIRST_OLD, LATE_FIRST_NEW, LATE_FIRST_FRAMES, near_bounds,
-           old_scene=corner_logos, old_frames=1, late=late, logos_from=logos_from)
+    case.notes.append("late_first: no old width gives an offer whose stream catches up within %d frames"
+                      % LATE_FIRST_FRAMES)
 
 
 # head_lost follows old_height, whose last frames' maps are small, since
