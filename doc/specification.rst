@@ -456,9 +456,10 @@ row 0 used is withdrawn at the frame end. The source must send every
 frame's map in turn, so a frame that ends with its permit unused leaves the
 source one map behind. For each such frame the next row 0 to arrive takes
 no permit, and its pass is discarded at a beat a cycle, so a late source
-catches up instead of shifting its passes. A frame is not counted when an
-order error took its row 0, or when a pass was discarded in the vertical
-blanking before it. An order error takes a row 0 when it breaks a pass
+catches up instead of shifting its passes. Every frame that ends without
+its pass while the source is behind is counted, also while an owed pass is
+still being discarded. A frame is not counted when an order error took its
+row 0. An order error takes a row 0 when it breaks a pass
 whose row 0 still waits for a permit, which is then discarded with the
 pass and takes no permit, and when the rejected beat is one where a pass
 begins: a first beat without ``tuser`` or with tdest 1, or a ``tuser`` beat
@@ -473,8 +474,9 @@ whose maps have not begun is the map of the oldest of them and is held to
 that frame's height. Otherwise it is the map of the frame in progress or
 of the one just ended: it is held to the geometry in force until the next
 frame start, as a pass in step always is, and to that frame's own height
-from then on. Frames are counted from the second frame start after a core
-reset, since the first frame's stream may carry anything. The waiting
+from then on. The first frame after a core reset counts as any other, so
+its map, when it begins only after the second frame start, is held to the
+first frame's height. The waiting
 frames are kept as at most two runs of equal height of up to 1,023 frames
 each; a frame that finds no room makes the last run's height unknown, and
 a pass of unknown height is held to the order without a row count.
@@ -1386,10 +1388,10 @@ cleared; a higher target would pack the pixel path tighter where the
 congestion map already runs hottest. The macro pin edges showed no
 congestion of their own, so no cells are padded there.
 
-Hold is repaired with a margin of 25 ps, 10 ps more than in the base. In
-this outline the ``scan_in`` wires run side by side, and extracted hold at
-FF came out up to 17 ps below the flow's estimate at the ``scan_in[12]``
-chain head (run R36). The setting is ``HOLD_SLACK_MARGIN``.
+Hold is repaired with the base's margin of 25 ps (``HOLD_SLACK_MARGIN``),
+which this outline needed first: its ``scan_in`` wires run side by side,
+and extracted hold at FF came out up to 17 ps below the flow's estimate at
+the ``scan_in[12]`` chain head (run R36).
 
 Figures
 ~~~~~~~
@@ -1760,24 +1762,27 @@ they are over the 40 s that keep the gate-level and mutant runs short,
 which the sign-off notes without failing.
 
 ``recovery`` holds the size-change, cut-completion and pass-permit groups
-in one run of 244 frames (about 23 s). It is in the bench of every
+in one run of 255 frames (about 24 s). It is in the bench of every
 configuration but ``lsl_metal``, whose bench already has the sign-off's
 twelve runs, and the trial top. Each configuration's model copy writes its
 own, and ``lsl_fix``'s begins with a start-up group of 28 frames, which
-moves every group below by 28 (its bench copy holds up to 512 frames, the
-locked bench 256). The cut completions run from power-up, and
+moves every group below by 28. The bench copies of ``lsl_fix`` (283 frames)
+and ``lsl_f7`` (260) hold up to 512 frames, the locked bench 256. The cut completions run from power-up, and
 every later group begins with a core reset, so that no group meets
 another's size. Each group can be written alone with its writer's
 ``--group``, and each but the bound groups was seen to fail before its fix
-(runs R35 and R37).
+(runs R35, R37 and R38).
 
 The bench's own source makes no first beat of a pass without ``tuser`` or
-with tdest 1. The bench files of every configuration therefore include
-``tb/lsl_stream_faults.sv``, a module bound into the bench that reads the
-case's ``faults.hex``, if there is one, and forces the sideband of each
-listed frame's first stream beat, after holding that beat back until the
-map output of the frame before is complete. ``head_lost`` is the only
-group that lists faults.
+with tdest 1, and sends every pass as soon as the map that it carries is
+whole. The bench files of every configuration therefore include
+``tb/lsl_stream_faults.sv``, which stands beside the testbench under the
+bench's top ``lsl_bench`` and reads the case's ``faults.hex``, if there is
+one. For each listed frame it either forces the sideband of the first
+stream beat, after holding that beat back until the map output of the frame
+before is complete (``head_lost``), or holds the first beat back until a
+given number of cycles after the frame's own start and then sends the pass
+whole, so that every later pass is late too (``late_first``).
 
 ====================== ======= ===============================================
 group                  frames  what
@@ -1834,6 +1839,17 @@ group                  frames  what
                                map with tdest 1, each in the blanking with the
                                map valid, and the next frame is dimmed from
                                the following pass
+``late_first``         244-254 a core reset, one 2560 x 32 frame with logos
+                               (``lsl_f7``: 2688 x 32), then 128 x 16 frames
+                               with logos, horizontal blanking 4 cycles and
+                               vertical an eighth plus 50 cycles above the
+                               bounds; the first frame's map is offered in
+                               the third frame's vertical blanking and
+                               discarded through the next frames, its
+                               look-ahead row 8 in a later vertical blanking;
+                               ``STATUS`` is read before it is cleared, and
+                               the last two frames use the maps of the frames
+                               before them
 ====================== ======= ===============================================
 
 ``recovery`` compares line 0 after a width change only where no

@@ -21,12 +21,6 @@ export LSL_UTILIZATION = 60 75
 # top edge, and dropped 8.43% (run R17)
 export LSL_OBJECTS_DROP = 8.54
 
-# Hold repair margin: extracted hold at FF came out up to 17 ps below the
-# flow's estimate at the scan_in[12] chain head in this outline, where the
-# scan_in wires run side by side (run R36), so the derivative repairs hold
-# with 10 ps more margin than the base
-export HOLD_SLACK_MARGIN = 25
-
 # The base's clock tree hooks, and a stronger driver for the leaves that
 # carry both clock pins of a register file (flow/compact_cts_post.tcl)
 export POST_CTS_TCL = $(FLOW_DIR)/compact_cts_post.tcl

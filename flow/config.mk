@@ -53,7 +53,11 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LSL_SDC = $(LSL_CONSTRAINTS)/lsl_flow.sdc
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 15
+# Hold repair margin: extracted hold at FF comes out up to 17 ps below the
+# flow's estimate at the scan_in chain heads, where the scan_in wires run
+# side by side to the first flops (lsl_compact at scan_in[12] in run R36,
+# the base at scan_in[10] in run R38: -1.9 ps with 15 ps of margin)
+export HOLD_SLACK_MARGIN = 25
 
 # Global and detailed routing
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
