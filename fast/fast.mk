@@ -12,6 +12,7 @@ FAST_FLOW = $(MAKE) --no-print-directory \
 	FLOW_BUILD=$(FAST_DIR)/flow \
 	FLOW_CONFIG=flow/fast.mk \
 	FLOW_EXTRA_SCRIPTS="flow/fast.mk $(GRADE_SCRIPTS)" \
+	CTS_SCRIPTS="flow/cts_pre.tcl flow/cts_post.tcl flow/compact_cts_post.tcl flow/fast_cts_post.tcl" \
 	FLOW_SDC=constraints/lsl_fast_flow.sdc \
 	SYNTH_SDC=constraints/lsl_fast_func.sdc \
 	FUNC_SDC=constraints/lsl_fast_func.sdc \
