@@ -28,7 +28,8 @@ Y1 to Y4, the plan of release 1.8 was read by a reader with no part in it
 (Y5 to Y9), and tracing the faults for ``lsl_fix`` found Z1 to Z3.
 Simulations of the RTL at its ports after size changes, core resets and
 broken passes, and a trial layout of the mended base at SS, added Q1 to Q8.
-Simulations of the release 1.9 RTL at its ports added Q11 and Q12.
+Simulations of the release 1.9 RTL at its ports added Q11 and Q12, and
+simulations of the release 1.10 RTL at its ports Q13 and Q14.
 Each row
 gives the failing case, its severity, what the design does about it, and the bench run or flow step
 that covers it. Bench runs are named by their plusargs.
@@ -1310,3 +1311,33 @@ that covers it. Bench runs are named by their plusargs.
      - ``test=recovery`` group ``old_shorter`` (``lsl_f7``:
        ``old_taller``) with ``STATUS`` read after every new frame, run
        R37
+   * - Q13
+     - After a core reset, three 3840 x 16 frames and then 128 x 16
+       frames with every blanking close to its bound, and a source that
+       sends every map in turn but the last 3840 x 16 map 11,000 cycles
+       late: the old map's first beat came in the second new frame's
+       vertical blanking, owed, and its discard at a beat a cycle outlasted
+       the third new frame. That frame lacked its pass because the source
+       was still behind, but a pass discarded in the blanking excused it,
+       so the count was one short and from the seventh new frame on every
+       frame took the map of the frame before last with ``MAP_VALID`` set.
+     - high
+     - Every frame that ends without its pass while the source is behind
+       is counted; only an order error that takes a row 0 excuses the next
+       unused permit (specification, Map streams).
+     - ``test=recovery`` group ``late_first`` (fails with this mend alone
+       left out: new frames 9 and 10 dimmed from the map of the frame
+       before last), run R38
+   * - Q14
+     - After a core reset, one 3840 x 32 frame and then 128 x 16 frames,
+       the first frame's map offered 2,000 cycles after the second frame
+       starts: the first frame was left out of the frames that wait for
+       their maps, so its map claimed the second frame, was held to that
+       frame's 8 rows from the third frame start, and its look-ahead row 8
+       set ``IN_ORDER`` on a map that kept its own order.
+     - moderate
+     - The first frame after a core reset counts as any other, so its
+       late map is held to its own height (specification, Map streams).
+     - ``test=recovery`` group ``late_first`` (fails with this mend alone
+       left out: ``STATUS`` reads ``IN_ORDER`` before it is cleared), run
+       R38

@@ -1046,7 +1046,8 @@ constraints. Function, registers, ports and every other target are the
 base's. The grade is a drop-in for the base in the chip, so the outline
 (223.02 x 140.13 um), the pins with their layers, places and order, the
 macros and their places, the supply grid, the scan stitching and the clock
-tree settings are the base's too. It does not carry the border change.
+tree settings are the base's too, but for the leaf drivers below. It does not
+carry the border change.
 
 What the period changes
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1057,6 +1058,11 @@ insertion is shorter (a mean of 297.3 ps at the slow corner in run R36,
 against 310.2 ps in the base), so a chip that takes the grade runs ``clk`` at
 1.2 GHz, balances its clock to the grade's insertion and times the ports
 with the grade's views. Test patterns come from the grade's own netlist.
+The grade's tree hook (``flow/fast_cts_post.tcl``) gives the six leaves
+that carry both clock pins of a register file a BUFx24, as the compact
+derivative does: with the base's BUFx16f the worst of them read 60.2 ps of
+clock slew at TT, against 60 ps, and with BUFx24 the worst clock slew is
+54.7 ps (run R38).
 
 The port budgets are shares of the period, so they shrink with it. The
 register port keeps its 250 MHz clock and its budget, and shift mode stays at
