@@ -121,7 +121,7 @@ the clock trunks and 12.5% less on ``scan_in[12]``. The models written from
 the sign-off's parasitics differ from release 1.4's by up to 2.4 ps on clock
 insertion, -7.6 to +9.0 ps on clock-to-output and up to 13.7 ps on setup and
 hold (``scan_in[12]`` and ``scan_in[13]``) at SS (run R20). The figures
-in the tables below are those of the models of run R37 (release 1.10);
+in the tables below are those of the models of run R38 (release 1.11);
 figures in the text that name run R36 or earlier were read on those runs'
 layouts and not read again.
 
@@ -143,7 +143,7 @@ What the views show
 -------------------
 
 Each revision's abstract and its three timing models were read from the
-views that ``make handoff`` wrote of the layouts of run R37.
+views that ``make handoff`` wrote of the layouts of run R38.
 Timing figures are interpolated from the models' tables at 40 ps transition
 on clocks and inputs and 10 fF on outputs.
 
@@ -182,24 +182,24 @@ M5    62%
 ===== ============== ===== ==============
 
 The base's timing models, as ``make handoff`` wrote them from the
-sign-off's parasitics in run R37 (read by ``scripts/model_figures.py`` at
+sign-off's parasitics in run R38 (read by ``scripts/model_figures.py`` at
 40 ps of transition and 10 fF of load), give:
 
 =================================== ==================== ==================== ====================
 figure (ps)                         SS                   TT                   FF
 =================================== ==================== ==================== ====================
-``clk`` insertion, early to late    234 to 293           169 to 212           131 to 168
-``reg_clk`` insertion               78 to 92             60 to 68             47 to 54
-minimum period of ``clk``           901.9                739.5                658.8
-``clk`` to ``vo_valid``             423 to 453           298 to 316           226 to 237
-``clk`` to ``m_axis_tdata[0]``      391 to 420           278 to 295           211 to 221
-``clk`` to ``s_axis_tready``        423 to 473           302 to 339           232 to 263
-``reg_clk`` to ``reg_ack``          244 to 267           171 to 183           128 to 135
-setup, hold at ``vi_valid``         -1.4, 203.1          -0.2, 142.9          6.3, 107.9
-setup, hold at ``s_axis_tvalid``    88.8, 173.5          53.1, 119.5          38.2, 89.4
-setup, hold at ``reg_req``          45.5, 4.4            27.8, 9.9            18.7, 9.3
-largest hold                        203.1                142.9                109.8
-                                    (``vi_valid``)       (``vi_valid``)       (``scan_in[6]``)
+``clk`` insertion, early to late    276 to 344           199 to 251           153 to 200
+``reg_clk`` insertion               79 to 93             61 to 70             49 to 56
+minimum period of ``clk``           917.9                745.9                652.6
+``clk`` to ``vo_valid``             439 to 467           312 to 329           239 to 250
+``clk`` to ``m_axis_tdata[0]``      448 to 482           316 to 335           239 to 251
+``clk`` to ``s_axis_tready``        448 to 523           323 to 375           249 to 289
+``reg_clk`` to ``reg_ack``          241 to 263           169 to 182           127 to 135
+setup, hold at ``vi_valid``         -6.1, 219.5          -5.4, 159.7          -1.4, 123.3
+setup, hold at ``s_axis_tvalid``    53.9, 162.2          23.8, 125.3          14.9, 101.8
+setup, hold at ``reg_req``          71.0, -17.6          42.2, -3.5           27.0, 1.3
+largest hold                        239.0                171.4                134.2
+                                    (``scan_in[11]``)    (``scan_in[11]``)    (``scan_in[11]``)
 =================================== ==================== ==================== ====================
 
 The hold times at the inputs are large because the block's own clock
@@ -226,7 +226,7 @@ The grade runs ``clk`` at 1.2 GHz. Its RTL, registers, ports and function
 are the base's, and it is laid out again with the base's floorplan, pin and
 grid scripts, so the chip gets the same abstract and new timing views. The
 grade's abstract and models were read from the views that
-``make handoff`` wrote of run R37's layouts. The grade's abstract equals
+``make handoff`` wrote of run R38's layouts. The grade's abstract equals
 the base's in size (223.02 x 140.13 um) and in all 378 pins, with the same
 names, directions, layers and shapes. Its models give (same conditions as
 the table above):
@@ -234,18 +234,18 @@ the table above):
 =================================== ==================== ==================== ====================
 figure (ps)                         SS                   TT                   FF
 =================================== ==================== ==================== ====================
-``clk`` insertion, early to late    253 to 321           185 to 236           144 to 189
+``clk`` insertion, early to late    235 to 293           169 to 218           128 to 175
 ``reg_clk`` insertion               78 to 93             60 to 70             48 to 56
-minimum period of ``clk``           806.1                673.2                603.6
-``clk`` to ``vo_valid``             466 to 497           329 to 348           248 to 261
-``clk`` to ``m_axis_tdata[0]``      423 to 461           305 to 326           234 to 249
-``clk`` to ``s_axis_tready``        472 to 507           340 to 364           260 to 284
-``reg_clk`` to ``reg_ack``          238 to 260           167 to 179           125 to 132
-setup, hold at ``vi_valid``         27.6, 195.2          16.7, 140.2          17.1, 106.8
-setup, hold at ``s_axis_tvalid``    29.0, 204.6          11.7, 145.4          8.1, 110.0
-setup, hold at ``reg_req``          47.4, 4.4            28.8, 10.7           17.7, 11.0
-largest hold                        204.6                147.7                118.0
-                                    (``s_axis_tvalid``)  (``vi_fs``)          (``scan_in[9]``)
+minimum period of ``clk``           810.2                677.1                607.9
+``clk`` to ``vo_valid``             403 to 433           286 to 303           217 to 229
+``clk`` to ``m_axis_tdata[0]``      399 to 432           282 to 301           214 to 226
+``clk`` to ``s_axis_tready``        424 to 497           300 to 353           227 to 269
+``reg_clk`` to ``reg_ack``          244 to 266           171 to 183           128 to 135
+setup, hold at ``vi_valid``         37.5, 178.8          23.3, 127.6          20.7, 95.6
+setup, hold at ``s_axis_tvalid``    55.4, 152.3          33.3, 111.1          25.1, 85.9
+setup, hold at ``reg_req``          73.6, -20.5          44.2, -5.3           28.7, -0.2
+largest hold                        203.7                146.7                112.7
+                                    (``vi_ls``)          (``vi_ls``)          (``vi_ls``)
 =================================== ==================== ==================== ====================
 
 A chip that takes the grade in place of the base must therefore:
@@ -253,16 +253,16 @@ A chip that takes the grade in place of the base must therefore:
 * run ``clk`` at 833.33 ps, with the port budgets as shares of that period
   (the grade's block keeps 500.0 ps of it for video inputs and 375.0 ps for
   the streams);
-* balance its clock to the grade's insertion, which is about 13 ps shorter
-  than the base's at SS (mean arrival 297.3 ps in the grade's sign-off,
-  310.2 ps in the base's), and time the block's ports with the grade's
-  models;
+* balance its clock to the grade's insertion, which was about 13 ps
+  shorter than the base's at SS in run R36 (mean arrival 297.3 ps in the
+  grade's sign-off, 310.2 ps in the base's; the models above give this
+  run's), and time the block's ports with the grade's models;
 * take the grade's netlist for its scan patterns. The chains have the base's
   lengths and polarities, but the order of the flops differs.
 
 The supply pins are the same M9 straps. The grade draws more current
-(134.6 mW against 124.5 mW at the workload run), and its own static drop is
-2.36% on ``VDD`` and 2.30% on ``VSS`` (14.9 and 14.5 mV, run R37) against
+(134.1 mW against 124.8 mW at the workload run), and its own static drop is
+2.36% on ``VDD`` and 2.30% on ``VSS`` (14.9 and 14.5 mV, run R38) against
 2.18% and 2.12% in the base, all within the block's 3%. The grade's abstract has not been placed in a
 trial top either.
 
@@ -274,8 +274,8 @@ behind a clock gate of its own inside the memory wrapper. Its function,
 registers, ports, pins, outline, macro places and 1.0625 GHz clock are the
 base's, and it is laid out again by the base's flow. A macro is clocked
 only in the cycles in which it is selected. At the bench's workload run
-the block draws about half the base's power, 63.4 mW against 124.5 mW
-(run R37); in run R36 (63.5 mW) the macro clock pins took 2.0 mW instead
+the block draws about half the base's power, 63.5 mW against 124.8 mW
+(run R38); in run R36 (63.5 mW) the macro clock pins took 2.0 mW instead
 of 62.8 mW.
 Both figures are estimates, because the macros' power rests on typical-only
 views. The revision does not carry the border change, so like the base it
@@ -284,7 +284,7 @@ Derby-LSL specification (Low-power revision).
 
 The revision's abstract and its three timing models were read from views
 written by the hand-off's own steps (``flow/handoff.tcl``, one session a
-corner) from the layout and the parasitics that run R37 signed off. The
+corner) from the layout and the parasitics that run R38 signed off. The
 abstract equals the base's in size (223.02 x 140.13 um) and in all 378
 pins, with the same names, directions, layers and shapes in the same order.
 Its obstructions cover within 1.3% of the die of the base's share on M2 to
@@ -295,40 +295,39 @@ for like. The revision's models give (same conditions as the table above):
 =================================== ==================== ==================== ====================
 figure (ps)                         SS                   TT                   FF
 =================================== ==================== ==================== ====================
-``clk`` insertion, early to late    238 to 298           174 to 219           133 to 174
-``reg_clk`` insertion               84 to 101            64 to 75             51 to 60
-minimum period of ``clk``           908.9                744.4                661.8
-``clk`` to ``vo_valid``             419 to 449           294 to 311           221 to 232
-``clk`` to ``m_axis_tdata[0]``      416 to 449           294 to 313           223 to 235
-``clk`` to ``s_axis_tready``        433 to 476           313 to 337           240 to 263
-``reg_clk`` to ``reg_ack``          251 to 273           177 to 189           133 to 140
-setup, hold at ``vi_valid``         38.6, 190.8          22.9, 132.0          21.0, 98.5
-setup, hold at ``s_axis_tvalid``    83.5, 128.7          48.8, 99.4           35.0, 85.6
-setup, hold at ``reg_req``          40.3, 11.2           23.6, 15.1           14.5, 13.7
-largest hold                        209.3                147.3                114.1
-                                    (``scan_in[6]``)     (``scan_in[6]``)     (``scan_in[6]``)
+``clk`` insertion, early to late    251 to 318           182 to 236           140 to 190
+``reg_clk`` insertion               85 to 102            66 to 76             53 to 60
+minimum period of ``clk``           904.5                741.7                655.5
+``clk`` to ``vo_valid``             420 to 451           298 to 316           227 to 238
+``clk`` to ``m_axis_tdata[0]``      425 to 467           309 to 333           241 to 257
+``clk`` to ``s_axis_tready``        427 to 480           311 to 349           242 to 271
+``reg_clk`` to ``reg_ack``          252 to 274           177 to 189           133 to 140
+setup, hold at ``vi_valid``         8.7, 194.1           -0.0, 140.6          3.3, 109.4
+setup, hold at ``s_axis_tvalid``    74.1, 126.5          37.2, 99.8           22.2, 85.4
+setup, hold at ``reg_req``          64.2, -10.9          37.6, 1.2            23.7, 4.8
+largest hold                        216.8                154.7                122.8
+                                    (``scan_in[7]``)     (``scan_in[7]``)     (``scan_in[14]``)
 =================================== ==================== ==================== ====================
 
-The revision's clock tree was built again with the rest of the layout. The
-insertion of ``clk`` is 2 to 12 ps shorter than the base's at SS and 4 to
-6 ps shorter at FF, while that of ``reg_clk``, which clocks no macro, is
-24 to 29 ps longer at SS. The ``clk`` pin loads 11.8 fF at SS, against
-11.5 fF in the base. ``s_axis_tvalid`` needs 55.7 ps of setup at SS
-instead of 50.8 ps, and the largest hold falls from 255.8 to 229.2 ps. The
-stream data inputs move most. Their setup was negative in the base and is
-now up to 9.7 ps at SS, 96.6 ps more on one bit. Outputs move both ways:
-``m_axis_tdata[0]`` comes 41 to 48 ps earlier at SS and ``vo_rgb[51]`` up
-to 109 ps earlier, while ``reg_ack`` comes about 21 ps later. The minimum
-period of ``clk`` at SS is 898.1 ps, against 914.3 ps in the base.
+The revision's clock tree was built again with the rest of the layout.
+Against the base's models of the same run (``scripts/compare_models.py``,
+run R38), the insertion of ``clk`` is 25 to 27 ps shorter at SS, while that
+of ``reg_clk``, which clocks no macro, is 7 to 9 ps longer.
+``s_axis_tvalid`` needs 74.1 ps of setup at SS instead of 53.9 ps, and the
+largest hold at an input falls from 239.0 to 216.8 ps. Arcs move both
+ways, clock-to-output by -105.8 ps (``scan_out[2]``) to +86.7 ps
+(``vo_rgb[37]``) at SS, setup by -19.1 to +79.1 ps and hold by -75.1 to
++19.6 ps, and the largest input load by -8.8 to +5.7 fF. The minimum
+period of ``clk`` at SS is 904.5 ps, against 917.9 ps in the base.
 
 A chip that takes the revision in place of the base must therefore:
 
 * time the block's ports with the revision's models. They have the base's
-  685 arcs, but the values differ by up to 109 ps at SS, and a top that was
+  685 arcs, but the values differ by up to 106 ps at SS, and a top that was
   timed with the base's models must be timed again;
-* balance its clock to the revision's insertion, which is 2 to 12 ps
-  shorter than the base's at SS for ``clk`` and 24 to 29 ps longer for
-  ``reg_clk``, and drive the larger load on the ``clk`` pin. The port
+* balance its clock to the revision's insertion, which is 25 to 27 ps
+  shorter than the base's at SS for ``clk`` and 7 to 9 ps longer for
+  ``reg_clk``, and drive the load of the revision's ``clk`` pin. The port
   budgets are the base's shares of the period, counted from
   the mean clock arrival at the block's own registers;
 * take the revision's netlist for its scan patterns. Every chain has the
@@ -338,8 +337,8 @@ A chip that takes the revision in place of the base must therefore:
 
 In shift mode ``scan_en`` opens every macro clock gate, so the macros see
 the test clock as in the base. The supply pins are the same M9 straps. The
-revision draws less current, and its own static drop is 0.80% on ``VDD``
-and 0.85% on ``VSS`` (5.0 and 5.4 mV, run R37) against 2.18% and 2.12% in
+revision draws less current, and its own static drop is 1.15% on ``VDD``
+and 0.92% on ``VSS`` (7.2 and 5.8 mV, run R38) against 2.18% and 2.12% in
 the base.
 
 The revision's abstract has not been placed in a trial top, nor its
@@ -374,23 +373,23 @@ layer-by-layer comparison of the two GDS files (``make metal-mask-list``),
 which fails if a base layer or anything from V4 up differs.
 
 The revision's timing models, written like every configuration's from its
-DEF (see Views) and read by ``scripts/model_figures.py``, give (run R37):
+DEF (see Views) and read by ``scripts/model_figures.py``, give (run R38):
 
 =================================== ==================== ==================== ====================
 figure (ps)                         SS                   TT                   FF
 =================================== ==================== ==================== ====================
-``clk`` insertion, early to late    234 to 293           169 to 212           131 to 168
-``reg_clk`` insertion               78 to 92             60 to 68             47 to 54
-minimum period of ``clk``           901.9                739.5                658.8
-``clk`` to ``vo_valid``             423 to 453           298 to 316           226 to 237
-``clk`` to ``m_axis_tdata[0]``      391 to 420           278 to 295           211 to 221
-``clk`` to ``s_axis_tready``        423 to 473           302 to 339           232 to 263
-``reg_clk`` to ``reg_ack``          244 to 267           171 to 183           128 to 135
-setup, hold at ``vi_valid``         -1.4, 203.1          -0.2, 142.9          6.3, 107.9
-setup, hold at ``s_axis_tvalid``    88.8, 173.5          53.1, 119.5          38.2, 89.4
-setup, hold at ``reg_req``          45.5, 4.4            27.8, 9.9            18.7, 9.3
-largest hold                        203.1                142.9                109.8
-                                    (``vi_valid``)       (``vi_valid``)       (``scan_in[6]``)
+``clk`` insertion, early to late    276 to 344           199 to 251           153 to 200
+``reg_clk`` insertion               79 to 93             61 to 70             49 to 56
+minimum period of ``clk``           917.9                745.9                652.6
+``clk`` to ``vo_valid``             439 to 467           312 to 329           239 to 250
+``clk`` to ``m_axis_tdata[0]``      448 to 482           316 to 335           239 to 251
+``clk`` to ``s_axis_tready``        448 to 523           323 to 375           249 to 289
+``reg_clk`` to ``reg_ack``          241 to 263           169 to 182           127 to 135
+setup, hold at ``vi_valid``         -6.1, 219.5          -5.4, 159.7          -1.4, 123.3
+setup, hold at ``s_axis_tvalid``    53.9, 162.2          23.8, 125.3          14.9, 101.8
+setup, hold at ``reg_req``          71.0, -17.6          42.2, -3.5           27.0, 1.3
+largest hold                        239.1                171.5                134.2
+                                    (``scan_in[11]``)    (``scan_in[11]``)    (``scan_in[11]``)
 =================================== ==================== ==================== ====================
 
 Release 1.3's models of the revision came from a DEF read without the
@@ -408,7 +407,7 @@ A chip that takes the revision in place of the base must therefore:
   captured values must be simulated again.
 
 The supply pins and the grid are the base's, and the static drop at SS is
-2.18% on VDD and 2.12% on VSS (run R37). The
+2.18% on VDD and 2.12% on VSS (run R38). The
 revision's abstract has not been placed in a trial top, nor its models
 compared with flat timing of the block inside a top, nor its GDS with the
 abstract.
@@ -441,33 +440,35 @@ south       113   M5    as the base                the same positions
 =========== ===== ===== ========================== ==========================
 
 ``VDD`` and ``VSS`` stay on M9 with the base's widths and pitch, over the
-shorter height. The static drop is 2.25% on ``VDD`` and 2.19% on ``VSS``
-(base 2.18% and 2.12%).
+shorter height. The static drop is 2.40% on ``VDD`` and 2.45% on ``VSS``
+(base 2.18% and 2.12%, run R38).
 
-The timing models are new (run R37, same conditions as the base's table):
+The timing models are new (run R38, same conditions as the base's table):
 
 =================================== ==================== ==================== ====================
 figure (ps)                         SS                   TT                   FF
 =================================== ==================== ==================== ====================
-``clk`` insertion, early to late    266 to 333           194 to 239           148 to 185
-``reg_clk`` insertion               89 to 105            67 to 77             53 to 61
-minimum period of ``clk``           911.5                738.8                652.1
-``clk`` to ``vo_valid``             436 to 464           308 to 325           234 to 245
-``clk`` to ``m_axis_tdata[0]``      437 to 471           309 to 328           235 to 246
-``clk`` to ``s_axis_tready``        470 to 514           340 to 371           263 to 286
-``reg_clk`` to ``reg_ack``          253 to 276           176 to 189           131 to 139
-setup, hold at ``vi_valid``         66.6, 148.9          47.6, 104.7          43.2, 79.6
-setup, hold at ``s_axis_tvalid``    21.5, 196.0          5.3, 141.1           2.2, 108.1
-setup, hold at ``reg_req``          58.4, -3.7           33.6, 5.4            21.2, 7.5
-largest hold                        215.0                153.4                120.7
-                                    (``scan_in[6]``)     (``scan_in[6]``)     (``scan_in[10]``)
+``clk`` insertion, early to late    242 to 305           176 to 223           134 to 176
+``reg_clk`` insertion               81 to 95             62 to 72             50 to 58
+minimum period of ``clk``           909.0                732.3                641.9
+``clk`` to ``vo_valid``             415 to 444           291 to 308           219 to 230
+``clk`` to ``m_axis_tdata[0]``      413 to 447           294 to 314           224 to 237
+``clk`` to ``s_axis_tready``        413 to 461           304 to 326           233 to 252
+``reg_clk`` to ``reg_ack``          246 to 271           173 to 186           130 to 138
+setup, hold at ``vi_valid``         48.6, 176.1          28.4, 125.9          27.4, 96.2
+setup, hold at ``s_axis_tvalid``    65.1, 133.4          33.4, 103.1          22.6, 85.9
+setup, hold at ``reg_req``          67.8, -13.8          39.7, -0.7           24.9, 3.8
+largest hold                        201.2                142.8                111.7
+                                    (``scan_in[12]``)    (``scan_in[12]``)    (``scan_in[12]``)
 =================================== ==================== ==================== ====================
 
-The ``clk`` insertion at SS is the base's, while ``reg_clk`` reaches its
-flops 9 to 12 ps earlier, and the outputs leave earlier (``m_axis_tdata[0]``
-by about 20 ps at SS). The inputs' setup and hold times differ from the
-base's as well (28 ps more setup at ``vi_valid`` at SS), so the top's
-budgets must be taken from these models, not the base's.
+Against the base's models of the same run (``scripts/compare_models.py``,
+run R38), the ``clk`` insertion at SS is 33 to 39 ps shorter and that of
+``reg_clk`` about 2 ps longer, and the outputs leave earlier
+(``m_axis_tdata[0]`` by 35 ps at SS, the latest output by 57 ps). The
+inputs' setup and hold times differ from the base's as well (54.7 ps more
+setup at ``vi_valid`` at SS), so the top's budgets must be taken from
+these models, not the base's.
 
 A chip that takes the derivative in place of the base must:
 
@@ -518,9 +519,9 @@ the registers are the base's.
 
 The derivative's hand-off views (``make handoff``, folder
 ``build/handoff/f7``) are written as the base's, from its own sign-off's
-parasitics. Its margins are thinner than the base's: 57.5 ps of clock slew
-at TT against 60 ps (the base: 57.3 ps) and 2.1 ps of hold at FF (the
-base: 8.3 ps, run R37). Its static drop, 2.18% on ``VDD`` and 2.41% on
+parasitics. Its clock slew margin is thinner than the base's: 59.2 ps at
+TT against 60 ps (the base: 57.4 ps), with 10.3 ps of hold at FF (the
+base: 13.0 ps, run R38). Its static drop, 2.17% on ``VDD`` and 2.12% on
 ``VSS`` (the base: 2.18% and 2.12%), is within the block's 3%, and the
 chip's grid over it should be no weaker than over the base.
 
@@ -536,23 +537,23 @@ border change's final layout, so a chip laid out for the base or the border
 change takes it in the same slot. Its views are in ``build/handoff/fix``,
 written like every configuration's from its own sign-off's parasitics
 (``make fix-handoff``). Its port figures against the border change's
-(``scripts/model_figures.py`` on the models of run R37):
+(``scripts/model_figures.py`` on the models of run R38):
 
 =================================== ===================== =====================
 figure (ps), SS                     border change         ``lsl_fix``
 =================================== ===================== =====================
-``clk`` insertion, early to late    234 to 293            234 to 293
-minimum period of ``clk``           902.0                 920.9
-``clk`` to ``vo_valid``             423 to 453            423 to 454
-``clk`` to ``s_axis_tready``        426 to 475            426 to 475
-setup, hold at ``vi_valid``         -1.7, 203.2           -1.3, 203.2
-setup, hold at ``s_axis_tvalid``    88.6, 173.6           88.6, 173.7
-largest hold                        203.2                 203.2
-                                    (``vi_valid``)        (``vi_valid``)
+``clk`` insertion, early to late    276 to 345            276 to 345
+minimum period of ``clk``           919.1                 907.0
+``clk`` to ``vo_valid``             439 to 467            439 to 467
+``clk`` to ``s_axis_tready``        448 to 524            448 to 524
+setup, hold at ``vi_valid``         -6.2, 219.7           -6.1, 219.6
+setup, hold at ``s_axis_tvalid``    53.8, 162.3           44.9, 161.9
+largest hold                        239.1                 239.0
+                                    (``scan_in[11]``)     (``scan_in[11]``)
 =================================== ===================== =====================
 
-The sign-off gives +22.4 ps of setup at SS, +8.7 ps of hold at FF and
-2.18% (VDD) and 2.12% (VSS) of static drop at SS (run R37), on the border
+The sign-off gives +34.0 ps of setup at SS, +13.0 ps of hold at FF and
+2.18% (VDD) and 2.12% (VSS) of static drop at SS (run R38), on the border
 change's grid.
 
 Software sees two differences from the border change:
@@ -621,7 +622,7 @@ registers around it (see the Trial top section of the specification). It is
 signed off as a level of its own, fed from above through Pad. The figures
 below are those of release 1.6 (runs R21 to R25), whose block had 21 M9
 straps a net, and its drop figures are at TT (0.7 V). The trial top has not
-been signed off with the views of run R37. What it showed about each view:
+been signed off with the views of run R38. What it showed about each view:
 
 ================================ ==============================================
 view                             what the trial top showed
@@ -652,8 +653,8 @@ block's inputs                   the worst by 37.7 ps at FF (``scan_in[15]``).
                                  derates on both sides.
 timing models against flat       Within 3.1 ps on every path but the resets
                                  (run R24). At ``rst_n`` and ``reg_rst_n`` the
-                                 models are 95 and 93 ps more optimistic on
-                                 setup at SS (run R37), because the block's reset bound,
+                                 models are 137 and 94 ps more optimistic on
+                                 setup at SS (run R38), because the block's reset bound,
                                  a maximum delay that ignores clock latency,
                                  becomes a setup arc in the model that counts
                                  the block's inner clock latency.
@@ -678,8 +679,8 @@ supply                           Fed from above: a Pad strap over every other
                                  12.96 um along each Pad strap. At SS the block
                                  then drops 2.52% on VDD and 2.56% on VSS, over
                                  its share of 2.5%, the top 0.41% and 0.47%
-                                 (0.5%), and both levels in one analysis 2.74%
-                                 and 2.72% (run R37). The sum on VSS, 3.04%, is
+                                 (0.5%), and both levels in one analysis 2.75%
+                                 and 2.72% (run R38). The sum on VSS, 3.04%, is
                                  a listed miss. Fed at the ends
                                  of its M9 straps only, the block alone drops
                                  7.85% on VDD and 8.06% on VSS (run R21).
@@ -828,7 +829,7 @@ VDD and VSS pins are the M9 straps of the block's top mesh. The block's own
 sign-off feeds them along their whole length and gives static drop and
 power at SS (0.63 V, 100 C). Every drop and power figure of these notes is
 at SS unless it names another corner. The base drops 2.18% on ``VDD`` and 2.12% on ``VSS``
-(13.7 and 13.4 mV) at the workload run's 124.5 mW (run R37).
+(13.7 and 13.4 mV) at the workload run's 124.8 mW (run R38).
 In a top the 3% per rail is shared, 2.5% for the block fed from above along
 its straps and 0.5% for the top's grid (Trial top, above).
 

@@ -1364,8 +1364,9 @@ After the base's tree steps the derivative's own hook
 carries both clock pins of a register file (six leaves). With BUFx16f, as
 in the base, the worst of them read 60.5 ps of clock slew at TT in the
 compact outline, against 60 ps, while no leaf with one macro pin passed
-38 ps (run R37); with BUFx24 the worst clock slew is 52.7 ps. The same
-leaves are the base's worst, at up to 57.3 ps.
+38 ps (run R37); with BUFx24 the worst clock slew is 49.0 ps (run R38).
+The same leaves are the base's worst, at up to 57.4 ps (run R38), and the
+grade gives them a BUFx24 too (Speed grade).
 
 Places
 ~~~~~~
@@ -1886,17 +1887,17 @@ the grid's own layers, and at most 200 existing cells may move or be
 resized:
 
 =============================== ===================== ======================
-figure (sign-off, run R37)      border change         ``lsl_fix``
+figure (sign-off, run R38)      border change         ``lsl_fix``
 =============================== ===================== ======================
-setup at SS, hold at FF         +37.1 ps, +8.5 ps     +22.4 ps, +8.7 ps
-cells added, removed            --                    345 (250 of the
-                                                      patch, 38 buffers, 57
-                                                      of the repair), 102
+setup at SS, hold at FF         +25.7 ps, +13.1 ps    +34.0 ps, +13.0 ps
+cells added, removed            --                    613 (243 of the
+                                                      patch, 370 of the
+                                                      repair), 233
 existing cells moved, resized   --                    0, 0
-spares used                     --                    1
-nets rerouted                   --                    690
+spares used                     --                    0
+nets rerouted                   --                    1,327
 static drop at SS, VDD, VSS     2.18%, 2.12%          2.18%, 2.12%
-clock slew at TT                57.28 ps              57.27 ps
+clock slew at TT                57.44 ps              57.44 ps
 =============================== ===================== ======================
 
 Trial top

@@ -75,6 +75,7 @@ R35   mends, trial    +31.4     0       +1.5     0        0       as R36
       layout at SS
 R36   release 1.9     see R36   0       see R36  0        0       see R36
 R37   release 1.10    see R37   0       see R37  0        0       see R37
+R38   release 1.11    see R38   0       see R38  0        0       see R38
 ===== =============== ========= ======= ======== ======== ======= ================
 
 Records
@@ -156,3 +157,6 @@ Records
 * R37: ``r37_release_1_10.rst``, the release 1.10 run: the new bench
   groups on the old and new RTL, every configuration laid out again, and
   the metal and compact fixes on the way
+* R38: ``r38_release_1_11.rst``, the release 1.11 run: the new bench
+  group on the old RTL and on each mend alone, every configuration laid out
+  again, and the base's hold margin and the grade's leaf drivers on the way
