@@ -153,7 +153,10 @@ place-report: $(RESULTS)/3_place.odb
 # Each input's smallest capacitance is then lowered to the effective load
 # that the constraints' driver sees through the pin's own wire, because the
 # whole net lumped at the pin made hold up to 10 ps optimistic against flat
-# timing. The database is handed over as the router wrote it.
+# timing. The abstract also gets obstructions on the cut layers from the
+# GDS (scripts/abstract_cuts.py), since the writer gives metal alone and a
+# top's via on a pin must keep the cut spacing to the block's via there.
+# The database is handed over as the router wrote it.
 HANDOFF := build/handoff
 HANDOFF_THREADS ?= 4
 HANDOFF_FILES := lsl.odb lsl.def lsl.gds lsl.v lsl_SS.spef lsl_TT.spef lsl_FF.spef lsl.lef \
@@ -188,6 +191,7 @@ define handoff_views
 			>> $(HANDOFF)/logs/$(1)_$$corner.log || exit 1; \
 	done
 	python3 scripts/trim_abstract.py $(HANDOFF)/$(1)/lsl.lef
+	$(PYTHON_EXE) scripts/abstract_cuts.py $(HANDOFF)/$(1)/lsl.gds $(HANDOFF)/$(1)/lsl.lef
 	for port in clk reg_clk; do \
 		awk -v port=$$port '$$1 == "PIN" && $$2 == port { inside = 1 } inside && $$1 == "USE" { print $$2; exit }' \
 			$(HANDOFF)/$(1)/lsl.lef | grep -qx CLOCK \
