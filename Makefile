@@ -217,6 +217,7 @@ signoff: gds
 	$(call verdict_or_pending,top flat timing against the models,$(MAKE) --no-print-directory top-flat-timing,lsl_top_flat_timing)
 	$(call verdict,top feed points current,$(MAKE) --no-print-directory top-feed-sources,PASS feed points)
 	$(call verdict,top Pad rules,bash scripts/pad_rules.sh build/top/final/lsl_top.gds,PASS Pad rules)
+	$(call verdict,top cut spacing,bash scripts/cut_spacing.sh build/top/final/lsl_top.gds,PASS cut spacing)
 	$(call verdict,block drop fed from the top,signoff run signoff/lsl_top_feed.toml --only ir --out build/signoff-feed,SIGNOFF)
 	$(call verdict,both levels in one drop analysis,signoff run signoff/lsl_flat_drop.toml --only ir --out build/signoff-flat-drop,SIGNOFF)
 	$(call verdict,drop at twice the bump pitch,$(MAKE) --no-print-directory top-doubled-pitch,PASS doubled pitch)

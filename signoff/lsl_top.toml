@@ -13,9 +13,11 @@ synth = "build/top/synth/lsl_top.v"
 def = "build/top/final/lsl_top.def"
 gds = "build/top/final/lsl_top.gds"
 
-# Pad width, spacing and density, which the kit's deck does not read
+# Pad width, spacing and density, which the kit's deck does not read, and
+# cut spacing over the whole die, which the kit's deck reads in windows and
+# misses at some short edges
 [decks]
-own = ["rules/pad.drc"]
+own = ["rules/pad.drc", "rules/cut_spacing.drc"]
 
 [[mode]]
 name = "func"
@@ -266,6 +268,13 @@ name = "pad_strap_too_close"
 build = "python3 tests/faults/move_pad_strap.py build/top/final/lsl_top.gds 0.2"
 command = "bash scripts/pad_rules.sh build/top/final/lsl_top.gds"
 says = "PAD.S.1"
+needs = ["build/top/final/lsl_top.gds"]
+
+[[fault]]
+name = "top_via_beside_block_via"
+build = "python3 tests/faults/add_cut.py build/top/final/lsl_top.gds 45 36.480 6.480 36.504 6.504"
+command = "bash scripts/cut_spacing.sh build/top/final/lsl_top.gds"
+says = "V4.S"
 needs = ["build/top/final/lsl_top.gds"]
 
 [[fault]]
