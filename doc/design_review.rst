@@ -18,6 +18,7 @@ reader with no part in it, who integrated the areas over the macro places
 (A1 to A5), and a reading of release 1.3 added H1 and H2. A reading of
 release 1.4 added H3 to H5, the plan of the trial top was read by a reader
 with no part in it (T1 to T5), and building the trial top found T6 to T12, and its release run T13.
+A report of V4 spacing faults in the release 1.11 top's GDS added T14.
 A reading of release 1.5 added V1, the plan of release 1.6 was read by a
 reader with no part in it (V2 to V6, and V9 from its minor findings), and
 building it found V7 and V8. For release 1.7 the plan of release 1.6 was
@@ -718,6 +719,26 @@ that covers it. Bench runs are named by their plusargs.
      - The limits were wrong, not the sign-off (V1). The rows that blamed
        the sign-off are gone, and the top's power and drop are measured.
      - the top's sign-off, runs R21 and R23
+   * - T14
+     - The top of run R38 broke V4 spacing at four of the block's
+       ``scan_in`` pins on its south edge: the top's via on the pin stood
+       24 nm from the block's own via on the same pin, against 33 nm. The
+       abstract gave obstructions on metal alone, so the router could not
+       see the block's via, and the sign-off's drc reads the kit's deck in
+       80 of the top's 400 windows, none of them there on its default draw.
+     - serious
+     - Each hand-off abstract gets obstructions on V1 to V8 from the
+       block's GDS (scripts/abstract_cuts.py): every cut within 0.3 um of
+       the outline as drawn, and the rest of the outline as one rectangle a
+       layer. A cut that lies partly on a signal pin is given in pieces split
+       along the pin's edges; given whole, such cuts (a V5 cut across a pin's
+       inner end) left the router no access point at 10 pins. A deck of the
+       project's own (rules/cut_spacing.drc, under the sign-off's own decks,
+       and scripts/cut_spacing.sh) measures every pair of cuts on V2 to V9
+       over the whole die by its true distance. The top laid out again on
+       the new abstract has none under the limit.
+     - the top's cut spacing deck: 4 pairs on V4 in run R38's top, none in
+       run R39's; fault ``top_via_beside_block_via``; run R39
    * - V1
      - The top's locked limits gave the memories' power (``macro_mw``) at a
        level whose layout does not hold them, so the sign-off stopped

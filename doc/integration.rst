@@ -98,7 +98,8 @@ file                              contents
 ``lsl.def``                       the same layout as DEF, for any other tool
 ``lsl.gds``                       the routed block with its cells as instances and
                                   the macros as the kit's abstracts
-``lsl.lef``                       the abstract, written from the DEF
+``lsl.lef``                       the abstract, written from the DEF, with
+                                  obstructions on the cut layers from the GDS
 ``lsl_SS.lib``, ``_TT``, ``_FF``  one timing model for each corner, each written in
                                   a session with only that corner loaded
 ``lsl.v``                         the routed netlist with scan, without fill and taps
@@ -169,7 +170,17 @@ the obstructions that stand for a single pin's own wire and short ones
 within the end-of-line keep-out beyond a pin (89 shapes in the base), since
 a top's wire that lands on the pin otherwise finds that metal in its
 keep-out (run R21). The other obstructions cover M1 to M9 and also the cells' threshold implant layers
-(RVT, LVT and SLVT, N and P), which a top-level router does not use:
+(RVT, LVT and SLVT, N and P), which a top-level router does not use.
+The cut layers V1 to V8 carry obstructions taken from the block's GDS
+(``scripts/abstract_cuts.py``): every cut within 0.3 um of the outline as
+drawn, and the outline inset by 0.3 um as one rectangle a layer, so that a
+top's via keeps the kit's cut spacing to the block's, also on a pin, where
+the block's own via may stand. A cut that lies partly on a signal pin is
+given in pieces split along the pin's edges, which together are the cut.
+In the base's abstract of run R39: 10 boxes on V2, 94 on V3, 185 on V4,
+100 on V5 and 29 on V6, from cuts near the outline, 28 of them split. The
+other revisions' abstracts get the same when ``make handoff`` writes them;
+run R39 wrote the base's alone. The shares of the metal layers:
 
 ===== ============== ===== ==============
 layer share of die   layer share of die
@@ -621,16 +632,30 @@ the abstract, the GDS and the three timing models, with a shell of
 registers around it (see the Trial top section of the specification). It is
 signed off as a level of its own, fed from above through Pad. The figures
 below are those of release 1.6 (runs R21 to R25), whose block had 21 M9
-straps a net, and its drop figures are at TT (0.7 V). The trial top has not
-been signed off with the views of run R38. What it showed about each view:
+straps a net, and its drop figures are at TT (0.7 V), unless a row names a
+later run. The trial top was last laid out and signed off in run R39, with
+the base's views of that run: the base of run R38, with the abstract's
+obstructions on the cut layers. What it showed about each view:
 
 ================================ ==============================================
 view                             what the trial top showed
 ================================ ==============================================
 abstract, pins                   All 376 signal pins were reached straight across
                                  the ring from top pins on the same layer and at
-                                 the same position. No top wire lies inside the
-                                 block's outline.
+                                 the same position. Top wires and vias reach
+                                 into the block's outline only on its pins, at
+                                 most 0.077 um (run R39).
+abstract, cut layers             As written by the router's abstract writer, the
+                                 abstract had obstructions on metal alone. At
+                                 four ``scan_in`` pins the top's via on the pin
+                                 stood 24 nm from the block's own via there,
+                                 against 33 nm on V4 (run R38). With the cuts
+                                 near the outline as obstructions, no two cuts
+                                 of the top and the block stand closer than the
+                                 kit's spacing, measured over the whole die
+                                 (run R39). Given whole, a cut lying partly on a
+                                 pin left the router no access point at 10
+                                 pins; split along the pin's edges, none.
 abstract, obstructions           As released, the abstract kept a pin's own
                                  wire as an obstruction past the pin's inner
                                  end, and the top's routing check failed with

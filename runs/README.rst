@@ -76,6 +76,9 @@ R35   mends, trial    +31.4     0       +1.5     0        0       as R36
 R36   release 1.9     see R36   0       see R36  0        0       see R36
 R37   release 1.10    see R37   0       see R37  0        0       see R37
 R38   release 1.11    see R38   0       see R38  0        0       see R38
+R39   trial top on    +28.1     0       +8.9     0        0       335.4 um2 in the
+      the abstract's  (lsl_top)         (top)                     ring (lsl_top)
+      cuts, sign-off
 ===== =============== ========= ======= ======== ======== ======= ================
 
 Records
@@ -160,3 +163,6 @@ Records
 * R38: ``r38_release_1_11.rst``, the release 1.11 run: the new bench
   group on the old RTL and on each mend alone, every configuration laid out
   again, and the base's hold margin and the grade's leaf drivers on the way
+* R39: ``r39_cut_obstructions.rst``, the trial top's V4 faults at the
+  block's pins, the abstract's cut obstructions and the pins that whole
+  cuts shut, and the top laid out and signed off again
