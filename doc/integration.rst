@@ -175,7 +175,8 @@ The cut layers V1 to V8 carry obstructions taken from the block's GDS
 (``scripts/abstract_cuts.py``): every cut within 0.3 um of the outline as
 drawn, and the outline inset by 0.3 um as one rectangle a layer, so that a
 top's via keeps the kit's cut spacing to the block's, also on a pin, where
-the block's own via may stand. A cut that lies partly on a signal pin is
+the block's own via may stand. A chip may still run metal across the block
+in gaps of the metal obstructions, but places no via on V1 to V8 over it. A cut that lies partly on a signal pin is
 given in pieces split along the pin's edges, which together are the cut.
 In the base's abstract of run R39: 10 boxes on V2, 94 on V3, 185 on V4,
 100 on V5 and 29 on V6, from cuts near the outline, 28 of them split. The

@@ -95,6 +95,11 @@ still reach into the block's outline on its pins (at most 0.077 um, 46
 V4, 44 V3, 14 V5 and 10 V6 cuts), now at the kit's spacing from the
 block's.
 
+The top was then laid out once more from commit 739c272, with the
+committed scripts, whose changes since the first pass were comments: the
+abstract came out byte for byte the same, the top's DEF too, and its
+sign-off passed again with the same figures.
+
 Not run
 -------
 
