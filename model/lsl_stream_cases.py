@@ -254,7 +254,7 @@ def paced_frame(case, *arguments, **options):
 
 
 def new_frames(case, old, new, frames, blanking, old_scene, caught, first, status_reads=False, old_frames=3,
-               late=None, logos_from=None):
+               late=None, logos_from=None, stale=None):
     """Old frames (three unless given), then new ones: background until the frame before the first that must use its map.
 
     A new frame from the third on whose pass has not caught up finds its
@@ -265,13 +265,19 @@ def new_frames(case, old, new, frames, blanking, old_scene, caught, first, statu
     many cycles after the first new frame starts, STATUS is read before it
     is cleared, and the new frames before
     the first that is read back start after their own vertical blanking, so
-    that the stream's timing follows the frames' words.
+    that the stream's timing follows the frames' words. With stale, the
+    first old frame's own stream, after the core reset, carries a whole map
+    in that frame's order, offered that many cycles after the frame starts,
+    as from a source that the core reset did not reach.
     """
     case.core_reset()
     case.configure(**FIRMWARE)
     old_rects = old_scene(*old) if old_scene else background(*old)
     for frame in range(old_frames):
         timing = blanking(case, old, old_rects) if blanking else {}
+        if frame == 0 and stale is not None:
+            case.stream_fault(len(case.frames), StreamCase.OFFERED_LATE, stale)
+            timing["stream_geometry"] = (old[0] // 8, old[1] // 2)
         case.run_frame(*old, old_rects, **timing)
     step = 0
     missing = np.zeros((new[1] // 2, new[0] // 2), dtype=np.int64)
@@ -310,7 +316,7 @@ CAUGHT_MARGIN = 64
 
 
 def behind(case, name, old, new, frames, blanking=None, old_scene=None, status_reads=False, old_frames=3,
-           late=None, logos_from=None):
+           late=None, logos_from=None, stale=None):
     """A size change with the first frame that must use its map found from the frames' own timing.
 
     A late old map is offered after the first new frame's last line, so it
@@ -319,7 +325,8 @@ def behind(case, name, old, new, frames, blanking=None, old_scene=None, status_r
     """
     case.begin(name)
     trial = copy.deepcopy(case)
-    new_frames(trial, old, new, frames, blanking, old_scene, None, None, status_reads, old_frames, late, logos_from)
+    new_frames(trial, old, new, frames, blanking, old_scene, None, None, status_reads, old_frames, late, logos_from,
+               stale)
     timings = trial.frames[-frames:]
     columns = new[0] // 2
     lines = [new[1] * (columns + timing[2]) for timing in timings]
@@ -341,7 +348,8 @@ def behind(case, name, old, new, frames, blanking=None, old_scene=None, status_r
     else:
         first = j if j % 2 else j + 1
         case.firsts.append("%s: caught up at new frame %d, maps used from new frame %d" % (name, j, first))
-    new_frames(case, old, new, frames, blanking, old_scene, j, first, status_reads, old_frames, late, logos_from)
+    new_frames(case, old, new, frames, blanking, old_scene, j, first, status_reads, old_frames, late, logos_from,
+               stale)
 
 
 def eighth_above(case, size, rects):
@@ -440,7 +448,12 @@ def old_height(case):
 # breaks no order. The offer is placed so that its look-ahead row at the
 # small frames' height (the first that a pass of their height lacks) comes
 # in a later frame's vertical blanking, where the map is valid and an order
-# error would be reported.
+# error would be reported. The first frame's own stream carries a whole map
+# in that frame's order from early in the frame, as from a source that the
+# core reset did not reach: a pass that begins before the first frame's
+# last line has ended is not that frame's map, so the first frame still
+# waits for its map and the stream catches up as when that stream carries
+# nothing.
 
 def near_bounds(case, size, rects):
     """Horizontal blanking 4 cycles above its bound, vertical an eighth above its bound plus 50 cycles."""
@@ -466,6 +479,8 @@ LATE_FIRST_HEIGHT = 32
 LATE_FIRST_MARGIN = 100
 # cycles by which the catch-up condition must hold or fail
 LATE_FIRST_SLACK = 256
+# cycles from the first frame's start to the whole map in its own stream
+LATE_FIRST_STALE = 100
 
 
 def late_offer(timings, old, new):
@@ -502,12 +517,12 @@ def late_offer(timings, old, new):
 
 
 def late_first(case, logos_from=1):
-    """A core reset, a wide frame of 32 lines, then 128 x 16 frames; the first frame's map offered late."""
+    """A core reset, a wide frame of 32 lines, then 128 x 16 frames; a whole map in the first frame's stream, the first frame's map offered late."""
     for width in LATE_FIRST_WIDTHS:
         old = (width, LATE_FIRST_HEIGHT)
         trial = copy.deepcopy(case)
         new_frames(trial, old, LATE_FIRST_NEW, LATE_FIRST_FRAMES, near_bounds, corner_logos, None, None,
-                   old_frames=1, late=0, logos_from=logos_from)
+                   old_frames=1, late=0, logos_from=logos_from, stale=LATE_FIRST_STALE)
         timings = trial.frames[-LATE_FIRST_FRAMES:]
         late = late_offer(timings, old, LATE_FIRST_NEW)
         if late is None:
@@ -519,7 +534,7 @@ def late_first(case, logos_from=1):
         if j is None or max(j + 1, j if j % 2 else j + 1) > LATE_FIRST_FRAMES or min(margins) < LATE_FIRST_SLACK:
             continue
         behind(case, "late_first", old, LATE_FIRST_NEW, LATE_FIRST_FRAMES, near_bounds, old_scene=corner_logos,
-               old_frames=1, late=late, logos_from=logos_from)
+               old_frames=1, late=late, logos_from=logos_from, stale=LATE_FIRST_STALE)
         return
     case.notes.append("late_first: no old width gives an offer whose stream catches up within %d frames"
                       % LATE_FIRST_FRAMES)
