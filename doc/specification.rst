@@ -483,7 +483,11 @@ a pass of unknown height is held to the order without a row count.
 
 After a core reset one permit is given for the first frame, and the order
 check follows the stream from its next ``tuser`` beat with tdest 0. The
-stream of that first frame may carry anything or nothing. Whatever row 0 it
+stream of that first frame may carry anything or nothing, and a pass that
+begins before the first frame's last line has ended is of that stream, not
+the first frame's map, whatever its order: the first frame still waits for
+its map, and a frame that then ends without its pass leaves the source
+behind, as when that stream carries nothing. Whatever row 0 it
 leaves waiting is discarded at the second frame start, and the second
 frame's pass may be lost, which is harmless because the map is not valid in
 either frame. A map that arrives only after the second frame has ended is

@@ -34,7 +34,7 @@
      input  wire        remap_valid,
      input  wire [63:0] obj_valid_vec,
      output wire        remap_ren,
-@@ -397,7 +398,9 @@
+@@ -399,7 +400,9 @@
          end
      end
  

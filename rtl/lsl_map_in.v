@@ -23,8 +23,8 @@ module lsl_map_in (
 
     input  wire        frame_start,
     input  wire        frame_end,
-    /* verilator lint_off UNUSEDSIGNAL */
     input  wire        line_end,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [11:0] cur_line,
     input  wire        short_frame,
     /* verilator lint_on UNUSEDSIGNAL */
@@ -101,6 +101,7 @@ module lsl_map_in (
     wire completion_push;
     wire order_error;
     wire head_error;
+    wire reset_line_end;
 
     lsl_map_order u_order (
         .clk            (clk),
@@ -112,6 +113,7 @@ module lsl_map_in (
         .ahead_room     (ahead_fifo_room),
         .completion_room(completion_fifo_room),
         .frame_start    (frame_start),
+        .reset_line_end (reset_line_end),
         .geom_known     (geom_known),
         .geom_rows      (geom_rows),
         .beat_take      (pin_take),
@@ -548,14 +550,17 @@ module lsl_map_in (
         end
     end
 
+    // a line of the first frame after a core reset ends
+    assign reset_line_end = line_end & (frames_after_reset == 2'd1);
+
     // A frame that ends with its permit unused leaves the source a pass
     // behind, so the next row 0 that arrives is that frame's and is dropped.
     // After a core reset this is counted from the second frame if a row 0
-    // took the reset's permit before the first frame start, or if no row 0
-    // took it before the second frame start, and otherwise from the third.
-    // A row 0 taken later in the first frame may be the first frame's own
-    // map, but one that comes only after the second frame has ended is at
-    // best that map and is dropped. Every frame that ends without its pass
+    // took the reset's permit before the first frame's last line ended, or
+    // if no row 0 took it before the second frame start, and otherwise from
+    // the third. A row 0 taken after the first frame's last line may be the
+    // first frame's own map, but one that comes only after the second frame
+    // has ended is at best that map and is dropped. Every frame that ends without its pass
     // while the source is behind is counted, also while an owed pass is
     // still being dropped. An order error that takes a row 0 with it (one
     // still waiting for its permit, or a beat rejected where a pass begins)
@@ -577,6 +582,8 @@ module lsl_map_in (
                 lapse_counted <= 1'b1;
             if (frames_after_reset == 2'd2)
                 lapse_counted <= 1'b1;
+        end else if (reset_line_end & ~ahead_permit) begin
+            reset_permit_early <= 1'b1;
         end
     end
 

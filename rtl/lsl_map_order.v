@@ -16,6 +16,7 @@ module lsl_map_order (
     input  wire        ahead_room,
     input  wire        completion_room,
     input  wire        frame_start,
+    input  wire        reset_line_end,
     input  wire        geom_known,
     input  wire [10:0] geom_rows,
     output wire        beat_take,
@@ -83,6 +84,9 @@ module lsl_map_order (
     // run that is full, turns the last run's height unknown, and passes of
     // an unknown height are not held to a row count. The first frame after
     // a reset counts too, so a late map of that frame is held to its height.
+    // Its stream may carry anything, and its map can begin only after its
+    // last line, so a line end of that frame (reset_line_end) takes back a
+    // claim made before it.
     wire pass_begin = restart | head_error;
 
     reg        frame_claimed;
@@ -172,6 +176,8 @@ module lsl_map_order (
                 frame_claimed <= 1'b0;
             end else if (claim) begin
                 frame_claimed <= 1'b1;
+            end else if (reset_line_end) begin
+                frame_claimed <= 1'b0;
             end
 
             if (oldest_done) begin
