@@ -117,7 +117,7 @@ picture: $(FINAL)/lsl.def
 # full-frame bench case. The border change is then built on the routed base
 # and signed off, with its own checks and its equivalence job, whose fault
 # run must be found unequal. The rebuilt base and border netlists are held
-# to those of release 1.11. Then the 1.2 GHz grade and the low-power
+# to those of release 1.12. Then the 1.2 GHz grade and the low-power
 # revision are laid out and signed off, each with its own checks. Last, the
 # rebuilt base's layout is held to the release's digests, and the metal
 # revision is made on it, signed off with its own checks and equivalence,
@@ -170,7 +170,7 @@ signoff: gds
 	$(call verdict,border own checks,$(MAKE) --no-print-directory eco-own-checks)
 	$(call verdict,border equivalence,$(MAKE) --no-print-directory eco-equivalence)
 	$(call verdict,border equivalence fault run,$(MAKE) --no-print-directory eco-equivalence-fault)
-	$(call verdict,release 1.11 netlists unchanged,$(MAKE) --no-print-directory released-netlists)
+	$(call verdict,release 1.12 netlists unchanged,$(MAKE) --no-print-directory released-netlists)
 	$(call verdict,grade layout,$(MAKE) --no-print-directory fast-gds)
 	$(call verdict,grade sign-off,signoff run signoff/lsl_fast.toml $(SIGNOFF_FLAGS) --out build/signoff-fast,SIGNOFF PASS)
 	$(call verdict,grade own checks,$(MAKE) --no-print-directory fast-own-checks)
@@ -189,7 +189,7 @@ signoff: gds
 	$(call verdict,metal equivalence fault run,$(MAKE) --no-print-directory metal-equivalence-fault)
 	$(call verdict,metal mask list,$(MAKE) --no-print-directory metal metal-mask-list,PASS mask list)
 	$(call verdict,metal timing against the base,$(MAKE) --no-print-directory metal-timing)
-	$(call verdict,compact netlist is release 1.11's,$(MAKE) --no-print-directory compact-netlist)
+	$(call verdict,compact netlist is release 1.12's,$(MAKE) --no-print-directory compact-netlist)
 	$(call verdict,compact layout,$(MAKE) --no-print-directory compact-gds)
 	$(call verdict,compact sign-off,signoff run signoff/lsl_compact.toml $(SIGNOFF_FLAGS) --out build/signoff-compact,SIGNOFF PASS)
 	$(call verdict,compact own checks,$(MAKE) --no-print-directory compact-own-checks)

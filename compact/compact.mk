@@ -8,7 +8,7 @@ COMPACT_FINAL := build/compact/final
 
 # The base's rules with the derivative's folder and settings. Synthesis is
 # the base's own (build/flow/synth), so the derivative's netlist is release
-# 1.11's.
+# 1.12's.
 COMPACT_FLOW = $(MAKE) --no-print-directory \
 	FLOW_BUILD=$(COMPACT_DIR)/flow \
 	SYNTH_DIR=$(CURDIR)/build/flow/synth \
@@ -71,10 +71,10 @@ compact-picture: compact-final
 		openroad -threads 4 -exit -no_splash scripts/layout_picture.tcl > $(COMPACT_DIR)/picture/picture.log 2>&1 \
 		|| (tail -20 $(COMPACT_DIR)/picture/picture.log; exit 1)
 
-# The derivative's synthesis is the base's, whose netlist must be release 1.11's
+# The derivative's synthesis is the base's, whose netlist must be release 1.12's
 compact-netlist: build/flow/synth/lsl.v
 	grep -qx 'synth = "build/flow/synth/lsl.v"' signoff/lsl_compact.toml
-	grep ' build/flow/synth/lsl.v$$' runs/release_1.11.sha256 | sha256sum -c
+	grep ' build/flow/synth/lsl.v$$' runs/release_1.12.sha256 | sha256sum -c
 
 # Floorplan check of the routed layout, with fill and decap left out
 compact-check-final: compact-final

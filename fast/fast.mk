@@ -41,7 +41,7 @@ fast-own-checks: fast-gds
 	OWN_DIR=$(FAST_DIR)/own FREEZE_BASE=build/flow/final/lsl.def FREEZE_DEF=$(FAST_FINAL)/lsl.def \
 		bash scripts/run_own_checks.sh $(FAST_FINAL)/lsl.v
 
-# The rebuilt base and border netlists against those of release 1.11
-# (runs/release_1.11.sha256 is sha256sum's output for both netlists of run R38)
+# The rebuilt base and border netlists against those of release 1.12
+# (runs/release_1.12.sha256 is sha256sum's output for both netlists of run R40)
 released-netlists: $(SYNTH_DIR)/lsl.v $(ECO_DIR)/synth/lsl.v
-	sha256sum -c runs/release_1.11.sha256
+	sha256sum -c runs/release_1.12.sha256
