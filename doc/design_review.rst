@@ -30,7 +30,8 @@ Y1 to Y4, the plan of release 1.8 was read by a reader with no part in it
 Simulations of the RTL at its ports after size changes, core resets and
 broken passes, and a trial layout of the mended base at SS, added Q1 to Q8.
 Simulations of the release 1.9 RTL at its ports added Q11 and Q12, and
-simulations of the release 1.10 RTL at its ports Q13 and Q14.
+simulations of the release 1.10 RTL at its ports Q13 and Q14, and
+simulations of the release 1.11 RTL at its ports Q15.
 Each row
 gives the failing case, its severity, what the design does about it, and the bench run or flow step
 that covers it. Bench runs are named by their plusargs.
@@ -1362,3 +1363,22 @@ that covers it. Bench runs are named by their plusargs.
      - ``test=recovery`` group ``late_first`` (fails with this mend alone
        left out: ``STATUS`` reads ``IN_ORDER`` before it is cleared), run
        R38
+   * - Q15
+     - After a core reset, one 3840 x 32 frame whose own stream carries a
+       whole map in that frame's order from 100 cycles after its start,
+       then 128 x 16 frames, the first frame's map offered 2,000 cycles
+       after the second frame starts: the pass in the first frame's stream
+       claimed the first frame, so the first frame did not wait for its
+       map, and the first frame's own map was held to the second frame's
+       8 rows and set ``IN_ORDER`` at its look-ahead row 8. The row 0 of
+       that pass also took the reset's permit, so frames that ended
+       without their passes were counted only from the third frame and
+       the stream stayed a map behind.
+     - moderate
+     - A pass that begins before the first frame's last line has ended is
+       of that frame's stream, not its map: a line end of that frame takes
+       back its claim, and frames that end without their passes are then
+       counted from the second frame (specification, Map streams).
+     - ``test=recovery`` group ``late_first``, whose first frame's stream
+       now carries such a map (fails on the release 1.11 RTL, and with the
+       order check's part alone: frames dimmed from other maps), run R40

@@ -1851,7 +1851,9 @@ group                  frames  what
                                map valid, and the next frame is dimmed from
                                the following pass
 ``late_first``         244-254 a core reset, one 2560 x 32 frame with logos
-                               (``lsl_f7``: 2688 x 32), then 128 x 16 frames
+                               (``lsl_f7``: 2688 x 32), whose own stream
+                               carries a whole map in its order from 100
+                               cycles after its start, then 128 x 16 frames
                                with logos, horizontal blanking 4 cycles and
                                vertical an eighth plus 50 cycles above the
                                bounds; the first frame's map is offered in
