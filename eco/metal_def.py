@@ -10,6 +10,7 @@ class Tech:
 
     def __init__(self, tech_lef, dbu=1000):
         self.width = {}
+        self.min_area = {}
         self.via_layers = {}
         self.via_rects = {}
         layer = None
@@ -23,6 +24,8 @@ class Tech:
                 layer = words[1]
             elif words[0] == "WIDTH" and layer in ROUTING_LAYERS and layer not in self.width:
                 self.width[layer] = round(float(words[1]) * dbu)
+            elif words[0] == "AREA" and layer in ROUTING_LAYERS and via is None:
+                self.min_area[layer] = float(words[1]) * dbu * dbu
             elif words[0] == "VIA" and len(words) >= 2:
                 via = words[1]
                 self.via_layers[via] = []

@@ -24,6 +24,24 @@ def inside(point, boxes):
     return any(box[0] <= x <= box[2] and box[1] <= y <= box[3] for box in boxes)
 
 
+def union_area(boxes):
+    """Area covered by axis-aligned boxes."""
+    xs = sorted({x for box in boxes for x in (box[0], box[2])})
+    area = 0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((box[1], box[3]) for box in boxes if box[0] <= left and box[2] >= right)
+        covered, top = 0, None
+        for low, high in spans:
+            if top is None or low > top:
+                covered += high - low
+                top = high
+            elif high > top:
+                covered += high - top
+                top = high
+        area += covered * (right - left)
+    return area
+
+
 def trim(elements, tech, remaining_boxes, lost_boxes):
     """Drop the branch that served only lost pins; return the kept and the dropped elements.
 
@@ -88,12 +106,39 @@ def trim(elements, tech, remaining_boxes, lost_boxes):
         other = second if first == node else first
         return any(frozen(next_edge) for next_edge in incident[other] - removed_edges)
 
+    # A wire that leads into a kept landing stays where the landing's metal
+    # on that layer would otherwise fall below the layer's minimum area. A
+    # wire on a lost pin goes all the same, since that pin joins another net.
+    def starves(edge, node):
+        index, first, second = split[edge]
+        layer = first[0]
+        if elements[index].kind != "segment" or layer not in tech.min_area or on_pin(node, lost_boxes):
+            return False
+        other = second if first == node else first
+        if not incident[other] - removed_edges - {edge}:
+            return False
+        boxes = []
+        seen = {other}
+        todo = [other]
+        while todo:
+            current = todo.pop()
+            for next_edge in incident[current] - removed_edges - {edge}:
+                next_index, next_first, next_second = split[next_edge]
+                boxes.extend(elements[next_index].boxes(tech).get(layer, []))
+                if elements[next_index].kind != "segment":
+                    continue
+                for end in (next_first, next_second):
+                    if end not in seen:
+                        seen.add(end)
+                        todo.append(end)
+        return union_area(boxes) < tech.min_area[layer]
+
     while stack:
         node = stack.pop()
         if node in removed_nodes or node in terminal:
             continue
         live = incident[node] - removed_edges
-        if len(live) > 1 or any(frozen(edge) or beside_frozen(edge, node) for edge in live):
+        if len(live) > 1 or any(frozen(edge) or beside_frozen(edge, node) or starves(edge, node) for edge in live):
             continue
         removed_nodes.add(node)
         for edge in live:
