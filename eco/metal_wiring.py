@@ -106,45 +106,47 @@ def trim(elements, tech, remaining_boxes, lost_boxes):
         other = second if first == node else first
         return any(frozen(next_edge) for next_edge in incident[other] - removed_edges)
 
-    # A wire that leads into a kept landing stays where the landing's metal
-    # on that layer would otherwise fall below the layer's minimum area. A
-    # wire on a lost pin goes all the same, since that pin joins another net.
-    def starves(edge, node):
-        index, first, second = split[edge]
-        layer = first[0]
-        if elements[index].kind != "segment" or layer not in tech.min_area or on_pin(node, lost_boxes):
-            return False
-        other = second if first == node else first
-        if not incident[other] - removed_edges - {edge}:
-            return False
-        boxes = []
-        seen = {other}
-        todo = [other]
-        while todo:
-            current = todo.pop()
-            for next_edge in incident[current] - removed_edges - {edge}:
-                next_index, next_first, next_second = split[next_edge]
-                boxes.extend(elements[next_index].boxes(tech).get(layer, []))
-                if elements[next_index].kind != "segment":
-                    continue
-                for end in (next_first, next_second):
-                    if end not in seen:
-                        seen.add(end)
-                        todo.append(end)
-        return union_area(boxes) < tech.min_area[layer]
-
     while stack:
         node = stack.pop()
         if node in removed_nodes or node in terminal:
             continue
         live = incident[node] - removed_edges
-        if len(live) > 1 or any(frozen(edge) or beside_frozen(edge, node) or starves(edge, node) for edge in live):
+        if len(live) > 1 or any(frozen(edge) or beside_frozen(edge, node) for edge in live):
             continue
         removed_nodes.add(node)
         for edge in live:
             removed_edges.add(edge)
             index, first, second = split[edge]
             stack.append(second if first == node else first)
+
+    # A removed wire comes back where the metal left at its kept end, on
+    # that layer, would fall below the layer's minimum area
+    def kept_area(node):
+        layer = node[0]
+        boxes = []
+        seen = {node}
+        todo = [node]
+        while todo:
+            current = todo.pop()
+            for edge in incident[current] - removed_edges:
+                index, first, second = split[edge]
+                boxes.extend(elements[index].boxes(tech).get(layer, []))
+                if elements[index].kind != "segment":
+                    continue
+                for end in (first, second):
+                    if end not in seen:
+                        seen.add(end)
+                        todo.append(end)
+        return union_area(boxes)
+
+    for edge in sorted(removed_edges):
+        index, first, second = split[edge]
+        layer = first[0]
+        if elements[index].kind != "segment" or layer not in NEW_LAYERS or layer not in tech.min_area:
+            continue
+        kept = [node for node in (first, second) if node not in removed_nodes]
+        if len(kept) == 1 and incident[kept[0]] - removed_edges and kept_area(kept[0]) < tech.min_area[layer]:
+            removed_edges.discard(edge)
 
     # A kept wire end that loses its via keeps the via's metal on that
     # layer, so that the landing keeps the shape, and the minimum area,
