@@ -79,6 +79,7 @@ R38   release 1.11    see R38   0       see R38  0        0       see R38
 R39   trial top on    +28.1     0       +8.9     0        0       335.4 um2 in the
       the abstract's  (lsl_top)         (top)                     ring (lsl_top)
       cuts, sign-off
+R40   release 1.12    see R40   0       see R40  0        0       see R40
 ===== =============== ========= ======= ======== ======== ======= ================
 
 Records
@@ -166,3 +167,7 @@ Records
 * R39: ``r39_cut_obstructions.rst``, the trial top's V4 faults at the
   block's pins, the abstract's cut obstructions and the pins that whole
   cuts shut, and the top laid out and signed off again
+* R40: ``r40_release_1_12.rst``, the release 1.12 run: the pass in the
+  first frame's stream after a core reset, the bench group on the old RTL
+  and on the order check's part alone, every configuration laid out again,
+  and the metal revision's minimum-area rule on the way
