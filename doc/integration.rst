@@ -122,8 +122,8 @@ the clock trunks and 12.5% less on ``scan_in[12]``. The models written from
 the sign-off's parasitics differ from release 1.4's by up to 2.4 ps on clock
 insertion, -7.6 to +9.0 ps on clock-to-output and up to 13.7 ps on setup and
 hold (``scan_in[12]`` and ``scan_in[13]``) at SS (run R20). The figures
-in the tables below are those of the models of run R38 (release 1.11);
-figures in the text that name run R36 or earlier were read on those runs'
+in the tables below are those of the models of run R40 (release 1.12);
+figures in the text that name run R38 or earlier were read on those runs'
 layouts and not read again.
 
 The timing models describe function mode only. ``scan_en`` and
@@ -144,7 +144,7 @@ What the views show
 -------------------
 
 Each revision's abstract and its three timing models were read from the
-views that ``make handoff`` wrote of the layouts of run R38.
+views that ``make handoff`` wrote of the layouts of run R40.
 Timing figures are interpolated from the models' tables at 40 ps transition
 on clocks and inputs and 10 fF on outputs.
 
@@ -178,40 +178,40 @@ top's via keeps the kit's cut spacing to the block's, also on a pin, where
 the block's own via may stand. A chip may still run metal across the block
 in gaps of the metal obstructions, but places no via on V1 to V8 over it. A cut that lies partly on a signal pin is
 given in pieces split along the pin's edges, which together are the cut.
-In the base's abstract of run R39: 10 boxes on V2, 94 on V3, 185 on V4,
-100 on V5 and 29 on V6, from cuts near the outline, 28 of them split. The
-other revisions' abstracts get the same when ``make handoff`` writes them;
-run R39 wrote the base's alone. The shares of the metal layers:
+In the base's abstract of run R40: 18 boxes on V2, 94 on V3, 178 on V4,
+103 on V5 and 23 on V6, from cuts near the outline, 22 of them split. The
+other revisions' abstracts get the same when ``make handoff`` writes them,
+and run R40 wrote every revision's. The shares of the metal layers:
 
 ===== ============== ===== ==============
 layer share of die   layer share of die
 ===== ============== ===== ==============
-M1    91%            M6    44%
-M2    93%            M7    15%
+M1    91%            M6    45%
+M2    93%            M7    17%
 M3    73%            M8    21%
-M4    76%            M9    97%
-M5    62%
+M4    75%            M9    97%
+M5    63%
 ===== ============== ===== ==============
 
 The base's timing models, as ``make handoff`` wrote them from the
-sign-off's parasitics in run R38 (read by ``scripts/model_figures.py`` at
+sign-off's parasitics in run R40 (read by ``scripts/model_figures.py`` at
 40 ps of transition and 10 fF of load), give:
 
 =================================== ==================== ==================== ====================
 figure (ps)                         SS                   TT                   FF
 =================================== ==================== ==================== ====================
-``clk`` insertion, early to late    276 to 344           199 to 251           153 to 200
-``reg_clk`` insertion               79 to 93             61 to 70             49 to 56
-minimum period of ``clk``           917.9                745.9                652.6
-``clk`` to ``vo_valid``             439 to 467           312 to 329           239 to 250
-``clk`` to ``m_axis_tdata[0]``      448 to 482           316 to 335           239 to 251
-``clk`` to ``s_axis_tready``        448 to 523           323 to 375           249 to 289
-``reg_clk`` to ``reg_ack``          241 to 263           169 to 182           127 to 135
-setup, hold at ``vi_valid``         -6.1, 219.5          -5.4, 159.7          -1.4, 123.3
-setup, hold at ``s_axis_tvalid``    53.9, 162.2          23.8, 125.3          14.9, 101.8
-setup, hold at ``reg_req``          71.0, -17.6          42.2, -3.5           27.0, 1.3
-largest hold                        239.0                171.4                134.2
-                                    (``scan_in[11]``)    (``scan_in[11]``)    (``scan_in[11]``)
+``clk`` insertion, early to late    239 to 300           172 to 217           129 to 171
+``reg_clk`` insertion               83 to 100            63 to 74             50 to 59
+minimum period of ``clk``           909.6                744.8                656.7
+``clk`` to ``vo_valid``             418 to 446           296 to 313           225 to 237
+``clk`` to ``m_axis_tdata[0]``      412 to 447           290 to 310           219 to 231
+``clk`` to ``s_axis_tready``        442 to 526           309 to 375           232 to 286
+``reg_clk`` to ``reg_ack``          242 to 264           170 to 182           127 to 134
+setup, hold at ``vi_valid``         36.2, 159.3          14.5, 119.0          8.1, 95.4
+setup, hold at ``s_axis_tvalid``    93.2, 143.7          60.0, 105.9          44.2, 87.7
+setup, hold at ``reg_req``          66.9, -14.3          40.0, -1.8           25.9, 2.0
+largest hold                        193.5                135.8                104.8
+                                    (``scan_in[6]``)     (``scan_in[6]``)     (``scan_in[6]``)
 =================================== ==================== ==================== ====================
 
 The hold times at the inputs are large because the block's own clock
@@ -238,7 +238,7 @@ The grade runs ``clk`` at 1.2 GHz. Its RTL, registers, ports and function
 are the base's, and it is laid out again with the base's floorplan, pin and
 grid scripts, so the chip gets the same abstract and new timing views. The
 grade's abstract and models were read from the views that
-``make handoff`` wrote of run R38's layouts. The grade's abstract equals
+``make handoff`` wrote of run R40's layouts. The grade's abstract equals
 the base's in size (223.02 x 140.13 um) and in all 378 pins, with the same
 names, directions, layers and shapes. Its models give (same conditions as
 the table above):
@@ -246,17 +246,17 @@ the table above):
 =================================== ==================== ==================== ====================
 figure (ps)                         SS                   TT                   FF
 =================================== ==================== ==================== ====================
-``clk`` insertion, early to late    235 to 293           169 to 218           128 to 175
-``reg_clk`` insertion               78 to 93             60 to 70             48 to 56
-minimum period of ``clk``           810.2                677.1                607.9
-``clk`` to ``vo_valid``             403 to 433           286 to 303           217 to 229
-``clk`` to ``m_axis_tdata[0]``      399 to 432           282 to 301           214 to 226
-``clk`` to ``s_axis_tready``        424 to 497           300 to 353           227 to 269
-``reg_clk`` to ``reg_ack``          244 to 266           171 to 183           128 to 135
-setup, hold at ``vi_valid``         37.5, 178.8          23.3, 127.6          20.7, 95.6
-setup, hold at ``s_axis_tvalid``    55.4, 152.3          33.3, 111.1          25.1, 85.9
-setup, hold at ``reg_req``          73.6, -20.5          44.2, -5.3           28.7, -0.2
-largest hold                        203.7                146.7                112.7
+``clk`` insertion, early to late    240 to 313           175 to 226           136 to 178
+``reg_clk`` insertion               83 to 99             64 to 73             51 to 57
+minimum period of ``clk``           814.8                669.8                597.3
+``clk`` to ``vo_valid``             426 to 456           301 to 319           228 to 239
+``clk`` to ``m_axis_tdata[0]``      369 to 395           268 to 284           208 to 219
+``clk`` to ``s_axis_tready``        394 to 452           285 to 327           221 to 254
+``reg_clk`` to ``reg_ack``          249 to 271           175 to 187           131 to 138
+setup, hold at ``vi_valid``         4.5, 183.5           -0.6, 132.7          2.6, 102.1
+setup, hold at ``s_axis_tvalid``    40.1, 170.3          21.5, 125.2          14.5, 97.2
+setup, hold at ``reg_req``          55.9, -4.4           32.7, 5.3            21.1, 7.2
+largest hold                        198.4                142.8                110.7
                                     (``vi_ls``)          (``vi_ls``)          (``vi_ls``)
 =================================== ==================== ==================== ====================
 
@@ -265,16 +265,16 @@ A chip that takes the grade in place of the base must therefore:
 * run ``clk`` at 833.33 ps, with the port budgets as shares of that period
   (the grade's block keeps 500.0 ps of it for video inputs and 375.0 ps for
   the streams);
-* balance its clock to the grade's insertion, which was about 13 ps
-  shorter than the base's at SS in run R36 (mean arrival 297.3 ps in the
-  grade's sign-off, 310.2 ps in the base's; the models above give this
-  run's), and time the block's ports with the grade's models;
+* balance its clock to the grade's insertion, which is about 5 ps longer
+  than the base's at SS in run R40 (mean arrival 280.2 ps in the grade's
+  sign-off, 274.8 ps in the base's; in run R36 it was 13 ps shorter), and
+  time the block's ports with the grade's models;
 * take the grade's netlist for its scan patterns. The chains have the base's
   lengths and polarities, but the order of the flops differs.
 
 The supply pins are the same M9 straps. The grade draws more current
-(134.1 mW against 124.8 mW at the workload run), and its own static drop is
-2.36% on ``VDD`` and 2.30% on ``VSS`` (14.9 and 14.5 mV, run R38) against
+(134.1 mW against 124.6 mW at the workload run), and its own static drop is
+2.36% on ``VDD`` and 2.30% on ``VSS`` (14.9 and 14.5 mV, run R40) against
 2.18% and 2.12% in the base, all within the block's 3%. The grade's abstract has not been placed in a
 trial top either.
 
@@ -286,8 +286,8 @@ behind a clock gate of its own inside the memory wrapper. Its function,
 registers, ports, pins, outline, macro places and 1.0625 GHz clock are the
 base's, and it is laid out again by the base's flow. A macro is clocked
 only in the cycles in which it is selected. At the bench's workload run
-the block draws about half the base's power, 63.5 mW against 124.8 mW
-(run R38); in run R36 (63.5 mW) the macro clock pins took 2.0 mW instead
+the block draws about half the base's power, 63.4 mW against 124.6 mW
+(run R40); in run R36 (63.5 mW) the macro clock pins took 2.0 mW instead
 of 62.8 mW.
 Both figures are estimates, because the macros' power rests on typical-only
 views. The revision does not carry the border change, so like the base it
@@ -296,10 +296,10 @@ Derby-LSL specification (Low-power revision).
 
 The revision's abstract and its three timing models were read from views
 written by the hand-off's own steps (``flow/handoff.tcl``, one session a
-corner) from the layout and the parasitics that run R38 signed off. The
+corner) from the layout and the parasitics that run R40 signed off. The
 abstract equals the base's in size (223.02 x 140.13 um) and in all 378
 pins, with the same names, directions, layers and shapes in the same order.
-Its obstructions cover within 1.3% of the die of the base's share on M2 to
+Its obstructions cover within 1.1% of the die of the base's share on M2 to
 M7 and the same share on M1, M8 and M9. The same reading of the base's
 models gives the base's table above again, and the two tables compare like
 for like. The revision's models give (same conditions as the table above):
@@ -307,38 +307,38 @@ for like. The revision's models give (same conditions as the table above):
 =================================== ==================== ==================== ====================
 figure (ps)                         SS                   TT                   FF
 =================================== ==================== ==================== ====================
-``clk`` insertion, early to late    251 to 318           182 to 236           140 to 190
-``reg_clk`` insertion               85 to 102            66 to 76             53 to 60
-minimum period of ``clk``           904.5                741.7                655.5
-``clk`` to ``vo_valid``             420 to 451           298 to 316           227 to 238
-``clk`` to ``m_axis_tdata[0]``      425 to 467           309 to 333           241 to 257
-``clk`` to ``s_axis_tready``        427 to 480           311 to 349           242 to 271
-``reg_clk`` to ``reg_ack``          252 to 274           177 to 189           133 to 140
-setup, hold at ``vi_valid``         8.7, 194.1           -0.0, 140.6          3.3, 109.4
-setup, hold at ``s_axis_tvalid``    74.1, 126.5          37.2, 99.8           22.2, 85.4
-setup, hold at ``reg_req``          64.2, -10.9          37.6, 1.2            23.7, 4.8
-largest hold                        216.8                154.7                122.8
-                                    (``scan_in[7]``)     (``scan_in[7]``)     (``scan_in[14]``)
+``clk`` insertion, early to late    228 to 297           163 to 220           124 to 176
+``reg_clk`` insertion               83 to 99             63 to 73             50 to 58
+minimum period of ``clk``           909.9                743.6                655.1
+``clk`` to ``vo_valid``             400 to 430           283 to 301           215 to 227
+``clk`` to ``m_axis_tdata[0]``      384 to 413           274 to 291           210 to 221
+``clk`` to ``s_axis_tready``        386 to 437           281 to 320           220 to 251
+``reg_clk`` to ``reg_ack``          243 to 264           171 to 182           128 to 135
+setup, hold at ``vi_valid``         26.0, 175.8          18.4, 122.5          20.4, 93.3
+setup, hold at ``s_axis_tvalid``    77.7, 133.9          40.5, 101.9          25.5, 83.0
+setup, hold at ``reg_req``          60.4, -8.2           37.0, 2.0            24.3, 4.3
+largest hold                        195.1                142.4                113.6
+                                    (``scan_in[11]``)    (``scan_in[11]``)    (``scan_in[11]``)
 =================================== ==================== ==================== ====================
 
 The revision's clock tree was built again with the rest of the layout.
 Against the base's models of the same run (``scripts/compare_models.py``,
-run R38), the insertion of ``clk`` is 25 to 27 ps shorter at SS, while that
-of ``reg_clk``, which clocks no macro, is 7 to 9 ps longer.
-``s_axis_tvalid`` needs 74.1 ps of setup at SS instead of 53.9 ps, and the
-largest hold at an input falls from 239.0 to 216.8 ps. Arcs move both
-ways, clock-to-output by -105.8 ps (``scan_out[2]``) to +86.7 ps
-(``vo_rgb[37]``) at SS, setup by -19.1 to +79.1 ps and hold by -75.1 to
-+19.6 ps, and the largest input load by -8.8 to +5.7 fF. The minimum
-period of ``clk`` at SS is 904.5 ps, against 917.9 ps in the base.
+run R40), the insertion of ``clk`` is 3 to 10 ps shorter at SS, while that
+of ``reg_clk``, which clocks no macro, is within 1 ps of the base's.
+``s_axis_tvalid`` needs 77.7 ps of setup at SS instead of 93.2 ps, and the
+largest hold at an input rises from 193.5 to 195.1 ps. Arcs move both
+ways, clock-to-output by -134.1 ps (``scan_out[7]``) to +59.9 ps
+(``vo_rgb[41]``) at SS, setup by -49.7 to +93.3 ps and hold by -67.1 to
++38.5 ps, and the largest input load by -8.0 to +14.3 fF. The minimum
+period of ``clk`` at SS is 909.9 ps, against 909.6 ps in the base.
 
 A chip that takes the revision in place of the base must therefore:
 
 * time the block's ports with the revision's models. They have the base's
-  685 arcs, but the values differ by up to 106 ps at SS, and a top that was
+  685 arcs, but the values differ by up to 134 ps at SS, and a top that was
   timed with the base's models must be timed again;
-* balance its clock to the revision's insertion, which is 25 to 27 ps
-  shorter than the base's at SS for ``clk`` and 7 to 9 ps longer for
+* balance its clock to the revision's insertion, which is 3 to 10 ps
+  shorter than the base's at SS for ``clk`` and within 1 ps of it for
   ``reg_clk``, and drive the load of the revision's ``clk`` pin. The port
   budgets are the base's shares of the period, counted from
   the mean clock arrival at the block's own registers;
@@ -349,8 +349,8 @@ A chip that takes the revision in place of the base must therefore:
 
 In shift mode ``scan_en`` opens every macro clock gate, so the macros see
 the test clock as in the base. The supply pins are the same M9 straps. The
-revision draws less current, and its own static drop is 1.15% on ``VDD``
-and 0.92% on ``VSS`` (7.2 and 5.8 mV, run R38) against 2.18% and 2.12% in
+revision draws less current, and its own static drop is 0.90% on ``VDD``
+and 1.02% on ``VSS`` (5.7 and 6.4 mV, run R40) against 2.18% and 2.12% in
 the base.
 
 The revision's abstract has not been placed in a trial top, nor its
@@ -385,23 +385,23 @@ layer-by-layer comparison of the two GDS files (``make metal-mask-list``),
 which fails if a base layer or anything from V4 up differs.
 
 The revision's timing models, written like every configuration's from its
-DEF (see Views) and read by ``scripts/model_figures.py``, give (run R38):
+DEF (see Views) and read by ``scripts/model_figures.py``, give (run R40):
 
 =================================== ==================== ==================== ====================
 figure (ps)                         SS                   TT                   FF
 =================================== ==================== ==================== ====================
-``clk`` insertion, early to late    276 to 344           199 to 251           153 to 200
-``reg_clk`` insertion               79 to 93             61 to 70             49 to 56
-minimum period of ``clk``           917.9                745.9                652.6
-``clk`` to ``vo_valid``             439 to 467           312 to 329           239 to 250
-``clk`` to ``m_axis_tdata[0]``      448 to 482           316 to 335           239 to 251
-``clk`` to ``s_axis_tready``        448 to 523           323 to 375           249 to 289
-``reg_clk`` to ``reg_ack``          241 to 263           169 to 182           127 to 135
-setup, hold at ``vi_valid``         -6.1, 219.5          -5.4, 159.7          -1.4, 123.3
-setup, hold at ``s_axis_tvalid``    53.9, 162.2          23.8, 125.3          14.9, 101.8
-setup, hold at ``reg_req``          71.0, -17.6          42.2, -3.5           27.0, 1.3
-largest hold                        239.1                171.5                134.2
-                                    (``scan_in[11]``)    (``scan_in[11]``)    (``scan_in[11]``)
+``clk`` insertion, early to late    239 to 300           172 to 217           129 to 171
+``reg_clk`` insertion               83 to 100            63 to 74             50 to 59
+minimum period of ``clk``           909.6                744.8                656.7
+``clk`` to ``vo_valid``             418 to 446           296 to 313           225 to 237
+``clk`` to ``m_axis_tdata[0]``      412 to 447           290 to 310           219 to 231
+``clk`` to ``s_axis_tready``        442 to 526           309 to 375           232 to 286
+``reg_clk`` to ``reg_ack``          242 to 264           170 to 182           127 to 134
+setup, hold at ``vi_valid``         36.2, 159.3          14.5, 119.0          8.1, 95.4
+setup, hold at ``s_axis_tvalid``    93.2, 143.7          60.0, 105.9          44.2, 87.7
+setup, hold at ``reg_req``          66.9, -14.3          40.0, -1.8           25.9, 2.0
+largest hold                        193.5                135.8                104.8
+                                    (``scan_in[6]``)     (``scan_in[6]``)     (``scan_in[6]``)
 =================================== ==================== ==================== ====================
 
 Release 1.3's models of the revision came from a DEF read without the
@@ -419,7 +419,7 @@ A chip that takes the revision in place of the base must therefore:
   captured values must be simulated again.
 
 The supply pins and the grid are the base's, and the static drop at SS is
-2.18% on VDD and 2.12% on VSS (run R38). The
+2.18% on VDD and 2.12% on VSS (run R40). The
 revision's abstract has not been placed in a trial top, nor its models
 compared with flat timing of the block inside a top, nor its GDS with the
 abstract.
@@ -452,35 +452,35 @@ south       113   M5    as the base                the same positions
 =========== ===== ===== ========================== ==========================
 
 ``VDD`` and ``VSS`` stay on M9 with the base's widths and pitch, over the
-shorter height. The static drop is 2.40% on ``VDD`` and 2.45% on ``VSS``
-(base 2.18% and 2.12%, run R38).
+shorter height. The static drop is 2.16% on ``VDD`` and 2.11% on ``VSS``
+(base 2.18% and 2.12%, run R40).
 
-The timing models are new (run R38, same conditions as the base's table):
+The timing models are new (run R40, same conditions as the base's table):
 
 =================================== ==================== ==================== ====================
 figure (ps)                         SS                   TT                   FF
 =================================== ==================== ==================== ====================
-``clk`` insertion, early to late    242 to 305           176 to 223           134 to 176
-``reg_clk`` insertion               81 to 95             62 to 72             50 to 58
-minimum period of ``clk``           909.0                732.3                641.9
-``clk`` to ``vo_valid``             415 to 444           291 to 308           219 to 230
-``clk`` to ``m_axis_tdata[0]``      413 to 447           294 to 314           224 to 237
-``clk`` to ``s_axis_tready``        413 to 461           304 to 326           233 to 252
-``reg_clk`` to ``reg_ack``          246 to 271           173 to 186           130 to 138
-setup, hold at ``vi_valid``         48.6, 176.1          28.4, 125.9          27.4, 96.2
-setup, hold at ``s_axis_tvalid``    65.1, 133.4          33.4, 103.1          22.6, 85.9
-setup, hold at ``reg_req``          67.8, -13.8          39.7, -0.7           24.9, 3.8
-largest hold                        201.2                142.8                111.7
-                                    (``scan_in[12]``)    (``scan_in[12]``)    (``scan_in[12]``)
+``clk`` insertion, early to late    251 to 329           181 to 238           139 to 186
+``reg_clk`` insertion               82 to 98             63 to 73             50 to 57
+minimum period of ``clk``           914.5                743.3                653.2
+``clk`` to ``vo_valid``             453 to 479           316 to 332           236 to 247
+``clk`` to ``m_axis_tdata[0]``      427 to 460           300 to 320           226 to 239
+``clk`` to ``s_axis_tready``        449 to 547           319 to 387           243 to 293
+``reg_clk`` to ``reg_ack``          246 to 267           173 to 184           129 to 136
+setup, hold at ``vi_valid``         43.8, 173.2          28.9, 117.3          28.8, 88.5
+setup, hold at ``s_axis_tvalid``    73.5, 165.3          39.0, 120.1          27.3, 95.8
+setup, hold at ``reg_req``          66.7, -14.4          39.0, -1.4           25.4, 2.4
+largest hold                        207.4                148.2                117.8
+                                    (``scan_in[14]``)    (``scan_in[12]``)    (``scan_in[11]``)
 =================================== ==================== ==================== ====================
 
 Against the base's models of the same run (``scripts/compare_models.py``,
-run R38), the ``clk`` insertion at SS is 33 to 39 ps shorter and that of
-``reg_clk`` about 2 ps longer, and the outputs leave earlier
-(``m_axis_tdata[0]`` by 35 ps at SS, the latest output by 57 ps). The
-inputs' setup and hold times differ from the base's as well (54.7 ps more
-setup at ``vi_valid`` at SS), so the top's budgets must be taken from
-these models, not the base's.
+run R40), the ``clk`` insertion at SS is 12 to 29 ps longer and that of
+``reg_clk`` about 1 ps shorter, and the outputs leave later
+(``m_axis_tdata[0]`` by 13 to 15 ps at SS, the latest output by 19 ps). The
+inputs' setup and hold times differ from the base's as well (7.6 ps more
+setup at ``vi_valid`` and 13.9 ps more on the largest hold at SS), so the
+top's budgets must be taken from these models, not the base's.
 
 A chip that takes the derivative in place of the base must:
 
@@ -531,9 +531,9 @@ the registers are the base's.
 
 The derivative's hand-off views (``make handoff``, folder
 ``build/handoff/f7``) are written as the base's, from its own sign-off's
-parasitics. Its clock slew margin is thinner than the base's: 59.2 ps at
-TT against 60 ps (the base: 57.4 ps), with 10.3 ps of hold at FF (the
-base: 13.0 ps, run R38). Its static drop, 2.17% on ``VDD`` and 2.12% on
+parasitics. Its clock slew margin is as thin as the base's: 59.0 ps at
+TT against 60 ps (the base: 59.1 ps), with 11.4 ps of hold at FF (the
+base: 17.6 ps, run R40). Its static drop, 2.18% on ``VDD`` and 2.12% on
 ``VSS`` (the base: 2.18% and 2.12%), is within the block's 3%, and the
 chip's grid over it should be no weaker than over the base.
 
@@ -549,23 +549,23 @@ border change's final layout, so a chip laid out for the base or the border
 change takes it in the same slot. Its views are in ``build/handoff/fix``,
 written like every configuration's from its own sign-off's parasitics
 (``make fix-handoff``). Its port figures against the border change's
-(``scripts/model_figures.py`` on the models of run R38):
+(``scripts/model_figures.py`` on the models of run R40):
 
 =================================== ===================== =====================
 figure (ps), SS                     border change         ``lsl_fix``
 =================================== ===================== =====================
-``clk`` insertion, early to late    276 to 345            276 to 345
-minimum period of ``clk``           919.1                 907.0
-``clk`` to ``vo_valid``             439 to 467            439 to 467
-``clk`` to ``s_axis_tready``        448 to 524            448 to 524
-setup, hold at ``vi_valid``         -6.2, 219.7           -6.1, 219.6
-setup, hold at ``s_axis_tvalid``    53.8, 162.3           44.9, 161.9
-largest hold                        239.1                 239.0
-                                    (``scan_in[11]``)     (``scan_in[11]``)
+``clk`` insertion, early to late    239 to 300            239 to 300
+minimum period of ``clk``           915.4                 906.7
+``clk`` to ``vo_valid``             418 to 446            418 to 446
+``clk`` to ``s_axis_tready``        442 to 526            442 to 510
+setup, hold at ``vi_valid``         36.2, 159.3           35.8, 159.6
+setup, hold at ``s_axis_tvalid``    93.5, 143.3           81.1, 141.0
+largest hold                        193.5                 194.0
+                                    (``scan_in[6]``)      (``scan_in[6]``)
 =================================== ===================== =====================
 
-The sign-off gives +34.0 ps of setup at SS, +13.0 ps of hold at FF and
-2.18% (VDD) and 2.12% (VSS) of static drop at SS (run R38), on the border
+The sign-off gives +34.7 ps of setup at SS, +18.2 ps of hold at FF and
+2.18% (VDD) and 2.12% (VSS) of static drop at SS (run R40), on the border
 change's grid.
 
 Software sees two differences from the border change:
@@ -634,9 +634,9 @@ registers around it (see the Trial top section of the specification). It is
 signed off as a level of its own, fed from above through Pad. The figures
 below are those of release 1.6 (runs R21 to R25), whose block had 21 M9
 straps a net, and its drop figures are at TT (0.7 V), unless a row names a
-later run. The trial top was last laid out and signed off in run R39, with
-the base's views of that run: the base of run R38, with the abstract's
-obstructions on the cut layers. What it showed about each view:
+later run. The trial top was last laid out and signed off in run R40, on
+the base's views of that run, whose abstract has obstructions on the cut
+layers. What it showed about each view:
 
 ================================ ==============================================
 view                             what the trial top showed
@@ -644,8 +644,12 @@ view                             what the trial top showed
 abstract, pins                   All 376 signal pins were reached straight across
                                  the ring from top pins on the same layer and at
                                  the same position. Top wires and vias reach
-                                 into the block's outline only on its pins, at
-                                 most 0.077 um (run R39).
+                                 into the block's outline at most 0.091 um
+                                 (run R40), on its pins and at 16 places beside
+                                 them. One top net (``net468``) runs 5.5 um on
+                                 M6 along the south edge, 0.048 to 0.080 um
+                                 inside, where the abstract has no M6
+                                 obstruction.
 abstract, cut layers             As written by the router's abstract writer, the
                                  abstract had obstructions on metal alone. At
                                  four ``scan_in`` pins the top's via on the pin
@@ -654,9 +658,10 @@ abstract, cut layers             As written by the router's abstract writer, the
                                  near the outline as obstructions, no two cuts
                                  of the top and the block stand closer than the
                                  kit's spacing, measured over the whole die
-                                 (run R39). Given whole, a cut lying partly on a
+                                 (run R40). Given whole, a cut lying partly on a
                                  pin left the router no access point at 10
-                                 pins; split along the pin's edges, none.
+                                 pins (run R39); split along the pin's edges,
+                                 none.
 abstract, obstructions           As released, the abstract kept a pin's own
                                  wire as an obstruction past the pin's inner
                                  end, and the top's routing check failed with
@@ -679,8 +684,8 @@ block's inputs                   the worst by 37.7 ps at FF (``scan_in[15]``).
                                  derates on both sides.
 timing models against flat       Within 3.1 ps on every path but the resets
                                  (run R24). At ``rst_n`` and ``reg_rst_n`` the
-                                 models are 137 and 94 ps more optimistic on
-                                 setup at SS (run R38), because the block's reset bound,
+                                 models are 102 and 98 ps more optimistic on
+                                 setup at SS (run R40), because the block's reset bound,
                                  a maximum delay that ignores clock latency,
                                  becomes a setup arc in the model that counts
                                  the block's inner clock latency.
@@ -697,8 +702,8 @@ timing models, input loads       Each input's smallest capacitance in the
 shift mode                       The models have no shift arcs. Flat, every path
                                  through the block's ``scan_en``, ``test_mode``,
                                  reset and scan pins has non-negative slack, the
-                                 worst hold being +25.3 ps at FF (``scan_in[8]``,
-                                 run R22).
+                                 worst hold being +35.4 ps at FF
+                                 (``scan_in[14]``, run R40).
 supply                           Fed from above: a Pad strap over every other
                                  pair of the block's M9 straps, joined to it by
                                  V9 arrays every 1.08 um, with bumps every
@@ -706,7 +711,7 @@ supply                           Fed from above: a Pad strap over every other
                                  then drops 2.52% on VDD and 2.56% on VSS, over
                                  its share of 2.5%, the top 0.41% and 0.47%
                                  (0.5%), and both levels in one analysis 2.75%
-                                 and 2.72% (run R38). The sum on VSS, 3.04%, is
+                                 and 2.71% (run R40). The sum on VSS, 3.04%, is
                                  a listed miss. Fed at the ends
                                  of its M9 straps only, the block alone drops
                                  7.85% on VDD and 8.06% on VSS (run R21).
@@ -734,8 +739,10 @@ A chip that takes the base should therefore:
   the block misses its share of the drop about three times over;
 * set its bump pitch from an analysis of both levels together with its own
   bump map (see Supply);
-* keep its own wires out of the block's outline, and route to each pin
-  straight from the die edge, as the trial top did.
+* route to each pin straight from the die edge, as the trial top did, and
+  keep its own wires out of the block's outline. The abstract does not
+  forbid every layer right at the edge: the trial top of run R40 ran one
+  net on M6 up to 0.080 um inside the south edge (see Trial top).
 
 Edges and pins
 --------------
@@ -855,7 +862,7 @@ VDD and VSS pins are the M9 straps of the block's top mesh. The block's own
 sign-off feeds them along their whole length and gives static drop and
 power at SS (0.63 V, 100 C). Every drop and power figure of these notes is
 at SS unless it names another corner. The base drops 2.18% on ``VDD`` and 2.12% on ``VSS``
-(13.7 and 13.4 mV) at the workload run's 124.8 mW (run R38).
+(13.7 and 13.4 mV) at the workload run's 124.6 mW (run R40).
 In a top the 3% per rail is shared, 2.5% for the block fed from above along
 its straps and 0.5% for the top's grid (Trial top, above).
 
